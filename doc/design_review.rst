@@ -1,0 +1,174 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before the RTL was written, and a
+second reading of the plan followed. Each finding is listed with its failing case, its
+severity, the change that answers it and the test or run that shows the change. Findings
+C1 to C4 come from the second reading.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Backward banks chosen by row mod 5. Targets at window column 4.5 alternating between
+       rows 20.5 and 40.5 need two words from each of two banks, so the check takes two
+       cycles a pixel and the tile 27,064 cycles. A backward row also wrote 16 words into
+       one bank.
+     - high
+     - Bank = (window row + 2 x word) mod 5. The four taps always fall in four banks and a
+       row's words rotate over all five.
+     - Bench run ``straddle`` (every target straddles two words, tile held to 25,000
+       cycles), the one-access-per-bank assertion in every run.
+   * - R2
+     - Anchor banks chosen by row mod 4. A forward beat wrote its red and black anchor
+       words into one bank in one cycle, and a drained row read 16 words from one bank.
+     - medium
+     - Bank = (row + colour) mod 4.
+     - Load and drain cycle counts of the ``workload`` run, bank assertion.
+   * - R3
+     - Separate align and pack stages with ten compute stages put the write-back at 17
+       cycles at four lanes. The stage budget assumed fast-corner flop delays.
+     - high
+     - Alignment in the transport register, packing in the return register, write at
+       3 + C + 8 / LANES cycles. C = 9 gives 14 cycles at four lanes and 16 at two.
+     - Latency assertion in the gather (every working-bank write within 16 cycles of its
+       read), lane synthesis at the slow corner with slack per stage.
+   * - R4
+     - An SRAM clocked 50 ps early at the slow corner is only 27 ps early at the fast one,
+       and about 3,600 SRAM input pins miss their 50 ps hold.
+     - high
+     - The early clock is set at the fast corner (at least 45 ps), the setup loss is
+       budgeted, and hold buffers remain allowed.
+     - Hold at the fast corner by SRAM pin group after the first clock tree.
+   * - R5
+     - Enable registers reset to zero, so gated registers never see their synchronous
+       reset and ``m_out_tvalid`` stays unknown.
+     - high
+     - Every clock gate is open while its domain is in reset (the gate wrapper ORs the
+       enable with the reset). The minimum reset length covers the synchroniser and two
+       edges.
+     - Four-state simulation from all unknown at the minimum reset length, bench run
+       ``min_reset``.
+   * - R6
+     - A reset that begins 200 ps before an edge lets a beat be accepted and then lost.
+     - high
+     - Each handshake output is the AND of its pin register with its domain's
+       synchronised reset (changed by C3 from the raw reset).
+     - Bench runs ``core_reset`` and ``apb_reset``.
+   * - R7
+     - A write waits for its acknowledge while the core is in reset, so ``apb_pready``
+       stays low and the stale request is served after the reset.
+     - medium
+     - The bridge sees the core reset through a synchroniser and completes the access
+       with PSLVERR. The request detector leaves reset as having seen the request.
+     - Bench run ``apb_reset`` (``rst_n`` stepped through every cycle of a write), APB
+       unit testbench.
+   * - R8
+     - A core reset at forward beat 300 shifts every later tile by 300 beats.
+     - medium
+     - ``tlast`` only on the last beat, a framing error drops the tile and sets a sticky
+       bit and a count, and both streams seek the first beat of a tile (see C1, C2).
+     - Bench runs ``framing`` and ``core_reset``.
+   * - R9
+     - An isolated outlier loses its data weight and every link, so it keeps its value.
+     - medium
+     - A link to a pixel whose data weight is zero is never cut.
+     - Bench run ``outlier``, model self-test.
+   * - R10
+     - Truncation moved uniform positive flow down by about one LSB an iteration.
+     - medium
+     - Four fraction bits are kept before the write-back, which rounds half away from
+       zero (extended by C4).
+     - Bench run ``uniform``.
+   * - R11
+     - Working banks split over two channels sent about 1,280 wires across a macro
+       column.
+     - medium
+     - All eight working banks face one lane channel, with the anchor banks beside it.
+     - Global-route overflow and transport slack after the first placement.
+   * - R12
+     - Three stacked backward banks did not fit the first outline, and the lane channels
+       came to 99 % density.
+     - medium
+     - Cell area re-estimated at 12,800 um2, outline and regions derived from the macro
+       columns, channels at most 70 % dense.
+     - Channel density report after placement, early sign-off on the placed design.
+   * - C1
+     - After a core reset the flow stream discards to the end of tile N while the
+       gradient stream, idle at a boundary, discards nothing, so every later tile pairs
+       flow N+1 with gradients N. The idle state also had to survive the reset.
+     - high
+     - Both input streams carry ``tuser`` with a first-beat flag and a tile number.
+       After a reset or an error each stream seeks a first beat, and the older tile is
+       dropped until the numbers match. No framing state survives a reset.
+     - Bench runs ``core_reset`` (resets at flow beats 1, 300, 512 and 1000) and
+       ``framing`` (mismatched tile numbers).
+   * - C2
+     - An early ``tlast`` on flow beat 200 made the flow stream drop tile N+1 and the
+       gradient stream tile N, so the streams stayed shifted.
+     - high
+     - As C1: after the error both streams seek a first beat and pair by tile number.
+     - Bench run ``framing`` (early ``tlast`` at flow beats 200 and 900).
+   * - C3
+     - An asynchronously asserted reset reached registers of a domain that keeps running,
+       so some registers saw an access and others did not, and ``s_flow_tready`` could
+       fall at any point of the cycle.
+     - high
+     - Both edges of each reset pass through two ordinary flops. The bridge and the AND
+       gates at the handshake outputs use only these registered signals.
+     - Bench runs ``core_reset``, ``apb_reset``, ``min_reset``; timing of every reset
+       path.
+   * - C4
+     - The weighted sum g was formed from truncated normalized weights whose sum is below
+       one, so a uniform tile lost up to 0.6 LSB (u = 2047 came back as 2046, u = 5 as 4).
+     - medium
+     - The update is formed as the weighted sum of differences to the pixel's own value,
+       so a uniform tile gives exactly zero change at any width.
+     - Bench run ``uniform``, model self-test.
+
+Lesser findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Case
+     - Fix
+     - Covered by
+   * - A den of 1 gives a 21-bit reciprocal that does not fit the 18-bit weights.
+     - Normalized weights are truncated to 18 bits after the product with the weight.
+     - Bench run ``uniform`` (den 1), model self-test at den 1 and 315.
+   * - An integer target on window column 79 was rejected.
+     - The window rule uses the floor and the fraction.
+     - Case ``window_edges`` (0, 79.0, 79.125, -0.125).
+   * - A table written during a tile could change it mid-update.
+     - A commit bit copies the shadow set into the active set at the next load.
+     - Bench run ``config``.
+   * - SRAM enables toggled during scan shift.
+     - The wrappers hold ``ce_in`` low while ``scan_en`` is high.
+     - Scan shift simulation of the netlist.
+   * - ``m_out_tready`` fanned out to about 260 enables in one cycle.
+     - It is registered at the pin, with a two-beat skid buffer.
+     - Bench run ``backpressure``.
+   * - Pin registers cannot take an enable set a cycle ahead.
+     - They are gated by their own registered ready and counted among the ungated 8 %.
+     - Clock-gating coverage script.
+   * - Two lanes miss the 155 Mpx/s of the scope.
+     - The plan states it.
+     - Lane count record in runs.
+   * - An output tile cut by a core reset has no ``tlast``.
+     - Stated as the outcome.
+     - Bench run ``core_reset`` (reset during the drain).
+   * - Leaf clock gates load the idle clock.
+     - The idle power ratio is estimated after the first clock tree.
+     - Power runs on the final netlist.

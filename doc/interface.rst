@@ -1,0 +1,377 @@
+Interface
+=========
+
+Merapi-OFR takes one tile of forward and backward flow and one tile of image gradients on two
+AXI4-Stream inputs, and returns the smoothed interior of the tile with a confidence for each
+pixel on an AXI4-Stream output. The core runs on ``clk`` and is configured over APB on
+``pclk``. The two clocks are asynchronous.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 740.7 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 5 ns
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``s_flow_tdata``
+     - in
+     - 256
+     - ``clk``
+     - eight flow pixels
+   * - ``s_flow_tvalid``, ``s_flow_tlast``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``s_flow_tuser``
+     - in
+     - 9
+     - ``clk``
+     - bit 0 first beat of a tile, bits 8:1 tile number
+   * - ``s_flow_tready``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``s_grad_tdata``
+     - in
+     - 128
+     - ``clk``
+     - eight gradient pixels
+   * - ``s_grad_tvalid``, ``s_grad_tlast``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``s_grad_tuser``
+     - in
+     - 9
+     - ``clk``
+     - as ``s_flow_tuser``
+   * - ``s_grad_tready``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``m_out_tdata``
+     - out
+     - 256
+     - ``clk``
+     - eight output pixels
+   * - ``m_out_tvalid``, ``m_out_tlast``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``m_out_tuser``
+     - out
+     - 9
+     - ``clk``
+     - bit 0 first beat, bits 8:1 tile number of the input tile
+   * - ``m_out_tready``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, bits 1:0 ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     -
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     -
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - ``pclk``
+     - byte enables of a write
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     -
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     -
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - low in functional operation
+   * - ``scan_in``
+     - in
+     - 32
+     - tester
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 32
+     - tester
+     - chain outputs, low in the RTL
+
+Every stream input is registered at the pin and every output leaves from a register. Each
+handshake output (``s_flow_tready``, ``s_grad_tready``, ``m_out_tvalid``, ``apb_pready``) is
+the AND of its register with the synchronised reset of its domain, so no transfer completes
+while the logic behind the port is in reset.
+
+Tile format
+-----------
+
+Pixels are signed two's complement in units of 1/8 pixel. Pixel 0 of a beat is in the low
+bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Stream
+     - Beats
+     - Content
+   * - ``s_flow``, forward
+     - 0 to 511
+     - beat 8 r + b holds pixels x = 8b to 8b + 7 of tile row r. A pixel is 32 bits: u in
+       11:0, v in 23:12, matching cost (unsigned) in 31:24.
+   * - ``s_flow``, backward
+     - 512 to 1311
+     - the 80 x 80 window whose origin is 8 pixels above and left of the tile. Beat
+       512 + 10 r + m holds window pixels 8m to 8m + 7 of window row r, with u and v as
+       above. Bits 31:24 are ignored.
+   * - ``s_grad``
+     - 0 to 511
+     - beat 8 r + b holds pixels x = 8b to 8b + 7 of row r. A pixel is 16 bits: Ix in 7:0,
+       Iy in 15:8.
+   * - ``m_out``
+     - 0 to 391
+     - beat 7 j + b holds pixels x = 8b + 4 to 8b + 11 of tile row j + 4. A pixel is 32
+       bits: u in 11:0, v in 23:12, confidence in 31:24. The confidence is the pixel's data
+       weight.
+
+``tlast`` marks the last beat of a tile (1311, 511 and 391). ``tuser[0]`` marks the first
+beat, and ``tuser[8:1]`` carries the tile number on every beat. The source increments the
+tile number by one for each tile modulo 256 and gives both input streams the same number for
+the same tile. ``m_out_tuser`` repeats the number of the input tile, so that a consumer can
+see a dropped tile.
+
+Stream operation
+----------------
+
+A tile is accepted on an input stream when it has exactly the stated number of beats, the
+first with ``tuser[0]`` set, no other with ``tuser[0]`` set, the same tile number on every
+beat, and ``tlast`` on the last beat only.
+
+Each input stream starts in seek after a reset. While seeking it accepts and discards beats
+until it receives a first beat, which it holds without accepting more. When both streams
+hold a first beat with the same tile number, the load begins and both streams deliver up to
+one beat a cycle. When the numbers differ, the stream holding the older number discards its
+first beat and seeks again. A number is older when the other number minus it, modulo 256,
+lies between 1 and 128. A stream whose tile is complete holds ``tready`` low until the other
+stream has completed too.
+
+After the load the core computes the tile, and both inputs hold ``tready`` low until the
+tile's last output beat has been taken by the output register, when both seek the next
+first beat. There is no overlap between tiles.
+
+``m_out`` sends 392 beats a tile. ``m_out_tvalid`` never falls before a beat is taken.
+``m_out_tready`` may be held low for any time, and the core then stops in the drain.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+Each of the following ends the tile on that stream:
+
+- a beat with ``tuser[0]`` set after the first beat. That beat is kept as the first beat of
+  the next tile.
+- ``tlast`` on any other than the last beat.
+- the last beat without ``tlast``.
+- a beat whose tile number differs from the first beat's.
+
+The tile is then dropped without output, ``STATUS.FRAME_ERR`` is set, ``ERR_COUNT``
+increments, and both streams seek. The error is detected at the beat that ends the tile, so
+the other stream can be anywhere in the same tile or at its end.
+
+Registers
+---------
+
+Registers are 32 bits wide and word aligned. A write honours ``apb_pstrb``. An access to an
+offset that is not listed completes with PSLVERR, has no effect and reads 0. Bits outside a
+field read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4F465201
+     -
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 COMMIT. Writing 1 requests a commit. Reads return the pending flag.
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0
+     - bit 0 BUSY (from the start of a load to the tile's last output beat), bit 1
+       COMMIT_PENDING, bit 2 FRAME_ERR (sticky, write 1 to clear)
+   * - 0x00C
+     - ERR_COUNT
+     - RO
+     - 0
+     - 15:0 framing errors, saturating at 0xFFFF
+   * - 0x010
+     - TILE_COUNT
+     - RO
+     - 0
+     - 31:0 tiles sent, wrapping
+   * - 0x020
+     - SOR
+     - RW
+     - 0x8
+     - 3:0 K, the over-relaxation factor is 1 + K/16
+   * - 0x024
+     - ALPHA
+     - RW
+     - 0x3
+     - 7:0 alpha in units of 1/256
+   * - 0x028
+     - BETA
+     - RW
+     - 0x80
+     - 23:0 beta in units of 1/64 pixel squared
+   * - 0x02C
+     - EDGE_THR
+     - RW
+     - 0x400
+     - 24:0 flow-difference energy threshold in units of 1/64 pixel squared
+   * - 0x040 to 0x04C
+     - COST_TABLE0 to 3
+     - RW
+     - entry i = 255 - 16 i
+     - word j holds entries 4j to 4j + 3, entry 4j + m in bits 8m + 7:8m
+   * - 0x050 to 0x054
+     - GRAD_TABLE0 to 1
+     - RW
+     - entry i = 15 - i
+     - word j holds entries 8j to 8j + 7, entry 8j + m in bits 4m + 3:4m
+
+SOR to GRAD_TABLE1 form the shadow set, which APB writes and reads. The core computes with an
+active set that is not readable. Writing 1 to CTRL.COMMIT sets COMMIT_PENDING. In the cycle in
+which the next tile's load begins, the active set is copied from the shadow set and
+COMMIT_PENDING clears, so that tile and every later one use the new values. A table therefore
+changes only between tiles. Writes to the shadow set during a tile change nothing in that
+tile.
+
+APB transfers
+-------------
+
+APB accesses cross to the core by a request and acknowledge handshake, so ``apb_pready``
+rises some cycles after the access phase begins. With both clocks at their nominal periods an
+access completes within 10 ``pclk`` cycles. Accesses are served one at a time in order.
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each is taken through a two-flop synchroniser in its own
+domain, on assertion and release, and every register resets synchronously from the
+synchroniser's output. The clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles and 3 ``pclk`` cycles
+     - The core and every register return to reset values. A tile in any phase is dropped.
+       An output tile that was being sent ends without ``tlast``. Both input streams hold
+       ``tready`` low during the reset and seek afterwards. APB accesses during the reset
+       complete with PSLVERR and no effect.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - Only the APB bridge resets. Registers, the active set and tiles in progress are
+       unchanged. A write that the core had already received completes in the core.
+
+In test mode (``test_mode`` high) each synchronised reset is replaced by its port.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Shadow register written during a tile
+     - The tile uses the active set. The new value takes effect after a commit, at the next
+       load.
+   * - COMMIT written twice before a load
+     - One copy at the next load, with the shadow values of that moment.
+   * - COMMIT written while no tile is offered
+     - Pending until a load begins.
+   * - STATUS read during a core reset
+     - PSLVERR, read data 0.
+   * - APB access waiting for the core when ``rst_n`` is asserted
+     - Completes with PSLVERR as soon as the bridge sees the reset. After the reset every
+       register holds its reset value, so a write lost in the reset and one that landed just
+       before it leave the same state.
+   * - ``presetn`` during an access
+     - The access is abandoned on the APB side. The core serves or ignores the request in
+       flight, and the bridge issues nothing new until the core has acknowledged it.
+   * - ``rst_n`` during the load
+     - The tile is dropped, both streams seek the next first beat, and the next pair of first
+       beats with equal numbers starts a load.
+   * - ``rst_n`` during the drain
+     - The output ends without ``tlast``. The tile is not counted.
+   * - ``m_out_tready`` held low
+     - The drain stops. Inputs hold ``tready`` low until the tile is sent.
+   * - Framing error on one stream while the other is complete
+     - The tile is dropped and both streams seek, so the complete stream discards to the
+       next first beat.
+   * - First beats of different tiles
+     - The older one is discarded, the newer one waits.

@@ -1,0 +1,397 @@
+Merapi-OFR design specification
+===============================
+
+Merapi-OFR refines dense optical flow. It takes one 64 x 64 tile of forward flow, the
+backward flow of an 80 x 80 window around it and the tile's image gradients, rejects
+outliers by a forward-backward check, smooths the flow by weighted red-black successive
+over-relaxation (SOR), and returns the 56 x 56 interior of the tile with a confidence for
+each pixel. The core runs at 1.35 GHz (740.7 ps) on ``clk``. Configuration arrives over APB
+on its own 200 MHz ``pclk``. The block is one flat level, ``merapi_ofr``, in ASAP7, with 19
+single-port SRAMs. Ports, tile format, registers and the outcome of concurrent requests are
+given in the interface description.
+
+Function
+--------
+
+A tile passes through five phases, with no overlap between tiles:
+
+#. Load. Both input streams are written into the memories, one beat a cycle each.
+#. Check. Each forward pixel gets a data weight from the forward-backward check.
+#. Smoothing. Three outer iterations, each an edge pass that sets the link weights between
+   neighbours, followed by five inner SOR iterations.
+#. Drain. Rows 4 to 59, columns 4 to 59 are sent with the data weight as confidence.
+
+Flow values are signed 12-bit numbers in units of 1/8 pixel. All arithmetic is on integers,
+``>>>`` is an arithmetic shift (floor), and the reference model in ``model/`` computes exactly
+what follows.
+
+Check
+~~~~~
+
+The target of forward pixel (x, y) with flow (u, v), in window coordinates of 1/8 pixel, is
+WX = 8 (x + 8) + u and WY = 8 (y + 8) + v. With fx = WX >>> 3, ax = WX mod 8 and fy, ay
+likewise, the target leaves the window where fx < 0, fx > 79, or fx = 79 with ax > 0, and the
+same for y. Such a pixel gets data weight 0 and no tap is read.
+
+Otherwise the backward flow is sampled bilinearly from the four taps (fx, fy), (fx + 1, fy),
+(fx, fy + 1) and (fx + 1, fy + 1) with weights (8 - ax)(8 - ay), ax (8 - ay), (8 - ax) ay and
+ax ay, which add up to 64. A tap of weight 0 is not read. The weighted sums su and sv (at most
+2^17 in magnitude) give the sample bu = su >>> 6, bv = sv >>> 6. With the round-trip error
+eu = u + bu, ev = v + bv, the pixel is rejected where
+
+    256 (eu^2 + ev^2) > ALPHA (u^2 + v^2 + bu^2 + bv^2) + 256 BETA
+
+with ALPHA (8 bits, alpha in units of 1/256) and BETA (24 bits) from the registers. The
+squares need 14 x 14 products and the comparison 35 bits. The data weight wd is 0 for a
+rejected pixel and otherwise COST_TABLE[cost >>> 4], an 8-bit entry.
+
+Edge pass
+~~~~~~~~~
+
+Each pixel holds an east weight wE (link to (x + 1, y)) and a south weight wS (link to
+(x, y + 1)), four bits each. An edge pass computes both from the current flow. For the east
+link, the flow-difference energy is (uE - u)^2 + (vE - v)^2 (13-bit differences, 25-bit
+energy). The link is cut (weight 0) where the energy exceeds EDGE_THR and both pixels have a
+non-zero data weight. Otherwise wE = GRAD_TABLE[min(|Ix|, 127) >> 3], a 4-bit entry indexed by
+the gradient at the pixel. The south link uses the south neighbour and Iy. A link that leaves
+the tile has weight 0. Because a link to a pixel with data weight 0 is never cut, a rejected
+pixel takes its neighbours' flow.
+
+SOR update
+~~~~~~~~~~
+
+For pixel p with flow f, anchor a (the forward flow as loaded), data weight wd and link
+weights wN, wS, wW, wE (wN is the north neighbour's wS and wW the west neighbour's wE):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Quantity
+     - Definition
+     - Width
+   * - den
+     - wd + wN + wS + wW + wE
+     - 9 bits, 0 to 315
+   * - r
+     - floor(2^20 / den), from a 315-entry table
+     - 21 bits
+   * - n_i
+     - (w_i r) >> 3 for the data weight and each link
+     - 18 bits unsigned
+   * - diff_i
+     - a - f for the data term, f_q - f for each neighbour
+     - 13 bits signed
+   * - q_i
+     - (n_i diff_i) >>> 13, from 18 x 13 products
+     - 18 bits signed, 4 fraction bits
+   * - s
+     - q_d + q_N + q_S + q_W + q_E
+     - 20 bits signed, 4 fraction bits
+   * - t
+     - (16 + K) s
+     - 25 bits signed, 8 fraction bits
+   * - delta
+     - t / 256 rounded half away from zero
+     - 17 bits signed
+   * - f'
+     - f + delta saturated to -2048 to 2047
+     - 12 bits
+
+u and v are updated alike with the same weights. A pixel with den = 0 keeps its value.
+Because the update is a weighted sum of differences to the pixel's own value, a uniform tile
+comes back unchanged at any width. The over-relaxation factor is 1 + K/16. Red pixels
+(x + y even) are updated first from the current values, then black pixels from the new red
+values, which makes one inner iteration.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 36 28
+
+   * - Group
+     - Macro
+     - Count
+     - Word
+     - Bank and address
+   * - working
+     - ``fakeram7_64x256``
+     - 8
+     - eight pixels of colour c from row y, slot s at x = 16k + 2s + ((y + c) mod 2):
+       u 11:0, v 23:12, wE 27:24, wS 31:28 of each 32-bit slot
+     - bank 4c + (y mod 4), address 4 (y div 4) + k
+   * - anchor
+     - ``fakeram_256x128``
+     - 4
+     - four pixels of colour c with x in 8b to 8b + 7: u, v, and the cost (after the load)
+       or the data weight (after the check) in 31:24
+     - bank (y + c) mod 4, address 16 (y div 4) + 8c + b
+   * - gradient
+     - ``fakeram_256x128``
+     - 2
+     - eight consecutive pixels, Ix 7:0, Iy 15:8 of each 16-bit slot
+     - bank y mod 2, address 8 (y div 2) + b
+   * - backward
+     - ``fakeram_256x128``
+     - 5
+     - five consecutive window pixels, u 11:0, v 23:12 of each 24-bit slot
+     - bank (r + 2w) mod 5, address 16 (r div 5) + w
+
+Colour c is 0 (red) where x + y is even. With these maps a forward beat writes its red and
+black anchor words into different banks, a backward row's sixteen words rotate over all five
+banks, and the four taps of any bilinear sample fall in four different backward banks. The
+macros have no write mask, so every write is a whole word: the load pairs two forward beats
+into one working word of each colour. Each macro sits behind a wrapper (``ofr_sram_64x256``,
+``ofr_sram_256x128``). The kit's model of ``fakeram7_64x256`` is an empty stub and that of
+``fakeram_256x128`` ORs writes, so the project simulates both with its own models in
+``sim/``. The Liberty view of these macros is one typical view, so timing and power that rest
+on it are estimates.
+
+All memory ports are registered in the gather (``ofr_gather``). A unit presents a request in
+cycle t, the gather's bank input register drives the macro in cycle t + 1, and the read data
+is in the gather's bank output register in cycle t + 3. The sequencer decides which unit owns
+each bank in each phase:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Phase
+     - Owner
+   * - load
+     - flow ingress: working, anchor and backward banks. Gradient ingress: gradient banks.
+   * - check
+     - outlier check: anchor and backward banks
+   * - edge, SOR
+     - gather: working, anchor and gradient banks
+   * - drain
+     - output: working and anchor banks
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Function
+   * - ``ofr_flow_in``, ``ofr_grad_in``
+     - pin registers, seek and framing, load writes, the 8-to-5 pixel gearbox for backward
+       flow
+   * - ``ofr_outlier``
+     - the check, one pixel a cycle
+   * - ``ofr_gather``
+     - bank registers and ownership, the edge and SOR read schedule, neighbour alignment,
+       write-back
+   * - ``ofr_lane``, ``ofr_edge_slice``
+     - the SOR update, one pixel a cycle a lane, and the edge weights, two pixels a cycle a
+       lane
+   * - ``ofr_seq``
+     - phases, tile pairing, row and word counters, clock-gate enables
+   * - ``ofr_out``
+     - the drain and the output skid buffer
+   * - ``ofr_apb``, ``ofr_regs``
+     - APB bridge on ``pclk``, registers on ``clk``
+   * - ``ofr_clock_gate``, ``ofr_sync``, ``ofr_reset_sync``
+     - wrappers of the clock gate and of the synchronisers
+
+Lane pipeline
+-------------
+
+A lane is a slice of the eight-pixel working word. Lane l updates slots l, l + LANES and so
+on, so a word takes 8 / LANES cycles. LANES is 2 or 4, the divisors of eight in the accepted
+range, and was set from the first synthesis (see runs).
+
+The lane latency counts from the edge at which a working bank samples a word's read address
+to the edge at which it samples that word's write. The path is the bank's output register,
+the transport register at the lane (which also aligns the neighbours), C compute stages, and
+the return register at the bank (which also packs the word). The last slot of a word follows
+the first by 8 / LANES - 1 cycles, so the write comes 3 + C + 8 / LANES cycles after the read.
+
+Black row y reads red row y + 1 three row slots after red row y + 1 was read (24 cycles at
+four lanes), so the write-back must come within 16 cycles to leave a margin of eight. With
+C = 9 the latency is 14 cycles at four lanes and 16 at two. The compute stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 1
+     - den, the thirteen-bit differences
+   * - 2 to 3
+     - reciprocal table
+   * - 4
+     - normalized weights n_i
+   * - 5 to 7
+     - 18 x 13 products, truncation to four fraction bits
+   * - 8
+     - sum s
+   * - 9
+     - over-relaxation, rounding, saturation
+
+Every stage register loads only when the stage before it holds a valid slot, through a clock
+gate enabled by that stage's valid bit, so an idle lane does not toggle.
+
+Tile schedule
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Phase
+     - Cycles at four lanes
+     - Rule
+   * - load
+     - 1,312
+     - one flow beat a cycle
+   * - check
+     - about 4,130
+     - one pixel a cycle
+   * - three edge passes
+     - about 1,600
+     - one row in eight cycles
+   * - fifteen inner iterations
+     - about 15,400
+     - 1,024 cycles each, one wavefront
+   * - drain
+     - about 460
+     - about eight cycles a row
+   * - total
+     - about 22,900
+     - target 25,000
+
+Within a half-sweep the lanes walk the words of a row in order. Half-sweeps interleave by row:
+red row y + 2, then black row y, then red row y + 3, and so on, and each inner iteration
+follows the last in the same wavefront, so the five inner iterations of an outer iteration
+take 5 x 1,024 cycles plus a short tail. Each row slot is eight cycles at four lanes. Every
+read of a bank falls in the first cycle of a word period and every write-back in another
+cycle, so reads and writes never meet on a bank. The gather asserts one access per bank per
+cycle in every phase.
+
+An edge pass reads row y + 1 (working words of both colours and their data weights) and the
+gradients of row y while it writes row y, so each row is read and written once.
+
+The sweep share of the cycle count scales inversely with LANES. At two lanes a tile takes
+about 40,000 cycles and misses the 155 Mpx/s of the scope.
+
+Clocks
+------
+
+``clk`` has one tree. Each SRAM clock pin is taken from the tree ahead of the register leaves,
+so that the SRAM is clocked at least 45 ps before the registers that drive its inputs at the
+fast corner (about 90 ps at the slow corner). Hold at the SRAM inputs is then met by skew, and
+the register-to-SRAM paths at the slow corner give up that much setup. Hold buffers remain
+allowed where the tree comes out short.
+
+Only the APB bridge runs on ``pclk``. A request crosses to ``clk`` by a four-phase request
+and acknowledge handshake with two-flop synchronisers each way. Address, write data and
+strobes are held stable while the request is high, and read data and the error flag while the
+acknowledge is high, so they cross as held data.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates (``ofr_clock_gate`` around ``ICGx1_ASAP7_75t_R``) cover at least 92 % of the
+flops. Every enable inside the core is a register that the schedule sets one cycle ahead, and
+every lane has its own copy, so no combinational stall or enable crosses the macro field. The
+pin registers and skid buffers of the streams are gated by their own registered ready. The
+gate wrapper ORs the enable with the domain's reset, so every gate is open while its domain is
+in reset. Its test enable is ``scan_en`` or ``test_mode``.
+
+Resets
+------
+
+Each reset is taken through two plain flops in its own domain, on assertion and release, and
+every other register resets synchronously from the second flop, where it needs a reset at all.
+The design has no asynchronous clear, because ASAP7's scan flops have none and because a reset
+that asserts asynchronously reaches running logic untimed. The clocks must run during reset.
+
+The minimum length of ``rst_n`` follows from what it must clear:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - ``clk`` cycles
+   * - synchroniser, assertion
+     - 2
+   * - gates open and registers reset (enable OR reset)
+     - 1
+   * - margin for the edge at which ``rst_n`` falls
+     - 1
+   * - bridge must see the core reset (two ``pclk`` flops, one full period sampled)
+     - 3 ``pclk`` cycles
+
+``rst_n`` must therefore be low for at least 8 ``clk`` cycles and at least 3 ``pclk`` cycles.
+The ``pclk`` term makes sure that the bridge sees every core reset, because the core's request
+detector comes out of reset as having seen the request in flight, and the bridge must stop
+waiting for it. ``presetn`` must be low for at least 4 ``pclk`` cycles: two for the
+synchroniser, one for the bridge's registers and one margin.
+
+A core reset alone drops the tile in progress, returns every register to its reset value, and
+leaves both input streams seeking a first beat. An APB reset alone resets only the bridge.
+
+Scan
+----
+
+Scan uses 32 chains whose lengths differ by at most one flop. Flops are swapped for scan flops
+(``SDFH``) after the floorplan and stitched by placement after the first global placement. A
+chain passes from ``pclk`` flops to ``clk`` flops only through a lockup latch, and no chain
+ends on a synchroniser's first stage. In shift, ``clk`` and ``pclk`` run at 100 MHz,
+``scan_en`` and ``test_mode`` are high, every clock gate is open through its test enable, each
+synchronised reset is replaced by its port, and the SRAM wrappers hold ``ce_in`` low.
+
+Floorplan
+---------
+
+The outline is an L: the bounding box less a north-east notch of 30 % of its width and 40 % of
+its height, which is kept free of rows, cells, pins and wires on every layer for the stereo
+engine's SRAM column. The core area at 62 % utilization is the placed cell and macro area
+divided by 0.62. With 27,900 um2 of SRAM and about 12,800 um2 of cells this gives about
+65,600 um2. Since the L keeps 88 % of its bounding box, the box is about 74,500 um2, near
+273 um square. The aspect ratio and the regions are derived by the floorplan script from the
+macro columns, and the outline is fixed at RTL freeze.
+
+Each macro has its signal pins on M4 along its west edge, so macros are placed R0 or MY in
+columns whose pin edges face a logic channel, back to back otherwise, on the placement grid and
+flush with the core edge or at least 14 um from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - working field
+     - the four red banks in one column and the four black banks in another, pins facing one
+       lane channel with the lanes and the gather, anchor banks beside the channel
+   * - backward field
+     - the five backward banks in facing columns with the outlier check between them, near
+       the west pins
+   * - gradients and control
+     - gradient banks near the lane channel, APB bridge at the north pins of the west limb
+   * - south edge
+     - drain and skid buffer with the ``m_out`` pins
+   * - west edge
+     - stream pin registers and ingress
+   * - notch
+     - empty
+
+Pins: ``s_flow_*``, ``s_grad_*``, ``clk`` and ``rst_n`` on the west edge. ``m_out_*`` on the
+south edge. ``apb_*``, ``pclk``, ``presetn``, ``scan_*`` and ``test_mode`` on the north edge of
+the west limb. Signals use M2 to M7. Logic channels are sized for at most 70 % cell density.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the supply pins. A
+macro grid joins each SRAM's M4 supply pins. M8 and M9 are left to the chip grid, whose M8
+straps, one for each net every 20 um, feed the block where they cross its M7 straps. The
+static drop on each rail must stay within 3 % of the supply with every SRAM drawing 3 mW.
