@@ -1,0 +1,362 @@
+module ofr_out
+  import ofr_pkg::*;
+#(
+  parameter int BUFFER_BEATS = 4
+) (
+  input  logic                                 clk,
+  input  logic                                 core_rst_n,
+  input  logic                                 test_en,
+
+  input  logic                                 drain_start,
+  input  logic [7:0]                           drain_tile,
+  output logic                                 drain_done,
+
+  output logic [WORK_BANKS-1:0]                drn_work_ce,
+  output logic [WORK_BANKS-1:0]                drn_work_we,
+  output logic [WORK_BANKS*WORK_ADDR_BITS-1:0] drn_work_addr,
+  output logic [WORK_BANKS*WORK_BITS-1:0]      drn_work_wd,
+  output logic [ANCH_BANKS-1:0]                drn_anch_ce,
+  output logic [ANCH_BANKS-1:0]                drn_anch_we,
+  output logic [ANCH_BANKS*WIDE_ADDR_BITS-1:0] drn_anch_addr,
+  output logic [ANCH_BANKS*WIDE_BITS-1:0]      drn_anch_wd,
+  input  logic [WORK_BANKS*WORK_BITS-1:0]      work_rd,
+  input  logic [ANCH_BANKS*WIDE_BITS-1:0]      anch_rd,
+
+  output logic [255:0]                         m_out_tdata,
+  output logic                                 m_out_tvalid,
+  output logic                                 m_out_tlast,
+  output logic [8:0]                           m_out_tuser,
+  input  logic                                 m_out_tready
+);
+
+  localparam int POINTER_BITS = BUFFER_BEATS > 1 ? $clog2(BUFFER_BEATS) : 1;
+  localparam int COUNT_BITS = $clog2(BUFFER_BEATS + 1) + 1;
+  localparam logic [5:0] FIRST_ROW = 6'd4;
+  localparam logic [5:0] LAST_ROW = 6'd59;
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] slot;
+    logic [1:0] row;
+    logic       first;
+    logic       last;
+  } tag_t;
+
+  logic       active_q;
+  logic       reading_q;
+  logic [7:0] tile_q;
+  logic [5:0] row_q;
+  logic [2:0] slot_q;
+  tag_t       stage1;
+  tag_t       stage2;
+  tag_t       stage3;
+  logic       issue;
+
+  // buffer bookkeeping
+  // the pin stage moves on the raw m_out_tready, and the rest of the unit learns of a transfer a cycle later
+  // from ready_q, so the count and read pointer are corrected by the pending pop
+  logic                    ready_q;
+  logic                    offer_ready_q;
+  logic                    offer_empty_q;
+  logic                    pop_pending;
+  logic [COUNT_BITS-1:0]   count_q;
+  logic [COUNT_BITS-1:0]   count;
+  logic [POINTER_BITS-1:0] read_q;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_q;
+  logic                    push;
+  logic                    available;
+  logic [COUNT_BITS-1:0]   in_flight;
+  logic                    out_valid;
+  logic                    out_last;
+
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer, input logic step);
+    if (!step)
+      return pointer;
+    if (int'(pointer) == BUFFER_BEATS - 1)
+      return '0;
+    return pointer + 1'b1;
+  endfunction
+
+  assign pop_pending = offer_empty_q | (offer_ready_q & ready_q);
+  assign count = count_q - COUNT_BITS'(pop_pending);
+  assign read_pointer = advance(read_q, pop_pending);
+  assign push = stage3.valid && stage3.slot != 3'd0;
+  assign available = count != '0 || push;
+
+  // reads producing a beat reserve room for it, in case tready stays low from now on
+  always_comb begin
+    in_flight = '0;
+    if (stage1.valid && stage1.slot != 3'd0)
+      in_flight = in_flight + 1'b1;
+    if (stage2.valid && stage2.slot != 3'd0)
+      in_flight = in_flight + 1'b1;
+    if (push)
+      in_flight = in_flight + 1'b1;
+  end
+
+  assign issue = reading_q && (slot_q == 3'd0 || count + in_flight < COUNT_BITS'(BUFFER_BEATS));
+
+  // row walk, eight read slots a row
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      active_q <= 1'b0;
+      reading_q <= 1'b0;
+      row_q <= FIRST_ROW;
+      slot_q <= '0;
+    end else begin
+      if (drain_start && !active_q) begin
+        active_q <= 1'b1;
+        reading_q <= 1'b1;
+        row_q <= FIRST_ROW;
+        slot_q <= '0;
+      end else if (issue) begin
+        slot_q <= slot_q + 3'd1;
+        if (slot_q == 3'd7) begin
+          row_q <= row_q + 6'd1;
+          if (row_q == LAST_ROW)
+            reading_q <= 1'b0;
+        end
+      end
+      if (drain_done)
+        active_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      tile_q <= '0;
+    else if (drain_start && !active_q)
+      tile_q <= drain_tile;
+  end
+
+  // read requests
+  always_comb begin
+    drn_work_ce = '0;
+    drn_anch_ce = '0;
+    if (issue) begin
+      drn_anch_ce[row_q[1:0]] = 1'b1;
+      drn_anch_ce[2'(row_q[1:0] + 2'd1)] = 1'b1;
+      if (!slot_q[0]) begin
+        drn_work_ce[{1'b0, row_q[1:0]}] = 1'b1;
+        drn_work_ce[{1'b1, row_q[1:0]}] = 1'b1;
+      end
+    end
+    for (int b = 0; b < WORK_BANKS; b++)
+      drn_work_addr[WORK_ADDR_BITS*b +: WORK_ADDR_BITS] = {row_q[5:2], slot_q[2:1]};
+    for (int b = 0; b < ANCH_BANKS; b++)
+      drn_anch_addr[WIDE_ADDR_BITS*b +: WIDE_ADDR_BITS] = {row_q[5:2], 2'(b) != row_q[1:0], slot_q};
+  end
+
+  assign drn_work_we = '0;
+  assign drn_work_wd = '0;
+  assign drn_anch_we = '0;
+  assign drn_anch_wd = '0;
+
+  // read latency
+  tag_t issued;
+
+  always_comb begin
+    issued.valid = issue;
+    issued.slot = slot_q;
+    issued.row = row_q[1:0];
+    issued.first = row_q == FIRST_ROW && slot_q == 3'd1;
+    issued.last = row_q == LAST_ROW && slot_q == 3'd7;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stage1 <= '0;
+      stage2 <= '0;
+      stage3 <= '0;
+    end else begin
+      stage1 <= issued;
+      stage2 <= stage1;
+      stage3 <= stage2;
+    end
+  end
+
+  // returned words, grouped by the parity of the output pixel
+  // even output pixels have the colour row mod 2, whose anchor words always sit in an even bank
+  logic         row_odd;
+  logic [255:0] even_work;
+  logic [255:0] odd_work;
+  logic [127:0] even_anchor;
+  logic [127:0] odd_anchor;
+  logic [1:0]   even_anchor_bank;
+  logic [1:0]   odd_anchor_bank;
+
+  assign row_odd = stage3.row[0];
+  assign even_anchor_bank = stage3.row + {1'b0, row_odd};
+  assign odd_anchor_bank = stage3.row + {1'b0, ~row_odd};
+  assign even_work = work_rd[WORK_BITS*{row_odd, stage3.row} +: WORK_BITS];
+  assign odd_work = work_rd[WORK_BITS*{~row_odd, stage3.row} +: WORK_BITS];
+  assign even_anchor = anch_rd[WIDE_BITS*even_anchor_bank +: WIDE_BITS];
+  assign odd_anchor = anch_rd[WIDE_BITS*odd_anchor_bank +: WIDE_BITS];
+
+  // tails kept for the next beat
+  logic        work_hold_en_q;
+  logic        anchor_hold_clk;
+  logic        work_hold_clk;
+  logic [31:0] anchor_hold;
+  logic [95:0] work_hold;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      work_hold_en_q <= 1'b0;
+    else
+      work_hold_en_q <= stage2.valid && !stage2.slot[0];
+  end
+
+  ofr_clock_gate u_anchor_hold_gate (
+    .clk(clk),
+    .en(stage3.valid),
+    .rst_n(core_rst_n),
+    .test_en(test_en),
+    .gclk(anchor_hold_clk)
+  );
+
+  ofr_clock_gate u_work_hold_gate (
+    .clk(clk),
+    .en(work_hold_en_q),
+    .rst_n(core_rst_n),
+    .test_en(test_en),
+    .gclk(work_hold_clk)
+  );
+
+  always_ff @(posedge anchor_hold_clk) begin
+    anchor_hold[7:0] <= even_anchor[32*2+24 +: 8];
+    anchor_hold[15:8] <= even_anchor[32*3+24 +: 8];
+    anchor_hold[23:16] <= odd_anchor[32*2+24 +: 8];
+    anchor_hold[31:24] <= odd_anchor[32*3+24 +: 8];
+  end
+
+  always_ff @(posedge work_hold_clk) begin
+    work_hold[23:0] <= even_work[32*6 +: 24];
+    work_hold[47:24] <= even_work[32*7 +: 24];
+    work_hold[71:48] <= odd_work[32*6 +: 24];
+    work_hold[95:72] <= odd_work[32*7 +: 24];
+  end
+
+  // beat assembly, beat = slot - 1
+  logic [255:0] formed;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [255:0] word;
+      logic [127:0] anchor;
+      logic [23:0]  flow;
+      logic [7:0]   weight;
+      word = j % 2 == 0 ? even_work : odd_work;
+      anchor = j % 2 == 0 ? even_anchor : odd_anchor;
+      if (stage3.slot[0])
+        flow = word[32*(2 + j/2) +: 24];
+      else if (j < 4)
+        flow = work_hold[48*(j%2) + 24*(j/2) +: 24];
+      else
+        flow = word[32*((j-4)/2) +: 24];
+      if (j < 4)
+        weight = anchor_hold[16*(j%2) + 8*(j/2) +: 8];
+      else
+        weight = anchor[32*((j-4)/2) + 24 +: 8];
+      formed[32*j +: 32] = {weight, flow};
+    end
+  end
+
+  // beat buffer
+  logic [BUFFER_BEATS-1:0] entry_en_q;
+  logic [BUFFER_BEATS-1:0] entry_clk;
+  logic [257:0]            entry [BUFFER_BEATS];
+  logic [POINTER_BITS-1:0] write_next;
+
+  assign write_next = advance(write_q, push);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      entry_en_q <= '0;
+    end else begin
+      for (int k = 0; k < BUFFER_BEATS; k++)
+        entry_en_q[k] <= stage2.valid && stage2.slot != 3'd0 && int'(write_next) == k;
+    end
+  end
+
+  for (genvar k = 0; k < BUFFER_BEATS; k++) begin : g_entry
+    ofr_clock_gate u_entry_gate (
+      .clk(clk),
+      .en(entry_en_q[k]),
+      .rst_n(core_rst_n),
+      .test_en(test_en),
+      .gclk(entry_clk[k])
+    );
+
+    logic [257:0] data;
+
+    always_ff @(posedge entry_clk[k])
+      data <= {stage3.last, stage3.first, formed};
+
+    assign entry[k] = data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ready_q <= 1'b0;
+      offer_ready_q <= 1'b0;
+      offer_empty_q <= 1'b0;
+      count_q <= '0;
+      read_q <= '0;
+      write_q <= '0;
+    end else begin
+      ready_q <= m_out_tready;
+      offer_ready_q <= active_q & available;
+      offer_empty_q <= active_q & available & ~out_valid;
+      count_q <= count + COUNT_BITS'(push);
+      read_q <= read_pointer;
+      write_q <= write_next;
+    end
+  end
+
+  // pin stage
+  // m_out_tready drives this gate enable unregistered, because the output must move on the very edge that
+  // completes a transfer. It is the only load of the port besides ready_q.
+  logic         out_en;
+  logic         out_clk;
+  logic [257:0] source;
+
+  assign out_en = active_q & (m_out_tready | ~out_valid);
+  assign source = count != '0 ? entry[read_pointer] : {stage3.last, stage3.first, formed};
+
+  ofr_clock_gate u_out_gate (
+    .clk(clk),
+    .en(out_en),
+    .rst_n(core_rst_n),
+    .test_en(test_en),
+    .gclk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!core_rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= available;
+    out_last <= source[257];
+    m_out_tuser <= {tile_q, source[256]};
+    m_out_tdata <= source[255:0];
+  end
+
+  assign m_out_tvalid = out_valid & core_rst_n;
+  assign m_out_tlast = out_last;
+
+  // done once the last beat has left the pin
+  logic last_offered_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      last_offered_q <= 1'b0;
+      drain_done <= 1'b0;
+    end else begin
+      last_offered_q <= active_q & out_valid & out_last;
+      drain_done <= last_offered_q & ready_q;
+    end
+  end
+
+endmodule
