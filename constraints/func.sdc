@@ -62,8 +62,10 @@ set_output_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] [get_ports sca
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
 
 # resets
-# rst_n and presetn are asynchronous and enter only their two-flop synchronisers, so they get a bound
-# of one clk period instead of a port budget
+# rst_n and presetn are asynchronous and enter only their two-flop synchronisers. Each is tied to its clock
+# at the pin so that the path is timed, and bounded by one clk period instead of a port budget.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # no hold check on the asynchronous resets, because their synchronisers resolve any arrival
 set_false_path -hold -from [get_ports {rst_n presetn}]
