@@ -1,0 +1,48 @@
+export DESIGN_NAME = merapi_ofr
+export PLATFORM = asap7
+
+flow_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+project_dir := $(abspath $(flow_dir)/..)
+asap7_dir := $(FLOW_HOME)/platforms/asap7
+
+# synthesis view and timing corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export SDC_FILE = $(project_dir)/constraints/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+macro_lefs = $(asap7_dir)/lef/fakeram7_64x256.lef $(asap7_dir)/lef/fakeram_256x128.lef
+macro_libs = $(asap7_dir)/lib/NLDM/fakeram7_64x256.lib $(asap7_dir)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(macro_lefs)
+export ADDITIONAL_LIBS = $(macro_libs)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(macro_libs)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(macro_libs)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(flow_dir)/outline.tcl
+export POST_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
+export TAPCELL_TCL = $(flow_dir)/taps.tcl
+export PDN_TCL = $(flow_dir)/pdn.tcl
+export POST_PDN_TCL = $(flow_dir)/pdn_trim.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export TARGET_UTILIZATION = 0.62
+export NOTCH_WIDTH = 0.30
+export NOTCH_HEIGHT = 0.40
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
+export SCAN_CHAINS = 32
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
