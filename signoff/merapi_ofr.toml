@@ -1,0 +1,63 @@
+include = "signoff/merapi_ofr.limits.toml"
+design = "design.json"
+
+[vars]
+results = "build/flow/orfs/results/asap7/merapi_ofr/base"
+
+[files]
+synth = "build/flow/synth/merapi_ofr.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched into 32 chains after the first placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from pclk flops to clk flops"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-flop synchroniser in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode takes each reset straight from its port, which the tester holds steady through the shift"
+
+# apb request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack", "u_core_reset.rst_out_n"]
+modes = ["func"]
+reason = "four-phase request and acknowledge, and the core reset into the bridge, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_strb", "u_regs.ack_rdata", "u_regs.ack_err"]
+modes = ["func"]
+reason = "held stable while the request or the acknowledge is up, and read only after its synchronised edge"
