@@ -1,0 +1,31 @@
+lassign $argv out_dir sdc_file
+set sources [lrange $argv 2 end]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+set_thread_count 8
+
+# slow corner, every threshold; the first file sets the units and the macros come last
+foreach vt {RVT LVT SLVT} {
+  read_liberty [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]
+}
+read_liberty [list $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram_256x128.lib]
+
+# every flop must have a scan twin (SDFH), so the layout can swap it
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+read_rtl -top merapi_ofr $sources
+
+# keep every register under its own name for the equivalence and register checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+synthesize -stages $out_dir/stages
+
+write_netlist $out_dir/merapi_ofr.v
+report_cell_usage > $out_dir/cells.rpt
+report_checks -path_count 20 > $out_dir/timing.rpt
+report_wns > $out_dir/wns.rpt
+report_design_area > $out_dir/area.rpt

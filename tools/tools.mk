@@ -1,0 +1,107 @@
+# Synthesis, equivalence, and the layout flow up to placement, by the team's tools.
+# Each step runs on 8 threads.
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build/flow
+THREADS := 8
+TOP := merapi_ofr
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+GATESYN := gatesyn
+LAYPNR := $(shell command -v laypnr)
+EQCHECK := eqcheck
+
+.PHONY: tools
+tools:
+	@for tool in $(GATESYN) $(EQCHECK) laypnr; do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# synthesis
+.PHONY: synth synth-units
+synth: $(NETLIST) synth-units
+
+$(NETLIST): $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl
+	@test -n "$(RTL_SOURCES)" || { echo "synthesis: no RTL sources (design.json)"; exit 1; }
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(GATESYN) --run-record $(SYNTH_DIR)/record.json tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_SOURCES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|ERROR|Error' $(SYNTH_DIR)/synth.log || true
+	python3 scripts/cell_mix.py $(SYNTH_DIR)/cells.rpt
+
+synth-units: $(SYNTH_DIR)/units.rpt
+$(SYNTH_DIR)/units.rpt: $(RTL_SOURCES) constraints/func.sdc tools/units.tcl
+	mkdir -p $(SYNTH_DIR)/units
+	$(GATESYN) tools/units.tcl $(SYNTH_DIR)/units constraints/func.sdc $(RTL_SOURCES) \
+	  > $(SYNTH_DIR)/units/units.log 2>&1 || { tail -30 $(SYNTH_DIR)/units/units.log; exit 1; }
+	python3 scripts/units.py $(SYNTH_DIR)/units/cells.rpt $(SYNTH_DIR)/units/units.v $(TOP) > $@
+	cat $@
+
+# equivalence of the synthesized netlist with the RTL
+EQUIV_DIR := $(realpath $(dir $(BUILD)))/flow/equiv
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
+  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x128.lib
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: equiv
+equiv: $(NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(NETLIST) $(EQUIV_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/$(TOP).v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk, pclk]" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	  test $$status -eq 0 || { echo "equivalence: eqcheck exit $$status"; exit 1; }
+
+# layout, floorplan to placement
+ORFS_DIR := $(BUILD)/orfs
+RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/base
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+.PHONY: place place-defs place-picture
+place: $(NETLIST)
+	@test -n "$(LAYPNR)" || { echo "layout: laypnr not found"; exit 1; }
+	rm -rf $(ORFS_DIR) && mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth $(addprefix do-,$(FLOORPLAN_STAGES)) do-2_floorplan do-2_floorplan.sdc
+	$(ORFS) $(addprefix do-,$(PLACE_STAGES)) do-3_place do-3_place.sdc
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-defs place-picture
+
+place-defs:
+	for stage in $(FLOORPLAN_STAGES) $(PLACE_STAGES); do \
+	  printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/$$stage.odb $(RESULTS)/$$stage.def > $(RESULTS)/$$stage.def.tcl; \
+	  echo $$stage; \
+	done | xargs -P 4 -I STAGE sh -c '$(LAYPNR) -exit -threads 1 $(RESULTS)/STAGE.def.tcl > $(RESULTS)/STAGE.def.log 2>&1 || { tail $(RESULTS)/STAGE.def.log; exit 1; }'
+	cp $(RESULTS)/3_5_place_dp.def $(RESULTS)/3_place.def
+
+place-picture:
+	QT_QPA_PLATFORM=offscreen PLACE_DEF=$(RESULTS)/3_place.def PICTURE=$(BUILD)/placement.png \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
