@@ -53,7 +53,7 @@ proc next_flop {net} {
       set master [[$inst getMaster] getName]
       if {[is_flop $inst]} {
         lappend found $inst [[$term getMTerm] getName]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       } else {
         lappend found $inst [[$term getMTerm] getName]

@@ -248,7 +248,7 @@ proc sinks {net} {
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
       set pin [[$term getMTerm] getName]
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       } elseif {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
         lappend found $pin $inst
