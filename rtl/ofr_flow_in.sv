@@ -53,6 +53,8 @@ module ofr_flow_in
   logic         pin_last;
   logic [8:0]   pin_user;
   logic         skid_valid;
+  // a copy of skid_valid that drives only the wide data mux, to keep that load off the framing path
+  logic         skid_select;
   logic [255:0] skid_data;
   logic         skid_last;
   logic [8:0]   skid_user;
@@ -84,20 +86,23 @@ module ofr_flow_in
   logic         front_last;
   logic         front_sof;
   logic [7:0]   front_tile;
+  logic         front_match;
 
   assign front_valid = skid_valid | pin_valid;
-  assign front_data = skid_valid ? skid_data : pin_data;
+  assign front_data = skid_select ? skid_data : pin_data;
   assign front_last = skid_valid ? skid_last : pin_last;
   assign front_sof = skid_valid ? skid_user[0] : pin_user[0];
   assign front_tile = skid_valid ? skid_user[8:1] : pin_user[8:1];
+  assign front_match = skid_valid ? skid_user[8:1] == head_tile : pin_user[8:1] == head_tile;
 
   // framing
   logic take;
   logic write;
   logic error;
   logic last_beat;
+  logic second_last;
 
-  assign last_beat = beat == 11'(FLOW_BEATS - 1);
+  assign second_last = beat == 11'(FLOW_BEATS - 2);
 
   always_comb begin
     state_next = state;
@@ -141,7 +146,7 @@ module ofr_flow_in
             state_next = HOLDING;
           end else begin
             take = 1'b1;
-            if (front_tile != head_tile || front_last != last_beat) begin
+            if (!front_match || front_last != last_beat) begin
               error = 1'b1;
               state_next = SEEKING;
             end else begin
@@ -194,6 +199,8 @@ module ofr_flow_in
       ready_q <= 1'b0;
       pin_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_select <= 1'b0;
+      last_beat <= 1'b0;
       head_valid <= 1'b0;
       done <= 1'b0;
       frame_err <= 1'b0;
@@ -203,6 +210,8 @@ module ofr_flow_in
       ready_q <= want_next & ~skid_valid_next;
       pin_valid <= pin_valid_next;
       skid_valid <= skid_valid_next;
+      skid_select <= skid_valid_next;
+      last_beat <= state_next == LOADING && (write ? second_last : last_beat);
       head_valid <= state_next == HOLDING;
       done <= write & last_beat;
       frame_err <= error;
@@ -223,8 +232,14 @@ module ofr_flow_in
   logic [2:0] column;
   logic       row_odd;
 
-  assign forward_next = state_next != SEEKING && beat_next < 11'(FORWARD_BEATS);
-  assign backward_next = state_next == LOADING && beat_next >= 11'(FORWARD_BEATS);
+  logic       forward_after;
+  logic       even_after;
+
+  // beat_next without its adder, so the enables do not wait for it
+  assign forward_after = write ? beat < 11'(FORWARD_BEATS - 1) : beat < 11'(FORWARD_BEATS);
+  assign even_after = write ? beat[0] : ~beat[0];
+  assign forward_next = state_next == HOLDING || (state_next == LOADING && forward_after);
+  assign backward_next = state_next == LOADING && !forward_after;
   assign row = beat[8:3];
   assign column = beat[2:0];
   assign row_odd = row[0];
@@ -242,8 +257,8 @@ module ofr_flow_in
       anchor_en_q <= 1'b0;
       back_en_q <= 1'b0;
     end else begin
-      low_en_q <= forward_next & ~beat_next[0];
-      high_en_q <= forward_next & beat_next[0];
+      low_en_q <= state_next == HOLDING || (state_next == LOADING && forward_after && even_after);
+      high_en_q <= state_next == LOADING && forward_after && !even_after;
       anchor_en_q <= forward_next;
       back_en_q <= backward_next;
     end
@@ -337,7 +352,6 @@ module ofr_flow_in
   logic [191:0] pixels;
   logic        two_words;
   logic [3:0]  back_word;
-  logic [2:0]  word_rotation;
 
   always_comb begin
     for (int i = 0; i < 8; i++)
@@ -351,13 +365,11 @@ module ofr_flow_in
     back_second_next = '0;
     two_words = 1'b0;
     back_word = '0;
-    word_rotation = '0;
     case (window_column)
       4'd0, 4'd5: begin
         back_first_next = pixels[119:0];
         residue_next = {24'b0, pixels[191:120]};
         back_word = window_column == 4'd0 ? 4'd0 : 4'd8;
-        word_rotation = window_column == 4'd0 ? 3'd0 : 3'd1;
       end
       4'd1, 4'd6: begin
         back_first_next = {pixels[47:0], residue[71:0]};
@@ -365,13 +377,11 @@ module ofr_flow_in
         residue_next = {72'b0, pixels[191:168]};
         two_words = 1'b1;
         back_word = window_column == 4'd1 ? 4'd1 : 4'd9;
-        word_rotation = window_column == 4'd1 ? 3'd2 : 3'd3;
       end
       4'd2, 4'd7: begin
         back_first_next = {pixels[95:0], residue[23:0]};
         residue_next = pixels[191:96];
         back_word = window_column == 4'd2 ? 4'd3 : 4'd11;
-        word_rotation = window_column == 4'd2 ? 3'd1 : 3'd2;
       end
       4'd3, 4'd8: begin
         back_first_next = {pixels[23:0], residue[95:0]};
@@ -379,7 +389,6 @@ module ofr_flow_in
         residue_next = {48'b0, pixels[191:144]};
         two_words = 1'b1;
         back_word = window_column == 4'd3 ? 4'd4 : 4'd12;
-        word_rotation = window_column == 4'd3 ? 3'd3 : 3'd4;
       end
       default: begin
         back_first_next = {pixels[71:0], residue[47:0]};
@@ -387,7 +396,6 @@ module ofr_flow_in
         residue_next = '0;
         two_words = 1'b1;
         back_word = window_column == 4'd4 ? 4'd6 : 4'd14;
-        word_rotation = window_column == 4'd4 ? 3'd2 : 3'd3;
       end
     endcase
   end
@@ -402,6 +410,30 @@ module ofr_flow_in
   logic backward_beat;
 
   assign backward_beat = beat >= 11'(FORWARD_BEATS);
+
+  // the bank of the first word, (window row + 2*word) mod 5, is kept one-hot and stepped with the column, so
+  // no modulo sits in the request path. The second word always lands two banks further on.
+  logic [BACK_BANKS-1:0] first_bank;
+  logic [BACK_BANKS-1:0] second_bank;
+
+  function automatic logic [BACK_BANKS-1:0] rotate(input logic [BACK_BANKS-1:0] bank, input int step);
+    for (int b = 0; b < BACK_BANKS; b++)
+      rotate[(b + step) % BACK_BANKS] = bank[b];
+  endfunction
+
+  assign second_bank = rotate(first_bank, 2);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || state_next != LOADING) begin
+      first_bank <= BACK_BANKS'(1);
+    end else if (write && backward_beat) begin
+      case (window_column)
+        4'd9: first_bank <= rotate(first_bank, 3);
+        4'd0, 4'd2, 4'd5, 4'd7: first_bank <= rotate(first_bank, 2);
+        default: first_bank <= rotate(first_bank, 4);
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n || state_next != LOADING) begin
@@ -434,16 +466,9 @@ module ofr_flow_in
   logic [BACK_BANKS*8-1:0] back_addr_q;
   logic [1:0]              anchor_bank_even;
   logic [1:0]              anchor_bank_odd;
-  logic [2:0]              first_bank;
-  logic [2:0]              second_bank;
-  logic [3:0]              rotation_sum;
 
   assign anchor_bank_even = row[1:0] + {1'b0, row_odd};
   assign anchor_bank_odd = row[1:0] + {1'b0, ~row_odd};
-
-  assign rotation_sum = 4'(window_row_mod) + 4'(word_rotation);
-  assign first_bank = rotation_sum >= 4'd5 ? 3'(rotation_sum - 4'd5) : rotation_sum[2:0];
-  assign second_bank = first_bank >= 3'd3 ? first_bank - 3'd3 : first_bank + 3'd2;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -462,11 +487,8 @@ module ofr_flow_in
           work_ce_q[{1'b1, row[1:0]}] <= 1'b1;
         end
       end
-      if (write && backward_beat) begin
-        back_ce_q[first_bank] <= 1'b1;
-        if (two_words)
-          back_ce_q[second_bank] <= 1'b1;
-      end
+      if (write && backward_beat)
+        back_ce_q <= first_bank | (two_words ? second_bank : '0);
     end
   end
 
@@ -478,13 +500,8 @@ module ofr_flow_in
     end
     if (write && backward_beat) begin
       for (int b = 0; b < BACK_BANKS; b++) begin
-        if (b == int'(first_bank)) begin
-          back_addr_q[8*b +: 8] <= {window_row_div, back_word};
-          back_second_q[b] <= 1'b0;
-        end else if (b == int'(second_bank)) begin
-          back_addr_q[8*b +: 8] <= {window_row_div, back_word + 4'd1};
-          back_second_q[b] <= 1'b1;
-        end
+        back_addr_q[8*b +: 8] <= {window_row_div, first_bank[b] ? back_word : back_word + 4'd1};
+        back_second_q[b] <= !first_bank[b];
       end
     end
   end

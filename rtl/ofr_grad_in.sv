@@ -45,6 +45,8 @@ module ofr_grad_in
   logic         pin_last;
   logic [8:0]   pin_user;
   logic         skid_valid;
+  // a copy of skid_valid that drives only the wide data mux, to keep that load off the framing path
+  logic         skid_select;
   logic [127:0] skid_data;
   logic         skid_last;
   logic [8:0]   skid_user;
@@ -76,20 +78,23 @@ module ofr_grad_in
   logic         front_last;
   logic         front_sof;
   logic [7:0]   front_tile;
+  logic         front_match;
 
   assign front_valid = skid_valid | pin_valid;
-  assign front_data = skid_valid ? skid_data : pin_data;
+  assign front_data = skid_select ? skid_data : pin_data;
   assign front_last = skid_valid ? skid_last : pin_last;
   assign front_sof = skid_valid ? skid_user[0] : pin_user[0];
   assign front_tile = skid_valid ? skid_user[8:1] : pin_user[8:1];
+  assign front_match = skid_valid ? skid_user[8:1] == head_tile : pin_user[8:1] == head_tile;
 
   // framing
   logic take;
   logic write;
   logic error;
   logic last_beat;
+  logic second_last;
 
-  assign last_beat = beat == 9'(GRAD_BEATS - 1);
+  assign second_last = beat == 9'(GRAD_BEATS - 2);
 
   always_comb begin
     state_next = state;
@@ -133,7 +138,7 @@ module ofr_grad_in
             state_next = HOLDING;
           end else begin
             take = 1'b1;
-            if (front_tile != head_tile || front_last != last_beat) begin
+            if (!front_match || front_last != last_beat) begin
               error = 1'b1;
               state_next = SEEKING;
             end else begin
@@ -185,6 +190,8 @@ module ofr_grad_in
       ready_q <= 1'b0;
       pin_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_select <= 1'b0;
+      last_beat <= 1'b0;
       head_valid <= 1'b0;
       done <= 1'b0;
       frame_err <= 1'b0;
@@ -194,6 +201,8 @@ module ofr_grad_in
       ready_q <= want_next & ~skid_valid_next;
       pin_valid <= pin_valid_next;
       skid_valid <= skid_valid_next;
+      skid_select <= skid_valid_next;
+      last_beat <= state_next == LOADING && (write ? second_last : last_beat);
       head_valid <= state_next == HOLDING;
       done <= write & last_beat;
       frame_err <= error;

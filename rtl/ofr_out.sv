@@ -42,6 +42,13 @@ module ofr_out
     logic       last;
   } tag_t;
 
+  typedef struct packed {
+    logic valid;
+    logic beat;
+    logic first;
+    logic last;
+  } arrival_t;
+
   logic       active_q;
   logic       reading_q;
   logic [7:0] tile_q;
@@ -49,8 +56,9 @@ module ofr_out
   logic [2:0] slot_q;
   tag_t       stage1;
   tag_t       stage2;
-  tag_t       stage3;
+  arrival_t   stage3;
   logic       issue;
+  logic       issue_beat;
 
   // buffer bookkeeping
   // the pin stage moves on the raw m_out_tready, and the rest of the unit learns of a transfer a cycle later
@@ -61,12 +69,15 @@ module ofr_out
   logic                    pop_pending;
   logic [COUNT_BITS-1:0]   count_q;
   logic [COUNT_BITS-1:0]   count;
+  logic                    buffered;
+  logic [COUNT_BITS-1:0]   reserved_q;
+  logic                    room;
   logic [POINTER_BITS-1:0] read_q;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_q;
+  logic [POINTER_BITS-1:0] write_next;
   logic                    push;
   logic                    available;
-  logic [COUNT_BITS-1:0]   in_flight;
   logic                    out_valid;
   logic                    out_last;
 
@@ -80,22 +91,21 @@ module ofr_out
 
   assign pop_pending = offer_empty_q | (offer_ready_q & ready_q);
   assign count = count_q - COUNT_BITS'(pop_pending);
+  assign buffered = count_q > COUNT_BITS'(1) || (count_q == COUNT_BITS'(1) && !pop_pending);
   assign read_pointer = advance(read_q, pop_pending);
-  assign push = stage3.valid && stage3.slot != 3'd0;
-  assign available = count != '0 || push;
+  assign write_next = advance(write_q, push);
+  assign push = stage3.beat;
+  assign available = buffered || push;
 
-  // reads producing a beat reserve room for it, in case tready stays low from now on
-  always_comb begin
-    in_flight = '0;
-    if (stage1.valid && stage1.slot != 3'd0)
-      in_flight = in_flight + 1'b1;
-    if (stage2.valid && stage2.slot != 3'd0)
-      in_flight = in_flight + 1'b1;
-    if (push)
-      in_flight = in_flight + 1'b1;
-  end
+  // every beat read and not yet popped holds a place, in case tready stays low from now on
+  logic                    below_q;
+  logic                    full_q;
+  logic [COUNT_BITS-1:0]   reserved_next;
 
-  assign issue = reading_q && (slot_q == 3'd0 || count + in_flight < COUNT_BITS'(BUFFER_BEATS));
+  assign reserved_next = reserved_q - COUNT_BITS'(pop_pending) + COUNT_BITS'(issue_beat);
+  assign room = below_q || (full_q && pop_pending);
+  assign issue = reading_q && (slot_q == 3'd0 || room);
+  assign issue_beat = issue && slot_q != 3'd0;
 
   // row walk, eight read slots a row
   always_ff @(posedge clk) begin
@@ -172,27 +182,56 @@ module ofr_out
     end else begin
       stage1 <= issued;
       stage2 <= stage1;
-      stage3 <= stage2;
+      stage3.valid <= stage2.valid;
+      stage3.beat <= stage2.valid && stage2.slot != 3'd0;
+      stage3.first <= stage2.first;
+      stage3.last <= stage2.last;
     end
   end
 
-  // returned words, grouped by the parity of the output pixel
+  // bank selects for the returning slot, decoded a cycle ahead
   // even output pixels have the colour row mod 2, whose anchor words always sit in an even bank
-  logic         row_odd;
-  logic [255:0] even_work;
-  logic [255:0] odd_work;
-  logic [127:0] even_anchor;
-  logic [127:0] odd_anchor;
-  logic [1:0]   even_anchor_bank;
-  logic [1:0]   odd_anchor_bank;
+  logic                  stage2_odd;
+  logic [WORK_BANKS-1:0] even_middle_q;
+  logic [WORK_BANKS-1:0] odd_middle_q;
+  logic [WORK_BANKS-1:0] even_edge_q;
+  logic [WORK_BANKS-1:0] odd_edge_q;
+  logic [ANCH_BANKS-1:0] even_anchor_q;
+  logic [ANCH_BANKS-1:0] odd_anchor_q;
+  logic                  hold_select_q;
 
-  assign row_odd = stage3.row[0];
-  assign even_anchor_bank = stage3.row + {1'b0, row_odd};
-  assign odd_anchor_bank = stage3.row + {1'b0, ~row_odd};
-  assign even_work = work_rd[WORK_BITS*{row_odd, stage3.row} +: WORK_BITS];
-  assign odd_work = work_rd[WORK_BITS*{~row_odd, stage3.row} +: WORK_BITS];
-  assign even_anchor = anch_rd[WIDE_BITS*even_anchor_bank +: WIDE_BITS];
-  assign odd_anchor = anch_rd[WIDE_BITS*odd_anchor_bank +: WIDE_BITS];
+  assign stage2_odd = stage2.row[0];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < WORK_BANKS; k++) begin
+      even_middle_q[k] <= k == int'({stage2_odd, stage2.row}) && stage2.slot[0];
+      odd_middle_q[k] <= k == int'({~stage2_odd, stage2.row}) && stage2.slot[0];
+      even_edge_q[k] <= k == int'({stage2_odd, stage2.row}) && !stage2.slot[0];
+      odd_edge_q[k] <= k == int'({~stage2_odd, stage2.row}) && !stage2.slot[0];
+    end
+    for (int k = 0; k < ANCH_BANKS; k++) begin
+      even_anchor_q[k] <= k == int'(2'(stage2.row + {1'b0, stage2_odd}));
+      odd_anchor_q[k] <= k == int'(2'(stage2.row + {1'b0, ~stage2_odd}));
+    end
+    hold_select_q <= !stage2.slot[0];
+  end
+
+  // selected slots of the returned words
+  function automatic logic [23:0] work_slot(input logic [WORK_BANKS-1:0] select, input int slot);
+    logic [23:0] flow;
+    flow = '0;
+    for (int k = 0; k < WORK_BANKS; k++)
+      flow = flow | ({24{select[k]}} & work_rd[WORK_BITS*k + 32*slot +: 24]);
+    return flow;
+  endfunction
+
+  function automatic logic [7:0] anchor_weight(input logic [ANCH_BANKS-1:0] select, input int slot);
+    logic [7:0] weight;
+    weight = '0;
+    for (int k = 0; k < ANCH_BANKS; k++)
+      weight = weight | ({8{select[k]}} & anch_rd[WIDE_BITS*k + 32*slot + 24 +: 8]);
+    return weight;
+  endfunction
 
   // tails kept for the next beat
   logic        work_hold_en_q;
@@ -225,17 +264,17 @@ module ofr_out
   );
 
   always_ff @(posedge anchor_hold_clk) begin
-    anchor_hold[7:0] <= even_anchor[32*2+24 +: 8];
-    anchor_hold[15:8] <= even_anchor[32*3+24 +: 8];
-    anchor_hold[23:16] <= odd_anchor[32*2+24 +: 8];
-    anchor_hold[31:24] <= odd_anchor[32*3+24 +: 8];
+    anchor_hold[7:0] <= anchor_weight(even_anchor_q, 2);
+    anchor_hold[15:8] <= anchor_weight(even_anchor_q, 3);
+    anchor_hold[23:16] <= anchor_weight(odd_anchor_q, 2);
+    anchor_hold[31:24] <= anchor_weight(odd_anchor_q, 3);
   end
 
   always_ff @(posedge work_hold_clk) begin
-    work_hold[23:0] <= even_work[32*6 +: 24];
-    work_hold[47:24] <= even_work[32*7 +: 24];
-    work_hold[71:48] <= odd_work[32*6 +: 24];
-    work_hold[95:72] <= odd_work[32*7 +: 24];
+    work_hold[23:0] <= work_slot(even_edge_q, 6);
+    work_hold[47:24] <= work_slot(even_edge_q, 7);
+    work_hold[71:48] <= work_slot(odd_edge_q, 6);
+    work_hold[95:72] <= work_slot(odd_edge_q, 7);
   end
 
   // beat assembly, beat = slot - 1
@@ -243,23 +282,21 @@ module ofr_out
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      logic [255:0] word;
-      logic [127:0] anchor;
-      logic [23:0]  flow;
-      logic [7:0]   weight;
-      word = j % 2 == 0 ? even_work : odd_work;
-      anchor = j % 2 == 0 ? even_anchor : odd_anchor;
-      if (stage3.slot[0])
-        flow = word[32*(2 + j/2) +: 24];
-      else if (j < 4)
-        flow = work_hold[48*(j%2) + 24*(j/2) +: 24];
-      else
-        flow = word[32*((j-4)/2) +: 24];
-      if (j < 4)
-        weight = anchor_hold[16*(j%2) + 8*(j/2) +: 8];
-      else
-        weight = anchor[32*((j-4)/2) + 24 +: 8];
-      formed[32*j +: 32] = {weight, flow};
+      if (j % 2 == 0) begin
+        formed[32*j +: 24] = work_slot(even_middle_q, 2 + j/2);
+        if (j < 4)
+          formed[32*j +: 24] = formed[32*j +: 24] | ({24{hold_select_q}} & work_hold[24*(j/2) +: 24]);
+        else
+          formed[32*j +: 24] = formed[32*j +: 24] | work_slot(even_edge_q, (j-4)/2);
+        formed[32*j + 24 +: 8] = j < 4 ? anchor_hold[8*(j/2) +: 8] : anchor_weight(even_anchor_q, (j-4)/2);
+      end else begin
+        formed[32*j +: 24] = work_slot(odd_middle_q, 2 + j/2);
+        if (j < 4)
+          formed[32*j +: 24] = formed[32*j +: 24] | ({24{hold_select_q}} & work_hold[48 + 24*(j/2) +: 24]);
+        else
+          formed[32*j +: 24] = formed[32*j +: 24] | work_slot(odd_edge_q, (j-4)/2);
+        formed[32*j + 24 +: 8] = j < 4 ? anchor_hold[16 + 8*(j/2) +: 8] : anchor_weight(odd_anchor_q, (j-4)/2);
+      end
     end
   end
 
@@ -267,9 +304,9 @@ module ofr_out
   logic [BUFFER_BEATS-1:0] entry_en_q;
   logic [BUFFER_BEATS-1:0] entry_clk;
   logic [257:0]            entry [BUFFER_BEATS];
-  logic [POINTER_BITS-1:0] write_next;
-
-  assign write_next = advance(write_q, push);
+  logic [BUFFER_BEATS-1:0] head_q;
+  logic [BUFFER_BEATS-1:0] after_head_q;
+  logic [BUFFER_BEATS-1:0] entry_select;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -281,6 +318,8 @@ module ofr_out
   end
 
   for (genvar k = 0; k < BUFFER_BEATS; k++) begin : g_entry
+    logic [257:0] data;
+
     ofr_clock_gate u_entry_gate (
       .clk(clk),
       .en(entry_en_q[k]),
@@ -288,8 +327,6 @@ module ofr_out
       .test_en(test_en),
       .gclk(entry_clk[k])
     );
-
-    logic [257:0] data;
 
     always_ff @(posedge entry_clk[k])
       data <= {stage3.last, stage3.first, formed};
@@ -303,6 +340,9 @@ module ofr_out
       offer_ready_q <= 1'b0;
       offer_empty_q <= 1'b0;
       count_q <= '0;
+      reserved_q <= '0;
+      below_q <= 1'b1;
+      full_q <= 1'b0;
       read_q <= '0;
       write_q <= '0;
     end else begin
@@ -310,20 +350,39 @@ module ofr_out
       offer_ready_q <= active_q & available;
       offer_empty_q <= active_q & available & ~out_valid;
       count_q <= count + COUNT_BITS'(push);
+      reserved_q <= reserved_next;
+      below_q <= reserved_next < COUNT_BITS'(BUFFER_BEATS);
+      full_q <= reserved_next == COUNT_BITS'(BUFFER_BEATS);
       read_q <= read_pointer;
       write_q <= write_next;
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BUFFER_BEATS; k++) begin
+      head_q[k] <= int'(read_pointer) == k;
+      after_head_q[k] <= int'(advance(read_pointer, 1'b1)) == k;
+    end
+  end
+
+  assign entry_select = pop_pending ? after_head_q : head_q;
 
   // pin stage
   // m_out_tready drives this gate enable unregistered, because the output must move on the very edge that
   // completes a transfer. It is the only load of the port besides ready_q.
   logic         out_en;
   logic         out_clk;
+  logic [257:0] buffer_head;
   logic [257:0] source;
 
+  always_comb begin
+    buffer_head = '0;
+    for (int k = 0; k < BUFFER_BEATS; k++)
+      buffer_head = buffer_head | ({258{entry_select[k]}} & entry[k]);
+  end
+
   assign out_en = active_q & (m_out_tready | ~out_valid);
-  assign source = count != '0 ? entry[read_pointer] : {stage3.last, stage3.first, formed};
+  assign source = buffered ? buffer_head : {stage3.last, stage3.first, formed};
 
   ofr_clock_gate u_out_gate (
     .clk(clk),
