@@ -330,15 +330,20 @@ module ofr_stream_in_tb;
     expected_tiles.push_back(t + 20);
     add_both(t + 21, WRONG_TILE_AT, 1000, GOOD, 0);
 
-    // core reset in the middle of a load
-    reset_tile_start = flow_beats.size();
-    add_both(t + 22, GOOD, 0, GOOD, 0);
+    // both streams fail at about the same beat, so the abort can meet the next head in either stream
+    add_both(t + 22, CUT_AT, 512, NO_LAST, 0);
     add_both(t + 23, GOOD, 0, GOOD, 0);
     expected_tiles.push_back(t + 23);
-    add_both(t + 24, GOOD, 0, GOOD, 0);
-    expected_tiles.push_back(t + 24);
 
-    expected_errors = 9;
+    // core reset in the middle of a load
+    reset_tile_start = flow_beats.size();
+    add_both(t + 24, GOOD, 0, GOOD, 0);
+    add_both(t + 25, GOOD, 0, GOOD, 0);
+    expected_tiles.push_back(t + 25);
+    add_both(t + 26, GOOD, 0, GOOD, 0);
+    expected_tiles.push_back(t + 26);
+
+    expected_errors = 10;
   endtask
 
   // sources
