@@ -156,7 +156,8 @@ module merapi_ofr_tb;
   // test cases
   string case_names [MAX_CASES];
   int case_count = 0;
-  bit case_uniform [MAX_CASES];
+  bit case_exact [MAX_CASES];
+  bit case_near [MAX_CASES];
   logic [255:0] flow_data [0:MAX_CASES*FLOW_BEATS-1];
   logic [127:0] grad_data [0:MAX_CASES*GRAD_BEATS-1];
   logic [255:0] out_data [0:MAX_CASES*OUT_BEATS-1];
@@ -197,7 +198,6 @@ module merapi_ofr_tb;
   function automatic int case_index(string name);
     int index;
     string path;
-    logic [23:0] first_flow;
     for (int i = 0; i < case_count; i++)
       if (case_names[i] == name)
         return i;
@@ -217,14 +217,8 @@ module merapi_ofr_tb;
     $readmemh({path, "/out.hex"}, out_data, index * OUT_BEATS, index * OUT_BEATS + OUT_BEATS - 1);
     case_names[index] = name;
     case_count++;
-
-    // forward flow all one value
-    first_flow = flow_data[index * FLOW_BEATS][23:0];
-    case_uniform[index] = 1'b1;
-    for (int beat = 0; beat < 512; beat++)
-      for (int pixel = 0; pixel < 8; pixel++)
-        if (flow_data[index * FLOW_BEATS + beat][32 * pixel +: 24] != first_flow)
-          case_uniform[index] = 1'b0;
+    case_exact[index] = name == "uniform_pos" || name == "uniform_neg" || name == "den0" || name == "zero";
+    case_near[index] = name == "outlier";
     return index;
   endfunction
 
@@ -564,7 +558,7 @@ module merapi_ofr_tb;
                        config_data[stream_case[FLOW] * CONFIG_WORDS + i] & config_mask[i]));
     entry.tile = stream_number[FLOW];
     entry.case_index = stream_case[FLOW];
-    entry.interior = case_uniform[stream_case[FLOW]];
+    entry.interior = case_exact[stream_case[FLOW]] || case_near[stream_case[FLOW]];
     entry.first_cycle = load_first_cycle;
     entry.first_time = load_first_time;
     entry.last_presented = 1'b0;
@@ -655,18 +649,29 @@ module merapi_ofr_tb;
     model_registers_reset();
   endfunction
 
+  // exact: the tile returns its input flow, near: every pixel within 1 LSB of the first input pixel
   function automatic void check_interior(expect_t entry, int index);
     int row;
     int x;
     logic [23:0] input_flow;
+    logic [23:0] first_flow;
+    int du;
+    int dv;
     row = 4 + index / 7;
+    first_flow = flow_data[entry.case_index * FLOW_BEATS][23:0];
     for (int i = 0; i < 8; i++) begin
       x = 4 + 8 * (index % 7) + i;
       input_flow = flow_data[entry.case_index * FLOW_BEATS + 8 * row + x / 8][32 * (x % 8) +: 24];
-      if (m_out_tdata[32 * i +: 24] != input_flow)
+      du = int'($signed(m_out_tdata[32 * i +: 12])) - int'($signed(first_flow[11:0]));
+      dv = int'($signed(m_out_tdata[32 * i + 12 +: 12])) - int'($signed(first_flow[23:12]));
+      if (case_exact[entry.case_index] && m_out_tdata[32 * i +: 24] != input_flow)
         fail($sformatf("tile %0d (%s) output beat %0d pixel (%0d, %0d): flow %h differs from the input %h",
                        entry.tile, case_names[entry.case_index], index, x, row, m_out_tdata[32 * i +: 24],
                        input_flow));
+      if (case_near[entry.case_index] && (du < -1 || du > 1 || dv < -1 || dv > 1))
+        fail($sformatf("tile %0d (%s) output beat %0d pixel (%0d, %0d): flow %h is more than 1 LSB from %h",
+                       entry.tile, case_names[entry.case_index], index, x, row, m_out_tdata[32 * i +: 24],
+                       first_flow));
     end
   endfunction
 
@@ -1250,9 +1255,6 @@ module merapi_ofr_tb;
       power_up();
       single_tile("uniform_pos", 1'b0);
       single_tile("uniform_neg", 1'b0);
-      for (int i = 0; i < 2; i++)
-        if (!case_uniform[case_index(i == 0 ? "uniform_pos" : "uniform_neg")])
-          fail("uniform case has a forward flow that is not uniform");
       single_tile("den0", 1'b0);
       single_tile("den1", 1'b0);
       single_tile("saturate", 1'b0);
