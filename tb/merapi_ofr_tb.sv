@@ -138,6 +138,8 @@ module merapi_ofr_tb;
   longint cycle = 0;
   longint pclk_cycle = 0;
   longint watchdog_limit = 0;
+  longint trace_from = 0;
+  longint trace_to = 0;
 
   function automatic void fail(string message);
     $error("cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
@@ -750,6 +752,11 @@ module merapi_ofr_tb;
     user[GRAD] = s_grad_tuser;
     last[FLOW] = s_flow_tlast;
     last[GRAD] = s_grad_tlast;
+    if (cycle >= trace_from && cycle < trace_to)
+      $display("cycle %0d: flow %b%b beat %0d user %h last %b, gradient %b%b beat %0d user %h last %b, out %b%b user %h last %b, states %0d %0d",
+               cycle, s_flow_tvalid, s_flow_tready, source_tag[FLOW].beat, s_flow_tuser, s_flow_tlast, s_grad_tvalid,
+               s_grad_tready, source_tag[GRAD].beat, s_grad_tuser, s_grad_tlast, m_out_tvalid, m_out_tready,
+               m_out_tuser, m_out_tlast, stream_state[FLOW], stream_state[GRAD]);
     for (int s = 0; s < 2; s++) begin
       tag[s] = source_tag[s];
       if (fire[s] && source_valid[s])
@@ -1813,6 +1820,8 @@ module merapi_ofr_tb;
       fired_tag[s] = '{-1, -1, -1};
     end
     void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name))
