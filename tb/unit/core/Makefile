@@ -1,0 +1,57 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/core
+LANES ?= 4
+THREADS ?= 2
+
+SOURCES := \
+	$(ROOT)/rtl/ofr_clock_gate.sv \
+	$(ROOT)/sim/ICGx1_ASAP7_75t_R.sv \
+	$(ROOT)/rtl/ofr_seq.sv \
+	$(ROOT)/rtl/ofr_gather.sv \
+	core_sram_model.sv
+
+# LANE=rtl runs the bench with ofr_lane in place of the behavioural lane
+ifeq ($(LANE),rtl)
+WORK := $(BUILD)/lanes$(LANES)_rtl
+SOURCES += $(ROOT)/rtl/ofr_edge_slice.sv $(ROOT)/rtl/ofr_lane.sv
+BENCH := $(WORK)/tb_core.sv
+else
+WORK := $(BUILD)/lanes$(LANES)
+SOURCES += core_lane_model.sv
+BENCH := tb_core.sv
+endif
+
+.PHONY: all run faults clean
+
+all: run
+
+$(BUILD)/config.hex: core_reference.py
+	python3 core_reference.py $(BUILD)
+
+# the package is copied with its LANES replaced, so that both sizes build from one source
+$(WORK)/ofr_pkg.sv: $(ROOT)/rtl/ofr_pkg.sv
+	mkdir -p $(WORK)
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $(LANES);/' $< > $@
+
+$(WORK)/tb_core.sv: tb_core.sv
+	mkdir -p $(WORK)
+	sed 's/core_lane_model u_lane/ofr_lane u_lane/' $< > $@
+
+$(WORK)/obj/Vtb_core: $(WORK)/ofr_pkg.sv $(SOURCES) $(BENCH)
+	verilator --binary --timing --assert -j $(THREADS) --top tb_core -Mdir $(WORK)/obj -o Vtb_core \
+		$(WORK)/ofr_pkg.sv $(abspath $(SOURCES) $(BENCH))
+
+run: $(WORK)/obj/Vtb_core $(BUILD)/config.hex
+	cd $(WORK) && ./obj/Vtb_core +data=$(BUILD) | tee run.log
+	grep -q "core testbench passed" $(WORK)/run.log
+
+# each fault run must fail, and fail at the expected check
+faults: $(WORK)/obj/Vtb_core $(BUILD)/config.hex
+	cd $(WORK) && ! ./obj/Vtb_core +data=$(BUILD) +inject=double > double.log 2>&1
+	grep -q "requests in one cycle" $(WORK)/double.log
+	cd $(WORK) && ! ./obj/Vtb_core +data=$(BUILD) +inject=late > late.log 2>&1
+	grep -q "write not .* cycles after its read" $(WORK)/late.log
+	@echo "both faults caught"
+
+clean:
+	rm -rf $(BUILD)
