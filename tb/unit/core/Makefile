@@ -25,7 +25,7 @@ endif
 
 all: run
 
-$(BUILD)/config.hex: core_reference.py
+$(BUILD)/config.hex: core_reference.py $(ROOT)/model/ofr_model.py
 	python3 core_reference.py $(BUILD)
 
 # the package is copied with its LANES replaced, so that both sizes build from one source

@@ -1,9 +1,15 @@
 #!/usr/bin/env python3
-"""Tiles and expected bank images for the core unit testbench."""
+"""Tiles for the core unit testbench, with their expected banks from the project reference model."""
 
 import argparse
 import pathlib
 import random
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
+import ofr_model  # noqa: E402
 
 TILE = 64
 OUTER = 3
@@ -23,71 +29,20 @@ def field(value, bits):
     return value & ((1 << bits) - 1)
 
 
-def grad_index(g):
-    return min(abs(g), 127) >> 3
-
-
-def edge_pass(tile, we, ws):
-    u, v, wd, ix, iy = tile["u"], tile["v"], tile["wd"], tile["ix"], tile["iy"]
-    for y in range(TILE):
-        for x in range(TILE):
-            east = 0
-            if x < TILE - 1:
-                du = u[y][x + 1] - u[y][x]
-                dv = v[y][x + 1] - v[y][x]
-                cut = du * du + dv * dv > EDGE_THR and wd[y][x] != 0 and wd[y][x + 1] != 0
-                east = 0 if cut else GRAD_TABLE[grad_index(ix[y][x])]
-            south = 0
-            if y < TILE - 1:
-                du = u[y + 1][x] - u[y][x]
-                dv = v[y + 1][x] - v[y][x]
-                cut = du * du + dv * dv > EDGE_THR and wd[y][x] != 0 and wd[y + 1][x] != 0
-                south = 0 if cut else GRAD_TABLE[grad_index(iy[y][x])]
-            we[y][x] = east
-            ws[y][x] = south
-
-
-def relax(tile, we, ws, color):
-    u, v, au, av, wd = tile["u"], tile["v"], tile["au"], tile["av"], tile["wd"]
-    for y in range(TILE):
-        for x in range(TILE):
-            if (x + y) % 2 != color:
-                continue
-            links = []
-            if y > 0:
-                links.append((ws[y - 1][x], u[y - 1][x], v[y - 1][x]))
-            if y < TILE - 1:
-                links.append((ws[y][x], u[y + 1][x], v[y + 1][x]))
-            if x > 0:
-                links.append((we[y][x - 1], u[y][x - 1], v[y][x - 1]))
-            if x < TILE - 1:
-                links.append((we[y][x], u[y][x + 1], v[y][x + 1]))
-            den = wd[y][x] + sum(link[0] for link in links)
-            if den == 0:
-                continue
-            r = (1 << 20) // den
-            terms = [(wd[y][x], au[y][x], av[y][x])] + links
-            for component, flow in ((0, u), (1, v)):
-                own = flow[y][x]
-                total = 0
-                for weight, qu, qv in terms:
-                    n = (weight * r) >> 3
-                    other = qu if component == 0 else qv
-                    total += (n * (other - own)) >> 13
-                t = (16 + K) * total
-                delta = (t + 128) >> 8 if t >= 0 else -((-t + 128) >> 8)
-                flow[y][x] = clamp(own + delta, -2048, 2047)
-
-
 def run(tile):
-    we = [[0] * TILE for _ in range(TILE)]
-    ws = [[0] * TILE for _ in range(TILE)]
+    config = ofr_model.Config(k=K, edge_thr=EDGE_THR, grad_table=tuple(GRAD_TABLE))
+    u = np.array(tile["u"], dtype=np.int64)
+    v = np.array(tile["v"], dtype=np.int64)
+    anchor_u = u.copy()
+    anchor_v = v.copy()
+    wd = np.array(tile["wd"], dtype=np.int64)
+    ix = np.array(tile["ix"], dtype=np.int64)
+    iy = np.array(tile["iy"], dtype=np.int64)
     for _ in range(OUTER):
-        edge_pass(tile, we, ws)
+        we, ws = ofr_model.edge_pass(u, v, wd, ix, iy, config)
         for _ in range(INNER):
-            relax(tile, we, ws, 0)
-            relax(tile, we, ws, 1)
-    return we, ws
+            u, v = ofr_model.sor_iteration(u, v, anchor_u, anchor_v, wd, we, ws, config.k)
+    return u.tolist(), v.tolist(), we.tolist(), ws.tolist()
 
 
 def work_image(u, v, we, ws):
@@ -196,9 +151,9 @@ def main():
         write_hex(f"{prefix}_grad.hex", grad_image(tile), 128)
         back = [[rng.getrandbits(120) for _ in range(256)] for _ in range(5)]
         write_hex(f"{prefix}_back.hex", back, 128)
-        we, ws = run(tile)
-        write_hex(f"{prefix}_expect.hex", work_image(tile["u"], tile["v"], we, ws), 256)
-        changed = sum(1 for y in range(TILE) for x in range(TILE) if tile["u"][y][x] != tile["au"][y][x])
+        u, v, we, ws = run(tile)
+        write_hex(f"{prefix}_expect.hex", work_image(u, v, we, ws), 256)
+        changed = sum(1 for y in range(TILE) for x in range(TILE) if u[y][x] != tile["au"][y][x])
         print(f"{prefix.name}: {kind}, {changed} of 4096 pixels moved in u")
 
 
