@@ -826,6 +826,8 @@ module merapi_ofr_tb;
   int apb_bound = APB_BOUND;
   int apb_worst = 0;
   real apb_done_time = 0.0;
+  int sweep_landed = 0;
+  int sweep_refused = 0;
 
   localparam int AT_FLOW_BEAT = 0;
   localparam int AFTER_LOAD = 1;
@@ -1547,6 +1549,10 @@ module merapi_ofr_tb;
         fail("APB read after a reset sweep step failed");
 
       // the write may count only when it completed without PSLVERR after the core left reset
+      if (data == value)
+        sweep_landed++;
+      else
+        sweep_refused++;
       if (!error && done_time > rise_time) begin
         if (data != value)
           fail($sformatf("core reset %s %0d clk cycles into a write: no PSLVERR, but BETA reads %h, not %h",
@@ -1563,7 +1569,6 @@ module merapi_ofr_tb;
 
     static task automatic test_apb_reset();
       int index;
-      tile_t first;
       logic [31:0] old_value;
       logic [31:0] new_value;
       logic [31:0] data;
@@ -1576,9 +1581,42 @@ module merapi_ofr_tb;
       watchdog_limit = 200000;
       index = case_index("random1");
       power_up();
-      configure(index);
+
+      // core reset stepped through a write, asserted and then released
+      steps = int'($ceil(pclk_period / clk_period));
+      step = 1;
+      void'($value$plusargs("step=%d", step));
+      for (int offset = -steps; offset < 13 * steps; offset += step)
+        reset_through_write(offset, 1'b0);
+      for (int offset = -3 * steps; offset < 10 * steps; offset += step)
+        reset_through_write(offset, 1'b1);
+      $display("core reset stepped through %0d writes: %0d took effect, %0d had none", sweep_landed + sweep_refused,
+               sweep_landed, sweep_refused);
+
+      // accesses while the core is in reset
+      core_reset_assert();
+      repeat (8) @(negedge pclk);
+      apb_bound = 2;
+      apb_access(1'b0, ADDR_ID, '0, '0, data, error, cycles, aborted);
+      if (!error)
+        fail("read of ID during a core reset completed without PSLVERR");
+      apb_access(1'b1, ADDR_SOR, 32'h5, 4'hF, data, error, cycles, aborted);
+      if (!error)
+        fail("write of SOR during a core reset completed without PSLVERR");
+      apb_access(1'b1, ADDR_CTRL, 32'h1, 4'hF, data, error, cycles, aborted);
+      if (!error)
+        fail("write of CTRL during a core reset completed without PSLVERR");
+      apb_access(1'b0, ADDR_STATUS, '0, '0, data, error, cycles, aborted);
+      if (!error)
+        fail("read of STATUS during a core reset completed without PSLVERR");
+      apb_bound = APB_BOUND;
+      core_reset_release(1'b1);
+      repeat (12) @(negedge pclk);
+      model_registers_reset();
+      check_registers(0);
 
       // APB reset during a write while tiles flow
+      configure(index);
       push_tile(make_tile(index));
       push_tile(make_tile(index));
       wait_loads(1, TILE_TIMEOUT);
@@ -1615,37 +1653,6 @@ module merapi_ofr_tb;
       apb_bound = APB_BOUND;
       wait_received(2, 2 * TILE_TIMEOUT);
       wait_idle(2000);
-      check_registers(0);
-
-      // core reset stepped through a write, asserted and then released
-      steps = int'($ceil(pclk_period / clk_period));
-      step = 1;
-      void'($value$plusargs("step=%d", step));
-      for (int offset = -steps; offset < 13 * steps; offset += step)
-        reset_through_write(offset, 1'b0);
-      for (int offset = -3 * steps; offset < 10 * steps; offset += step)
-        reset_through_write(offset, 1'b1);
-
-      // accesses while the core is in reset
-      core_reset_assert();
-      repeat (8) @(negedge pclk);
-      apb_bound = 2;
-      apb_access(1'b0, ADDR_ID, '0, '0, data, error, cycles, aborted);
-      if (!error)
-        fail("read of ID during a core reset completed without PSLVERR");
-      apb_access(1'b1, ADDR_SOR, 32'h5, 4'hF, data, error, cycles, aborted);
-      if (!error)
-        fail("write of SOR during a core reset completed without PSLVERR");
-      apb_access(1'b1, ADDR_CTRL, 32'h1, 4'hF, data, error, cycles, aborted);
-      if (!error)
-        fail("write of CTRL during a core reset completed without PSLVERR");
-      apb_access(1'b0, ADDR_STATUS, '0, '0, data, error, cycles, aborted);
-      if (!error)
-        fail("read of STATUS during a core reset completed without PSLVERR");
-      apb_bound = APB_BOUND;
-      core_reset_release(1'b1);
-      repeat (12) @(negedge pclk);
-      model_registers_reset();
       check_registers(0);
       finish_run();
     endtask
