@@ -167,6 +167,10 @@ module ofr_grad_in
   logic skid_valid_next;
   logic pin_valid_next;
   logic want_next;
+  logic accept;
+  logic head_queued;
+  logic tile_taken;
+  logic [9:0] received;
 
   assign take_skid = take & skid_valid;
   assign take_pin = take & ~skid_valid;
@@ -183,6 +187,25 @@ module ofr_grad_in
 
   assign want_next = (state_next == LOADING) || (state_next == SEEKING && seek);
 
+  // Ready falls at the edge that takes a first beat or the last beat of the tile, judged at the pins, because
+  // the registered ready would otherwise let one more beat in after a held head or a complete tile.
+  assign accept = ready_q & s_grad_tvalid;
+
+  always_comb begin
+    head_queued = (accept & s_grad_tuser[0]) | (pin_valid & ~take_pin & pin_user[0])
+                  | (skid_valid & ~take_skid & skid_user[0]);
+    tile_taken = state_next == LOADING
+                 && (received == 10'(GRAD_BEATS) || (accept && received == 10'(GRAD_BEATS - 1)));
+  end
+
+  // beats of the loading tile taken at the pins, the head included
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || state_next != LOADING)
+      received <= 10'(1);
+    else if (accept)
+      received <= received + 10'(1);
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       state <= SEEKING;
@@ -198,7 +221,7 @@ module ofr_grad_in
     end else begin
       state <= state_next;
       beat <= beat_next;
-      ready_q <= want_next & ~skid_valid_next;
+      ready_q <= want_next & ~skid_valid_next & ~head_queued & ~tile_taken;
       pin_valid <= pin_valid_next;
       skid_valid <= skid_valid_next;
       skid_select <= skid_valid_next;

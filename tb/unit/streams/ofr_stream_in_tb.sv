@@ -585,6 +585,10 @@ module ofr_stream_in_tb;
           end else if ((flow_done || flow_done_seen) && (grad_done || grad_done_seen)) begin
             accepted.push_back(load_tile);
             $display("tile %0d loaded in %0d cycles (load_go to last done)", load_tile, cycle - load_start);
+            checks++;
+            if (gap_percent == 0 && cycle - load_start > FLOW_BEATS + 2)
+              fail($sformatf("tile %0d: load took %0d cycles, one beat a cycle gives %0d", load_tile,
+                             cycle - load_start, FLOW_BEATS + 2));
             phase <= SEQ_BUSY;
             busy_left <= 41 + int'($urandom_range(40));
             check_pending <= 1'b1;
@@ -605,6 +609,95 @@ module ofr_stream_in_tb;
             phase <= SEQ_SEEK;
         end
       endcase
+    end
+  end
+
+  // framing seen at the pins: no beat after a head until it is paired or dropped, and none after the last
+  // beat of a tile until the streams seek again
+  typedef enum int {
+    PIN_SEEK,
+    PIN_HEAD,
+    PIN_LOAD,
+    PIN_DONE
+  } pin_state_t;
+
+  pin_state_t pin_state [2];
+  int         pin_count [2];
+  int         pin_tile [2];
+  bit         pin_head_last [2];
+
+  function automatic string stream_name(input int stream);
+    return stream == FLOW_STREAM ? "flow" : "gradient";
+  endfunction
+
+  task automatic pin_error();
+    for (int s = 0; s < 2; s++)
+      if (pin_state[s] != PIN_HEAD)
+        pin_state[s] = PIN_SEEK;
+  endtask
+
+  task automatic pin_beat(input int stream, input logic [8:0] user, input logic last);
+    int beats;
+    beats = stream == FLOW_STREAM ? FLOW_BEATS : GRAD_BEATS;
+    checks++;
+    case (pin_state[stream])
+      PIN_HEAD:
+        fail($sformatf("%s beat taken while a head is held", stream_name(stream)));
+      PIN_DONE:
+        fail($sformatf("%s beat taken after the tile was complete", stream_name(stream)));
+      PIN_LOAD: begin
+        if (user[0]) begin
+          pin_error();
+          pin_state[stream] = PIN_HEAD;
+          pin_head_last[stream] = last;
+        end else if (int'(user[8:1]) != pin_tile[stream] || last != (pin_count[stream] == beats - 1)) begin
+          pin_error();
+        end else begin
+          pin_count[stream]++;
+          if (pin_count[stream] == beats)
+            pin_state[stream] = PIN_DONE;
+        end
+      end
+      default:
+        if (user[0]) begin
+          pin_state[stream] = PIN_HEAD;
+          pin_head_last[stream] = last;
+        end
+    endcase
+    if (pin_state[stream] == PIN_HEAD && user[0])
+      pin_tile[stream] = int'(user[8:1]);
+  endtask
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      pin_state[FLOW_STREAM] = PIN_SEEK;
+      pin_state[GRAD_STREAM] = PIN_SEEK;
+    end else begin
+      if (s_flow_tvalid && s_flow_tready)
+        pin_beat(FLOW_STREAM, s_flow_tuser, s_flow_tlast);
+      if (s_grad_tvalid && s_grad_tready)
+        pin_beat(GRAD_STREAM, s_grad_tuser, s_grad_tlast);
+      if (flow_head_drop)
+        pin_state[FLOW_STREAM] = PIN_SEEK;
+      if (grad_head_drop)
+        pin_state[GRAD_STREAM] = PIN_SEEK;
+      if (load_go) begin
+        for (int s = 0; s < 2; s++) begin
+          checks++;
+          if (pin_state[s] != PIN_HEAD)
+            fail($sformatf("%s load starts without a head taken at the pins", stream_name(s)));
+          pin_state[s] = PIN_LOAD;
+          pin_count[s] = 1;
+        end
+        if (pin_head_last[FLOW_STREAM] || pin_head_last[GRAD_STREAM])
+          pin_error();
+      end
+      if (abort)
+        pin_error();
+      if (phase == SEQ_SEEK && pin_state[FLOW_STREAM] == PIN_DONE && pin_state[GRAD_STREAM] == PIN_DONE) begin
+        pin_state[FLOW_STREAM] = PIN_SEEK;
+        pin_state[GRAD_STREAM] = PIN_SEEK;
+      end
     end
   end
 
