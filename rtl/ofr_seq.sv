@@ -179,13 +179,16 @@ module ofr_seq
         end
       end
 
+      // The load phase lasts through the abort cycle, because an ingress unit still issues the bank write
+      // of a beat it took in the cycle before. A second framing error of the dropped tile is not counted.
       PHASE_LOAD: begin
-        if (flow_frame_err || grad_frame_err) begin
+        if (abort) begin
+          phase_d = PHASE_SEEK;
+        end else if (flow_frame_err || grad_frame_err) begin
           abort_d = 1'b1;
           frame_err_d = 1'b1;
           busy_d = 1'b0;
           hold_d = 2'd2;
-          phase_d = PHASE_SEEK;
         end else begin
           flow_loaded_d = flow_loaded_q || flow_done;
           grad_loaded_d = grad_loaded_q || grad_done;

@@ -623,11 +623,19 @@ module tb_core;
     flow_frame_err = 1'b1;
     @(negedge clk);
     flow_frame_err = 1'b0;
-    if (!abort || !frame_err || busy || phase != PHASE_SEEK)
+    if (!abort || !frame_err || busy)
       fail("framing error did not abort the load");
+    if (phase != PHASE_LOAD || seek)
+      fail("the load phase ended before the abort cycle");
+
+    // the other stream fails in the abort cycle, which is the same dropped tile
+    grad_frame_err = 1'b1;
     @(negedge clk);
+    grad_frame_err = 1'b0;
     if (abort || frame_err)
-      fail("abort is longer than one cycle");
+      fail("abort is longer than one cycle, or a second error of the dropped tile was counted");
+    if (phase != PHASE_SEEK || !seek)
+      fail("no seek after the abort cycle");
   endtask
 
   // deliberate faults, each expected to stop the run at one of the gather's checks

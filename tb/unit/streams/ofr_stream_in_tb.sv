@@ -403,7 +403,7 @@ module ofr_stream_in_tb;
   int         load_tile;
   int         load_start;
   int         busy_left;
-  int         grace;
+  logic       aborted;
   int         cycle;
   int         accepted[$];
   int         errors_seen;
@@ -463,7 +463,7 @@ module ofr_stream_in_tb;
         checks++;
         if (!fin_work_we[b])
           fail($sformatf("work bank %0d read by the flow ingress", b));
-        else if (!live && grace == 0)
+        else if (!live)
           fail($sformatf("work bank %0d written outside a load", b));
         else if (live) begin
           work_count[b][addr]++;
@@ -479,7 +479,7 @@ module ofr_stream_in_tb;
         checks++;
         if (!fin_anch_we[b])
           fail($sformatf("anchor bank %0d read by the flow ingress", b));
-        else if (!live && grace == 0)
+        else if (!live)
           fail($sformatf("anchor bank %0d written outside a load", b));
         else if (live) begin
           anch_count[b][addr]++;
@@ -495,7 +495,7 @@ module ofr_stream_in_tb;
         checks++;
         if (!fin_back_we[b])
           fail($sformatf("backward bank %0d read by the flow ingress", b));
-        else if (!live && grace == 0)
+        else if (!live)
           fail($sformatf("backward bank %0d written outside a load", b));
         else if (live) begin
           back_count[b][addr]++;
@@ -511,7 +511,7 @@ module ofr_stream_in_tb;
         checks++;
         if (!gin_grad_we[b])
           fail($sformatf("gradient bank %0d read by the gradient ingress", b));
-        else if (!live && grace == 0)
+        else if (!live)
           fail($sformatf("gradient bank %0d written outside a load", b));
         else if (live) begin
           grad_count[b][addr]++;
@@ -535,15 +535,13 @@ module ofr_stream_in_tb;
       flow_done_seen <= 1'b0;
       grad_done_seen <= 1'b0;
       check_pending <= 1'b0;
-      grace <= 0;
+      aborted <= 1'b0;
     end else begin
       checks++;
       if ($isunknown({s_flow_tready, s_grad_tready, flow_head_valid, grad_head_valid, flow_done, grad_done,
                       flow_frame_err, grad_frame_err, fin_work_ce, fin_anch_ce, fin_back_ce, gin_grad_ce}))
         fail("control output unknown");
       check_writes();
-      if (grace > 0)
-        grace <= grace - 1;
 
       // no transfer while the core computes
       if (phase == SEQ_BUSY && busy_left < 40 && (s_flow_tready || s_grad_tready))
@@ -575,13 +573,16 @@ module ofr_stream_in_tb;
           end
         end
 
+        // the load lasts through the abort cycle, and a framing error in that cycle is not counted
         SEQ_LOAD: begin
-          if (flow_frame_err || grad_frame_err) begin
-            abort <= 1'b1;
+          aborted <= 1'b0;
+          if (aborted) begin
             phase <= SEQ_SEEK;
-            errors_seen++;
-            grace <= 3;
             pulsed <= 1'b1;
+          end else if (flow_frame_err || grad_frame_err) begin
+            abort <= 1'b1;
+            aborted <= 1'b1;
+            errors_seen++;
           end else if ((flow_done || flow_done_seen) && (grad_done || grad_done_seen)) begin
             accepted.push_back(load_tile);
             $display("tile %0d loaded in %0d cycles (load_go to last done)", load_tile, cycle - load_start);
