@@ -367,6 +367,7 @@ module merapi_ofr
   ofr_gather u_gather (
     .clk(clk),
     .core_rst_n(core_rst_n),
+    .reset_port_n(rst_n),
     .test_en(test_en),
     .phase(phase),
     .engine_enable(engine_enable),

@@ -3,6 +3,8 @@ module ofr_gather
 (
   input  logic                                  clk,
   input  logic                                  core_rst_n,
+  // raw reset port, read only by the checks
+  input  logic                                  reset_port_n,
   input  logic                                  test_en,
 
   // schedule from the sequencer
@@ -1472,9 +1474,23 @@ module ofr_gather
       edge_expected = edge_expected || (target[EDGE_OUTPUT+1+m].valid && target[EDGE_OUTPUT+1+m].edge_pass);
   end
 
+  // The checks stay off until the reset port has been low at a clock edge, because the start state is
+  // undefined and the synchronised reset is itself random before then. The flag has an initial value, which
+  // only the checks see.
+  logic reset_seen;
+  logic check_enable;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!reset_port_n)
+      reset_seen <= 1'b1;
+
+  assign check_enable = reset_seen && reset_port_n && core_rst_n;
+
   // one access per bank and cycle, for the engine sources and for all requests at the owner mux
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (check_enable) begin
       for (int b = 0; b < WORK_BANKS; b++) begin
         assert ($countones(work_requests[b]) <= 1)
           else $error("work bank %0d: %b requests in one cycle", b, work_requests[b]);
@@ -1514,14 +1530,14 @@ module ofr_gather
   // Every engine write is sampled exactly the designed latency after the same word's read. $past is
   // nested so that no single delay is long.
   for (genvar b = 0; b < WORK_BANKS; b++) begin : latency_check
-    assert property (@(posedge clk) disable iff (!core_rst_n)
+    assert property (@(posedge clk) disable iff (!check_enable)
       (work_ce_q[b] && work_we_q[b] && sor_access_q)
       |-> ($past($past(work_own_q[b], SOR_WRITE_LATENCY / 2), SOR_WRITE_LATENCY - SOR_WRITE_LATENCY / 2)
            && $past($past(work_addr[b*WA +: WA], SOR_WRITE_LATENCY / 2), SOR_WRITE_LATENCY - SOR_WRITE_LATENCY / 2)
               == work_addr[b*WA +: WA]))
       else $error("work bank %0d: half-sweep write not %0d cycles after its read", b, SOR_WRITE_LATENCY);
 
-    assert property (@(posedge clk) disable iff (!core_rst_n)
+    assert property (@(posedge clk) disable iff (!check_enable)
       (work_ce_q[b] && work_we_q[b] && edge_access_q)
       |-> ($past($past(work_own_q[b], EDGE_WRITE_LATENCY / 2), EDGE_WRITE_LATENCY - EDGE_WRITE_LATENCY / 2)
            && $past($past(work_addr[b*WA +: WA], EDGE_WRITE_LATENCY / 2), EDGE_WRITE_LATENCY - EDGE_WRITE_LATENCY / 2)

@@ -5,6 +5,7 @@ THREADS ?= 2
 
 SOURCES := \
 	$(ROOT)/rtl/ofr_clock_gate.sv \
+	$(ROOT)/rtl/ofr_reset_sync.sv \
 	$(ROOT)/sim/ICGx1_ASAP7_75t_R.sv \
 	$(ROOT)/rtl/ofr_seq.sv \
 	$(ROOT)/rtl/ofr_gather.sv \
@@ -21,9 +22,9 @@ SOURCES += core_lane_model.sv
 BENCH := tb_core.sv
 endif
 
-.PHONY: all run faults clean
+.PHONY: all run random faults clean
 
-all: run
+all: run random
 
 $(BUILD)/config.hex: core_reference.py $(ROOT)/model/ofr_model.py
 	python3 core_reference.py $(BUILD)
@@ -44,6 +45,17 @@ $(WORK)/obj/Vtb_core: $(WORK)/ofr_pkg.sv $(SOURCES) $(BENCH)
 run: $(WORK)/obj/Vtb_core $(BUILD)/config.hex
 	cd $(WORK) && ./obj/Vtb_core +data=$(BUILD) | tee run.log
 	grep -q "core testbench passed" $(WORK)/run.log
+
+# random start states, with the core left unreset for a while before the reset
+SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13
+
+random: $(WORK)/obj/Vtb_core $(BUILD)/config.hex
+	cd $(WORK) && for seed in $(SEEDS); do \
+		./obj/Vtb_core +data=$(BUILD) +late_reset=300 +verilator+rand+reset+2 +verilator+seed+$$seed \
+			> random_$$seed.log 2>&1 && grep -q "core testbench passed" random_$$seed.log \
+			|| { echo "random start $$seed failed, see $(WORK)/random_$$seed.log"; exit 1; }; \
+	done
+	@echo "random starts passed: $(SEEDS)"
 
 # each fault run must fail, and fail at the expected check
 faults: $(WORK)/obj/Vtb_core $(BUILD)/config.hex

@@ -20,9 +20,18 @@ module tb_core;
   localparam int TILE_LIMIT = 25000;
 
   logic clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic rst_n = 1'b0;
+  logic core_rst_n;
+  logic checking = 1'b0;
 
   always #5 clk = ~clk;
+
+  ofr_reset_sync u_reset (
+    .clk(clk),
+    .rst_in_n(rst_n),
+    .test_mode(1'b0),
+    .rst_out_n(core_rst_n)
+  );
 
   // sequencer
   logic       seek;
@@ -192,6 +201,7 @@ module tb_core;
   ofr_gather u_gather (
     .clk(clk),
     .core_rst_n(core_rst_n),
+    .reset_port_n(rst_n),
     .test_en(1'b0),
     .phase(phase),
     .engine_enable(engine_enable),
@@ -390,7 +400,7 @@ module tb_core;
   logic [2:0] current_phase = PHASE_SEEK;
 
   always @(negedge clk) begin
-    if (core_rst_n) begin
+    if (checking && core_rst_n) begin
       if (phase != current_phase) begin
         run_phase.push_back(int'(current_phase));
         run_length.push_back(current_length);
@@ -403,7 +413,7 @@ module tb_core;
 
   // sequencer outputs that must agree at every cycle
   always @(negedge clk) begin
-    if (core_rst_n) begin
+    if (checking && core_rst_n) begin
       if (commit_apply != load_go)
         fail("commit_apply and load_go differ");
       if (seek != (phase == PHASE_SEEK))
@@ -665,14 +675,25 @@ module tb_core;
     int edge_runs;
     int sor_runs;
     int engine_cycles;
+    int late_reset;
     if (!$value$plusargs("data=%s", data_folder))
       data_folder = "build/core";
     $readmemh({data_folder, "/config.hex"}, config_words);
     $display("LANES %0d, word period %0d, edge step %0d", LANES, PERIOD, STEP);
 
-    core_rst_n = 1'b0;
+    // with late_reset the core first runs from its random start state, where no check may fire
+    if (!$value$plusargs("late_reset=%d", late_reset))
+      late_reset = 0;
+    if (late_reset > 0) begin
+      rst_n = 1'b1;
+      repeat (late_reset) @(negedge clk);
+    end
+    rst_n = 1'b0;
     repeat (8) @(negedge clk);
-    core_rst_n = 1'b1;
+    rst_n = 1'b1;
+    wait (core_rst_n);
+    @(negedge clk);
+    checking = 1'b1;
     @(negedge clk);
     if (phase != PHASE_SEEK || busy || sched_start || engine_enable)
       fail("state after reset");
