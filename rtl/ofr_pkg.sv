@@ -1,7 +1,7 @@
 package ofr_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int LANE_STAGES = 9;
   localparam int EDGE_STAGES = 3;
   localparam int EDGE_PIXELS = 2;
