@@ -198,8 +198,8 @@ Each input stream starts in seek after a reset. While seeking it accepts and dis
 until it receives a first beat, which it holds without accepting more. When both streams
 hold a first beat with the same tile number, the load begins and both streams deliver up to
 one beat a cycle. When the numbers differ, the stream holding the older number discards its
-first beat and seeks again. A number is older when the other number minus it, modulo 256,
-lies between 1 and 128. A stream whose tile is complete holds ``tready`` low until the other
+first beat and seeks again, which is not a framing error. A number is older when the other
+number minus it, modulo 256, lies between 1 and 128. A stream whose tile is complete holds ``tready`` low until the other
 stream has completed too.
 
 After the load the core computes the tile, and both inputs hold ``tready`` low until the
@@ -222,7 +222,9 @@ Each of the following ends the tile on that stream:
 
 The tile is then dropped without output, ``STATUS.FRAME_ERR`` is set, ``ERR_COUNT``
 increments, and both streams seek. The error is detected at the beat that ends the tile, so
-the other stream can be anywhere in the same tile or at its end.
+the other stream can be anywhere in the same tile or at its end. A stream may accept up to two
+more beats after the one in error before ``tready`` falls. They are discarded as beats of the
+seek, except a first beat, which is held.
 
 Registers
 ---------

@@ -203,7 +203,8 @@ Lane pipeline
 
 A lane is a slice of the eight-pixel working word. Lane l updates slots l, l + LANES and so
 on, so a word takes 8 / LANES cycles. LANES is 2 or 4, the divisors of eight in the accepted
-range, and was set from the first synthesis (see runs).
+range. It is 2, the count whose first synthesis came nearest the planned 80,000 cells (77,093
+cells against 106,330 at four lanes).
 
 The lane latency counts from the edge at which a working bank samples a word's read address
 to the edge at which it samples that word's write. The path is the bank's output register,
@@ -213,7 +214,8 @@ the first by 8 / LANES - 1 cycles, so the write comes 3 + C + 8 / LANES cycles a
 
 Black row y reads red row y + 1 three row slots after red row y + 1 was read (24 cycles at
 four lanes), so the write-back must come within 16 cycles to leave a margin of eight. With
-C = 9 the latency is 14 cycles at four lanes and 16 at two. The compute stages are:
+C = 9 the latency is 14 cycles at four lanes and 16 at two, so both lane counts keep the
+bound. The compute stages are:
 
 .. list-table::
    :header-rows: 1
@@ -222,17 +224,27 @@ C = 9 the latency is 14 cycles at four lanes and 16 at two. The compute stages a
    * - Stage
      - Work
    * - 1
-     - den, the thirteen-bit differences
-   * - 2 to 3
+     - den
+   * - 2
      - reciprocal table
+   * - 3
+     - normalized weights (8 x 21 products), thirteen-bit differences
    * - 4
-     - normalized weights n_i
-   * - 5 to 7
-     - 18 x 13 products, truncation to four fraction bits
+     - 18 x 13 products, split at bit 7 of the difference into two partial products
+   * - 5
+     - partial products joined and truncated to four fraction bits
+   * - 6
+     - five-term sum s
+   * - 7
+     - over-relaxation (16 + K) s
    * - 8
-     - sum s
+     - rounding and the add of f
    * - 9
-     - over-relaxation, rounding, saturation
+     - saturation
+
+The edge slice of each lane takes two pixels a cycle in three stages: the differences and the
+table weight, the 12 x 12 squares of the difference magnitudes, and the comparison of the
+energy with the threshold.
 
 Every stage register loads only when the stage before it holds a valid slot, through a clock
 gate enabled by that stage's valid bit, so an idle lane does not toggle.
@@ -242,43 +254,57 @@ Tile schedule
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Phase
-     - Cycles at four lanes
+     - Two lanes
+     - Four lanes
      - Rule
    * - load
-     - 1,312
+     - 1,314
+     - 1,314
      - one flow beat a cycle
    * - check
-     - about 4,130
+     - 4,118
+     - 4,118
      - one pixel a cycle
-   * - three edge passes
-     - about 1,600
-     - one row in eight cycles
-   * - fifteen inner iterations
-     - about 15,400
-     - 1,024 cycles each, one wavefront
+   * - edge pass, each of three
+     - 1,078
+     - 547
+     - one row in 16 or 8 cycles
+   * - five inner iterations, each of three
+     - 10,332
+     - 5,174
+     - 2,048 or 1,024 cycles each, one wavefront
    * - drain
-     - about 460
-     - about eight cycles a row
-   * - total
-     - about 22,900
-     - target 25,000
+     - 454
+     - 454
+     - eight cycles a row
+   * - tile, first input beat to last output beat
+     - 40,118
+     - 23,055
+     -
+
+The figures were measured in RTL simulation (bench runs ``straddle`` and ``workload``, and
+the unit testbenches for the phases). Two lanes are built, so a tile takes 40,118 cycles.
+The requirement of 25,000 cycles is stated for four lanes, and the sweep share scales
+inversely with the lane count, which gives about 40,400 cycles at two lanes. At 1.35 GHz two
+lanes deliver about 105 Mpx/s, which misses the 155 Mpx/s of the scope. Four lanes meet both
+figures but exceed the planned size (see the lane-count record in runs).
 
 Within a half-sweep the lanes walk the words of a row in order. Half-sweeps interleave by row:
 red row y + 2, then black row y, then red row y + 3, and so on, and each inner iteration
 follows the last in the same wavefront, so the five inner iterations of an outer iteration
-take 5 x 1,024 cycles plus a short tail. Each row slot is eight cycles at four lanes. Every
-read of a bank falls in the first cycle of a word period and every write-back in another
-cycle, so reads and writes never meet on a bank. The gather asserts one access per bank per
-cycle in every phase.
+take five periods of 64 row pairs plus a short tail. A row slot is 8 x 4 / LANES cycles. The
+neighbour words are read one cycle before the word's own read, and every write-back lands in
+the own-read cycle of a later word period, which no neighbour read uses, so reads and
+write-backs never meet on a bank. The gather asserts one access per bank per cycle in every
+phase, and that every write-back follows the read of its word by the designed latency.
 
 An edge pass reads row y + 1 (working words of both colours and their data weights) and the
-gradients of row y while it writes row y, so each row is read and written once.
-
-The sweep share of the cycle count scales inversely with LANES. At two lanes a tile takes
-about 40,000 cycles and misses the 155 Mpx/s of the scope.
+gradients of row y while it writes row y, so each row is read and written once. Only whether
+a data weight is zero matters to the edge pass, so the gather keeps one flag a pixel for three
+rows.
 
 Clocks
 ------
@@ -312,28 +338,32 @@ every other register resets synchronously from the second flop, where it needs a
 The design has no asynchronous clear, because ASAP7's scan flops have none and because a reset
 that asserts asynchronously reaches running logic untimed. The clocks must run during reset.
 
-The minimum length of ``rst_n`` follows from what it must clear:
+The minimum length of ``rst_n`` follows from what it must clear. Inside the core one edge of
+the synchronised reset is enough, because every gate is open in reset, and the outlier check
+registers its reset once more, so the core is clear four ``clk`` cycles after ``rst_n`` falls.
+The bridge sets the longer bound. It can raise a request for up to two ``pclk`` cycles after
+the core reset begins, before its own synchroniser shows the reset, and the core must still be
+in reset when that request arrives (two ``clk`` cycles of synchroniser and one of the
+detector), or it would serve a stale request once the reset ends. This needs the synchronised
+core reset low for about 12.2 ns, so ``rst_n`` low for about 13 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 30 30 40
 
-   * - Step
-     - ``clk`` cycles
-   * - synchroniser, assertion
-     - 2
-   * - gates open and registers reset (enable OR reset)
-     - 1
-   * - margin for the edge at which ``rst_n`` falls
-     - 1
-   * - bridge must see the core reset (two ``pclk`` flops, one full period sampled)
-     - 3 ``pclk`` cycles
+   * - Reset
+     - Minimum length
+     - Set by
+   * - ``rst_n``
+     - 3 ``pclk`` cycles and 8 ``clk`` cycles
+     - a request raised by the bridge as the reset begins (about 13 ns)
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - synchroniser (2), bridge registers (1), margin (1)
 
-``rst_n`` must therefore be low for at least 8 ``clk`` cycles and at least 3 ``pclk`` cycles.
-The ``pclk`` term makes sure that the bridge sees every core reset, because the core's request
-detector comes out of reset as having seen the request in flight, and the bridge must stop
-waiting for it. ``presetn`` must be low for at least 4 ``pclk`` cycles: two for the
-synchroniser, one for the bridge's registers and one margin.
+With the nominal clocks the ``rst_n`` bound is 15 ns, about 21 ``clk`` cycles. The APB unit
+testbench failed with ``rst_n`` held for 5.9 ns in every seed and for 10 ns in one of 30 seeds,
+and passed all 30 seeds at 12 and 13 ns. It passed with ``presetn`` held for one ``pclk`` cycle.
 
 A core reset alone drops the tile in progress, returns every register to its reset value, and
 leaves both input streams seeking a first beat. An APB reset alone resets only the bridge.
