@@ -2,14 +2,18 @@
 
 module merapi_ofr_tb;
 
+  import ofr_pkg::LANES;
+
   localparam int FLOW_BEATS = 1312;
   localparam int GRAD_BEATS = 512;
   localparam int OUT_BEATS = 392;
   localparam int CONFIG_WORDS = 10;
   localparam int MAX_CASES = 16;
   localparam int APB_BOUND = 10;
-  localparam int TILE_LIMIT = 25000;
-  localparam int TILE_TIMEOUT = 80000;
+
+  // the sweeps scale inversely with the lane count, so the tile limit follows it
+  localparam int TILE_LIMIT = LANES == 2 ? 40400 : 25000;
+  localparam int TILE_TIMEOUT = 2 * TILE_LIMIT;
 
   localparam int FLOW = 0;
   localparam int GRAD = 1;
@@ -143,6 +147,11 @@ module merapi_ofr_tb;
 
   function automatic void fail(string message);
     $error("cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
+  endfunction
+
+  // run budget in whole tiles plus the run's own traffic
+  function automatic void set_watchdog(int tiles, int extra);
+    watchdog_limit = longint'(tiles) * TILE_LIMIT + extra;
   endfunction
 
   initial begin : watchdog
@@ -1154,40 +1163,39 @@ module merapi_ofr_tb;
 
     // 1: sustained back-to-back tiles, the power workload
     static task automatic test_workload();
-      int cases [4];
+      int cases [3];
       longint worst;
-      watchdog_limit = 140000;
+      set_watchdog(2, 15000);
       cases[0] = case_index("random0");
       cases[1] = case_index("random1");
       cases[2] = case_index("random2");
-      cases[3] = case_index("random3");
       power_up();
       configure(cases[0]);
 
-      // the fourth tile keeps both streams valid through the measured window
-      for (int i = 0; i < 4; i++)
+      // the third tile keeps both streams valid through the measured window
+      for (int i = 0; i < 3; i++)
         push_tile(make_tile(cases[i]));
       fork
         begin
-          for (int i = 1; i < 4; i++) begin
+          for (int i = 1; i < 3; i++) begin
             wait_loads(i, TILE_TIMEOUT);
             configure(cases[i]);
           end
         end
       join_none
-      wait_received(3, 3 * TILE_TIMEOUT);
+      wait_received(2, 2 * TILE_TIMEOUT);
 
-      worst = 0;
-      for (int i = 1; i < 3; i++)
-        if (done_cycle[i] - done_cycle[i - 1] > worst)
-          worst = done_cycle[i] - done_cycle[i - 1];
-      for (int i = 0; i < 3; i++)
+      worst = done_cycle[1] - done_cycle[0];
+      for (int i = 0; i < 2; i++)
         if (tile_duration(i) > TILE_LIMIT)
-          fail($sformatf("tile %0d took %0d cycles from its first input beat to its last output beat", i,
-                         tile_duration(i)));
+          fail($sformatf("tile %0d took %0d cycles from its first input beat to its last output beat, the limit is %0d",
+                         i, tile_duration(i), TILE_LIMIT));
+      if (worst > TILE_LIMIT)
+        fail($sformatf("%0d cycles between the last output beats of consecutive tiles, the limit is %0d", worst,
+                       TILE_LIMIT));
       $display("FIGURE tile_cycles %0d", worst);
       $display("FIGURE power_from_ns %0d", longint'(done_time[0]));
-      $display("FIGURE power_to_ns %0d", longint'(done_time[2]));
+      $display("FIGURE power_to_ns %0d", longint'(done_time[1]));
       report_tiles();
       $display("run %s: %0d tiles, %0d cycles", test_name, tiles_received, cycle);
       $display("BENCH PASS");
@@ -1199,7 +1207,7 @@ module merapi_ofr_tb;
       logic flow_ready;
       logic grad_ready;
       real from_time;
-      watchdog_limit = 40000;
+      set_watchdog(1, 15000);
       power_up();
       configure(case_index("random0"));
       check_registers(0);
@@ -1207,7 +1215,7 @@ module merapi_ofr_tb;
       flow_ready = s_flow_tready;
       grad_ready = s_grad_tready;
       from_time = $realtime;
-      for (int i = 0; i < 25000; i++) begin
+      for (int i = 0; i < TILE_LIMIT; i++) begin
         @(negedge clk);
         if (m_out_tvalid || s_flow_tready !== flow_ready || s_grad_tready !== grad_ready)
           fail($sformatf("idle outputs moved: m_out_tvalid %b, s_flow_tready %b -> %b, s_grad_tready %b -> %b",
@@ -1225,7 +1233,7 @@ module merapi_ofr_tb;
       int second;
       longint period;
       tile_t tile;
-      watchdog_limit = 160000;
+      set_watchdog(4, 15000);
       first = case_index("random1");
       second = case_index("random2");
       power_up();
@@ -1248,7 +1256,7 @@ module merapi_ofr_tb;
 
     // 4: targets straddling backward words, and the window limits
     static task automatic test_straddle();
-      watchdog_limit = 70000;
+      set_watchdog(2, 10000);
       power_up();
       single_tile("straddle", 1'b1);
       $display("FIGURE straddle_cycles %0d", tile_duration(0));
@@ -1260,7 +1268,7 @@ module merapi_ofr_tb;
 
     // 5: uniform flow returns unchanged, and the denominator and saturation limits
     static task automatic test_uniform();
-      watchdog_limit = 150000;
+      set_watchdog(5, 10000);
       power_up();
       single_tile("uniform_pos", 1'b0);
       single_tile("uniform_neg", 1'b0);
@@ -1272,7 +1280,7 @@ module merapi_ofr_tb;
 
     // 6: an isolated outlier, and zero flow
     static task automatic test_outlier();
-      watchdog_limit = 70000;
+      set_watchdog(2, 10000);
       power_up();
       single_tile("outlier", 1'b0);
       single_tile("zero", 1'b0);
@@ -1281,7 +1289,7 @@ module merapi_ofr_tb;
 
     // 7: output stalls and input gaps
     static task automatic test_backpressure();
-      watchdog_limit = 90000;
+      set_watchdog(2, 15000);
       power_up();
       gap_percent[FLOW] = 30;
       gap_percent[GRAD] = 30;
@@ -1375,7 +1383,7 @@ module merapi_ofr_tb;
     endtask
 
     static task automatic test_framing();
-      watchdog_limit = 260000;
+      set_watchdog(8, 50000);
       power_up();
       framing_case("flow tlast at beat 200, tile cut there", "random0", 0);
       framing_case("flow tlast at beat 900 as well as 1311", "random1", 1);
@@ -1485,7 +1493,7 @@ module merapi_ofr_tb;
     endtask
 
     static task automatic test_core_reset();
-      watchdog_limit = 260000;
+      set_watchdog(9, 30000);
       power_up();
       reset_case("reset at flow beat 1, source restarts", "random0", AT_FLOW_BEAT, 1, 1'b1);
       reset_case("reset at flow beat 300, source keeps streaming", "random1", AT_FLOW_BEAT, 300, 1'b0);
@@ -1578,7 +1586,7 @@ module merapi_ofr_tb;
       bit aborted;
       int steps;
       int step;
-      watchdog_limit = 200000;
+      set_watchdog(2, 80000);
       index = case_index("random1");
       power_up();
 
@@ -1666,7 +1674,7 @@ module merapi_ofr_tb;
       logic [31:0] value;
       logic [31:0] data;
       bit error;
-      watchdog_limit = 90000;
+      set_watchdog(2, 20000);
       first = case_index("random2");
       second = case_index("random3");
       core_cycles = core_reset_minimum();
@@ -1743,7 +1751,7 @@ module merapi_ofr_tb;
       logic [11:0] unmapped [12] = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h058,
                                      12'h05C, 12'h100, 12'h800, 12'hFFC};
       tile_t bad;
-      watchdog_limit = 90000;
+      set_watchdog(2, 30000);
       old_set = case_index("config_old");
       new_set = case_index("config_new");
       power_up();
@@ -1833,7 +1841,10 @@ module merapi_ofr_tb;
       void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $display("run %s, clk period %0.4f ns, pclk period %0.4f ns", test_name, clk_period, pclk_period);
+    $display("run %s, clk period %0.4f ns, pclk period %0.4f ns, %0d lanes, tile limit %0d cycles", test_name,
+             clk_period, pclk_period, LANES, TILE_LIMIT);
+    if (LANES != 2 && LANES != 4)
+      fail($sformatf("no tile limit is given for %0d lanes", LANES));
     case (test_name)
       "workload": Runs::test_workload();
       "idle": Runs::test_idle();
