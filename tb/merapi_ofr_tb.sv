@@ -10,6 +10,7 @@ module merapi_ofr_tb;
   localparam int CONFIG_WORDS = 10;
   localparam int MAX_CASES = 16;
   localparam int APB_BOUND = 10;
+  localparam int SATURATING_ERRORS = 65540;
 
   // the sweeps scale inversely with the lane count, so the tile limit follows it
   localparam int TILE_LIMIT = LANES == 2 ? 40400 : 25000;
@@ -307,6 +308,10 @@ module merapi_ofr_tb;
   int next_tile = 0;
   bit junk_streams = 1'b0;
   bit junk_sof = 1'b0;
+  bit heads_only = 1'b0;
+  bit heads_only_held [2] = '{1'b0, 1'b0};
+  logic [7:0] heads_only_tile = '0;
+  bit quiet = 1'b0;
   bit junk_apb = 1'b0;
 
   // sink
@@ -393,6 +398,16 @@ module merapi_ofr_tb;
     // hold a beat until it is taken
     if (source_valid[stream] && !source_taken[stream])
       return;
+
+    // a head on every beat, so each load ends in a framing error at its second beat
+    if (heads_only || heads_only_held[stream]) begin
+      source_valid[stream] = heads_only;
+      source_taken[stream] = 1'b0;
+      heads_only_held[stream] = heads_only;
+      source_tag[stream] = '{-2, -1, 0};
+      drive_beat(stream, heads_only, '0, 1'b0, {heads_only_tile, heads_only});
+      return;
+    end
     if (source_valid[stream]) begin
       source_beat[stream]++;
       if (source_beat[stream] >= source_tile[stream].beats)
@@ -537,7 +552,8 @@ module merapi_ofr_tb;
     framing_errors++;
     stream_state[FLOW] = SEEK;
     stream_state[GRAD] = SEEK;
-    $display("framing error expected at cycle %0d: %s", cycle, reason);
+    if (!quiet)
+      $display("framing error expected at cycle %0d: %s", cycle, reason);
   endfunction
 
   function automatic void take_head(int stream, tag_t tag, int number, bit last);
@@ -626,8 +642,9 @@ module merapi_ofr_tb;
       older = ((stream_number[FLOW] - stream_number[GRAD]) & 255) >= 128 ? FLOW : GRAD;
       stream_state[older] = SEEK;
       heads_dropped++;
-      $display("head of tile %0d on the %s stream dropped at cycle %0d", stream_number[older], stream_name(older),
-               cycle);
+      if (!quiet)
+        $display("head of tile %0d on the %s stream dropped at cycle %0d", stream_number[older],
+                 stream_name(older), cycle);
       return;
     end
     loads_started++;
@@ -1670,6 +1687,7 @@ module merapi_ofr_tb;
       int first;
       int second;
       int core_cycles;
+      int count;
       real offset;
       logic [31:0] value;
       logic [31:0] data;
@@ -1724,6 +1742,32 @@ module merapi_ofr_tb;
       repeat (10) @(negedge pclk);
       check_registers(0);
 
+      // in test mode the core reset comes straight from its port, so both tready fall at the first edge
+      // Test mode is left while rst_n is still low, because its open clock gates let registers take any value.
+      junk_streams = 1'b1;
+      wait_cycles(10);
+      count = 0;
+      while (!(s_flow_tready && s_grad_tready) && count < 100) begin
+        @(negedge clk);
+        count++;
+      end
+      if (!(s_flow_tready && s_grad_tready))
+        fail("test mode: no cycle with both tready high while seeking");
+      test_mode = 1'b1;
+      rst_n = 1'b0;
+      @(negedge clk);
+      if (s_flow_tready || s_grad_tready)
+        fail($sformatf("test mode: s_flow_tready %b s_grad_tready %b one edge after rst_n fell", s_flow_tready,
+                       s_grad_tready));
+      repeat (core_cycles - 1) @(negedge clk);
+      test_mode = 1'b0;
+      wait_cycles(4);
+      core_reset_release(1'b1);
+      wait_cycles(20);
+      junk_streams = 1'b0;
+      repeat (10) @(negedge pclk);
+      check_registers(0);
+
       // APB reset alone at its minimum leaves the registers
       value = reset_value(WORD_BETA) ^ 32'h0012_3400;
       apb_write(ADDR_BETA, value, 4'hF, error);
@@ -1751,7 +1795,7 @@ module merapi_ofr_tb;
       logic [11:0] unmapped [12] = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h058,
                                      12'h05C, 12'h100, 12'h800, 12'hFFC};
       tile_t bad;
-      set_watchdog(2, 30000);
+      set_watchdog(2, 30000 + 9 * SATURATING_ERRORS);
       old_set = case_index("config_old");
       new_set = case_index("config_new");
       power_up();
@@ -1804,23 +1848,52 @@ module merapi_ofr_tb;
       check_registers(0);
 
       // framing errors raise FRAME_ERR and count, W1C honours the strobe
-      for (int i = 0; i < 3; i++) begin
+      // heads with tlast on each stream, then a gradient head at beat 2 that stays held
+      for (int i = 0; i < 2; i++) begin
         bad = make_tile(new_set);
         bad.beats = 1;
-        bad.stray_last = 0;
+        bad.stray_last = i == 0 ? 0 : -1;
         push(FLOW, bad);
-        bad.stray_last = -1;
+        bad.stray_last = i == 1 ? 0 : -1;
         push(GRAD, bad);
         wait_idle(2000);
       end
-      if (model_errors != 3)
-        fail($sformatf("bench: %0d framing errors in the model, 3 expected", model_errors));
+      bad = make_tile(new_set);
+      bad.beats = 4;
+      push(FLOW, bad);
+      bad.beats = 2;
+      push(GRAD, bad);
+      bad = make_tile(new_set);
+      bad.beats = 1;
+      push(GRAD, bad);
+      wait_idle(2000);
+      if (model_errors != 3 || stream_state[GRAD] != HEAD)
+        fail($sformatf("bench: %0d framing errors in the model, 3 expected, gradient stream state %0d",
+                       model_errors, stream_state[GRAD]));
       check_registers(0);
       apb_write(ADDR_STATUS, 32'h0000_0004, 4'h2, error);
       apb_check(ADDR_STATUS, 0);
       apb_write(ADDR_STATUS, 32'h0000_0004, 4'h1, error);
       apb_check(ADDR_STATUS, 0);
       apb_check(ADDR_ERR_COUNT, 0);
+      check_registers(0);
+
+      // ERR_COUNT saturates, then a core reset clears the load left open by the last heads
+      heads_only_tile = 8'(next_tile);
+      quiet = 1'b1;
+      heads_only = 1'b1;
+      while (framing_errors < SATURATING_ERRORS)
+        @(negedge clk);
+      heads_only = 1'b0;
+      wait_cycles(100);
+      quiet = 1'b0;
+      $display("%0d framing errors by heads on every beat, %0d loads started", framing_errors, loads_started);
+      check_registers(-1);
+      apb_write(ADDR_STATUS, 32'h0000_0004, 4'h1, error);
+      apb_check(ADDR_STATUS, -1);
+      apb_check(ADDR_ERR_COUNT, -1);
+      core_reset(core_reset_minimum(), 1'b1);
+      repeat (12) @(negedge pclk);
       check_registers(0);
       finish_run();
     endtask
