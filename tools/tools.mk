@@ -66,6 +66,8 @@ equiv: $(NETLIST)
 	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: [clk, pclk]" \
+	  "reset: {rst_n: 0, presetn: 0}" \
+	  "reset_cycles: 8" \
 	  "control_rule: off" \
 	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
@@ -92,15 +94,16 @@ place: $(NETLIST)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth $(addprefix do-,$(FLOORPLAN_STAGES)) do-2_floorplan do-2_floorplan.sdc
-	$(ORFS) $(addprefix do-,$(PLACE_STAGES)) do-3_place do-3_place.sdc
+	$(ORFS) $(addprefix do-,$(PLACE_STAGES)) do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-defs place-picture
 
 place-defs:
-	for stage in $(FLOORPLAN_STAGES) $(PLACE_STAGES); do \
+	for stage in $(FLOORPLAN_STAGES) $(PLACE_STAGES) 3_6_place_repair_timing; do \
 	  printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/$$stage.odb $(RESULTS)/$$stage.def > $(RESULTS)/$$stage.def.tcl; \
 	  echo $$stage; \
 	done | xargs -P 4 -I STAGE sh -c '$(LAYPNR) -exit -threads 1 $(RESULTS)/STAGE.def.tcl > $(RESULTS)/STAGE.def.log 2>&1 || { tail $(RESULTS)/STAGE.def.log; exit 1; }'
-	cp $(RESULTS)/3_5_place_dp.def $(RESULTS)/3_place.def
+	cp $(RESULTS)/3_6_place_repair_timing.def $(RESULTS)/3_place.def
 
 place-picture:
 	QT_QPA_PLATFORM=offscreen PLACE_DEF=$(RESULTS)/3_place.def PICTURE=$(BUILD)/placement.png \
