@@ -34,6 +34,7 @@ export NOTCH_HEIGHT = 0.40
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/pin_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
 export SCAN_CHAINS = 32
 export PLACE_DENSITY = 0.68
