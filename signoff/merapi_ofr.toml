@@ -52,12 +52,12 @@ reason = "test mode takes each reset straight from its port, which the tester ho
 # apb request and acknowledge
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req", "u_regs.ack", "u_core_reset.rst_out_n"]
+from = ["u_apb.req$*", "u_regs.ack$*", "u_core_reset.stage2$*"]
 modes = ["func"]
 reason = "four-phase request and acknowledge, and the core reset into the bridge, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_strb", "u_regs.ack_rdata", "u_regs.ack_err"]
+from = ["u_apb.req_write$*", "u_apb.req_addr*", "u_apb.req_wdata*", "u_apb.req_strb*", "u_regs.ack_rdata*", "u_regs.ack_err$*"]
 modes = ["func"]
 reason = "held stable while the request or the acknowledge is up, and read only after its synchronised edge"
