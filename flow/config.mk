@@ -23,6 +23,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(macro_libs)
 export PRE_FLOORPLAN_TCL = $(flow_dir)/outline.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
+# every macro is placed by script; a halo would only take rows from the channels
+export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(flow_dir)/taps.tcl
 export PDN_TCL = $(flow_dir)/pdn.tcl
 export POST_PDN_TCL = $(flow_dir)/pdn_trim.tcl

@@ -29,9 +29,11 @@ lassign [master_size fakeram_256x128] ::wide_width ::wide_height
 
 # the working field sits flush with the north edge, the anchor and gradient band flush with the south edge,
 # with one tapped channel between them
-# stacked macros step by whole rows
-set ::work_pitch [snap $::work_height $::row_height]
-set ::wide_pitch [snap $::wide_height $::row_height]
+# Macros stand on a grid of 2.16 um, the least common multiple of the row height and the M4 track pitch
+# (0.048 um), so that their M4 pins stay on tracks and the router can reach them. Stacked macros step by it.
+set ::macro_grid 2.160
+set ::work_pitch [snap $::work_height $::macro_grid]
+set ::wide_pitch [snap $::wide_height $::macro_grid]
 set ::field_height [expr {3 * $::work_pitch + $::work_height}]
 set ::backward_height [expr {2 * $::wide_pitch + $::wide_height}]
 
@@ -46,7 +48,7 @@ proc columns {die_width die_height} {
   set backward_east [snap [expr {$backward_west + $wide_width + $outlier_channel}] $site_width]
   set red [snap [expr {$backward_east + $wide_width}] $site_width]
   set black [snap [expr {$notch_x - $work_width}] $site_width floor]
-  set field_y [snap [expr {$die_height - $field_height}] $row_height floor]
+  set field_y [snap [expr {$die_height - $field_height}] $::macro_grid floor]
 
   # south band: the anchor pairs face the lane channel and their own, the gradient pair stands stacked
   # beside them with its pins toward the east edge

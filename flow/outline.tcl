@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
 # height from the taller of the two stacks, width from the utilization over the L
 set stack_height [expr {max($field_height + $wide_height + $edge_clearance, $backward_height + $edge_clearance,
   ($wide_pitch + $wide_height) / (1.0 - $::env(NOTCH_HEIGHT)))}]
-# The field is 693.3 rows tall, so on the row grid its top stays a fraction of a row below the edge.
-set field_y [snap [expr {$stack_height - $field_height}] $row_height]
+# The field is 701.3 rows tall, so on the row grid its top stays a fraction of a row below the edge.
+set field_y [snap [expr {$stack_height - $field_height}] $::macro_grid]
 set die_height [snap [expr {$field_y + $field_height}] $row_height]
 set l_share [expr {1.0 - $::env(NOTCH_WIDTH) * $::env(NOTCH_HEIGHT)}]
 set outline_area [expr {($cell_area + $macro_area) / $::env(TARGET_UTILIZATION)}]

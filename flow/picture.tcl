@@ -8,7 +8,7 @@ read_lef $platform/fakeram_256x128.lef
 read_def $::env(PLACE_DEF)
 
 # cells, macros and blockages; the supply grid would hide them
-save_image -resolution 0.4 \
+save_image -resolution 0.15 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE)

@@ -169,7 +169,7 @@ foreach chain $chains {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_$index]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [[$last_pclk findITerm CLK] getNet]
-      set previous [odb::dbNet_create $block scan_lockup_$index]
+      set previous [odb::dbNet_create $block scan_lockup_${index}_q]
       [$latch findITerm Q] connect $previous
       [$latch findITerm VDD] connect [$block findNet VDD]
       [$latch findITerm VSS] connect [$block findNet VSS]
