@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 results = "build/flow/orfs/results/asap7/merapi_ofr/base"
+final = "6_final"
 
 [files]
 synth = "build/flow/synth/merapi_ofr.v"
-def = "$results/6_final.def"
-gds = "$results/6_final.gds"
+def = "$results/$final.def"
+gds = "$results/$final.gds"
 
 [[mode]]
 name = "func"
