@@ -106,5 +106,6 @@ place-defs:
 	cp $(RESULTS)/3_6_place_repair_timing.def $(RESULTS)/3_place.def
 
 place-picture:
-	QT_QPA_PLATFORM=offscreen PLACE_DEF=$(RESULTS)/3_place.def PICTURE=$(BUILD)/placement.png \
+	QT_QPA_PLATFORM=offscreen PLACE_DEF=$(RESULTS)/3_place.def PICTURE=$(BUILD)/placement_full.png \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
+	convert $(BUILD)/placement_full.png -resize 700x -colors 64 $(BUILD)/placement.png
