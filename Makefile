@@ -9,7 +9,7 @@ PLACED_DEF = $(RESULTS)/3_place.def
 ci: tools function model synth equiv place check-place early check-floorplan
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
 
 model:
 	python3 model/test_model.py
