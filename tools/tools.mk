@@ -77,8 +77,8 @@ equiv: $(NETLIST)
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
 	  test $$status -eq 0 && exit 0; \
 	  echo "equivalence: eqcheck exit $$status, which is no pass"; \
-	  grep -q '^merapi_ofr:eqcheck_synth ' $(CURDIR)/signoff/pending || exit 1; \
-	  echo "equivalence: open, listed in signoff/pending as merapi_ofr:eqcheck_synth"
+	  grep -q '^eqcheck_synth ' $(CURDIR)/signoff/pending || exit 1; \
+	  echo "equivalence: open, listed in signoff/pending as eqcheck_synth"
 
 # layout, floorplan to placement
 ORFS_DIR := $(BUILD)/orfs
