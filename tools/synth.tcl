@@ -20,11 +20,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The reset synchroniser keeps its own border, so its test-mode bypass stays one multiplexer that case
+# analysis resolves, instead of merging into the gates that the synchronised reset drives.
+set_keep_hierarchy ofr_reset_sync
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/merapi_ofr.v
+write_netlist -flat $out_dir/merapi_ofr.v
 report_cell_usage > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 report_wns > $out_dir/wns.rpt
