@@ -7,6 +7,4 @@ foreach flavour {R L SL} {
 read_lef $platform/fakeram7_64x256.lef
 read_lef $platform/fakeram_256x128.lef
 read_def $::env(SCAN_DEF)
-
-# power pins and physical cells stay out, so the netlist simulates as logic
 write_verilog $::env(SCAN_NETLIST)
