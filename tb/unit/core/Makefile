@@ -1,6 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/core
-LANES ?= 4
+# the lane count of the package by default
+LANES ?= $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' $(ROOT)/rtl/ofr_pkg.sv)
 THREADS ?= 2
 
 SOURCES := \
@@ -45,6 +46,7 @@ $(WORK)/obj/Vtb_core: $(WORK)/ofr_pkg.sv $(SOURCES) $(BENCH)
 run: $(WORK)/obj/Vtb_core $(BUILD)/config.hex
 	cd $(WORK) && ./obj/Vtb_core +data=$(BUILD) | tee run.log
 	grep -q "core testbench passed" $(WORK)/run.log
+	python3 $(ROOT)/scripts/lane_latency.py $(WORK)/run.log
 
 # random start states, with the core left unreset for a while before the reset
 SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13
@@ -63,6 +65,7 @@ faults: $(WORK)/obj/Vtb_core $(BUILD)/config.hex
 	grep -q "requests in one cycle" $(WORK)/double.log
 	cd $(WORK) && ! ./obj/Vtb_core +data=$(BUILD) +inject=late > late.log 2>&1
 	grep -q "write not .* cycles after its read" $(WORK)/late.log
+	grep -q "written .* cycles after its read, the limit is" $(WORK)/late.log
 	@echo "both faults caught"
 
 clean:

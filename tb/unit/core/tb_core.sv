@@ -423,6 +423,100 @@ module tb_core;
     end
   end
 
+  // lane latency, bank read to write-back, at the memory pins
+  // An engine write is paired with the last read of its bank and address. In the edge and relaxation phases
+  // no other read of that word falls between the read for the lane and the write-back, so this is the latency
+  // that the requirement bounds. Index 0 counts the relaxation, 1 the edge pass.
+  localparam int RELAXATION = 0;
+  localparam int EDGE = 1;
+
+  longint cycle = 0;
+  longint last_read [WORK_BANKS][64];
+  int     write_latency_max [2] = '{0, 0};
+  int     writes_measured [2] = '{0, 0};
+  longint sor_entry [LANES][$];
+  longint edge_entry [LANES][$];
+  int     pipeline_max [2] = '{0, 0};
+  int     results_measured [2] = '{0, 0};
+
+  initial begin
+    for (int b = 0; b < WORK_BANKS; b++)
+      for (int a = 0; a < 64; a++)
+        last_read[b][a] = -1;
+  end
+
+  always @(negedge clk) begin
+    logic [WA-1:0] address;
+    int latency;
+    int kind;
+    cycle++;
+    if (checking && core_rst_n) begin
+      kind = (phase == PHASE_EDGE) ? EDGE : RELAXATION;
+      for (int b = 0; b < WORK_BANKS; b++) begin
+        address = work_addr[b*WA +: WA];
+        if (work_ce[b] && !work_we[b])
+          last_read[b][address] = cycle;
+        if (work_ce[b] && work_we[b] && (phase == PHASE_EDGE || phase == PHASE_SOR)) begin
+          latency = last_read[b][address] < 0 ? -1 : int'(cycle - last_read[b][address]);
+          writes_measured[kind]++;
+          if (latency < 0 || latency > MAX_LANE_LATENCY)
+            fail($sformatf("work bank %0d word %0d written %0d cycles after its read, the limit is %0d", b,
+                           address, latency, MAX_LANE_LATENCY));
+          if (latency > write_latency_max[kind])
+            write_latency_max[kind] = latency;
+        end
+      end
+
+      // lane ports, results in order of their inputs
+      for (int l = 0; l < LANES; l++) begin
+        if (sor_out_valid[l]) begin
+          if (sor_entry[l].size() == 0)
+            fail($sformatf("lane %0d: relaxation result with no input", l));
+          else begin
+            latency = int'(cycle - sor_entry[l].pop_front());
+            results_measured[RELAXATION]++;
+            if (latency > pipeline_max[RELAXATION])
+              pipeline_max[RELAXATION] = latency;
+          end
+        end
+        if (edge_out_valid[l]) begin
+          if (edge_entry[l].size() == 0)
+            fail($sformatf("lane %0d: edge result with no input", l));
+          else begin
+            latency = int'(cycle - edge_entry[l].pop_front());
+            results_measured[EDGE]++;
+            if (latency > pipeline_max[EDGE])
+              pipeline_max[EDGE] = latency;
+          end
+        end
+        if (sor_valid[l])
+          sor_entry[l].push_back(cycle);
+        if (edge_valid[l])
+          edge_entry[l].push_back(cycle);
+      end
+    end
+  end
+
+  task automatic report_latency();
+    int worst;
+    for (int l = 0; l < LANES; l++)
+      if (sor_entry[l].size() != 0 || edge_entry[l].size() != 0)
+        fail($sformatf("lane %0d: %0d relaxation and %0d edge inputs without a result", l, sor_entry[l].size(),
+                       edge_entry[l].size()));
+    if (writes_measured[RELAXATION] == 0 || writes_measured[EDGE] == 0)
+      fail("no engine write-back was measured");
+    worst = write_latency_max[RELAXATION] > write_latency_max[EDGE] ? write_latency_max[RELAXATION]
+                                                                      : write_latency_max[EDGE];
+    if (worst > MAX_LANE_LATENCY)
+      fail($sformatf("lane latency %0d cycles, the limit is %0d", worst, MAX_LANE_LATENCY));
+    $display("bank read to write-back: relaxation %0d cycles over %0d writes, edge pass %0d cycles over %0d writes",
+             write_latency_max[RELAXATION], writes_measured[RELAXATION], write_latency_max[EDGE],
+             writes_measured[EDGE]);
+    $display("lane input to result: relaxation %0d cycles over %0d results, edge pass %0d cycles over %0d results",
+             pipeline_max[RELAXATION], results_measured[RELAXATION], pipeline_max[EDGE], results_measured[EDGE]);
+    $display("lane_latency_max %0d cycles", worst);
+  endtask
+
   // pairing: each stream shows a head, the older one is dropped and replaced by the target
   task automatic pair_heads(input logic [7:0] flow_tile, input logic [7:0] grad_tile, input logic [7:0] target,
                             input int drops_expected);
@@ -740,6 +834,7 @@ module tb_core;
              PLANNED_LOAD + PLANNED_CHECK + PLANNED_DRAIN + engine_cycles);
     if (LANES == 4 && PLANNED_LOAD + PLANNED_CHECK + PLANNED_DRAIN + engine_cycles >= TILE_LIMIT)
       fail("tile estimate over the limit");
+    report_latency();
 
     if (errors != 0)
       $fatal(1, "core testbench: %0d errors", errors);
