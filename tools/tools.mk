@@ -9,6 +9,7 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 GATESYN := gatesyn
+SIMULATOR := poppy sim -nospecify --threads 3 --build-threads 3
 LAYPNR := $(shell command -v laypnr)
 EQCHECK := eqcheck
 
@@ -83,6 +84,7 @@ equiv: $(NETLIST)
 # layout, floorplan to placement
 ORFS_DIR := $(BUILD)/orfs
 RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/base
+REPORTS := $(ORFS_DIR)/reports/asap7/$(TOP)/base
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
@@ -112,3 +114,25 @@ place-picture:
 	QT_QPA_PLATFORM=offscreen PLACE_DEF=$(RESULTS)/3_place.def PICTURE=$(BUILD)/placement_full.png \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
 	convert $(BUILD)/placement_full.png -resize 700x -colors 64 $(BUILD)/placement.png
+
+# layout, clock tree to GDS, each stage from the database that the one before saved
+CTS_STAGES := 4_1_cts 4_cts
+ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell 5_route 5_route.sdc
+FINISH_STAGES := 6_1_fill 6_1_fill.sdc 6_final.sdc 6_report
+
+.PHONY: cts route finish
+cts:
+	$(ORFS) $(addprefix do-,$(CTS_STAGES))
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) stage-def STAGE=4_cts
+
+route:
+	$(ORFS) $(addprefix do-,$(ROUTE_STAGES))
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) stage-def STAGE=5_route
+
+finish:
+	$(ORFS) $(addprefix do-,$(FINISH_STAGES)) do-gds
+
+.PHONY: stage-def
+stage-def:
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/$(STAGE).odb $(RESULTS)/$(STAGE).def > $(RESULTS)/$(STAGE).def.tcl
+	$(LAYPNR) -exit -threads 1 $(RESULTS)/$(STAGE).def.tcl > $(RESULTS)/$(STAGE).def.log 2>&1 || { tail $(RESULTS)/$(STAGE).def.log; exit 1; }
