@@ -1414,8 +1414,9 @@ module merapi_ofr_tb;
     endtask
 
     // 9: core reset in each phase, each followed by a good tile
+    // length: 0 for a random length from the minimum up, released clear of pclk edges, else exactly that many cycles
 
-    static task automatic reset_case(string label, string name, int kind, int point, bit restart);
+    static task automatic reset_case(string label, string name, int kind, int point, bit restart, int length);
       int index;
       int received;
       int completed;
@@ -1474,11 +1475,11 @@ module merapi_ofr_tb;
       push_tile(good);
       if (restart)
         source_queue[FLOW][0].not_before = longint'(1) << 60;
-      low_cycles = $urandom_range(core_reset_minimum(), 3 * core_reset_minimum());
+      low_cycles = length > 0 ? length : $urandom_range(core_reset_minimum(), 3 * core_reset_minimum());
       repeat (low_cycles - 1) @(negedge clk);
 
       // release with a flow beat and an APB write in the first cycle after it
-      while (!clear_of_pclk($realtime + clk_period))
+      while (length == 0 && !clear_of_pclk($realtime + clk_period))
         @(negedge clk);
       if (restart)
         source_queue[FLOW][0].not_before = cycle + 1;
@@ -1510,15 +1511,26 @@ module merapi_ofr_tb;
     endtask
 
     static task automatic test_core_reset();
-      set_watchdog(9, 30000);
+      real nominal_period;
+      set_watchdog(12, 30000);
       power_up();
-      reset_case("reset at flow beat 1, source restarts", "random0", AT_FLOW_BEAT, 1, 1'b1);
-      reset_case("reset at flow beat 300, source keeps streaming", "random1", AT_FLOW_BEAT, 300, 1'b0);
-      reset_case("reset at flow beat 512, source restarts", "random2", AT_FLOW_BEAT, 512, 1'b1);
-      reset_case("reset at flow beat 1000, source keeps streaming", "random3", AT_FLOW_BEAT, 1000, 1'b0);
-      reset_case("reset during the check", "random0", AFTER_LOAD, 2000, 1'b1);
-      reset_case("reset during the SOR iterations", "random1", AFTER_LOAD, 9000, 1'b0);
-      reset_case("reset during the drain", "random2", AT_OUTPUT_BEAT, 150, 1'b1);
+      reset_case("reset at flow beat 1, source restarts", "random0", AT_FLOW_BEAT, 1, 1'b1, 0);
+      reset_case("reset at flow beat 300, source keeps streaming", "random1", AT_FLOW_BEAT, 300, 1'b0, 0);
+      reset_case("reset at flow beat 512, source restarts", "random2", AT_FLOW_BEAT, 512, 1'b1, 0);
+      reset_case("reset at flow beat 1000, source keeps streaming", "random3", AT_FLOW_BEAT, 1000, 1'b0, 0);
+      reset_case("reset during the check", "random0", AFTER_LOAD, 2000, 1'b1, 0);
+      reset_case("reset during the SOR iterations", "random1", AFTER_LOAD, 9000, 1'b0, 0);
+      reset_case("reset during the drain", "random2", AT_OUTPUT_BEAT, 150, 1'b1, 0);
+
+      // At a 2 ns clk the 8-cycle term of the minimum binds, which the nominal clocks never reach. The reset
+      // falls at two points two cycles apart, so that it meets both halves of the four-cycle word period.
+      nominal_period = clk_period;
+      clk_period = 2.0;
+      reset_case("reset of the minimum 8 cycles during the SOR iterations, clk at 2 ns", "random3", AFTER_LOAD, 9000,
+                 1'b0, core_reset_minimum());
+      reset_case("reset of the minimum 8 cycles two cycles later, clk at 2 ns", "random0", AFTER_LOAD, 9002, 1'b0,
+                 core_reset_minimum());
+      clk_period = nominal_period;
       if (cut_tiles == 0 || cut_beats < 150 || cut_beats >= OUT_BEATS)
         fail($sformatf("drain reset: %0d cut tiles, last cut after %0d beats", cut_tiles, cut_beats));
       finish_run();
