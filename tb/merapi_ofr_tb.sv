@@ -1523,7 +1523,7 @@ module merapi_ofr_tb;
       reset_case("reset during the drain", "random2", AT_OUTPUT_BEAT, 150, 1'b1, 0);
 
       // At a 2 ns clk the 8-cycle term of the minimum binds, which the nominal clocks never reach. The reset
-      // falls at two points two cycles apart, so that it meets both halves of the four-cycle word period.
+      // falls at two points two cycles apart, so that at two lanes it meets both halves of the word period.
       nominal_period = clk_period;
       clk_period = 2.0;
       reset_case("reset of the minimum 8 cycles during the SOR iterations, clk at 2 ns", "random3", AFTER_LOAD, 9000,
