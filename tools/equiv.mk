@@ -7,7 +7,7 @@ EQUIV_SYNTH_DIR = $(EQUIV_ROOT)/equiv
 EQUIV_FINAL_DIR = $(EQUIV_ROOT)/equiv_final
 EQUIV_THREADS := 4
 EQUIV_BUDGET_S := 600
-EQUIV_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
+EQUIV_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
   $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x128.lib
 FINAL_NETLIST ?= $(BUILD)/orfs/results/asap7/$(TOP)/base/6_final.v
 
