@@ -1,4 +1,5 @@
 # equivalence of the synthesized and the routed netlist with the RTL
+$(if $(NETLIST),,$(error tools/equiv.mk takes NETLIST and the tool names from tools/tools.mk, which must come first))
 
 # Each job runs in the real folder behind build, with its inputs one folder below, because eqcheck
 # refuses a path through a symbolic link and inputs in its working folder.
