@@ -337,6 +337,10 @@ Each reset is taken through two plain flops in its own domain, on assertion and 
 every other register resets synchronously from the second flop, where it needs a reset at all.
 The design has no asynchronous clear, because ASAP7's scan flops have none and because a reset
 that asserts asynchronously reaches running logic untimed. The clocks must run during reset.
+In test mode the second flop is bypassed by the port. The bypass is built from two kit cells
+(an inverter and an ``AO22``) that synthesis and layout keep as they are, so case analysis on
+``test_mode`` cuts the port off in functional mode. Merged into the logic behind it, the port
+reached every register of the core in the first routed netlist.
 
 The minimum length of ``rst_n`` follows from what it must clear. Inside the core one edge of
 the synchronised reset is enough, because every gate is open in reset, and the outlier check
@@ -373,8 +377,9 @@ Scan
 
 Scan uses 32 chains whose lengths differ by at most one flop. Flops are swapped for scan flops
 (``SDFH``) after the floorplan and stitched by placement after the first global placement. A
-chain passes from ``pclk`` flops to ``clk`` flops only through a lockup latch, and no chain
-ends on a synchroniser's first stage. In shift, ``clk`` and ``pclk`` run at 100 MHz,
+chain changes clock only through a lockup latch on the sending clock, and no chain ends on a
+synchroniser's first stage. A chain that holds ``pclk`` flops begins and ends on ``clk``
+flops, because the scan ports are timed against ``clk`` in functional mode. In shift, ``clk`` and ``pclk`` run at 100 MHz,
 ``scan_en`` and ``test_mode`` are high, every clock gate is open through its test enable, each
 synchronised reset is replaced by its port, and the SRAM wrappers hold ``ce_in`` low.
 

@@ -14,7 +14,22 @@ module ofr_reset_sync (
     stage2 <= stage1;
   end
 
-  // scan takes the reset straight from its port
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Scan takes the reset straight from its port. The selection is built from kit cells and kept through
+  // synthesis and layout, so that case analysis on test_mode cuts the port off in functional mode;
+  // merged into the logic behind it, the port would reach every register.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_invert (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(test_mode_n),
+    .B2(stage2),
+    .Y(rst_out_n)
+  );
 
 endmodule

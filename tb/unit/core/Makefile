@@ -8,6 +8,8 @@ SOURCES := \
 	$(ROOT)/rtl/ofr_clock_gate.sv \
 	$(ROOT)/rtl/ofr_reset_sync.sv \
 	$(ROOT)/sim/ICGx1_ASAP7_75t_R.sv \
+	$(ROOT)/sim/INVx1_ASAP7_75t_R.sv \
+	$(ROOT)/sim/AO22x1_ASAP7_75t_R.sv \
 	$(ROOT)/rtl/ofr_seq.sv \
 	$(ROOT)/rtl/ofr_gather.sv \
 	core_sram_model.sv
