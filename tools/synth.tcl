@@ -20,9 +20,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The reset synchroniser keeps its own border, so its test-mode bypass stays one multiplexer that case
-# analysis resolves, instead of merging into the gates that the synchronised reset drives.
-set_keep_hierarchy ofr_reset_sync
+# The reset synchronisers keep the kit cells of their test-mode bypass, so case analysis can resolve it,
+# instead of merging the reset port into the gates that the synchronised reset drives.
+set_dont_touch {u_core_reset u_apb_reset}
 
 read_sdc -read_dir /opt/signoff $sdc_file
 

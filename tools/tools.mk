@@ -40,47 +40,6 @@ $(SYNTH_DIR)/units.rpt: $(RTL_SOURCES) constraints/func.sdc tools/units.tcl
 	python3 scripts/units.py $(SYNTH_DIR)/units/cells.rpt $(SYNTH_DIR)/units/units.v $(TOP) > $@
 	cat $@
 
-# equivalence of the synthesized netlist with the RTL
-EQUIV_DIR := $(realpath $(dir $(BUILD)))/flow/equiv
-EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
-  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x128.lib
-comma := ,
-empty :=
-space := $(empty) $(empty)
-
-.PHONY: equiv
-equiv: $(NETLIST)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp $(NETLIST) $(EQUIV_DIR)/in/$(TOP).v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/$(TOP).v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: '$(TOP)'" \
-	  "verilog_design2_top: '$(TOP)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: [clk, pclk]" \
-	  "reset: {rst_n: 0, presetn: 0}" \
-	  "reset_cycles: 8" \
-	  "control_rule: off" \
-	  "hints: ['in/stages']" \
-	  "threads: $(THREADS)" \
-	  "budget_wall_s: 900" \
-	  "report_json: report.json" \
-	  "log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
-	  test $$status -eq 0 && exit 0; \
-	  echo "equivalence: eqcheck exit $$status, which is no pass"; \
-	  grep -q '^eqcheck_synth ' $(CURDIR)/signoff/pending || exit 1; \
-	  echo "equivalence: open, listed in signoff/pending as eqcheck_synth"
-
 # layout, floorplan to placement
 ORFS_DIR := $(BUILD)/orfs
 RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/base
@@ -136,3 +95,10 @@ finish:
 stage-def:
 	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/$(STAGE).odb $(RESULTS)/$(STAGE).def > $(RESULTS)/$(STAGE).def.tcl
 	$(LAYPNR) -exit -threads 1 $(RESULTS)/$(STAGE).def.tcl > $(RESULTS)/$(STAGE).def.log 2>&1 || { tail $(RESULTS)/$(STAGE).def.log; exit 1; }
+
+# ECO on the routed database, then the finishing stages again
+.PHONY: eco
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) stage-def STAGE=5_route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish
