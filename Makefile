@@ -1,12 +1,24 @@
 include tools/tools.mk
+include tools/equiv.mk
+include scan.mk
 
 SIGNOFF_CONFIG := signoff/merapi_ofr.toml
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: ci function model check-place early check-floorplan
+FINAL_DEF = $(RESULTS)/6_final.def
+FINAL_SPEF = $(RESULTS)/6_final.spef
+CORNERS := slow typical fast
+
+.PHONY: ci function model check-place early check-floorplan check-route clock-report layout signoff
 
 # the landing test
-ci: tools function model synth equiv place check-place early check-floorplan
+ci: tools function model synth equiv place check-place early check-floorplan cts route finish equiv-final check-route
+
+layout: place cts route finish
+
+# every result from a clean checkout, then the sign-off and the own checks
+signoff: function model synth equiv layout equiv-final check-place early check-floorplan check-route clock-report scan-sim
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
@@ -26,3 +38,17 @@ check-floorplan:
 	PLACED_DEF=$(PLACED_DEF) openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL|  channel)' $(BUILD)/check_floorplan.log; \
 	  tail -1 $(BUILD)/check_floorplan.log; exit $$status
+
+check-route:
+	LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) ROUTE_DRC=$(REPORTS)/5_route_drc.rpt \
+	  openroad -no_init -exit -threads $(THREADS) scripts/check_route.tcl > $(BUILD)/check_route.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|open|slack|worst|  [^ ])' $(BUILD)/check_route.log; \
+	  tail -1 $(BUILD)/check_route.log; exit $$status
+
+# clock tree figures at each corner, from the routed design
+clock-report:
+	status=0; for corner in $(CORNERS); do \
+	  LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) CORNER=$$corner openroad -no_init -exit -threads $(THREADS) \
+	    scripts/clock_report.tcl > $(BUILD)/clock_$$corner.log 2>&1 || status=1; \
+	  grep -vE '^\[|^$$|^read|^source' $(BUILD)/clock_$$corner.log; \
+	done; exit $$status

@@ -46,6 +46,15 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl
+export CLOCK_GATE_FANOUT = 48
+# Skew and register clock slew are bounded for the port budgets and the clock-pin slew limit.
+export CTS_ARGS = -buf_list "BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R" -max_skew 30 -max_slew 45 -sink_clustering_size 24 -sink_clustering_max_diameter 30
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
+# SRAM clocks in ps ahead of their input registers at the fast corner, margin over the 45 of the plan
+export SRAM_CLOCK_EARLY = 70
+export SRAM_CLOCK_STEP = 12
+export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
+export PCLK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10

@@ -67,3 +67,11 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::report "scan: $swapped flops swapped for their SDFH twins"
+
+# The reset synchronisers' test bypass keeps its cells, so that repairs never merge a reset port into the
+# logic behind it, where case analysis on test_mode could no longer cut it off.
+set bypass [get_cells {u_core_reset.u_bypass u_core_reset.u_test_invert u_apb_reset.u_bypass u_apb_reset.u_test_invert}]
+if {[llength $bypass] != 4} {
+  error "floorplan: expected the four cells of the reset bypass, found [llength $bypass]"
+}
+set_dont_touch $bypass

@@ -1,6 +1,211 @@
+# Each SRAM clock pin is fed from the free-running leaf nearest to it through a short chain of buffers,
+# timed so that the SRAM is clocked ahead of the registers that drive its inputs by at least 45 ps at the
+# fast corner (about twice that at the slow one). Hold at the SRAM inputs is then met by skew.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set early $::env(SRAM_CLOCK_EARLY)
+set step $::env(SRAM_CLOCK_STEP)
+set max_chain 6
+set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+
+proc is_tree_cell {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return NULL
+}
+
+# walk the tree below a root net through buffers only, so every net found carries the root's polarity and
+# no clock gate lies in between
+proc free_tree {root} {
+  set parent [dict create [$root getName] {}]
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set leaf 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {[is_tree_cell $inst]} {
+        set child [output_net $inst]
+        if {$child ne "NULL"} {
+          dict set parent [$child getName] [$net getName]
+          lappend queue $child
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return [list $parent $leaves]
+}
+
+proc driver_location {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [[$term getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+# registers that drive an SRAM's inputs, and their mean clock arrival
+proc input_registers_arrival {sram} {
+  set sum 0.0
+  set count 0
+  foreach start [get_fanin -to [get_pins "[$sram getName]/*" -filter "direction==input"] -startpoints_only -flat] {
+    set inst [get_cells -quiet -of_objects $start]
+    if {$inst eq ""} continue
+    set clock_pin [get_pins -quiet "[get_full_name $inst]/CLK"]
+    if {$clock_pin eq ""} continue
+    set arrival [get_property $clock_pin arrival_min_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    error "clock: no clocked register drives [$sram getName]"
+  }
+  return [expr {$sum / $count}]
+}
+
+# clock arrival at the driver of a tree net, or at the port
+proc net_arrival {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] arrival_min_rise]
+    }
+  }
+  return 0.0
+}
+
+set trees [dict create]
+estimate_parasitics -placement
+set count 0
+foreach {name root_name} $::sram_clock_pins {
+  if {![dict exists $trees $root_name]} {
+    dict set trees $root_name [free_tree [$block findNet $root_name]]
+  }
+  lassign [dict get $trees $root_name] parent leaves
+
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "clock: no pin shape for $name/clk"
+  }
+  set target [expr {[input_registers_arrival $sram] - $early}]
+
+  # the nearest leaf net of the free-running tree, by the place of its driver
+  set nearest {}
+  set best 0
+  foreach leaf $leaves {
+    set location [driver_location $leaf]
+    if {![llength $location]} continue
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest [$leaf getName]
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "clock: no buffered leaf on $root_name near $name"
+  }
+
+  # Climb from that leaf while one buffer would still come too late, then chain buffers beside the pin
+  # until the SRAM clock reaches the target, at most one step early.
+  set net [$block findNet $nearest]
+  while {[net_arrival $net] + $step > $target} {
+    set up [dict get $parent [$net getName]]
+    if {$up eq ""} break
+    set net [$block findNet $up]
+  }
+  set tap [$net getName]
+  set chain {}
+  while {1} {
+    set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_${count}_[llength $chain]"]
+    set buffer_net [odb::dbNet_create $block "sram_clock_${count}_[llength $chain]"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer
+    set net $buffer_net
+    $pin connect $net
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins "$name/clk"] arrival_min_rise]
+    if {$arrival >= $target - $step || [llength $chain] >= $max_chain} break
+    $pin disconnect
+  }
+  utl::report [format "clock: %s fed from %s through %d buffers, %.1f ps against a target of %.1f ps" \
+    $name $tap [llength $chain] $arrival $target]
+  incr count
+}
+# In shift the tester drives clk and pclk from one source, so the pclk tree, far smaller, is delayed at
+# its root to the mean arrival of the clk registers. Paths between the two domains then meet hold in
+# shift without padding, which the flow, timing only the functional mode, would not add.
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+set pclk_net [[$block findBTerm pclk] getNet]
+set loads [lmap term [$pclk_net getITerms] { if {[$term isInputSignal]} { set term } else { continue } }]
+set root_net [odb::dbNet_create $block pclk_delayed]
+$root_net setSigType CLOCK
+foreach term $loads {
+  $term disconnect
+  $term connect $root_net
+}
+set port_box [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+set delay_master [[ord::get_db] findMaster $::env(PCLK_DELAY_BUFFER)]
+set target [mean_register_arrival clk]
+set delay_buffers 0
+set driven $pclk_net
+while {$delay_buffers < 24} {
+  set buffer [odb::dbInst_create $block $delay_master "pclk_delay_buffer_$delay_buffers"]
+  [$buffer findITerm A] connect $driven
+  set driven [odb::dbNet_create $block "pclk_delay_$delay_buffers"]
+  $driven setSigType CLOCK
+  [$buffer findITerm Y] connect $driven
+  $buffer setLocation [$port_box xMin] [expr {[$port_box yMin] - 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  incr delay_buffers
+  foreach term $loads {
+    $term disconnect
+    $term connect $driven
+  }
+  estimate_parasitics -placement
+  if {[mean_register_arrival pclk] >= $target - $step} break
+}
+odb::dbNet_destroy $root_net
+utl::report [format "clock: pclk delayed by %d buffers, mean arrival %.1f ps against %.1f ps for clk" \
+  $delay_buffers [mean_register_arrival pclk] $target]
+
+source [file dirname [info script]]/scan_restitch.tcl
+global_connect
+
 # Port budgets count from the mean clock arrival, which exists only once the tree is built, so the
 # constraints are read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -1,0 +1,62 @@
+# Once the tree is built, each chain keeps its flops but is walked again with them grouped by clock leaf,
+# in the order in which the leaves first come up. A scan path then joins flops of one leaf almost
+# everywhere, so skew between leaves costs no hold padding on it.
+source [file dirname [info script]]/scan_lib.tcl
+
+set block [ord::get_db_block]
+set chains [dict create]
+set latches {}
+set file [open $::env(RESULTS_DIR)/scan_chains.txt]
+foreach line [split [read $file] "\n"] {
+  if {[llength $line] != 3} continue
+  lassign $line index kind name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "scan: $name of chain $index is missing"
+  }
+  if {$kind eq "flop"} {
+    dict lappend chains $index $inst
+  } else {
+    lappend latches $inst
+  }
+}
+close $file
+
+foreach latch $latches {
+  set net [[$latch findITerm Q] getNet]
+  odb::dbInst_destroy $latch
+  odb::dbNet_destroy $net
+}
+
+proc leaf_order {chain} {
+  set groups [dict create]
+  for {set i 0} {$i < [llength $chain]} {incr i} {
+    set inst [lindex $chain $i]
+    set unit [list $inst]
+    if {[is_first_stage $inst] && $i + 1 < [llength $chain]} {
+      lappend unit [lindex $chain [incr i]]
+    }
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] {*}$unit
+  }
+  concat {*}[dict values $groups]
+}
+
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set leaf_changes 0
+dict for {index chain} $chains {
+  foreach inst $chain {
+    [$inst findITerm SI] disconnect
+  }
+  set lines [stitch_chain $index [leaf_order $chain]]
+  puts $report [join $lines "\n"]
+  set last ""
+  foreach line $lines {
+    lassign $line index kind name
+    if {$kind ne "flop"} continue
+    set leaf [[[[$block findInst $name] findITerm CLK] getNet] getName]
+    if {$leaf ne $last} { incr leaf_changes }
+    set last $leaf
+  }
+}
+close $report
+utl::report "scan: chains walked again by clock leaf, [dict size $chains] chains with $leaf_changes changes of leaf"
