@@ -1,10 +1,10 @@
 source scripts/own/read_layout.tcl
 
-# the notch is the keep-out that reaches the north-east corner of the die
+# the notch is the keep-out, on a layer or for placement, that reaches the north-east corner of the die
 set die [$block getDieArea]
 set notch ""
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
+foreach keepout [concat [$block getObstructions] [$block getBlockages]] {
+  set box [$keepout getBBox]
   if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] && [$box xMin] > [$die xMin] && [$box yMin] > [$die yMin]} {
     set notch $box
   }
