@@ -51,7 +51,9 @@ Results
 -------
 
 The checks were run on the placed design of run ``place-2lane`` and on the first routed layout
-(``6_final.def`` with its extracted ``6_final.spef``). The reset simulation ran on the RTL of
+(``6_final.def`` with its extracted ``6_final.spef``). That layout was routed before the reset
+bypass cells were kept and before the clock tree was rebuilt with fewer hold buffers, so its
+area and clock power will move with the next route. The reset simulation ran on the RTL of
 this commit.
 
 .. list-table::
