@@ -58,3 +58,6 @@ export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
 export PCLK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(flow_dir)/port_nets.tcl

@@ -209,3 +209,4 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+source [file dirname [info script]]/port_nets.tcl

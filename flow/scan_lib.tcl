@@ -59,6 +59,7 @@ proc next_flop {net} {
   return NULL
 }
 
+# the net that a scan input drives, behind the input buffer where the flow has put one
 proc port_net {name} {
   set block [ord::get_db_block]
   set term [$block findBTerm $name]
@@ -69,6 +70,11 @@ proc port_net {name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
     $term connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[lindex $loads 0] getInst] findITerm Y]
+    set net [$net getNet]
   }
   return $net
 }
@@ -123,16 +129,23 @@ proc stitch_chain {index chain} {
     lappend lines "$index flop [$inst getName]"
   }
 
-  # the scan output leaves its tie, or its last flop, for the new last flop
+  # The scan output takes the new last flop: through its output buffer where the flow has put one,
+  # else directly, in place of its tie.
   set out_term [$block findBTerm scan_out\[$index\]]
-  set tie_net [$out_term getNet]
-  $out_term disconnect
-  $out_term connect $previous
-  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
-    set tie [driver $tie_net]
-    if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$tie getInst]
-      odb::dbNet_destroy $tie_net
+  set out_net [$out_term getNet]
+  set out_driver [driver $out_net]
+  if {$out_driver ne "NULL" && [regexp {^BUF} [[[$out_driver getInst] getMaster] getName]]} {
+    set buffer_input [[$out_driver getInst] findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+  } else {
+    $out_term disconnect
+    $out_term connect $previous
+    if {$out_net ne "NULL" && [llength [$out_net getITerms]] <= 1 && [llength [$out_net getBTerms]] == 0} {
+      if {$out_driver ne "NULL" && [string match TIE* [[[$out_driver getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$out_driver getInst]
+        odb::dbNet_destroy $out_net
+      }
     }
   }
   return $lines
