@@ -10,6 +10,9 @@ RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 GATESYN := gatesyn
 SIMULATOR := poppy sim -nospecify --threads 3 --build-threads 3
+SIMULATE := poppy sim --seed 1 --threads 3
+# activity of one scope between two times in ps
+SIMULATE_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeout $(4)
 LAYPNR := $(shell command -v laypnr)
 EQCHECK := eqcheck
 
