@@ -6,7 +6,7 @@ results = "build/flow/orfs/results/asap7/merapi_ofr/base"
 final = "6_final"
 
 [files]
-synth = "build/flow/synth/merapi_ofr.v"
+synth = "$results/1_2_yosys.v"
 def = "$results/$final.def"
 gds = "$results/$final.gds"
 
@@ -37,16 +37,21 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from pclk flops to clk flops"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word aligned, so the byte offset is ignored, and the bridge answers from its own registered ready without the access strobe"
+
 # resets
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a two-flop synchroniser in its own domain"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode takes each reset straight from its port, which the tester holds steady through the shift"
 
