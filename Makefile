@@ -10,7 +10,7 @@ FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_SPEF = $(RESULTS)/6_final.spef
 CORNERS := slow typical fast
 
-.PHONY: ci function model check-place early check-floorplan check-route clock-report layout signoff
+.PHONY: ci function model check-place early check-floorplan check-route clock-report layout signoff layout-picture
 
 # the landing test
 ci: tools function model synth equiv place check-place early check-floorplan cts route finish equiv-final check-route
@@ -53,3 +53,9 @@ clock-report:
 	    scripts/clock_report.tcl > $(BUILD)/clock_$$corner.log 2>&1 || status=1; \
 	  grep -vE '^\[|^$$|^read|^source' $(BUILD)/clock_$$corner.log; \
 	done; exit $$status
+
+# picture of the routed design for the record
+layout-picture:
+	QT_QPA_PLATFORM=offscreen PLACE_DEF=$(FINAL_DEF) PICTURE=$(BUILD)/layout_full.png \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/layout_picture.log 2>&1 || { tail $(BUILD)/layout_picture.log; exit 1; }
+	convert $(BUILD)/layout_full.png -resize 700x -colors 64 $(BUILD)/layout.png

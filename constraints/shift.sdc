@@ -40,6 +40,10 @@ set_input_delay {*}$clk_outside -min 0 $core_inputs
 set_output_delay {*}$clk_outside -max [expr {0.40 * $shift_period}] $core_outputs
 set_output_delay {*}$clk_outside -min 0 $core_outputs
 
+# In shift every flop takes its scan input and each reset comes through its bypass, which the tester holds
+# steady, so the reset ports have no hold check at the synchronisers' data inputs.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
 # apb ports
 set pclk_outside [at_mean_arrival pclk]
 set apb_inputs [get_ports {presetn apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb*}]

@@ -315,6 +315,22 @@ fast corner (about 90 ps at the slow corner). Hold at the SRAM inputs is then me
 the register-to-SRAM paths at the slow corner give up that much setup. Hold buffers remain
 allowed where the tree comes out short.
 
+The tree is built in these steps:
+
+1. The SRAM clock pins are taken off the clock, and every clock gate with more than 48 flops
+   is split into copies that share its clock, enable and test enable, one for each group of
+   nearby flops. Synthesis gives one gate to each enable, up to 776 flops behind one gate,
+   whose branch would otherwise need three levels of buffers after an early gate.
+2. The tree builder builds both trees with leaf clusters of at most 24 flops and 30 um.
+3. Each SRAM clock pin is fed from the nearest free-running leaf through a chain of buffers,
+   timed to clock the SRAM 70 ps ahead of its input registers at the fast corner. The margin
+   over 45 ps covers the change from placement estimates to routed wires.
+4. The ``pclk`` tree is delayed at its root to the mean arrival of the ``clk`` registers. In
+   shift both clocks come from one tester source, and paths between the domains must then
+   meet hold without padding.
+5. Each scan chain is walked again with its flops grouped by clock leaf, so that a scan path
+   joins flops of one leaf almost everywhere and skew between leaves costs no hold padding.
+
 Only the APB bridge runs on ``pclk``. A request crosses to ``clk`` by a four-phase request
 and acknowledge handshake with two-flop synchronisers each way. Address, write data and
 strobes are held stable while the request is high, and read data and the error flag while the

@@ -200,6 +200,7 @@ utl::report [format "clock: pclk delayed by %d buffers, mean arrival %.1f ps aga
   $delay_buffers [mean_register_arrival pclk] $target]
 
 source [file dirname [info script]]/scan_restitch.tcl
+source [file dirname [info script]]/port_buffers.tcl
 global_connect
 
 # Port budgets count from the mean clock arrival, which exists only once the tree is built, so the

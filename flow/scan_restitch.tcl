@@ -60,3 +60,37 @@ dict for {index chain} $chains {
 }
 close $report
 utl::report "scan: chains walked again by clock leaf, [dict size $chains] chains with $leaf_changes changes of leaf"
+
+# Repeaters that served the old order, behind a removed lockup latch or ahead of nothing, go.
+proc drives_nothing {net} {
+  expr {$net eq "NULL" || ([llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0)}
+}
+proc driven_by_nothing {net} {
+  if {$net eq "NULL"} { return 1 }
+  if {[llength [$net getBTerms]]} { return 0 }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return 0 }
+  }
+  return 1
+}
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {$out_net ne "NULL" && [$out_net getSigType] eq "CLOCK"} continue
+    if {![driven_by_nothing $in_net] && ![drives_nothing $out_net]} continue
+    odb::dbInst_destroy $inst
+    foreach net [list $in_net $out_net] {
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr removed
+    set found 1
+  }
+}
+utl::report "scan: $removed repeaters of the old order removed"
