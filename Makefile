@@ -10,7 +10,7 @@ FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_SPEF = $(RESULTS)/6_final.spef
 CORNERS := slow typical fast
 
-.PHONY: ci function model check-place early check-floorplan check-route clock-report layout signoff layout-picture
+.PHONY: ci function model check-place early check-floorplan check-route clock-report layout signoff layout-picture lane-latency
 
 # the landing test
 ci: tools function model synth equiv place check-place early check-floorplan cts route finish equiv-final check-route
@@ -18,8 +18,16 @@ ci: tools function model synth equiv place check-place early check-floorplan cts
 layout: place cts route finish
 
 # every result from a clean checkout, then the sign-off and the own checks
-signoff: function model synth equiv layout equiv-final check-place early check-floorplan check-route clock-report scan-sim
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# every check runs, and the target fails at the end if any failed
+SIGNOFF_CHECKS := function model equiv equiv-final check-place early check-floorplan check-route clock-report scan-sim \
+  lane-latency own-checks
+signoff: synth layout
+	status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	exit $$status
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
@@ -59,3 +67,7 @@ layout-picture:
 	QT_QPA_PLATFORM=offscreen PLACE_DEF=$(FINAL_DEF) PICTURE=$(BUILD)/layout_full.png \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/layout_picture.log 2>&1 || { tail $(BUILD)/layout_picture.log; exit 1; }
 	convert $(BUILD)/layout_full.png -resize 700x -colors 64 $(BUILD)/layout.png
+
+# lane latency from the core testbench's assertion
+lane-latency:
+	$(MAKE) --no-print-directory -C tb/unit/core run
