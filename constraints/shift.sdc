@@ -41,7 +41,9 @@ set_output_delay {*}$clk_outside -max [expr {0.40 * $shift_period}] $core_output
 set_output_delay {*}$clk_outside -min 0 $core_outputs
 
 # In shift every flop takes its scan input and each reset comes through its bypass, which the tester holds
-# steady, so the reset ports have no hold check at the synchronisers' data inputs.
+# steady, so the reset ports keep a bound of one shift period and no hold check at the synchronisers' data
+# inputs.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # apb ports
