@@ -177,6 +177,12 @@ The clock report of ``route-5`` (``make clock-report``, flow parasitics) gives a
 227 to 331 ps at the fast corner (436 to 558 ps at the slow one), SRAMs clocked 43.8 to 88.2 ps
 ahead of their input registers at the fast corner (``g_work[0]`` under the 45 ps of the plan),
 and a worst hold slack of 19.6 ps at the SRAM write-data pins at the fast corner. The scan shift
-simulation of the routed netlist passed all 32 chains. Not done in this pass: a floorplan change
+simulation of the routed netlist passed all 32 chains. The own checks on ``route-5`` gave 65.3 %
+utilization of the L (against 62 %), 95.9 % of flops behind clock gates, 13.7 % SLVT cells, and
+standard-cell power at idle and at 40 % load of 29.4 % and 57.9 % of sustained (against 15 % and
+52 %; 23.4 % and 54.3 % on ``route-1``), where the clock network takes 7.0 of 10.1 mW at idle.
+The proof of the routed netlist against the RTL (``make equiv-final``), which passed on
+``route-1`` in 24 s, ended with no answer after 600 s on ``route-5``, with 18,555 registers
+left without a partner; the cause was not found. Not done in this pass: a floorplan change
 for the channel, and an ECO round on the routed database (the stage exists as ``make eco`` and
 has not been run).
