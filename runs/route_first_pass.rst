@@ -170,8 +170,9 @@ both netlists, coverage, the SDC and the exceptions. It left open:
     fail port_hold: 2 ports are timed against a clock for setup, with hold cut: presetn, rst_n
     fail registers: 257 of 21540 registers' next states differ from the RTL: g_lane[0].u_lane.u_edge.in_east[0] ...
 
-The shift constraints now bound the reset ports with a maximum delay of one shift period; that
-change was made after the run and has not been judged by a whole sign-off.
+The shift constraints now bound the reset ports with a maximum delay of one shift period. A
+partial sign-off of ``route-5`` with the new constraints (``--only constrained,sdc,exceptions``)
+passed all three checks; no whole sign-off has been run with them.
 
 The clock report of ``route-5`` (``make clock-report``, flow parasitics) gives a ``clk`` tree of
 227 to 331 ps at the fast corner (436 to 558 ps at the slow one), SRAMs clocked 43.8 to 88.2 ps
