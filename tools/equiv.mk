@@ -61,7 +61,7 @@ endef
 equiv: $(NETLIST)
 	$(call equiv_reference,$(EQUIV_SYNTH_DIR))
 	cp $(NETLIST) $(EQUIV_SYNTH_DIR)/in/$(TOP).v
-	$(call equiv_run,$(EQUIV_SYNTH_DIR),eqcheck_synth)
+	$(call equiv_run,$(EQUIV_SYNTH_DIR),proof_synth)
 
 # Scan is held off by its constants. The scan outputs leave the reference and the port list of a
 # copy of the netlist, where they stay as wires, and tap and filler cells are dropped.
@@ -74,4 +74,4 @@ equiv-final: $(FINAL_NETLIST) $(NETLIST)
 	  $(FINAL_NETLIST) > $(EQUIV_FINAL_DIR)/in/$(TOP).v
 	@grep -q '^ *wire \[31:0\] scan_out;' $(EQUIV_FINAL_DIR)/in/$(TOP).v \
 	  || { echo "equivalence: scan_out is no port of $(FINAL_NETLIST)"; exit 1; }
-	$(call equiv_run,$(EQUIV_FINAL_DIR),eqcheck_final,$(EQUIV_FINAL_KEYS))
+	$(call equiv_run,$(EQUIV_FINAL_DIR),proof_final,$(EQUIV_FINAL_KEYS))
