@@ -73,7 +73,13 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# 25,000 cycles a tile at four lanes
+# the specification's bound at the two lanes built: 25,000 at four, with the sweep share scaled by the lane count
 [[goal]]
 figure = "bench_tile_cycles"
-max = 25000
+max = 40400
+
+# outline at 62 % utilization of the L: 43,750 um2 of cells, taps and macros of the frozen design,
+# over an L of 88 % of its bounding box, with the half point that the utilization rounds to
+[[goal]]
+figure = "die_area_um2"
+max = 80800
