@@ -100,9 +100,10 @@ stage-def:
 	$(LAYPNR) -exit -threads 1 $(RESULTS)/$(STAGE).def.tcl > $(RESULTS)/$(STAGE).def.log 2>&1 || { tail $(RESULTS)/$(STAGE).def.log; exit 1; }
 
 # ECO on the routed database, then the finishing stages again
+ECO_ROUNDS := 3
 .PHONY: eco
 eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SHIFT_SDC=$(CURDIR)/constraints/shift.sdc ECO_ROUNDS=$(ECO_ROUNDS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) stage-def STAGE=5_route
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish
 
