@@ -13,9 +13,9 @@ CORNERS := slow typical fast
 .PHONY: ci function model check-place early check-floorplan check-route clock-report layout signoff layout-picture lane-latency
 
 # the landing test
-ci: tools function model synth equiv place check-place early check-floorplan cts route finish equiv-final check-route
+ci: tools function model synth equiv place check-place early check-floorplan cts route eco equiv-final check-route
 
-layout: place cts route finish
+layout: place cts route eco
 
 # every result from a clean checkout, then the sign-off and the own checks
 # every check runs, and the target fails at the end if any failed

@@ -404,11 +404,16 @@ Floorplan
 
 The outline is an L: the bounding box less a north-east notch of 30 % of its width and 40 % of
 its height, which is kept free of rows, cells, pins and wires on every layer for the stereo
-engine's SRAM column. The core area at 62 % utilization is the placed cell and macro area
-divided by 0.62. With 27,900 um2 of SRAM and about 12,800 um2 of cells this gives about
-65,600 um2. Since the L keeps 88 % of its bounding box, the box is about 74,500 um2, near
-273 um square. The aspect ratio and the regions are derived by the floorplan script from the
-macro columns, and the outline is fixed at RTL freeze.
+engine's SRAM column. The L at 62 % utilization is the routed cell, tap and macro area
+divided by 0.62, with fill and decap cells left out. Taps, the clock tree, scan and repair add
+to the synthesized cells, so the floorplan script grows the synthesized area (scan flops at the
+size of their scan twins) by 1.163, the ratio of the routed standard-cell and tap area of run
+route-5 to its synthesized area (15,852 over 13,638 um2). With 27,900 um2 of SRAM this gives an
+L of about 70,600 um2, and since the L keeps 88 % of its bounding box, a box of about
+80,200 um2. The height is set by the macro stacks, so the growth goes to the width. The aspect
+ratio and the regions are derived by the floorplan script from the macro columns. Macros that
+stand side by side are kept at least 0.072 um apart, the M4 spacing of wide metal, because
+their obstructions reach their edges.
 
 Each macro has its signal pins on M4 along its west edge, so macros are placed R0 or MY in
 columns whose pin edges face a logic channel, back to back otherwise, on the placement grid and

@@ -31,6 +31,8 @@ export POST_PDN_TCL = $(flow_dir)/pdn_trim.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TARGET_UTILIZATION = 0.62
+# routed standard-cell and tap area over the synthesized cells with scan flops (route-5: 15,852 over 13,638 um2)
+export CELL_AREA_GROWTH = 1.163
 export NOTCH_WIDTH = 0.30
 export NOTCH_HEIGHT = 0.40
 

@@ -32,6 +32,8 @@ lassign [master_size fakeram_256x128] ::wide_width ::wide_height
 # Macros stand on a grid of 2.16 um, the least common multiple of the row height and the M4 track pitch
 # (0.048 um), so that their M4 pins stay on tracks and the router can reach them. Stacked macros step by it.
 set ::macro_grid 2.160
+# Side by side, macros keep the wide-metal spacing of M4 (0.072 um) between their obstructions.
+set ::macro_gap 0.072
 set ::work_pitch [snap $::work_height $::macro_grid]
 set ::wide_pitch [snap $::wide_height $::macro_grid]
 set ::field_height [expr {3 * $::work_pitch + $::work_height}]
@@ -46,7 +48,7 @@ proc columns {die_width die_height} {
   # west limb: pin strip, backward field, working field
   set backward_west [snap $edge_clearance $site_width]
   set backward_east [snap [expr {$backward_west + $wide_width + $outlier_channel}] $site_width]
-  set red [snap [expr {$backward_east + $wide_width}] $site_width]
+  set red [snap [expr {$backward_east + $wide_width + $::macro_gap}] $site_width]
   set black [snap [expr {$notch_x - $work_width}] $site_width floor]
   set field_y [snap [expr {$die_height - $field_height}] $::macro_grid floor]
 
@@ -56,9 +58,9 @@ proc columns {die_width die_height} {
   set band_channel [expr {min($band_channel_max, ($die_width - $band_west - 2 * $wide_width) / 2.0)}]
   set anchor0 [snap [expr {$red + $work_width - $wide_width}] $site_width floor]
   set anchor1 $black
-  set anchor2 [snap [expr {$black + $wide_width}] $site_width]
+  set anchor2 [snap [expr {$black + $wide_width + $::macro_gap}] $site_width]
   set anchor3 [snap [expr {$anchor2 + $wide_width + $band_channel}] $site_width]
-  set grad [snap [expr {$anchor3 + $wide_width}] $site_width]
+  set grad [snap [expr {$anchor3 + $wide_width + $::macro_gap}] $site_width]
 
   dict create notch_x $notch_x notch_y $notch_y \
     backward_west $backward_west backward_east $backward_east red $red black $black field_y $field_y \

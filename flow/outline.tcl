@@ -27,11 +27,15 @@ set stack_height [expr {max($field_height + $wide_height + $edge_clearance, $bac
 set field_y [snap [expr {$stack_height - $field_height}] $::macro_grid]
 set die_height [snap [expr {$field_y + $field_height}] $row_height]
 set l_share [expr {1.0 - $::env(NOTCH_WIDTH) * $::env(NOTCH_HEIGHT)}]
-set outline_area [expr {($cell_area + $macro_area) / $::env(TARGET_UTILIZATION)}]
+# Taps, the clock tree and repair add to the cells between synthesis and the routed layout, and the
+# utilization target counts the routed layout.
+set placed_area [expr {$cell_area * $::env(CELL_AREA_GROWTH) + $macro_area}]
+set outline_area [expr {$placed_area / $::env(TARGET_UTILIZATION)}]
 set die_width [expr {max($outline_area / $l_share / $die_height, [least_width 40.0 14.0])}]
 set die_width [snap $die_width $site_width]
 
-utl::report [format "outline: cells %.0f um2 with scan, macros %.0f um2, box %.3f x %.3f um, L %.0f um2" \
-  $cell_area $macro_area $die_width $die_height [expr {$l_share * $die_width * $die_height}]]
+utl::report [format "outline: cells %.0f um2 with scan, %.0f um2 grown, macros %.0f um2, box %.3f x %.3f um, L %.0f um2" \
+  $cell_area [expr {$cell_area * $::env(CELL_AREA_GROWTH)}] $macro_area $die_width $die_height \
+  [expr {$l_share * $die_width * $die_height}]]
 set ::env(DIE_AREA) "0 0 $die_width $die_height"
 set ::env(CORE_AREA) "0 0 $die_width $die_height"

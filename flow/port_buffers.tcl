@@ -1,4 +1,5 @@
-# A port that meets logic gets a buffer of its own; a port wired straight to its pin register needs none.
+# Every output, and every input that meets logic, gets a buffer of its own; an input wired straight to its
+# pin register needs none.
 # Walking the chains again moves scan outputs onto flops that also feed logic, and a reset port can lose
 # its buffer in repair; such ports get one here, kept through later repairs.
 set block [ord::get_db_block]
@@ -12,7 +13,7 @@ foreach term [$block getBTerms] {
   set cells [$net getITerms]
   if {![llength $cells]} continue
   if {[llength $cells] == 1 && [string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]]} continue
-  set logic 0
+  set logic [expr {[$term getIoType] eq "OUTPUT"}]
   foreach cell $cells {
     if {![regexp {^(SDFH|DFF|BUF|INV|HB)} [[[$cell getInst] getMaster] getName]]} { set logic 1 }
   }

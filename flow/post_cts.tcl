@@ -123,32 +123,48 @@ foreach {name root_name} $::sram_clock_pins {
     error "clock: no buffered leaf on $root_name near $name"
   }
 
-  # Climb from that leaf while one buffer would still come too late, then chain buffers beside the pin
-  # until the SRAM clock reaches the target, at most one step early.
+  # Climb from that leaf while the chain would still come too late, then chain buffers beside the pin
+  # until the SRAM clock reaches the target, at most one step early. The first buffer and its wire take
+  # time too, so a chain that comes late is taken down, and its delay is allowed for on the next climb.
   set net [$block findNet $nearest]
-  while {[net_arrival $net] + $step > $target} {
-    set up [dict get $parent [$net getName]]
-    if {$up eq ""} break
-    set net [$block findNet $up]
-  }
-  set tap [$net getName]
-  set chain {}
+  set reach 0.0
+  set tries 0
   while {1} {
-    set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_${count}_[llength $chain]"]
-    set buffer_net [odb::dbNet_create $block "sram_clock_${count}_[llength $chain]"]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_net
-    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    lappend chain $buffer
-    set net $buffer_net
-    $pin connect $net
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins "$name/clk"] arrival_min_rise]
-    if {$arrival >= $target - $step || [llength $chain] >= $max_chain} break
+    while {[net_arrival $net] + $reach + $step > $target} {
+      set up [dict get $parent [$net getName]]
+      if {$up eq ""} break
+      set net [$block findNet $up]
+    }
+    set tap $net
+    set chain {}
+    while {1} {
+      set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_${count}_${tries}_[llength $chain]"]
+      set buffer_net [odb::dbNet_create $block "sram_clock_${count}_${tries}_[llength $chain]"]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+      $buffer setPlacementStatus PLACED
+      lappend chain $buffer
+      set net $buffer_net
+      $pin connect $net
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins "$name/clk"] arrival_min_rise]
+      if {$arrival >= $target - $step || [llength $chain] >= $max_chain} break
+      $pin disconnect
+    }
+    incr tries
+    if {$arrival <= $target + $step || [dict get $parent [$tap getName]] eq "" || $tries >= 4} break
+    set reach [expr {max($reach + $step, $arrival - [net_arrival $tap])}]
     $pin disconnect
+    foreach buffer [lreverse $chain] {
+      set buffer_net [output_net $buffer]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+    }
+    set net $tap
   }
+  set tap [$tap getName]
   utl::report [format "clock: %s fed from %s through %d buffers, %.1f ps against a target of %.1f ps" \
     $name $tap [llength $chain] $arrival $target]
   incr count
