@@ -312,6 +312,8 @@ foreach net [$block getNets] {
     }
     dict incr demand "$name [dict get $signal_kind $signal]"
     lappend crossed([$net getName]) $name
+    set pin_box([$net getName]) [format "%.2f %.2f %.2f %.2f" [um [lindex $extent(x) 0]] [um [lindex $extent(y) 0]] \
+      [um [lindex $extent(x) 1]] [um [lindex $extent(y) 1]]]
     dict incr demand "$name total"
     set middle [expr {(max($start, $low) + min($end, $high)) / 2.0}]
     dict incr demand "$name quarter [expr {min(3, int(4 * ($middle - $low) / ($high - $low)))}]"
@@ -328,7 +330,8 @@ foreach net_name [lsort [array names crossed]] {
     set source "$driver ([unit $driver])"
   }
   set sinks [expr {[dict exists $members $signal] ? [lsort -unique [lmap name [dict get $members $signal] {unit $name}]] : {}}]
-  puts $listing [join [list $net_name [dict get $signal_kind $signal] $source $sinks [join $crossed($net_name) ,]] \t]
+  puts $listing [join [list $net_name [dict get $signal_kind $signal] $source $sinks [join $crossed($net_name) ,] \
+    $pin_box($net_name)] \t]
 }
 close $listing
 
@@ -476,7 +479,8 @@ foreach cut $cuts {
     }
   }
   set worst [expr {[dict size $near] ? [tcl::mathfunc::max {*}[dict values $near]] : 0}]
-  dict set overflow $name [list $line_over $line_cells $worst]
+  set band [expr {[dict size $near] ? [tcl::mathop::+ {*}[dict values $near]] : 0}]
+  dict set overflow $name [list $line_over $line_cells $worst $band]
 }
 
 # report
@@ -557,6 +561,11 @@ foreach cut $cuts {
   append row [format " %18d" [lindex [dict get $overflow [lindex $cut 0]] 2]]
 }
 say $row
+set row [format "%-36s" "overflow within 5 um"]
+foreach cut $cuts {
+  append row [format " %18d" [lindex [dict get $overflow [lindex $cut 0]] 3]]
+}
+say $row
 say ""
 
 say [format "%-36s %18s %10s %10s %10s" "by quarter of each cut" "from um to um" nets "free" overflow]
@@ -603,7 +612,7 @@ set scale 2.0
 set die [$block getDieArea]
 set width [expr {int(ceil([um [$die xMax]] * $scale))}]
 set height [expr {int(ceil([um [$die yMax]] * $scale))}]
-set pixels [lrepeat [expr {$width * $height}] {24 24 24}]
+set pixels [lrepeat [expr {$width * $height}] {0 0 0}]
 proc paint {x1 y1 x2 y2 colour} {
   global pixels width height scale
   set i1 [expr {max(0, int($x1 * $scale))}]
@@ -616,6 +625,10 @@ proc paint {x1 y1 x2 y2 colour} {
       lset pixels [expr {$row + $i}] $colour
     }
   }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  paint [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] {32 32 32}
 }
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
