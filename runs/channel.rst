@@ -14,7 +14,10 @@ All figures come from the routed design of ``route-5`` (commit ``3e59487``), mea
 ``make crossing BUILD=/var/cache/merapi_build/flow5`` (``scripts/crossing.tcl``). It reads the
 routed DEF and the global router's last congestion report, the one written after power
 recovery, which is the state that detailed routing started from. Another layout is measured
-with ``make crossing BUILD=build/flowN``, and the results go to ``build/crossing/flowN``.
+with ``make crossing BUILD=build/flowN``, and the results go to ``build/crossing/flowN``
+(``CROSSING_DEF`` and ``CONGESTION`` name other inputs). A run takes about a minute and 1.2 GB.
+It fails when the layout, the congestion report or the expected macros are missing, as was seen
+with a missing report.
 
 Method
 ------
@@ -48,7 +51,7 @@ so a cut with more than 0.75 nets per free track cannot be routed straight acros
    * - red face
      - x = 105.80
      - y = 99.36 to 288.72
-     - red pins from the channel, 1 um inside the channel
+     - red pins from the channel, 1 um inside the channel in the macros' halo
    * - channel middle
      - x = 128.00
      - y = 84.00 to 288.72
@@ -56,7 +59,7 @@ so a cut with more than 0.75 nets per free track cannot be routed straight acros
    * - black face
      - x = 150.20
      - y = 99.36 to 288.72
-     - black pins from the channel, 1 um inside the channel
+     - black pins from the channel, 1 um inside the channel in the macros' halo
    * - band edge
      - y = 84.00
      - x = 88.07 to 240.87
@@ -247,7 +250,8 @@ Demand and supply
      - 0
 
 The free-track rows give the layer that crosses the cut, M2, M4 and M6 for the vertical cuts
-and M3, M5 and M7 for the band edge. The M6 straps of the grid take 386 of the 2,959 M6
+and M3, M5 and M7 for the band edge. The face cuts lie in the 2 um halo, where there are no
+rows, so no M2 rail takes a track there. The M6 straps of the grid take 386 of the 2,959 M6
 tracks over the field.
 
 The channel has room at its faces and through its middle, at a quarter to a third of a net per
