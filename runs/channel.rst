@@ -32,7 +32,9 @@ neighbours on nets of up to 32 pins have, over a few passes, and 10 of 59,792 we
 without one.
 
 The tracks that cross a vertical cut are those of the horizontal layers M2, M4 and M6, and a
-horizontal cut is crossed by M3, M5 and M7. They are read from the layout's track grid. A
+horizontal cut is crossed by M3, M5 and M7. They are read from the layout's track grid, which
+has the technology LEF's pitches (36 nm on M3, 48 nm on M4 and M5, 64 nm on M6 and M7) and on
+M2 the kit's mixed grid of 45 and 36 nm, about 39 nm on average. A
 track is taken where a supply wire or a macro obstruction on its layer comes within half a
 pitch of it at the line. The macros block M1 to M4, so only M6 and the gaps between stacked
 banks cross a column. Overflow is the congestion report's excess of routes over tracks,
