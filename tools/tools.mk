@@ -106,20 +106,17 @@ eco:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) stage-def STAGE=5_route
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish
 
-# hand-off views of the routed design, each timing corner in a session of its own
-VIEWS := $(BUILD)/views
+# hand-off views of the routed design: the timing model of each corner in a session of its own, and the
+# abstract from the slow one; views-files (handoff.mk) collects the rest and checks them
+VIEWS = $(BUILD)/views
 .PHONY: views
 views:
-	sed '/set_driving_cell/d' constraints/func.sdc > $(RESULTS)/views.sdc
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_CORNER=$$corner \
-	    > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
-	done
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(VIEWS)/
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
-	cp constraints/func.sdc $(VIEWS)/$(TOP).func.sdc
-	cp constraints/shift.sdc $(VIEWS)/$(TOP).shift.sdc
-	ls -l $(VIEWS)
+	sed '/set_driving_cell/d' constraints/func.sdc > $(VIEWS)/views.sdc
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS)/views.sdc > $(VIEWS)/views_$$corner.log 2>&1; \
+	  test -s $(VIEWS)/$(TOP)_$$corner.lib || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	test -s $(VIEWS)/abstract.lef
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-files
