@@ -1,15 +1,20 @@
-# Hand-off views at one corner: the timing model, and at the slow corner the abstract LEF. Each corner
-# runs in its own session, since with several corners loaded the fast model takes the slow clock-to-output.
-# The constraints are the functional ones without driving cells, which a model would count into every arc.
-source $::env(SCRIPTS_DIR)/load.tcl
+# Each timing view is written in a session of its own with one corner loaded. With several corners loaded
+# the fast model took the slow clock-to-output, which hides hold misses at the chip level.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# The constraints are the functional ones without driving cells, because a model counts the clock port's
+# driving cell into every arc.
 set ::clock_tree_built 1
-load_design 6_final.odb views.sdc
+read_sdc $::env(VIEWS_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
-# the model's arcs start at the clock pins, so the source latency stays out
-set_clock_latency -source 0 [all_clocks]
-write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
-if {$::env(VIEW_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set corner $::env(CORNERS)
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# the abstract once, from the slow session
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/abstract.lef
 }

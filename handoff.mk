@@ -1,0 +1,87 @@
+# hand-off views of the routed design, their checks, the pin table and the power reports
+# BUILD, RESULTS, TOP, FLOW_HOME and VIEWS come from tools/tools.mk, whose views target writes the timing
+# models and the abstract before it calls views-files
+
+VIEW_CORNERS := slow fast
+VIEW_BLOCKED := M1 M2 M3 M4 M5 M6 M7
+VIEW_FREE := M8 M9
+LAYOUT_RUN ?=
+RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+POWER_ACTIVITY ?= $(CURDIR)/build/own/power
+POWER_CORNERS := typical slow fast
+POWER = $(BUILD)/power
+
+.PHONY: views-files views-check views-check-selftest views-timing pin-table power-report
+
+views-files:
+	@test -s $(RESULTS)/6_final.odb -a -s $(RESULTS)/6_final.def -a -s $(RESULTS)/6_final.gds || { echo "views: no final database in $(RESULTS)"; exit 1; }
+	python3 scripts/views/abstract_lef.py $(VIEWS)/abstract.lef $(RESULTS)/6_final.def $(VIEWS)/$(TOP).lef --layers $(VIEW_BLOCKED)
+	@grep -q -m 1 ' FILLER' $(RESULTS)/6_final.def || { echo "views: no filler cells in the final DEF"; exit 1; }
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
+	@# the kit's extraction rules hold one process corner, so one SPEF serves every timing corner
+	@test "$$(grep -c '^DensityModel' $(RCX_RULES))" = 1 || { echo "views: the extraction rules hold more than one corner, write a SPEF for each"; exit 1; }
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
+	cp constraints/func.sdc $(VIEWS)/$(TOP).func.sdc
+	cp constraints/shift.sdc $(VIEWS)/$(TOP).shift.sdc
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check views-timing
+	cd $(VIEWS) && sha256sum $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(addprefix $(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+	  $(TOP).func.sdc $(TOP).shift.sdc > $(TOP).sha256
+	ls -l $(VIEWS)
+
+# the abstract against the layout: outline, notch, pins and layers
+views-check:
+	python3 scripts/views/check_lef.py $(VIEWS)/$(TOP).lef $(RESULTS)/6_final.def --blocked $(VIEW_BLOCKED) --free $(VIEW_FREE) \
+	  > $(VIEWS)/check_lef.log; status=$$?; cat $(VIEWS)/check_lef.log; exit $$status
+
+# The writer's own abstract blocks the notch and M8 and M9, and a copy with one pin moved must fail too.
+views-check-selftest:
+	mkdir -p $(VIEWS)/selftest
+	! python3 scripts/views/check_lef.py $(VIEWS)/abstract.lef $(RESULTS)/6_final.def --blocked $(VIEW_BLOCKED) \
+	  --free $(VIEW_FREE) > $(VIEWS)/selftest/abstract.log
+	grep -q 'reach into the notch' $(VIEWS)/selftest/abstract.log
+	grep -q 'which belongs to the chip' $(VIEWS)/selftest/abstract.log
+	sed '/^  PIN s_flow_tvalid$$/,/^  END s_flow_tvalid$$/s/RECT .*/RECT  0 10.000 0.084 10.024 ;/' \
+	  $(VIEWS)/$(TOP).lef > $(VIEWS)/selftest/moved_pin.lef
+	! python3 scripts/views/check_lef.py $(VIEWS)/selftest/moved_pin.lef $(RESULTS)/6_final.def --blocked $(VIEW_BLOCKED) \
+	  --free $(VIEW_FREE) > $(VIEWS)/selftest/moved_pin.log
+	grep -q 'pin s_flow_tvalid differs' $(VIEWS)/selftest/moved_pin.log
+	tail -n 4 $(VIEWS)/selftest/abstract.log $(VIEWS)/selftest/moved_pin.log
+	@echo "views check selftest: both bad abstracts failed"
+
+# each timing model against the routed netlist at its corner
+views-timing:
+	rm -rf $(VIEWS)/timing && mkdir -p $(VIEWS)/timing
+	status=0; for corner in $(VIEW_CORNERS); do \
+	  for side in block model; do \
+	    CORNER=$$corner SIDE=$$side FLOW_HOME=$(FLOW_HOME) NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final.spef \
+	      VIEWS_SDC=$(VIEWS)/views.sdc MODEL_LIB=$(VIEWS)/$(TOP)_$$corner.lib OUT=$(VIEWS)/timing/$${corner}_$$side.txt \
+	      sta -no_init -exit -threads 2 scripts/views/model_timing.tcl > $(VIEWS)/timing/$${corner}_$$side.log 2>&1 & \
+	  done; \
+	  wait; \
+	done; \
+	python3 scripts/views/model_table.py $(VIEWS)/timing --corners $(VIEW_CORNERS) > $(VIEWS)/model_timing.rst; \
+	status=$$?; cat $(VIEWS)/model_timing.rst; exit $$status
+
+# pin table of the integration notes from the routed DEF
+pin-table:
+	@test -n "$(LAYOUT_RUN)" || { echo "pin table: name the run of the layout, LAYOUT_RUN=..."; exit 1; }
+	python3 scripts/views/pin_table.py $(RESULTS)/6_final.def doc/integration.rst --run $(LAYOUT_RUN)
+
+# standard-cell and SRAM power of the three bench loads at each corner, from the routed layout, its
+# parasitics and the gate-level activity that check-power records
+power-report:
+	@test -n "$(LAYOUT_RUN)" || { echo "power: name the run of the layout, LAYOUT_RUN=..."; exit 1; }
+	@for load in idle partial workload; do \
+	  test -s $(POWER_ACTIVITY)/$$load.saif || { echo "power: no activity $(POWER_ACTIVITY)/$$load.saif, run check-power first"; exit 1; }; \
+	done
+	rm -rf $(POWER) && mkdir -p $(POWER)
+	for corner in $(POWER_CORNERS); do \
+	  CORNER=$$corner FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_SPEF=$(RESULTS)/6_final.spef \
+	    POWER_IDLE=$(POWER_ACTIVITY)/idle.saif POWER_PARTIAL=$(POWER_ACTIVITY)/partial.saif \
+	    POWER_SUSTAINED=$(POWER_ACTIVITY)/workload.saif OUT=$(POWER)/$$corner.txt \
+	    openroad -no_init -exit -threads 1 scripts/power/report.tcl > $(POWER)/$$corner.log 2>&1 & \
+	done; \
+	wait
+	python3 scripts/power/table.py $(POWER) --corners $(POWER_CORNERS) --run $(LAYOUT_RUN) > $(POWER)/power.rst; \
+	  status=$$?; cat $(POWER)/power.rst; exit $$status
