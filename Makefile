@@ -2,6 +2,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include scan.mk
 include checks.mk
+include handoff.mk
 
 SIGNOFF_CONFIG := signoff/merapi_ofr.toml
 PLACED_DEF = $(RESULTS)/3_place.def
