@@ -17,40 +17,29 @@ def read(path):
     return rows
 
 
-lines = [
-    ".. list-table::",
-    "   :header-rows: 1",
-    "",
-    "   * - Corner",
-    "     - Port",
-    "     - Clock",
-    "     - Arc",
-    "     - Block (ps)",
-    "     - Model (ps)",
-    "     - Difference (ps)",
-]
 worst = 0.0
 missing = []
 for corner in arguments.corners:
     block = read(os.path.join(arguments.folder, f"{corner}_block.txt"))
     model = read(os.path.join(arguments.folder, f"{corner}_model.txt"))
+    print(f".. list-table:: {corner} corner, ps\n   :header-rows: 1\n")
+    print("   * - Port\n     - Clock\n     - Arcs\n     - Setup or late, block\n     - Model\n"
+          "     - Hold or early, block\n     - Model\n     - Largest difference")
     for port, (direction, clock, *block_values) in block.items():
-        model_values = model[port][2:]
-        arcs = ("setup", "hold") if direction == "in" else ("clock to output, late", "clock to output, early")
-        for arc, block_value, model_value in zip(arcs, block_values, model_values):
-            if block_value == "none" or model_value == "none":
-                if block_value != model_value:
-                    missing.append(f"{corner} {port} {arc}: block {block_value}, model {model_value}")
-                difference = "no path"
-                lines.append(f"   * - {corner}\n     - ``{port}``\n     - {clock}\n     - {arc}\n     - {block_value}\n"
-                             f"     - {model_value}\n     - {difference}")
-                continue
-            difference = float(model_value) - float(block_value)
+        model_values = list(model[port][2:])
+        arcs = "setup, hold" if direction == "in" else "clock to output"
+        if "none" in block_values + model_values:
+            if block_values != model_values:
+                missing.append(f"{corner} {port}: block {' '.join(block_values)}, model {' '.join(model_values)}")
+            difference = "no path"
+        else:
+            difference = max((float(m) - float(b) for b, m in zip(block_values, model_values)), key=abs)
             worst = max(worst, abs(difference))
-            lines.append(f"   * - {corner}\n     - ``{port}``\n     - {clock}\n     - {arc}\n     - {block_value}\n"
-                         f"     - {model_value}\n     - {difference:+.1f}")
-print("\n".join(lines))
-print(f"\nlargest difference {worst:.1f} ps")
+            difference = f"{difference:+.1f}"
+        print(f"   * - ``{port}``\n     - {clock}\n     - {arcs}\n     - {block_values[0]}\n     - {model_values[0]}\n"
+              f"     - {block_values[1]}\n     - {model_values[1]}\n     - {difference}")
+    print()
+print(f"largest difference {worst:.1f} ps")
 for entry in missing:
     print(f"FAIL {entry}")
 sys.exit(1 if missing else 0)
