@@ -1,13 +1,13 @@
 # hand-off views of the routed design, their checks, the pin table and the power reports
 # BUILD, RESULTS, TOP, FLOW_HOME and VIEWS come from tools/tools.mk, whose views target writes the timing
-# models and the abstract before it calls views-files
+# models and the abstract before it calls views-files, and OWN comes from checks.mk
 
 VIEW_CORNERS := slow fast
 VIEW_BLOCKED := M1 M2 M3 M4 M5 M6 M7
 VIEW_FREE := M8 M9
 LAYOUT_RUN ?=
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-POWER_ACTIVITY ?= $(CURDIR)/build/own/power
+POWER_ACTIVITY ?= $(OWN)/power
 POWER_CORNERS := typical slow fast
 POWER = $(BUILD)/power
 
@@ -52,7 +52,7 @@ views-check-selftest:
 # each timing model against the routed netlist at its corner
 views-timing:
 	rm -rf $(VIEWS)/timing && mkdir -p $(VIEWS)/timing
-	status=0; for corner in $(VIEW_CORNERS); do \
+	for corner in $(VIEW_CORNERS); do \
 	  for side in block model; do \
 	    CORNER=$$corner SIDE=$$side FLOW_HOME=$(FLOW_HOME) NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final.spef \
 	      VIEWS_SDC=$(VIEWS)/views.sdc MODEL_LIB=$(VIEWS)/$(TOP)_$$corner.lib OUT=$(VIEWS)/timing/$${corner}_$$side.txt \
@@ -69,11 +69,11 @@ pin-table:
 	python3 scripts/views/pin_table.py $(RESULTS)/6_final.def doc/integration.rst --run $(LAYOUT_RUN)
 
 # standard-cell and SRAM power of the three bench loads at each corner, from the routed layout, its
-# parasitics and the gate-level activity that check-power records
+# parasitics and the gate-level activity that check-power records when run on the same layout
 power-report:
 	@test -n "$(LAYOUT_RUN)" || { echo "power: name the run of the layout, LAYOUT_RUN=..."; exit 1; }
 	@for load in idle partial workload; do \
-	  test -s $(POWER_ACTIVITY)/$$load.saif || { echo "power: no activity $(POWER_ACTIVITY)/$$load.saif, run check-power first"; exit 1; }; \
+	  test -s $(POWER_ACTIVITY)/$$load.saif || { echo "power: no activity $(POWER_ACTIVITY)/$$load.saif, run check-power with LAYOUT_DEF=$(RESULTS)/6_final.def first"; exit 1; }; \
 	done
 	rm -rf $(POWER) && mkdir -p $(POWER)
 	for corner in $(POWER_CORNERS); do \
