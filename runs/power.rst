@@ -152,118 +152,69 @@ Clock tree at idle
 
 The report walks each clock from its port through buffers, inverters and clock gates. An
 ungated buffer belongs to the trunk where its fanout reaches both gates and registers, and
-otherwise to the branches to the clock gates, to free-running registers, or to one SRAM.
+otherwise to the branches to the clock gates, to free-running registers, or to one SRAM. Each
+figure is in mW and holds a cell with its leakage and the wires that it drives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 14 14
+   :widths: 40 12 16 16 16
 
-   * - Corner
-     - Level
+   * - Level
      - Cells
-     - Power
-   * - typical
-     - clk trunk, to gates and registers
+     - Typical
+     - Slow
+     - Fast
+   * - clk trunk, to gates and registers
      - 82
      - 1.309
-   * - typical
-     - trunk to the clock gates
+     - 1.023
+     - 1.687
+   * - trunk to the clock gates
      - 206
      - 2.188
-   * - typical
-     - trunk to free-running registers
+     - 1.700
+     - 2.848
+   * - trunk to free-running registers
      - 199
      - 1.264
-   * - typical
-     - SRAM clock chains
+     - 0.988
+     - 1.633
+   * - SRAM clock chains
      - 19
      - 0.393
-   * - typical
-     - clock gates
+     - 0.315
+     - 0.484
+   * - clock gates
      - 632
      - 0.338
-   * - typical
-     - clock gates to the registers
+     - 0.275
+     - 0.443
+   * - clock gates to the registers
      - 2771
      - 1.343
-   * - typical
-     - pclk tree
+     - 1.069
+     - 1.717
+   * - pclk tree
      - 55
      - 0.038
-   * - typical
-     - rest of the clock network
-     - 
-     - 0.000
-   * - slow
-     - clk trunk, to gates and registers
-     - 82
-     - 1.023
-   * - slow
-     - trunk to the clock gates
-     - 206
-     - 1.700
-   * - slow
-     - trunk to free-running registers
-     - 199
-     - 0.988
-   * - slow
-     - SRAM clock chains
-     - 19
-     - 0.315
-   * - slow
-     - clock gates
-     - 632
-     - 0.275
-   * - slow
-     - clock gates to the registers
-     - 2771
-     - 1.069
-   * - slow
-     - pclk tree
-     - 55
      - 0.030
-   * - slow
-     - rest of the clock network
-     - 
-     - -0.000
-   * - fast
-     - clk trunk, to gates and registers
-     - 82
-     - 1.687
-   * - fast
-     - trunk to the clock gates
-     - 206
-     - 2.848
-   * - fast
-     - trunk to free-running registers
-     - 199
-     - 1.633
-   * - fast
-     - SRAM clock chains
-     - 19
-     - 0.484
-   * - fast
-     - clock gates
-     - 632
-     - 0.443
-   * - fast
-     - clock gates to the registers
-     - 2771
-     - 1.717
-   * - fast
-     - pclk tree
-     - 55
      - 0.050
-   * - fast
-     - rest of the clock network
+   * - rest of the clock network
      - 
      - 0.000
+     - 0.000
+     - 0.000
+   * - clock network
+     - 3964
+     - 6.873
+     - 5.400
+     - 8.862
 
 Of the 6.87 mW of idle clock power at the typical corner, 3.50 mW go to the trunk and its
 branches to the 632 clock gates, and 1.26 mW to the branches of free-running registers, while
-the gated branches below the gates take 1.34 mW. A change of the clock gating is judged by the
-rows of the gates, the branches to them and the branches below them, which this table gives
-before and after. Report lines of the typical session::
+the gated branches below the gates take 1.34 mW. A change of the clock gating is judged by
+these rows before and after it, above all those of the gates, the branches to them and the
+branches below them. Report lines of the typical session::
 
     power typical idle clock 6.871 sequential 2.821 combinational 0.000 leakage 0.213 cells 9.905 srams 71.451 macros 19 window 29924 nets 106881 106883
     tree typical idle trunk 1.309 82 feed 2.188 206 free 1.264 199 sram 0.393 19 gate 0.338 632 leaf 1.343 2771 pclk 0.038 55 other 0.000 0

@@ -2,7 +2,7 @@ Hand-off views of route-5
 =========================
 
 The hand-off views were written by ``make views`` from the routed database of run ``route-5``
-(commit ``3e59487``), with the view scripts of commit ``982b4bf``. The outline and the RTL will
+(commit ``3e59487``), with the view scripts of commit ``509ff24``. The outline and the RTL will
 still change before release, so every file and figure below is that of ``route-5``. The same
 target writes them again from the final database, with the build folder as its only argument
 (``make views BUILD=...``).
@@ -42,8 +42,8 @@ The files are written to ``views/`` in the build folder, with their SHA-256 sums
      - the constraints of the two modes as committed. Both source the sign-off command's SDC
        helper for the mean clock arrival.
 
-The views took 5 min 40 s on two threads: 30 s for the two model sessions, and the rest for the
-abstract check and the model comparison.
+The views took 5 min 12 s: about 30 s for the two model sessions, and the rest mostly for the
+model comparison, whose sessions read the routed netlist and its SPEF.
 
 Abstract against the layout
 ---------------------------
