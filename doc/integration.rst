@@ -1233,11 +1233,13 @@ In test mode each synchronised reset is replaced by its pin.
 Scan
 ----
 
-The block has 32 scan chains of 671 or 672 flops (scan shift simulation of the routed netlist,
-``route-5``), with ``scan_in[i]`` and ``scan_out[i]`` on the north edge of the west limb. Three
-chains pass from ``pclk`` flops to ``clk`` flops through a lockup latch. The scan flops have an
-inverting output, so some chains invert the shifted data. The chain table that the scan shift
-simulation writes gives the length and inversion of every chain.
+The block has 32 scan chains of 671 or 672 flops, 21,499 in all, with ``scan_in[i]`` and
+``scan_out[i]`` on the north edge of the west limb. Chains 0, 2 and 3 pass through the
+``pclk`` flops, with a lockup latch at each change of clock. The scan flops have an inverting
+output, so a chain inverts the shifted data where it holds an odd number of inversions, which
+is the case for chains 27 to 31 and no others. These figures come from the scan shift
+simulation of the routed netlist of ``route-5``, whose chain table lists every element of every
+chain.
 
 .. list-table::
    :header-rows: 1
