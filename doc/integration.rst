@@ -1166,7 +1166,9 @@ every output leaves from a register.
      - ``BUFx4_ASAP7_75t_R``
      - 5.7 and 0.8
 
-In shift every port is timed against the 10 ns tester clock with 40 % outside. ``apb_penable``
+In shift every port is timed against the 10 ns tester clock with 40 % outside. Both SDC files
+source the sign-off command's SDC procedures, which set each budget against a register whose
+clock arrives at the mean, so a chip flow that reads them needs those procedures too. ``apb_penable``
 is not used by the bridge, and ``apb_paddr[1:0]`` are ignored, so these pins have no timing
 arc. The timing models at the slow and fast corners give each port's arcs against the edge at
 the clock pin, and agree with the routed block within 0.7 ps. Their delay arcs carry no on-chip

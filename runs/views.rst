@@ -40,7 +40,7 @@ The files are written to ``views/`` in the build folder, with their SHA-256 sums
        ever hold more than one.
    * - ``merapi_ofr.func.sdc``, ``merapi_ofr.shift.sdc``
      - the constraints of the two modes as committed. Both source the sign-off command's SDC
-       helper for the mean clock arrival.
+       procedures (``/opt/signoff/sdc.tcl``) for the mean clock arrival.
 
 The views took 5 min 12 s: about 30 s for the two model sessions, and the rest mostly for the
 model comparison, whose sessions read the routed netlist and its SPEF.
