@@ -3,6 +3,7 @@ include tools/equiv.mk
 include scan.mk
 include checks.mk
 include channel.mk
+include handoff.mk
 
 SIGNOFF_CONFIG := signoff/merapi_ofr.toml
 PLACED_DEF = $(RESULTS)/3_place.def
