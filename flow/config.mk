@@ -43,6 +43,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
 export SCAN_CHAINS = 32
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
+# Sign-off extracts long nets up to 40 % slower in slew than the flow's own extraction (route-5 with the
+# ECO: 0.43 ns against 0.31 on one scan-enable net), so repairs keep this share of the limits in hand.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

@@ -6,6 +6,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set early $::env(SRAM_CLOCK_EARLY)
 set step $::env(SRAM_CLOCK_STEP)
 set max_chain 6
+# A tap far up the tree would hang a long wire on a net that clocks many registers, so it stays within
+# this distance of the pin, in database units.
+set max_stub [expr {100 * $dbu}]
 set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 
 proc is_tree_cell {inst} {
@@ -126,6 +129,7 @@ foreach {name root_name} $::sram_clock_pins {
   # Climb from that leaf while the chain would still come too late, then chain buffers beside the pin
   # until the SRAM clock reaches the target, at most one step early. The first buffer and its wire take
   # time too, so a chain that comes late is taken down, and its delay is allowed for on the next climb.
+  # The climb ends where the next tap's driver is more than the longest stub from the pin.
   set net [$block findNet $nearest]
   set reach 0.0
   set tries 0
@@ -133,6 +137,10 @@ foreach {name root_name} $::sram_clock_pins {
     while {[net_arrival $net] + $reach + $step > $target} {
       set up [dict get $parent [$net getName]]
       if {$up eq ""} break
+      set location [driver_location [$block findNet $up]]
+      if {![llength $location]} break
+      lassign $location x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $max_stub} break
       set net [$block findNet $up]
     }
     set tap $net
