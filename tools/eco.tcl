@@ -15,7 +15,8 @@ define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 
 remove_fillers
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -extract_args "-ext_model_file $::env(RCX_RULES)"
+  -extract_args "-ext_model_file $::env(RCX_RULES)" \
+  -design_args "-slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
