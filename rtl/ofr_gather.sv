@@ -1050,7 +1050,7 @@ module ofr_gather
   logic [31:0]           south_flag_row_q;
   logic [1:0]            flag_index_q;
   logic [7:0]            flag_word_q;
-  logic [31:0]           flag_rows [3][2];
+  logic [31:0]           flag_rows [4][2];
 
   always_ff @(posedge clk) begin
     // own word straight from the memory output, one cycle behind its bank request
@@ -1269,6 +1269,10 @@ module ofr_gather
     assign flag_rows[r][0] = red_q;
     assign flag_rows[r][1] = black_q;
   end
+
+  // The row index is two bits wide but stops at 2. A fourth row of zeros keeps every read in range.
+  assign flag_rows[3][0] = '0;
+  assign flag_rows[3][1] = '0;
 
   // slot controls, copied in each lane for its groups of inputs
   // An entry of the other kind, left in the pipeline by a phase change, is passed over.
