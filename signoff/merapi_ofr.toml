@@ -42,6 +42,10 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are word aligned, so the byte offset is ignored, and the bridge answers from its own registered ready without the access strobe"
 
+[[retimed]]
+registers = ["u_gather.edge_cycle_q*"]
+reason = "the three copies of the edge-pass select load one value every cycle, and the RTL reader packs their copy index into a word with copy 0 at the top bit, so names would pair copy 0 of the netlist with copy 2 of the RTL. The netlist is proved equal to the RTL from reset, and with the copies left unpaired the registers that read them are proved here too"
+
 # resets
 [[crossing]]
 scheme = "synchroniser"
