@@ -144,10 +144,51 @@ Ports
      - tester
      - chain outputs, low in the RTL
 
-Every stream input is registered at the pin and every output leaves from a register. Each
-handshake output (``s_flow_tready``, ``s_grad_tready``, ``m_out_tvalid``, ``apb_pready``) is
-the AND of its register with the synchronised reset of its domain, so no transfer completes
-while the logic behind the port is in reset.
+Every stream input is registered at the pin. Every output leaves from a register, except the
+``m_out`` stream, which leaves from one of two registers through a multiplexer whose select is a
+register. Each handshake output (``s_flow_tready``, ``s_grad_tready``, ``m_out_tvalid``,
+``apb_pready``) is the AND of its register with the synchronised reset of its domain, so no
+transfer completes while the logic behind the port is in reset.
+
+Input timing
+~~~~~~~~~~~~
+
+The streams' inputs arrive at 45 % of the ``clk`` period, ``m_out_tready`` at 50 % and the APB
+inputs at 40 % of ``pclk``. Each input therefore meets a register at the pin, or a cone of a
+few gates that ends in at most five registers. No input reaches a clock-gate enable or a wide
+fanout. The scan and test ports are timed against the tester's clock and are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - First logic met
+   * - ``s_flow_tdata``, ``s_flow_tlast``, ``s_flow_tuser[8:1]``
+     - the pin registers of the flow ingress, behind the gate of its registered ready
+   * - ``s_flow_tuser[0]``
+     - its pin register, and an AND with ``s_flow_tvalid`` into the ready register
+   * - ``s_flow_tvalid``
+     - the pin valid register, the ready register, and the two flags that mark the last beats of
+       a tile (the beat count itself adds the accepted beat a cycle later)
+   * - ``s_grad_*``
+     - as the ``s_flow`` inputs of the same name, in the gradient ingress
+   * - ``m_out_tready``
+     - the slot pointer and the two slot valid flags of the output stage (an AND and an exclusive
+       OR), and one register that tells the drain that the last beat has left
+   * - ``apb_psel``
+     - the launch, ready and error registers of the bridge, through two gates
+   * - ``apb_paddr[11:2]``, ``apb_pwrite``, ``apb_pwdata``, ``apb_pstrb``
+     - the request field registers, behind the gate of the registered launch
+   * - ``apb_penable``, ``apb_paddr[1:0]``
+     - nothing
+   * - ``rst_n``, ``presetn``
+     - the first flop of the domain's reset synchroniser, and the test-mode bypass
+
+The output stage holds two beats in slots that take turns at the pins. ``m_out_tready``
+moves the slot pointer and clears the slot just sent, and a beat is written only into a slot
+that was empty before the edge, so the port never reaches the 266 bits of a slot. With
+``m_out_tready`` held high a beat leaves in every cycle.
 
 Tile format
 -----------

@@ -179,7 +179,11 @@ module ofr_flow_in
   logic accept;
   logic head_queued;
   logic tile_taken;
+  logic [10:0] counted;
+  logic counted_pending;
   logic [10:0] received;
+  logic received_full;
+  logic received_last;
 
   assign take_skid = take & skid_valid;
   assign take_pin = take & ~skid_valid;
@@ -203,16 +207,25 @@ module ofr_flow_in
   always_comb begin
     head_queued = (accept & s_flow_tuser[0]) | (pin_valid & ~take_pin & pin_user[0])
                   | (skid_valid & ~take_skid & skid_user[0]);
-    tile_taken = state_next == LOADING
-                 && (received == 11'(FLOW_BEATS) || (accept && received == 11'(FLOW_BEATS - 1)));
+    tile_taken = state_next == LOADING && (received_full || (accept && received_last));
   end
 
-  // beats of the loading tile taken at the pins, the head included
+  // Beats of the loading tile taken at the pins, the head included. The count adds each accept a cycle
+  // late, and two flags say whether it has reached the last beat, so the valid port meets only those flags.
+  assign received = counted + 11'(counted_pending);
+
   always_ff @(posedge clk) begin
-    if (!core_rst_n || state_next != LOADING)
-      received <= 11'(1);
-    else if (accept)
-      received <= received + 11'(1);
+    if (!core_rst_n || state_next != LOADING) begin
+      counted <= 11'(1);
+      counted_pending <= 1'b0;
+      received_full <= 1'b0;
+      received_last <= 1'b0;
+    end else begin
+      counted <= received;
+      counted_pending <= accept;
+      received_full <= accept ? received == 11'(FLOW_BEATS - 1) : received == 11'(FLOW_BEATS);
+      received_last <= accept ? received == 11'(FLOW_BEATS - 2) : received == 11'(FLOW_BEATS - 1);
+    end
   end
 
   always_ff @(posedge clk) begin

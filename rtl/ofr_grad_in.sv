@@ -170,7 +170,11 @@ module ofr_grad_in
   logic accept;
   logic head_queued;
   logic tile_taken;
+  logic [9:0] counted;
+  logic counted_pending;
   logic [9:0] received;
+  logic received_full;
+  logic received_last;
 
   assign take_skid = take & skid_valid;
   assign take_pin = take & ~skid_valid;
@@ -194,16 +198,25 @@ module ofr_grad_in
   always_comb begin
     head_queued = (accept & s_grad_tuser[0]) | (pin_valid & ~take_pin & pin_user[0])
                   | (skid_valid & ~take_skid & skid_user[0]);
-    tile_taken = state_next == LOADING
-                 && (received == 10'(GRAD_BEATS) || (accept && received == 10'(GRAD_BEATS - 1)));
+    tile_taken = state_next == LOADING && (received_full || (accept && received_last));
   end
 
-  // beats of the loading tile taken at the pins, the head included
+  // Beats of the loading tile taken at the pins, the head included. The count adds each accept a cycle
+  // late, and two flags say whether it has reached the last beat, so the valid port meets only those flags.
+  assign received = counted + 10'(counted_pending);
+
   always_ff @(posedge clk) begin
-    if (!core_rst_n || state_next != LOADING)
-      received <= 10'(1);
-    else if (accept)
-      received <= received + 10'(1);
+    if (!core_rst_n || state_next != LOADING) begin
+      counted <= 10'(1);
+      counted_pending <= 1'b0;
+      received_full <= 1'b0;
+      received_last <= 1'b0;
+    end else begin
+      counted <= received;
+      counted_pending <= accept;
+      received_full <= accept ? received == 10'(GRAD_BEATS - 1) : received == 10'(GRAD_BEATS);
+      received_last <= accept ? received == 10'(GRAD_BEATS - 2) : received == 10'(GRAD_BEATS - 1);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -61,11 +61,10 @@ module ofr_out
   logic       issue_beat;
 
   // buffer bookkeeping
-  // the pin stage moves on the raw m_out_tready, and the rest of the unit learns of a transfer a cycle later
-  // from ready_q, so the count and read pointer are corrected by the pending pop
+  // the pin stage takes a beat only into an empty slot, and the buffer learns of it a cycle later from
+  // take_q, so the count and read pointer are corrected by the pending pop
   logic                    ready_q;
-  logic                    offer_ready_q;
-  logic                    offer_empty_q;
+  logic                    take_q;
   logic                    pop_pending;
   logic [COUNT_BITS-1:0]   count_q;
   logic [COUNT_BITS-1:0]   count;
@@ -78,8 +77,6 @@ module ofr_out
   logic [POINTER_BITS-1:0] write_next;
   logic                    push;
   logic                    available;
-  logic                    out_valid;
-  logic                    out_last;
 
   function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer, input logic step);
     if (!step)
@@ -89,7 +86,7 @@ module ofr_out
     return pointer + 1'b1;
   endfunction
 
-  assign pop_pending = offer_empty_q | (offer_ready_q & ready_q);
+  assign pop_pending = take_q;
   assign count = count_q - COUNT_BITS'(pop_pending);
   assign buffered = count_q > COUNT_BITS'(1) || (count_q == COUNT_BITS'(1) && !pop_pending);
   assign read_pointer = advance(read_q, pop_pending);
@@ -336,9 +333,6 @@ module ofr_out
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      ready_q <= 1'b0;
-      offer_ready_q <= 1'b0;
-      offer_empty_q <= 1'b0;
       count_q <= '0;
       reserved_q <= '0;
       below_q <= 1'b1;
@@ -346,9 +340,6 @@ module ofr_out
       read_q <= '0;
       write_q <= '0;
     end else begin
-      ready_q <= m_out_tready;
-      offer_ready_q <= active_q & available;
-      offer_empty_q <= active_q & available & ~out_valid;
       count_q <= count + COUNT_BITS'(push);
       reserved_q <= reserved_next;
       below_q <= reserved_next < COUNT_BITS'(BUFFER_BEATS);
@@ -368,12 +359,17 @@ module ofr_out
   assign entry_select = pop_pending ? after_head_q : head_q;
 
   // pin stage
-  // m_out_tready drives this gate enable unregistered, because the output must move on the very edge that
-  // completes a transfer. It is the only load of the port besides ready_q.
-  logic         out_en;
-  logic         out_clk;
+  // Two slots take turns at the pins. m_out_tready only moves the slot pointer and clears the slot just
+  // sent, and a slot is filled only while it is empty, so the port meets three flops and no gate enable.
   logic [257:0] buffer_head;
-  logic [257:0] source;
+  logic [265:0] source;
+  logic [1:0]   slot_valid_q;
+  logic         front_q;
+  logic [1:0]   fill;
+  logic         sent;
+  logic [1:0]   slot_clk;
+  logic [265:0] slot_data [2];
+  logic [265:0] presented;
 
   always_comb begin
     buffer_head = '0;
@@ -381,29 +377,53 @@ module ofr_out
       buffer_head = buffer_head | ({258{entry_select[k]}} & entry[k]);
   end
 
-  assign out_en = active_q & (m_out_tready | ~out_valid);
-  assign source = buffered ? buffer_head : {stage3.last, stage3.first, formed};
+  assign source = {tile_q, buffered ? buffer_head : {stage3.last, stage3.first, formed}};
 
-  ofr_clock_gate u_out_gate (
-    .clk(clk),
-    .en(out_en),
-    .rst_n(core_rst_n),
-    .test_en(test_en),
-    .gclk(out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    if (!core_rst_n)
-      out_valid <= 1'b0;
-    else
-      out_valid <= available;
-    out_last <= source[257];
-    m_out_tuser <= {tile_q, source[256]};
-    m_out_tdata <= source[255:0];
+  // the slot at the pins first, the other one behind it
+  always_comb begin
+    fill = '0;
+    if (active_q && available) begin
+      if (!slot_valid_q[front_q])
+        fill[front_q] = 1'b1;
+      else if (!slot_valid_q[!front_q])
+        fill[!front_q] = 1'b1;
+    end
   end
 
-  assign m_out_tvalid = out_valid & core_rst_n;
-  assign m_out_tlast = out_last;
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    ofr_clock_gate u_slot_gate (
+      .clk(clk),
+      .en(fill[k]),
+      .rst_n(core_rst_n),
+      .test_en(test_en),
+      .gclk(slot_clk[k])
+    );
+
+    always_ff @(posedge slot_clk[k])
+      slot_data[k] <= source;
+  end
+
+  assign presented = front_q ? slot_data[1] : slot_data[0];
+  assign m_out_tvalid = slot_valid_q[front_q] & core_rst_n;
+  assign m_out_tdata = presented[255:0];
+  assign m_out_tlast = presented[257];
+  assign m_out_tuser = {presented[265:258], presented[256]};
+  assign sent = m_out_tvalid & m_out_tready;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      slot_valid_q <= '0;
+      front_q <= 1'b0;
+      take_q <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      for (int k = 0; k < 2; k++)
+        slot_valid_q[k] <= fill[k] | (slot_valid_q[k] & !(sent && int'(front_q) == k));
+      front_q <= front_q ^ sent;
+      take_q <= |fill;
+      ready_q <= m_out_tready;
+    end
+  end
 
   // done once the last beat has left the pin
   logic last_offered_q;
@@ -413,7 +433,7 @@ module ofr_out
       last_offered_q <= 1'b0;
       drain_done <= 1'b0;
     end else begin
-      last_offered_q <= active_q & out_valid & out_last;
+      last_offered_q <= active_q & m_out_tvalid & m_out_tlast;
       drain_done <= last_offered_q & ready_q;
     end
   end
