@@ -155,7 +155,7 @@ Input timing
 
 The streams' inputs arrive at 45 % of the ``clk`` period, ``m_out_tready`` at 50 % and the APB
 inputs at 40 % of ``pclk``. Each input therefore meets a register at the pin, or a cone of a
-few gates that ends in at most five registers. No input reaches a clock-gate enable or a wide
+few gates that ends in at most six registers. No input reaches a clock-gate enable or a wide
 fanout. The scan and test ports are timed against the tester's clock and are not listed.
 
 .. list-table::
@@ -169,8 +169,9 @@ fanout. The scan and test ports are timed against the tester's clock and are not
    * - ``s_flow_tuser[0]``
      - its pin register, and an AND with ``s_flow_tvalid`` into the ready register
    * - ``s_flow_tvalid``
-     - the pin valid register, the ready register, and the two flags that mark the last beats of
-       a tile (the beat count itself adds the accepted beat a cycle later)
+     - the pin valid register, the ready register, the two flags that mark the last beats of a
+       tile (the beat count itself adds the accepted beat a cycle later), and the enable
+       register of the ingress's coarse clock gate
    * - ``s_grad_*``
      - as the ``s_flow`` inputs of the same name, in the gradient ingress
    * - ``m_out_tready``
@@ -236,7 +237,9 @@ first with ``tuser[0]`` set, no other with ``tuser[0]`` set, the same tile numbe
 beat, and ``tlast`` on the last beat only.
 
 Each input stream starts in seek after a reset. While seeking it accepts and discards beats
-until it receives a first beat, which it holds without accepting more. When both streams
+until it receives a first beat, which it holds without accepting more. A seeking stream raises
+``tready`` only once it has seen ``tvalid`` high, one or two cycles later, and lowers it in the
+cycle after ``tvalid`` is low. When both streams
 hold a first beat with the same tile number, the load begins and both streams deliver up to
 one beat a cycle. When the numbers differ, the stream holding the older number discards its
 first beat and seeks again, which is not a framing error. A number is older when the other

@@ -322,8 +322,9 @@ The tree is built in these steps:
    nearby flops. Synthesis gives one gate to each enable, up to 776 flops behind one gate,
    whose branch would otherwise need three levels of buffers after an early gate.
 2. The tree builder builds both trees with leaf clusters of at most 24 flops and 30 um.
-3. Each SRAM clock pin is fed from the nearest free-running leaf through a chain of buffers,
-   timed to clock the SRAM 70 ps ahead of its input registers at the fast corner. The margin
+3. Each SRAM clock pin is fed through a chain of buffers from the nearest leaf below the gate
+   that drives it in the netlist, which is the gather's coarse gate. The chain is timed to
+   clock the SRAM 70 ps ahead of its input registers at the fast corner. The margin
    over 45 ps covers the change from placement estimates to routed wires.
 4. The ``pclk`` tree is delayed at its root to the mean arrival of the ``clk`` registers. In
    shift both clocks come from one tester source, and paths between the domains must then
@@ -339,12 +340,100 @@ acknowledge is high, so they cross as held data.
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates (``ofr_clock_gate`` around ``ICGx1_ASAP7_75t_R``) cover at least 92 % of the
-flops. Every enable inside the core is a register that the schedule sets one cycle ahead, and
-every lane has its own copy, so no combinational stall or enable crosses the macro field. The
-pin registers and skid buffers of the streams are gated by their own registered ready. The
-gate wrapper ORs the enable with the domain's reset, so every gate is open while its domain is
-in reset. Its test enable is ``scan_en`` or ``test_mode``.
+Clock gates form two levels. A coarse gate for each unit sits at the root of the ``clk`` tree,
+and the unit's fine gates lie below it. Every gate is an ``ofr_clock_gate`` around
+``ICGx1_ASAP7_75t_R``. The wrapper ORs the enable with the domain's reset, so every gate is open
+while its domain is in reset, and its test enable is ``scan_en`` or ``test_mode``. A gate is
+closed in a cycle when its enable (the wrapper's ``en``) is low, so its clock has no rising edge
+at the end of that cycle.
+
+The fine gates cover at least 92 % of the flops. Every enable inside a unit is a register that
+the schedule sets one cycle ahead, and every lane has its own copy, so no combinational stall
+or enable crosses the macro field. The pin registers and skid buffers of the streams are gated
+by their own registered ready. The two slots of the output stage are gated by their fill
+condition, which comes from registers of the output stage alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 22 26
+
+   * - Coarse gate
+     - Clocks
+     - Enable register
+     - Open in a cycle when
+   * - ``u_gate_flow_in``
+     - ``ofr_flow_in``
+     - ``flow_in_enable``
+     - the flow ingress was busy after the previous edge
+   * - ``u_gate_grad_in``
+     - ``ofr_grad_in``
+     - ``grad_in_enable``
+     - the gradient ingress was busy after the previous edge
+   * - ``u_gate_outlier``
+     - ``ofr_outlier``
+     - ``u_seq.outlier_enable``
+     - the phase is check
+   * - ``u_gate_gather``
+     - ``ofr_gather`` and the 19 SRAMs
+     - ``u_seq.gather_enable``
+     - the phase is not seek, or was not seek in one of the four cycles before
+   * - ``u_gate_lanes``
+     - every ``ofr_lane`` with its ``ofr_edge_slice``
+     - ``u_seq.lane_enable``
+     - the phase is edge or SOR
+   * - ``u_gate_out``
+     - ``ofr_out``
+     - ``u_seq.out_enable``
+     - the phase is drain
+
+The phase is the sequencer's register ``u_seq.phase`` in that cycle: seek 0, load 1, check 2,
+edge 3, SOR 4 and drain 5. The sequencer sets its four enables from the next phase, so each is
+high in exactly the cycles that the table gives. The gather's enable stays high for four cycles
+of the seek phase because a bank write of a beat taken in the abort cycle reaches its SRAM two
+cycles after the load phase ends. The gather's own ``u_gather.u_engine_gate`` is enabled by the
+sequencer's ``engine_enable``, which is high exactly when the phase is edge or SOR.
+
+An ingress is busy after an edge when, from that edge on, it is loading or holds a first beat,
+its ready is high, its pin or skid register holds a beat, or it issued a bank write or found a
+framing error at that edge. The ingress computes this from its next state and the top registers
+it, so the gate is open in every cycle in which the ingress is busy. From an idle state an
+ingress can only be moved by ``tvalid`` or by the sequencer's ``seek``, which both hold their
+value, so an edge that the closed gate withholds is taken one cycle later. While seeking, an
+ingress raises ``tready`` only after it has seen ``tvalid``, so a beat offered to an idle
+ingress is accepted no later than the third cycle of its ``tvalid``.
+
+The sequencer, the register set (``ofr_regs``), the reset synchronisers and the enable
+registers run on the free clock. The APB bridge runs on ``pclk`` and has no coarse gate. The
+SRAMs take their clock from the gather's gate, so that they are stopped with the gather.
+
+The testbench holds each gate to these rules, from the fourth ``clk`` cycle after ``rst_n``
+rises, with ``scan_en`` and ``test_mode`` low. A gate is open in every cycle that its row of the
+table above names. It is closed in every cycle given below, where its unit is idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Gate
+     - Closed in every cycle in which
+   * - ``u_gate_outlier``
+     - the phase is not check
+   * - ``u_gate_lanes``, ``u_gather.u_engine_gate``
+     - the phase is neither edge nor SOR
+   * - ``u_gate_out``
+     - the phase is not drain
+   * - ``u_gate_gather``
+     - the phase is seek, and was seek in each of the four cycles before
+   * - ``u_gate_flow_in``
+     - the phase is check, edge, SOR or drain, or the phase is seek, ``s_flow_tvalid`` is low
+       in this cycle and the three before, and the flow stream holds no first beat
+   * - ``u_gate_grad_in``
+     - as ``u_gate_flow_in``, with ``s_grad_tvalid`` and the gradient stream
+
+A stream holds a first beat from the edge that accepts a beat with ``tuser[0]`` set in the
+seek phase until the load begins or that beat is discarded as the older one. An ingress gate
+is also open in every cycle in which its ``tready`` port is high or its stream holds a first
+beat. At idle, with no tile in progress and both ``tvalid`` low, every coarse gate is closed.
 
 Resets
 ------

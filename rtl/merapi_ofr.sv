@@ -64,6 +64,82 @@ module merapi_ofr
     .rst_out_n(apb_rst_n)
   );
 
+  // coarse clock gates
+  // Each unit runs on a gate of its own at the root of the tree, above the unit's fine gates. The
+  // sequencer sets the enables of the phased units a cycle ahead, and each ingress asks for its next edge.
+  logic flow_in_clk;
+  logic grad_in_clk;
+  logic outlier_clk;
+  logic gather_clk;
+  logic lane_clk;
+  logic out_clk;
+  logic flow_in_wake;
+  logic grad_in_wake;
+  logic flow_in_enable;
+  logic grad_in_enable;
+  logic outlier_enable;
+  logic gather_enable;
+  logic lane_enable;
+  logic out_enable;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      flow_in_enable <= 1'b1;
+      grad_in_enable <= 1'b1;
+    end else begin
+      flow_in_enable <= flow_in_wake;
+      grad_in_enable <= grad_in_wake;
+    end
+  end
+
+  ofr_clock_gate u_gate_flow_in (
+    .clk(clk),
+    .en(flow_in_enable),
+    .rst_n(core_rst_n),
+    .test_en(test_en),
+    .gclk(flow_in_clk)
+  );
+
+  ofr_clock_gate u_gate_grad_in (
+    .clk(clk),
+    .en(grad_in_enable),
+    .rst_n(core_rst_n),
+    .test_en(test_en),
+    .gclk(grad_in_clk)
+  );
+
+  ofr_clock_gate u_gate_outlier (
+    .clk(clk),
+    .en(outlier_enable),
+    .rst_n(core_rst_n),
+    .test_en(test_en),
+    .gclk(outlier_clk)
+  );
+
+  ofr_clock_gate u_gate_gather (
+    .clk(clk),
+    .en(gather_enable),
+    .rst_n(core_rst_n),
+    .test_en(test_en),
+    .gclk(gather_clk)
+  );
+
+  ofr_clock_gate u_gate_lanes (
+    .clk(clk),
+    .en(lane_enable),
+    .rst_n(core_rst_n),
+    .test_en(test_en),
+    .gclk(lane_clk)
+  );
+
+  ofr_clock_gate u_gate_out (
+    .clk(clk),
+    .en(out_enable),
+    .rst_n(core_rst_n),
+    .test_en(test_en),
+    .gclk(out_clk)
+  );
+
   // apb bridge and registers
   logic         req;
   logic         req_write;
@@ -227,7 +303,7 @@ module merapi_ofr
 
   // stream ingress
   ofr_flow_in u_flow_in (
-    .clk(clk),
+    .clk(flow_in_clk),
     .core_rst_n(core_rst_n),
     .test_en(test_en),
     .s_flow_tdata(s_flow_tdata),
@@ -243,6 +319,7 @@ module merapi_ofr
     .head_tile(flow_head_tile),
     .done(flow_done),
     .frame_err(flow_frame_err),
+    .wake(flow_in_wake),
     .fin_work_ce(fin_work_ce),
     .fin_work_we(fin_work_we),
     .fin_work_addr(fin_work_addr),
@@ -258,7 +335,7 @@ module merapi_ofr
   );
 
   ofr_grad_in u_grad_in (
-    .clk(clk),
+    .clk(grad_in_clk),
     .core_rst_n(core_rst_n),
     .test_en(test_en),
     .s_grad_tdata(s_grad_tdata),
@@ -274,6 +351,7 @@ module merapi_ofr
     .head_tile(grad_head_tile),
     .done(grad_done),
     .frame_err(grad_frame_err),
+    .wake(grad_in_wake),
     .gin_grad_ce(gin_grad_ce),
     .gin_grad_we(gin_grad_we),
     .gin_grad_addr(gin_grad_addr),
@@ -308,6 +386,10 @@ module merapi_ofr
     .busy(busy),
     .phase(phase),
     .engine_enable(engine_enable),
+    .outlier_enable(outlier_enable),
+    .gather_enable(gather_enable),
+    .lane_enable(lane_enable),
+    .out_enable(out_enable),
     .sched_start(sched_start),
     .sched_edge(sched_edge),
     .sched_run(sched_run),
@@ -321,7 +403,7 @@ module merapi_ofr
 
   // outlier check
   ofr_outlier u_outlier (
-    .clk(clk),
+    .clk(outlier_clk),
     .core_rst_n(core_rst_n),
     .test_en(test_en),
     .chk_anch_ce(chk_anch_ce),
@@ -365,7 +447,7 @@ module merapi_ofr
 
   // gather and bank registers
   ofr_gather u_gather (
-    .clk(clk),
+    .clk(gather_clk),
     .core_rst_n(core_rst_n),
     .reset_port_n(rst_n),
     .test_en(test_en),
@@ -461,7 +543,7 @@ module merapi_ofr
   // relaxation lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ofr_lane u_lane (
-      .clk(clk),
+      .clk(lane_clk),
       .core_rst_n(core_rst_n),
       .test_en(test_en),
       .cfg_k(cfg_k),
@@ -492,7 +574,7 @@ module merapi_ofr
 
   // drain and output
   ofr_out u_out (
-    .clk(clk),
+    .clk(out_clk),
     .core_rst_n(core_rst_n),
     .test_en(test_en),
     .drain_start(drain_start),
@@ -515,10 +597,10 @@ module merapi_ofr
     .m_out_tready(m_out_tready)
   );
 
-  // memories, placed by the floorplan in data-flow order
+  // memories, placed by the floorplan in data-flow order and clocked from the gather's gate
   for (genvar bank = 0; bank < WORK_BANKS; bank++) begin : g_work
     ofr_sram_64x256 u_work_bank (
-      .clk(clk),
+      .clk(gather_clk),
       .scan_en(scan_en),
       .ce(work_ce[bank]),
       .we(work_we[bank]),
@@ -530,7 +612,7 @@ module merapi_ofr
 
   for (genvar bank = 0; bank < ANCH_BANKS; bank++) begin : g_anch
     ofr_sram_256x128 u_anch_bank (
-      .clk(clk),
+      .clk(gather_clk),
       .scan_en(scan_en),
       .ce(anch_ce[bank]),
       .we(anch_we[bank]),
@@ -542,7 +624,7 @@ module merapi_ofr
 
   for (genvar bank = 0; bank < GRAD_BANKS; bank++) begin : g_grad
     ofr_sram_256x128 u_grad_bank (
-      .clk(clk),
+      .clk(gather_clk),
       .scan_en(scan_en),
       .ce(grad_ce[bank]),
       .we(grad_we[bank]),
@@ -554,7 +636,7 @@ module merapi_ofr
 
   for (genvar bank = 0; bank < BACK_BANKS; bank++) begin : g_back
     ofr_sram_256x128 u_back_bank (
-      .clk(clk),
+      .clk(gather_clk),
       .scan_en(scan_en),
       .ce(back_ce[bank]),
       .we(back_we[bank]),

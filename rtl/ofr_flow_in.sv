@@ -19,6 +19,7 @@ module ofr_flow_in
   output logic [7:0]                          head_tile,
   output logic                                done,
   output logic                                frame_err,
+  output logic                                wake,
 
   output logic [WORK_BANKS-1:0]               fin_work_ce,
   output logic [WORK_BANKS-1:0]               fin_work_we,
@@ -210,6 +211,16 @@ module ofr_flow_in
     tile_taken = state_next == LOADING && (received_full || (accept && received_last));
   end
 
+  // While seeking, ready waits for a valid beat, so an idle stream leaves its pin registers and its
+  // coarse clock gate closed.
+  logic ready_next;
+
+  assign ready_next = want_next & ~skid_valid_next & ~head_queued & ~tile_taken
+                      & (state_next == LOADING | s_flow_tvalid);
+
+  // the unit needs the next edge while it holds or expects a beat, or has a write or an error to finish
+  assign wake = state_next != SEEKING || ready_next || pin_valid_next || skid_valid_next || write || error;
+
   // Beats of the loading tile taken at the pins, the head included. The count adds each accept a cycle
   // late, and two flags say whether it has reached the last beat, so the valid port meets only those flags.
   assign received = counted + 11'(counted_pending);
@@ -243,7 +254,7 @@ module ofr_flow_in
     end else begin
       state <= state_next;
       beat <= beat_next;
-      ready_q <= want_next & ~skid_valid_next & ~head_queued & ~tile_taken;
+      ready_q <= ready_next;
       pin_valid <= pin_valid_next;
       skid_valid <= skid_valid_next;
       skid_select <= skid_valid_next;

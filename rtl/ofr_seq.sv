@@ -35,6 +35,10 @@ module ofr_seq
   // gather schedule
   output logic [2:0] phase,
   output logic       engine_enable,
+  output logic       outlier_enable,
+  output logic       gather_enable,
+  output logic       lane_enable,
+  output logic       out_enable,
   output logic       sched_start,
   output logic       sched_edge,
   output logic       sched_run,
@@ -359,6 +363,27 @@ module ofr_seq
       sched_row <= sched_row_d;
       sched_third <= sched_third_d;
       sched_word <= sched_word_d;
+    end
+  end
+
+  // Coarse clock gates, set a cycle ahead from the next phase. Each opens in reset and in the first cycle
+  // after it, which the outlier check needs for its own registered reset. The gather stays open for four
+  // cycles of the seek phase, so that a write issued in the abort cycle reaches its bank.
+  logic [2:0] memory_recent_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      outlier_enable <= 1'b1;
+      gather_enable <= 1'b1;
+      lane_enable <= 1'b1;
+      out_enable <= 1'b1;
+      memory_recent_q <= '0;
+    end else begin
+      outlier_enable <= phase_d == PHASE_CHECK;
+      gather_enable <= phase_d != PHASE_SEEK || phase_q != PHASE_SEEK || memory_recent_q != '0;
+      lane_enable <= engine_d;
+      out_enable <= phase_d == PHASE_DRAIN;
+      memory_recent_q <= {memory_recent_q[1:0], phase_q != PHASE_SEEK};
     end
   end
 
