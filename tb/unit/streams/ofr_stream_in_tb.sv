@@ -74,8 +74,42 @@ module ofr_stream_in_tb;
   logic [GRAD_BANKS*WIDE_ADDR_BITS-1:0] gin_grad_addr;
   logic [GRAD_BANKS*WIDE_BITS-1:0]      gin_grad_wd;
 
-  ofr_flow_in u_flow (
+  // each ingress runs on a coarse gate opened by its own registered wake, as in the top
+  logic flow_wake;
+  logic grad_wake;
+  logic flow_enable;
+  logic grad_enable;
+  logic flow_clk;
+  logic grad_clk;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      flow_enable <= 1'b1;
+      grad_enable <= 1'b1;
+    end else begin
+      flow_enable <= flow_wake;
+      grad_enable <= grad_wake;
+    end
+  end
+
+  ofr_clock_gate u_flow_gate (
     .clk(clk),
+    .en(flow_enable),
+    .rst_n(core_rst_n),
+    .test_en(test_en),
+    .gclk(flow_clk)
+  );
+
+  ofr_clock_gate u_grad_gate (
+    .clk(clk),
+    .en(grad_enable),
+    .rst_n(core_rst_n),
+    .test_en(test_en),
+    .gclk(grad_clk)
+  );
+
+  ofr_flow_in u_flow (
+    .clk(flow_clk),
     .core_rst_n(core_rst_n),
     .test_en(test_en),
     .s_flow_tdata(s_flow_tdata),
@@ -91,6 +125,7 @@ module ofr_stream_in_tb;
     .head_tile(flow_head_tile),
     .done(flow_done),
     .frame_err(flow_frame_err),
+    .wake(flow_wake),
     .fin_work_ce(fin_work_ce),
     .fin_work_we(fin_work_we),
     .fin_work_addr(fin_work_addr),
@@ -106,7 +141,7 @@ module ofr_stream_in_tb;
   );
 
   ofr_grad_in u_grad (
-    .clk(clk),
+    .clk(grad_clk),
     .core_rst_n(core_rst_n),
     .test_en(test_en),
     .s_grad_tdata(s_grad_tdata),
@@ -122,6 +157,7 @@ module ofr_stream_in_tb;
     .head_tile(grad_head_tile),
     .done(grad_done),
     .frame_err(grad_frame_err),
+    .wake(grad_wake),
     .gin_grad_ce(gin_grad_ce),
     .gin_grad_we(gin_grad_we),
     .gin_grad_addr(gin_grad_addr),
