@@ -155,7 +155,7 @@ Input timing
 
 The streams' inputs arrive at 45 % of the ``clk`` period, ``m_out_tready`` at 50 % and the APB
 inputs at 40 % of ``pclk``. Each input therefore meets a register at the pin, or a cone of a
-few gates that ends in at most six registers. No input reaches a clock-gate enable or a wide
+few gates that ends in at most 13 one-bit registers. No input reaches a clock-gate enable or a wide
 fanout. The scan and test ports are timed against the tester's clock and are not listed.
 
 .. list-table::
@@ -175,8 +175,9 @@ fanout. The scan and test ports are timed against the tester's clock and are not
    * - ``s_grad_*``
      - as the ``s_flow`` inputs of the same name, in the gradient ingress
    * - ``m_out_tready``
-     - the slot pointer and the two slot valid flags of the output stage (an AND and an exclusive
-       OR), and one register that tells the drain that the last beat has left
+     - the slot pointer, its nine copies that select the slot at the pins, and the two slot
+       valid flags of the output stage (an AND and an exclusive OR), and one register that tells
+       the drain that the last beat has left
    * - ``apb_psel``
      - the launch, ready and error registers of the bridge, through two gates
    * - ``apb_paddr[11:2]``, ``apb_pwrite``, ``apb_pwdata``, ``apb_pstrb``
@@ -189,7 +190,8 @@ fanout. The scan and test ports are timed against the tester's clock and are not
 The output stage holds two beats in slots that take turns at the pins. ``m_out_tready``
 moves the slot pointer and clears the slot just sent, and a beat is written only into a slot
 that was empty before the edge, so the port never reaches the 266 bits of a slot. With
-``m_out_tready`` held high a beat leaves in every cycle.
+``m_out_tready`` held high a beat leaves in every cycle. The slot select is kept in nine copies
+that each drive 30 bits, so the path to the pins needs no buffer tree.
 
 Tile format
 -----------

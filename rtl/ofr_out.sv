@@ -403,7 +403,18 @@ module ofr_out
       slot_data[k] <= source;
   end
 
-  assign presented = front_q ? slot_data[1] : slot_data[0];
+  // The slot select is kept in copies that each drive 30 bits, so the path from it to the pins needs
+  // no buffer tree. Every copy follows front_q.
+  localparam int SELECT_WIDTH = 30;
+  localparam int SELECT_COPIES = (266 + SELECT_WIDTH - 1) / SELECT_WIDTH;
+
+  logic [SELECT_COPIES-1:0] select_q;
+
+  always_comb begin
+    for (int i = 0; i < 266; i++)
+      presented[i] = select_q[i / SELECT_WIDTH] ? slot_data[1][i] : slot_data[0][i];
+  end
+
   assign m_out_tvalid = slot_valid_q[front_q] & core_rst_n;
   assign m_out_tdata = presented[255:0];
   assign m_out_tlast = presented[257];
@@ -414,12 +425,14 @@ module ofr_out
     if (!core_rst_n) begin
       slot_valid_q <= '0;
       front_q <= 1'b0;
+      select_q <= '0;
       take_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       for (int k = 0; k < 2; k++)
         slot_valid_q[k] <= fill[k] | (slot_valid_q[k] & !(sent && int'(front_q) == k));
       front_q <= front_q ^ sent;
+      select_q <= select_q ^ {SELECT_COPIES{sent}};
       take_q <= |fill;
       ready_q <= m_out_tready;
     end
