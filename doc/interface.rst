@@ -144,10 +144,54 @@ Ports
      - tester
      - chain outputs, low in the RTL
 
-Every stream input is registered at the pin and every output leaves from a register. Each
-handshake output (``s_flow_tready``, ``s_grad_tready``, ``m_out_tvalid``, ``apb_pready``) is
-the AND of its register with the synchronised reset of its domain, so no transfer completes
-while the logic behind the port is in reset.
+Every stream input is registered at the pin. Every output leaves from a register, except the
+``m_out`` stream, which leaves from one of two registers through a multiplexer whose select is a
+register. Each handshake output (``s_flow_tready``, ``s_grad_tready``, ``m_out_tvalid``,
+``apb_pready``) is the AND of its register with the synchronised reset of its domain, so no
+transfer completes while the logic behind the port is in reset.
+
+Input timing
+~~~~~~~~~~~~
+
+The streams' inputs arrive at 45 % of the ``clk`` period, ``m_out_tready`` at 50 % and the APB
+inputs at 40 % of ``pclk``. Each input therefore meets a register at the pin, or a cone of a
+few gates that ends in at most 13 one-bit registers. No input reaches a clock-gate enable or a wide
+fanout. The scan and test ports are timed against the tester's clock and are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - First logic met
+   * - ``s_flow_tdata``, ``s_flow_tlast``, ``s_flow_tuser[8:1]``
+     - the pin registers of the flow ingress, behind the gate of its registered ready
+   * - ``s_flow_tuser[0]``
+     - its pin register, and an AND with ``s_flow_tvalid`` into the ready register
+   * - ``s_flow_tvalid``
+     - the pin valid register, the ready register, the two flags that mark the last beats of a
+       tile (the beat count itself adds the accepted beat a cycle later), and the enable
+       register of the ingress's coarse clock gate
+   * - ``s_grad_*``
+     - as the ``s_flow`` inputs of the same name, in the gradient ingress
+   * - ``m_out_tready``
+     - the slot pointer, its nine copies that select the slot at the pins, and the two slot
+       valid flags of the output stage (an AND and an exclusive OR), and one register that tells
+       the drain that the last beat has left
+   * - ``apb_psel``
+     - the launch, ready and error registers of the bridge, through two gates
+   * - ``apb_paddr[11:2]``, ``apb_pwrite``, ``apb_pwdata``, ``apb_pstrb``
+     - the request field registers, behind the gate of the registered launch
+   * - ``apb_penable``, ``apb_paddr[1:0]``
+     - nothing
+   * - ``rst_n``, ``presetn``
+     - the first flop of the domain's reset synchroniser, and the test-mode bypass
+
+The output stage holds two beats in slots that take turns at the pins. ``m_out_tready``
+moves the slot pointer and clears the slot just sent, and a beat is written only into a slot
+that was empty before the edge, so the port never reaches the 266 bits of a slot. With
+``m_out_tready`` held high a beat leaves in every cycle. The slot select is kept in nine copies
+that each drive 30 bits, so the path to the pins needs no buffer tree.
 
 Tile format
 -----------
@@ -195,7 +239,9 @@ first with ``tuser[0]`` set, no other with ``tuser[0]`` set, the same tile numbe
 beat, and ``tlast`` on the last beat only.
 
 Each input stream starts in seek after a reset. While seeking it accepts and discards beats
-until it receives a first beat, which it holds without accepting more. When both streams
+until it receives a first beat, which it holds without accepting more. A seeking stream raises
+``tready`` only once it has seen ``tvalid`` high, one or two cycles later, and lowers it in the
+cycle after ``tvalid`` is low. When both streams
 hold a first beat with the same tile number, the load begins and both streams deliver up to
 one beat a cycle. When the numbers differ, the stream holding the older number discards its
 first beat and seeks again, which is not a framing error. A number is older when the other
