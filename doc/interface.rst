@@ -224,7 +224,8 @@ The tile is then dropped without output, ``STATUS.FRAME_ERR`` is set, ``ERR_COUN
 increments, and both streams seek. The error is detected at the beat that ends the tile, so
 the other stream can be anywhere in the same tile or at its end. A stream may accept up to two
 more beats after the one in error before ``tready`` falls. They are discarded as beats of the
-seek, except a first beat, which is held.
+seek, except a first beat, which is held. How many cycles pass before the next load begins is
+not specified, after an error or otherwise.
 
 Registers
 ---------
