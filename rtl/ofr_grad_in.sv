@@ -19,6 +19,7 @@ module ofr_grad_in
   output logic [7:0]                           head_tile,
   output logic                                 done,
   output logic                                 frame_err,
+  output logic                                 wake,
 
   output logic [GRAD_BANKS-1:0]                gin_grad_ce,
   output logic [GRAD_BANKS-1:0]                gin_grad_we,
@@ -170,7 +171,11 @@ module ofr_grad_in
   logic accept;
   logic head_queued;
   logic tile_taken;
+  logic [9:0] counted;
+  logic counted_pending;
   logic [9:0] received;
+  logic received_full;
+  logic received_last;
 
   assign take_skid = take & skid_valid;
   assign take_pin = take & ~skid_valid;
@@ -194,16 +199,35 @@ module ofr_grad_in
   always_comb begin
     head_queued = (accept & s_grad_tuser[0]) | (pin_valid & ~take_pin & pin_user[0])
                   | (skid_valid & ~take_skid & skid_user[0]);
-    tile_taken = state_next == LOADING
-                 && (received == 10'(GRAD_BEATS) || (accept && received == 10'(GRAD_BEATS - 1)));
+    tile_taken = state_next == LOADING && (received_full || (accept && received_last));
   end
 
-  // beats of the loading tile taken at the pins, the head included
+  // While seeking, ready waits for a valid beat, so an idle stream leaves its pin registers and its
+  // coarse clock gate closed.
+  logic ready_next;
+
+  assign ready_next = want_next & ~skid_valid_next & ~head_queued & ~tile_taken
+                      & (state_next == LOADING | s_grad_tvalid);
+
+  // the unit needs the next edge while it holds or expects a beat, or has a write or an error to finish
+  assign wake = state_next != SEEKING || ready_next || pin_valid_next || skid_valid_next || write || error;
+
+  // Beats of the loading tile taken at the pins, the head included. The count adds each accept a cycle
+  // late, and two flags say whether it has reached the last beat, so the valid port meets only those flags.
+  assign received = counted + 10'(counted_pending);
+
   always_ff @(posedge clk) begin
-    if (!core_rst_n || state_next != LOADING)
-      received <= 10'(1);
-    else if (accept)
-      received <= received + 10'(1);
+    if (!core_rst_n || state_next != LOADING) begin
+      counted <= 10'(1);
+      counted_pending <= 1'b0;
+      received_full <= 1'b0;
+      received_last <= 1'b0;
+    end else begin
+      counted <= received;
+      counted_pending <= accept;
+      received_full <= accept ? received == 10'(GRAD_BEATS - 1) : received == 10'(GRAD_BEATS);
+      received_last <= accept ? received == 10'(GRAD_BEATS - 2) : received == 10'(GRAD_BEATS - 1);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -221,7 +245,7 @@ module ofr_grad_in
     end else begin
       state <= state_next;
       beat <= beat_next;
-      ready_q <= want_next & ~skid_valid_next & ~head_queued & ~tile_taken;
+      ready_q <= ready_next;
       pin_valid <= pin_valid_next;
       skid_valid <= skid_valid_next;
       skid_select <= skid_valid_next;
