@@ -1,8 +1,25 @@
 `timescale 1ns/1ps
 
+package ofr_gating_tb_pkg;
+
+  localparam int OTHER = 0;
+  localparam int ENGINE = 1;
+  localparam int LANE_SOR = 2;
+  localparam int LANE_EDGE = 3;
+  localparam int FLOW_IN = 4;
+  localparam int GRAD_IN = 5;
+  localparam int OUTLIER = 6;
+  localparam int GATHER = 7;
+  localparam int LANES_ALL = 8;
+  localparam int OUT = 9;
+  localparam int ROLES = 10;
+
+endpackage
+
 module merapi_ofr_gating_tb;
 
   import ofr_pkg::LANES;
+  import ofr_gating_tb_pkg::*;
 
   localparam int PIXELS = 64 * 64;
   localparam int OUTER = 3;
@@ -17,6 +34,15 @@ module merapi_ofr_gating_tb;
   // two synchroniser edges, one register, and one cycle for the enable
   localparam int RESET_SETTLE = 4;
 
+  // the drain ends in the cycle after its last beat has left the pins
+  localparam int DRAIN_SETTLE = 2;
+
+  // the gather stays open through the first four cycles of a seek
+  localparam int GATHER_HOLD = 5;
+
+  // an idle ingress closes after four cycles without tvalid
+  localparam int VALID_QUIET = 3;
+
   merapi_ofr_tb bench ();
 
   // lane slots, counted by the probes on the lane input gates
@@ -24,19 +50,40 @@ module merapi_ofr_gating_tb;
   longint edge_slots [LANES] = '{default: 0};
   longint sor_from [LANES] = '{default: 0};
   longint edge_from [LANES] = '{default: 0};
-  int probes_found = 0;
+  int probes_found [ROLES] = '{default: 0};
+  realtime pulse_time [ROLES] = '{default: -1.0};
+  realtime clk_rise = 0.0;
+  bit flow_ready = 1'b0;
+  bit grad_ready = 1'b0;
 
   // tile state from the ports
   longint cycle = 0;
   int settle = RESET_SETTLE;
+  bit reset_seen = 1'b0;
   bit flow_complete = 1'b0;
   bit grad_complete = 1'b0;
-  longint load_end = 0;
+  bit tile_open = 1'b0;
   bit drain_seen = 1'b0;
-  bit sweep_allowed = 1'b0;
-  bit reset_seen = 1'b0;
-  bit armed = 1'b0;
+  bit out_active = 1'b0;
+  longint load_end = 0;
+  longint drain_end = -1000;
+  bit seeking = 1'b0;
+  longint seek_from = 0;
+  bit flow_head = 1'b0;
+  bit grad_head = 1'b0;
+  int flow_quiet = 0;
+  int grad_quiet = 0;
   int tiles_checked = 0;
+
+  // gate windows, set at each edge for the next
+  bit armed = 1'b0;
+  bit sweep_window = 1'b0;
+  bit check_window = 1'b0;
+  bit drain_window = 1'b0;
+  bit busy_window = 1'b0;
+  bit gather_idle = 1'b0;
+  bit flow_idle = 1'b0;
+  bit grad_idle = 1'b0;
 
   function automatic void fail(string message);
     $error("gating cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
@@ -49,6 +96,9 @@ module merapi_ofr_gating_tb;
     bit loaded;
 
     cycle++;
+    clk_rise = $realtime;
+    flow_ready = bench.s_flow_tready;
+    grad_ready = bench.s_grad_tready;
     flow_fire = bench.s_flow_tvalid && bench.s_flow_tready;
     grad_fire = bench.s_grad_tvalid && bench.s_grad_tready;
 
@@ -58,32 +108,54 @@ module merapi_ofr_gating_tb;
       settle = RESET_SETTLE;
       flow_complete = 1'b0;
       grad_complete = 1'b0;
+      tile_open = 1'b0;
+      out_active = 1'b0;
+      seeking = 1'b0;
     end else if (settle > 0) begin
       settle--;
+      if (settle == 0) begin
+        seeking = 1'b1;
+        seek_from = cycle;
+        flow_head = 1'b0;
+        grad_head = 1'b0;
+      end
     end
 
     // a stream is complete from its last beat to the next first beat, discarded beats included
     was_loaded = flow_complete && grad_complete;
-    if (flow_fire && bench.s_flow_tuser[0])
+    if (flow_fire && bench.s_flow_tuser[0]) begin
       flow_complete = 1'b0;
+      flow_head = 1'b1;
+    end
     if (flow_fire && bench.s_flow_tlast)
       flow_complete = 1'b1;
-    if (grad_fire && bench.s_grad_tuser[0])
+    if (grad_fire && bench.s_grad_tuser[0]) begin
       grad_complete = 1'b0;
+      grad_head = 1'b1;
+    end
     if (grad_fire && bench.s_grad_tlast)
       grad_complete = 1'b1;
     loaded = flow_complete && grad_complete;
+    if (!loaded)
+      tile_open = 1'b0;
     if (loaded && !was_loaded) begin
+      tile_open = 1'b1;
       load_end = cycle;
       drain_seen = 1'b0;
+      flow_head = 1'b0;
+      grad_head = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         sor_from[lane] = sor_slots[lane];
         edge_from[lane] = edge_slots[lane];
       end
     end
 
+    // a load can begin only once both streams hold a first beat
+    if (flow_head && grad_head)
+      seeking = 1'b0;
+
     // slot count of the tile at its first output beat, which follows the last pass
-    if (loaded && !drain_seen && bench.m_out_tvalid && bench.m_out_tuser[0]) begin
+    if (tile_open && !drain_seen && bench.m_out_tvalid && bench.m_out_tuser[0]) begin
       drain_seen = 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
         if (sor_slots[lane] - sor_from[lane] != SOR_SLOTS)
@@ -96,23 +168,99 @@ module merapi_ofr_gating_tb;
       tiles_checked++;
     end
 
-    sweep_allowed <= settle > 0 || (loaded && !drain_seen && cycle - load_end >= CHECK_CYCLES);
+    // the output tile ends when its last beat leaves, and the core then seeks
+    if (bench.m_out_tvalid && bench.m_out_tuser[0])
+      out_active = 1'b1;
+    if (bench.m_out_tvalid && bench.m_out_tready && bench.m_out_tlast) begin
+      out_active = 1'b0;
+      tile_open = 1'b0;
+      drain_end = cycle;
+      seeking = !(flow_head && grad_head);
+      seek_from = cycle + DRAIN_SETTLE;
+    end
+
+    flow_quiet = bench.s_flow_tvalid ? 0 : flow_quiet + 1;
+    grad_quiet = bench.s_grad_tvalid ? 0 : grad_quiet + 1;
+
     armed <= reset_seen && settle == 0;
+    sweep_window <= tile_open && !drain_seen && cycle - load_end >= CHECK_CYCLES;
+    check_window <= tile_open && !drain_seen;
+    drain_window <= out_active || (tile_open && cycle - load_end >= CHECK_CYCLES) || cycle - drain_end < DRAIN_SETTLE;
+    busy_window <= tile_open && cycle - load_end >= CHECK_CYCLES;
+    gather_idle <= seeking && cycle + 1 >= seek_from + GATHER_HOLD;
+    flow_idle <= seeking && cycle >= seek_from && !flow_head && flow_quiet >= VALID_QUIET;
+    grad_idle <= seeking && cycle >= seek_from && !grad_head && grad_quiet >= VALID_QUIET;
   end
 
-  // every gate is open in test mode, and before the first reset its state is unknown
-  function automatic bit gate_may_open();
-    return !armed || sweep_allowed || bench.test_mode || bench.scan_en;
+  // Each gate must be closed where its unit is idle. The windows come from the ports alone, so a
+  // gate is held closed only in cycles where the phase is certain.
+  function automatic string closed_unit(int role);
+    if (!armed || bench.test_mode || bench.scan_en)
+      return "";
+    case (role)
+      ENGINE, LANE_SOR, LANE_EDGE, LANES_ALL:
+        if (!sweep_window)
+          return "outside the edge and relaxation passes";
+      OUTLIER:
+        if (!check_window)
+          return "outside the check";
+      OUT:
+        if (!drain_window)
+          return "outside the drain";
+      GATHER:
+        if (gather_idle)
+          return "in the seek phase";
+      FLOW_IN:
+        if (busy_window || (flow_idle && !bench.s_flow_tvalid))
+          return busy_window ? "while the tile is computed or drained" : "while seeking without tvalid";
+      GRAD_IN:
+        if (busy_window || (grad_idle && !bench.s_grad_tvalid))
+          return busy_window ? "while the tile is computed or drained" : "while seeking without tvalid";
+      default: ;
+    endcase
+    return "";
   endfunction
+
+  // The coarse gates of the check, the passes and the drain each follow one phase, the lane gate
+  // follows the same phases as the engine gate, and an ingress gate is open while its tready is high.
+  // The rising edges are compared half a cycle later, when every probe of the edge has run.
+  always @(negedge bench.clk) begin
+    bit pulsed [ROLES];
+    int phased;
+    for (int role = 0; role < ROLES; role++)
+      pulsed[role] = pulse_time[role] == clk_rise;
+    phased = int'(pulsed[OUTLIER]) + int'(pulsed[ENGINE]) + int'(pulsed[OUT]);
+    if (armed && !bench.test_mode && !bench.scan_en) begin
+      if (pulsed[LANES_ALL] != pulsed[ENGINE])
+        fail($sformatf("lane coarse gate %s while the engine gate is %s", pulsed[LANES_ALL] ? "open" : "closed",
+                       pulsed[ENGINE] ? "open" : "closed"));
+      if (phased > 1)
+        fail($sformatf("gates of two phases open together: check %b, passes %b, drain %b", pulsed[OUTLIER],
+                       pulsed[ENGINE], pulsed[OUT]));
+      if (phased > 0 && (pulsed[FLOW_IN] || pulsed[GRAD_IN]))
+        fail($sformatf("ingress gate open in the check, a pass or the drain: flow %b, gradient %b", pulsed[FLOW_IN],
+                       pulsed[GRAD_IN]));
+      if (phased > 0 && !pulsed[GATHER])
+        fail("gather gate closed in the check, a pass or the drain");
+      if (flow_ready && !pulsed[FLOW_IN])
+        fail("flow ingress gate closed while s_flow_tready is high");
+      if (grad_ready && !pulsed[GRAD_IN])
+        fail("gradient ingress gate closed while s_grad_tready is high");
+    end
+  end
 
   initial begin
     #1;
-    if (probes_found != 2 * LANES + 1)
-      fail($sformatf("%0d gate probes found, expected %0d", probes_found, 2 * LANES + 1));
+    for (int role = ENGINE; role < ROLES; role++) begin
+      int expected;
+      expected = (role == LANE_SOR || role == LANE_EDGE) ? LANES : 1;
+      if (probes_found[role] != expected)
+        fail($sformatf("%0d clock gates found in role %0d, expected %0d", probes_found[role], role, expected));
+    end
   end
 
   final
-    $display("gating: %0d tiles with their lane slots checked, %0d gate probes", tiles_checked, probes_found);
+    $display("gating: %0d tiles with their lane slots checked", tiles_checked);
 
 endmodule
 
@@ -125,10 +273,7 @@ module ofr_gate_probe (
   input wire GCLK
 );
 
-  localparam int OTHER = 0;
-  localparam int ENGINE = 1;
-  localparam int LANE_SOR = 2;
-  localparam int LANE_EDGE = 3;
+  import ofr_gating_tb_pkg::*;
 
   int role = OTHER;
   int lane = 0;
@@ -144,38 +289,43 @@ module ofr_gate_probe (
   initial begin
     int at;
     name = $sformatf("%m");
-    if (find(name, "u_gather.u_engine_gate.") >= 0) begin
+    if (find(name, "u_gather.u_engine_gate.") >= 0)
       role = ENGINE;
-    end else if (find(name, "u_lane.u_edge.u_in_gate.") >= 0) begin
+    else if (find(name, "u_lane.u_edge.u_in_gate.") >= 0)
       role = LANE_EDGE;
-    end else if (find(name, "u_lane.u_in_gate.") >= 0) begin
+    else if (find(name, "u_lane.u_in_gate.") >= 0)
       role = LANE_SOR;
-    end
+    else if (find(name, "u_gate_flow_in.") >= 0)
+      role = FLOW_IN;
+    else if (find(name, "u_gate_grad_in.") >= 0)
+      role = GRAD_IN;
+    else if (find(name, "u_gate_outlier.") >= 0)
+      role = OUTLIER;
+    else if (find(name, "u_gate_gather.") >= 0)
+      role = GATHER;
+    else if (find(name, "u_gate_lanes.") >= 0)
+      role = LANES_ALL;
+    else if (find(name, "u_gate_out.") >= 0)
+      role = OUT;
     if (role == LANE_SOR || role == LANE_EDGE) begin
       at = find(name, "g_lane[");
       lane = name.substr(at + 7, at + 7).atoi();
     end
-    if (role != OTHER)
-      merapi_ofr_gating_tb.probes_found++;
+    merapi_ofr_gating_tb.probes_found[role]++;
   end
 
   always @(posedge GCLK) begin
-    case (role)
-      ENGINE:
-        if (!merapi_ofr_gating_tb.gate_may_open())
-          merapi_ofr_gating_tb.fail($sformatf("engine clock gate open outside the edge and relaxation passes (%s)", name));
-      LANE_SOR: begin
-        merapi_ofr_gating_tb.sor_slots[lane]++;
-        if (!merapi_ofr_gating_tb.gate_may_open())
-          merapi_ofr_gating_tb.fail($sformatf("lane %0d relaxation gate open outside the passes", lane));
-      end
-      LANE_EDGE: begin
-        merapi_ofr_gating_tb.edge_slots[lane]++;
-        if (!merapi_ofr_gating_tb.gate_may_open())
-          merapi_ofr_gating_tb.fail($sformatf("lane %0d edge gate open outside the passes", lane));
-      end
-      default: ;
-    endcase
+    string unit;
+    if (role == LANE_SOR)
+      merapi_ofr_gating_tb.sor_slots[lane]++;
+    if (role == LANE_EDGE)
+      merapi_ofr_gating_tb.edge_slots[lane]++;
+    if (role != OTHER) begin
+      merapi_ofr_gating_tb.pulse_time[role] = $realtime;
+      unit = merapi_ofr_gating_tb.closed_unit(role);
+      if (unit != "")
+        merapi_ofr_gating_tb.fail($sformatf("clock gate %s open %s", name, unit));
+    end
   end
 
 endmodule
