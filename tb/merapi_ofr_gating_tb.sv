@@ -14,6 +14,10 @@ package ofr_gating_tb_pkg;
   localparam int OUT = 9;
   localparam int ROLES = 10;
 
+  localparam string GATE_NAMES [ROLES] = '{"", "u_gather.u_engine_gate", "u_lane.u_in_gate", "u_lane.u_edge.u_in_gate",
+                                            "u_gate_flow_in", "u_gate_grad_in", "u_gate_outlier", "u_gate_gather",
+                                            "u_gate_lanes", "u_gate_out"};
+
 endpackage
 
 module merapi_ofr_gating_tb;
@@ -211,11 +215,15 @@ module merapi_ofr_gating_tb;
         if (gather_idle)
           return "in the seek phase";
       FLOW_IN:
-        if (busy_window || (flow_idle && !bench.s_flow_tvalid))
-          return busy_window ? "while the tile is computed or drained" : "while seeking without tvalid";
+        if (busy_window)
+          return "while the tile is computed or drained";
+        else if (flow_idle && !bench.s_flow_tvalid)
+          return "while seeking without tvalid";
       GRAD_IN:
-        if (busy_window || (grad_idle && !bench.s_grad_tvalid))
-          return busy_window ? "while the tile is computed or drained" : "while seeking without tvalid";
+        if (busy_window)
+          return "while the tile is computed or drained";
+        else if (grad_idle && !bench.s_grad_tvalid)
+          return "while seeking without tvalid";
       default: ;
     endcase
     return "";
@@ -232,8 +240,8 @@ module merapi_ofr_gating_tb;
     phased = int'(pulsed[OUTLIER]) + int'(pulsed[ENGINE]) + int'(pulsed[OUT]);
     if (armed && !bench.test_mode && !bench.scan_en) begin
       if (pulsed[LANES_ALL] != pulsed[ENGINE])
-        fail($sformatf("lane coarse gate %s while the engine gate is %s", pulsed[LANES_ALL] ? "open" : "closed",
-                       pulsed[ENGINE] ? "open" : "closed"));
+        fail($sformatf("lane coarse gate and engine gate differ: lane gate %b, engine gate %b", pulsed[LANES_ALL],
+                       pulsed[ENGINE]));
       if (phased > 1)
         fail($sformatf("gates of two phases open together: check %b, passes %b, drain %b", pulsed[OUTLIER],
                        pulsed[ENGINE], pulsed[OUT]));
@@ -255,7 +263,7 @@ module merapi_ofr_gating_tb;
       int expected;
       expected = (role == LANE_SOR || role == LANE_EDGE) ? LANES : 1;
       if (probes_found[role] != expected)
-        fail($sformatf("%0d clock gates found in role %0d, expected %0d", probes_found[role], role, expected));
+        fail($sformatf("%0d clock gates %s found, expected %0d", probes_found[role], GATE_NAMES[role], expected));
     end
   end
 
@@ -289,24 +297,9 @@ module ofr_gate_probe (
   initial begin
     int at;
     name = $sformatf("%m");
-    if (find(name, "u_gather.u_engine_gate.") >= 0)
-      role = ENGINE;
-    else if (find(name, "u_lane.u_edge.u_in_gate.") >= 0)
-      role = LANE_EDGE;
-    else if (find(name, "u_lane.u_in_gate.") >= 0)
-      role = LANE_SOR;
-    else if (find(name, "u_gate_flow_in.") >= 0)
-      role = FLOW_IN;
-    else if (find(name, "u_gate_grad_in.") >= 0)
-      role = GRAD_IN;
-    else if (find(name, "u_gate_outlier.") >= 0)
-      role = OUTLIER;
-    else if (find(name, "u_gate_gather.") >= 0)
-      role = GATHER;
-    else if (find(name, "u_gate_lanes.") >= 0)
-      role = LANES_ALL;
-    else if (find(name, "u_gate_out.") >= 0)
-      role = OUT;
+    for (int candidate = ENGINE; candidate < ROLES; candidate++)
+      if (find(name, {GATE_NAMES[candidate], "."}) >= 0)
+        role = candidate;
     if (role == LANE_SOR || role == LANE_EDGE) begin
       at = find(name, "g_lane[");
       lane = name.substr(at + 7, at + 7).atoi();
