@@ -1,65 +1,155 @@
 Coverage and mutant survivors
 =============================
 
-The sign-off coverage and mutant checks were run on the RTL with the testbench of commit
-``55a6b58`` and again with that of commit ``71c4251``
-(``signoff run signoff/merapi_ofr.toml --only coverage,mutants -j 4``). The RTL was the same
-in both runs. Between them the ``core_reset`` run gained two core resets of exactly the
-minimum 8 ``clk`` cycles during the relaxation, with ``clk`` slowed to 2 ns so that this term
-of the minimum binds (at the nominal clocks the 3 ``pclk`` term gives 21 cycles). Each reset
-is followed by a tile that is checked bit-exact.
+The sign-off coverage and mutant checks run two testbenches. The top testbench
+(``merapi_ofr_tb``) drives and checks the ports only, because the sign-off does not let it look
+inside the design. Faults that change only which clocks run, or that add lane slots whose
+results are never written, leave the ports unchanged and escape it. The gating testbench
+(``merapi_ofr_gating_tb``) instantiates the top testbench with its runs and checks, and binds a
+probe to every kit clock gate (``ICGx1_ASAP7_75t_R``). The probe is bound to the kit cell because
+the mutant check flattens the design, and only kit cells and macros keep their module there.
+Each probe finds its role from its instance name.
+
+The gating testbench runs as an extra bench of the sign-off configuration, which counts for
+coverage and mutants but not at a release:
+
+.. code-block:: toml
+
+   [[extra_bench]]
+   top = "merapi_ofr_gating_tb"
+   files = ["tb/merapi_ofr_tb.sv", "tb/merapi_ofr_gating_tb.sv"]
+   plusargs = ["+test=idle", "+test=workload", "+test=partial", "+test=framing", "+test=core_reset"]
+
+Gating testbench
+----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 22 78
+
+   * - Check
+     - Rule
+   * - lane slots
+     - Each lane takes exactly 30,720 relaxation slots (three outer times five inner iterations
+       of 4,096 pixels over two lanes) and 3,072 edge slots (three passes of 4,096 pixels, two
+       a slot, over two lanes) in every tile, counted as rising edges of the lane's two input
+       gates, whose enables are the slot valid bits. The count runs from the load's last beat
+       to the tile's first output beat.
+   * - passes
+     - ``u_gather.u_engine_gate``, ``u_gate_lanes`` and the lanes' input gates are closed
+       outside the edge and relaxation passes.
+   * - check
+     - ``u_gate_outlier`` is closed before the load has ended and after the first output beat.
+   * - drain
+     - ``u_gate_out`` is closed from the end of a drain until 4,096 cycles after the next
+       load has ended, unless an output tile is under way.
+   * - seek
+     - ``u_gate_gather`` is closed from the fifth cycle of a seek until both streams have
+       taken a first beat.
+   * - ingress
+     - ``u_gate_flow_in`` and ``u_gate_grad_in`` are closed while a tile is computed or
+       drained, and while seeking with ``tvalid`` low in the cycle and the three before and no
+       first beat taken. Each is open in every cycle in which its ``tready`` is high.
+   * - phases
+     - The check, pass and drain gates never open at the same edge, the gather gate is open
+       whenever one of them is, no ingress gate opens with them, and ``u_gate_lanes`` opens
+       at exactly the edges at which the engine gate opens.
+   * - presence
+     - Every probed gate is found once, and the lane input gates once for each lane.
+
+The phase is not visible at the ports, so each window is bounded by port events. The load ends
+when both streams have taken their ``tlast`` beat. No pass can start within 4,096 cycles of it,
+because the check takes one pixel a cycle, and the passes are over by the tile's first output
+beat. The drain ends in the cycle after the last output beat has left the pins. A seek begins
+four cycles after a reset or at the end of a drain, and lasts at least until both streams have
+taken a first beat. A gate is held closed only where these events leave no doubt about the phase,
+so a gate that closes a cycle or two late at a phase boundary is not caught there. Within the
+tile the cross-checks of the phases row stand in for the phase. As the Clock gating section of
+the specification gives, the rules apply from the fourth ``clk`` cycle after ``rst_n`` rises,
+and not while ``scan_en`` or ``test_mode`` is high.
+
+Runs
+----
+
+Four sign-off runs were compared, two before the coarse clock gates and two with them, each
+without and with the entry above. The RTL and the mutant draw are the same within each pair. The
+runs with both testbenches took ``--only design,bench,coverage,mutants``, and the others left
+out the coverage check. For the top testbench alone the coverage figures are the ones
+that the sign-off notes at one decimal in the runs with both. The gating testbench repeats runs
+of the top testbench, so it reaches no line of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
 
    * - Figure
      - Limit
-     - Before
-     - After
+     - Fine gates, top bench
+     - Fine gates, both benches
+     - Coarse gates, top bench
+     - Coarse gates, both benches
+   * - commit
+     -
+     - ``1719eca``
+     - ``2a24346``
+     - ``7130207``
+     - ``7130207``
    * - lines covered
      - 90 %
+     - 99.5 %
      - 99.54 %
-     - 99.54 %
+     - 99.6 %
+     - 99.55 %
    * - branches covered
      - 90 %
-     - 99.14 %
-     - 99.14 %
+     - 99.1 %
+     - 99.13 %
+     - 99.2 %
+     - 99.16 %
    * - mutants caught, all modules
      - 26 of 30
      - 29 of 30
      - 29 of 30
+     - 28 of 30
+     - 29 of 30
    * - mutants caught, control logic
      - 14 of 20
      - 15 of 20
-     - 15 of 20
-   * - bench run time in the sign-off bench check
-     - 40 s
-     -
-     - 24.6 s
+     - 17 of 20
+     - 16 of 20
+     - 18 of 20
 
-The same six mutants survive both runs::
+The coarse gates moved the draw. Before them the survivors of the top testbench were 21, 94,
+97, 102, 106 and 107. With them they are::
 
+    survivor 14 (all): rtl/merapi_ofr.sv:86: ... core_rst_n stuck at 0 as the condition of
+                       'if (!core_rst_n) begin', in the logic of grad_in_enable
     survivor 21 (all): rtl/ofr_outlier.sv:455: u_outlier.select_used[3] stuck at 1 ...
-    survivor 94 (control): rtl/ofr_seq.sv:275: u_seq.engine_d stuck at 1
-    survivor 97 (control): rtl/ofr_seq.sv:295: u_seq.hold_q[0] stuck at 0 ...
-    survivor 102 (control): rtl/ofr_outlier.sv:142: bit 1 of 'read_phase + 2'd1' inverted ...
-    survivor 106 (control): rtl/ofr_out.sv:350: u_out.active_q stuck at 1 in 'active_q & available' ...
+    survivor 94 (control): rtl/ofr_seq.sv:279: u_seq.engine_d stuck at 1
+    survivor 98 (control): rtl/ofr_seq.sv:299: u_seq.hold_q[0] stuck at 0 ...
+    survivor 103 (control): rtl/ofr_outlier.sv:142: bit 1 of 'read_phase + 2'd1' inverted ...
     survivor 107 (control): rtl/ofr_gather.sv:309: ... as the condition of 'if (!core_rst_n) begin',
                             in the logic of u_gather.front_start_q
 
-Each was read against the RTL. Mutants 97 and 107 were also applied by hand to a copy of the
-RTL and run through the testbench.
+The gating testbench catches 14 and 94 in its ``idle`` run and 107 in its ``core_reset`` run,
+and 21, 98 and 103 remain. Mutant 106 of the earlier draw lay in the output stage that the coarse
+gates replaced, and is no longer drawn. Note that with the coarse gates the mutant check no
+longer tries survivors for equivalence, because its prover cannot model a memory cell of the
+design (``$mem_v2``).
 
 Survivors
 ---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 92
+   :widths: 10 90
 
    * - Mutant
      - Answer
+   * - 14
+     - Caught. The gradient ingress's coarse enable register takes its reset value of 1 in
+       every cycle, so its gate never closes. The gating testbench finds it open while seeking
+       without ``tvalid``.
    * - 21
      - Equivalent. The bottom-right tap of the bilinear sample is selected even where its weight
        ax ay is zero. That tap enters the sample only as ax (T11 - T01) in the bottom row and
@@ -67,49 +157,111 @@ Survivors
        ay = 0 the sample is exactly 8 times the top row, and a target outside the window gets
        data weight 0 whatever its taps hold. No output changes for any input.
    * - 94
-     - Not observable at the ports. The engine clock gate stays open and the schedule start
-       and run bits are raised outside the edge and relaxation phases. Every engine bank request
-       and lane valid also needs the active, next-active or edge bit, which stay low there
-       because the slot counter is 0 outside those phases. Idle engine registers then load
-       bank read data. Without the mutant they hold stale data of the last tile instead, and
-       the bit-exact tiles that follow other tiles show that neither is used before it is
-       loaded again. The mutant costs power and nothing else.
-   * - 97
+     - Caught. The engine gate and ``u_gate_lanes`` are held open outside the passes, and the
+       gating testbench finds the lane gate open at edges where the engine gate is not.
+   * - 98 (97 before the coarse gates)
      - Changes only timing that the interface leaves free. The hold after a head drop or an
        abort lasts one cycle instead of two. After a head drop the dropped stream already
        shows no head in that cycle, so nothing changes. After an abort in which both streams
-       hold a first beat, the next load begins one cycle earlier. With the mutant applied by
-       hand every run passes, and the ``config`` run, whose heads on every beat produce 65,540
-       such aborts, ends after 486,040 cycles instead of 551,573. A test could catch it only
-       by fixing the cycle at which a load begins after a framing error, which the interface
-       does not state.
-   * - 102
+       hold a first beat, the next load begins one cycle earlier. On the RTL before the coarse
+       gates, with the mutant applied by hand, every run passed and the ``config`` run, whose
+       heads on every beat produce 65,540 such aborts, ended after 486,040 cycles instead of
+       551,573. The interface description (Stream operation, Framing errors) states that the
+       number of cycles before the next load begins is not specified, after an error or
+       otherwise, so no test may fix it.
+   * - 103 (102 before)
      - Equivalent. The read phase counter steps 0, 3, 2, 1 instead of 0, 1, 2, 3, and only
        phase 0 is used, which still comes every fourth cycle from the check start.
-   * - 106
-     - Equivalent. Beats are buffered or arriving only during a drain, because the drain
-       ends after its last beat has left the pin and a core reset clears the buffer, so
-       ``active_q & available`` and ``available`` never differ.
    * - 107
-     - Not observable at the ports, and caught by the new resets through the gather's own
-       check. Without its reset the nine-stage start pipeline is cleared by shifting, because
-       every clock gate is open during a reset and the sequencer holds the start bit low, so
-       the 21-cycle minimum at the nominal clocks clears it. An 8-cycle reset can leave a
-       start bit, which raises lane valids in the first cycles of the next edge pass. The
-       write-back follows the target pipeline, which keeps its reset, so the stray results are
-       never written and the tile is correct. With the mutant applied by hand the gather
-       check "lane results out of step with the schedule" stops the ``core_reset`` run at the
-       first 8-cycle reset. The mutant check reads the RTL without assertions, and there the
-       run passes (its log ends in BENCH PASS), so it stays a survivor.
+     - Caught. Without its reset the start pipeline of the gather is cleared by shifting
+       while the reset holds every gate open. The two 8-cycle core resets of the
+       ``core_reset`` run (``clk`` slowed to 2 ns, so that the 8-cycle term of the minimum
+       binds) leave a start bit, which raises lane valid bits in the next pass. Their results
+       are never written and every tile is correct, but the lane takes 30,723 relaxation
+       slots for tile 15 instead of 30,720, which the gating testbench fails. Before the
+       coarse gates the same stray slots came while the lanes were idle, and the testbench
+       failed them as a lane gate open outside the passes.
+
+Faults applied by hand
+----------------------
+
+Each check of the gating testbench was seen to fail. The faults below were applied to copies
+of the RTL with the coarse gates (commit ``7130207``) in the build folder, and each copy was run
+with both testbenches in the same simulator build as the sign-off bench check, assertions of the
+RTL left out as in the mutant check. The top testbench passes every one of them but the last,
+where it waits in vain for the first output tile. The fault with the outlier check open in the
+edge pass also fails in the simulator, with exit status 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Fault
+     - Run
+     - First failure of the gating testbench
+   * - start pipeline of the gather without reset (mutant 107)
+     - ``core_reset``
+     - lane 0 took 30723 relaxation slots for tile 15, the schedule has 30720
+   * - engine schedule enable stuck at 1 (mutant 94)
+     - ``idle``
+     - lane coarse gate and engine gate differ: lane gate 1, engine gate 0
+   * - edge valid raised for the tail entries of each pass
+     - ``uniform``
+     - lane 0 took 3168 edge slots for tile 0, the schedule has 3072
+   * - engine gate renamed
+     - ``idle``
+     - 0 clock gates u_gather.u_engine_gate found, expected 1
+   * - ``u_gate_flow_in`` enable at 1
+     - ``idle``
+     - clock gate ...u_gate_flow_in.u_icg... open while seeking without tvalid
+   * - ``u_gate_grad_in`` enable at 1
+     - ``idle``
+     - clock gate ...u_gate_grad_in.u_icg... open while seeking without tvalid
+   * - ``u_gate_outlier`` enable at 1
+     - ``idle``
+     - gather gate closed in the check, a pass or the drain
+   * - ``u_gate_gather`` enable at 1
+     - ``idle``
+     - clock gate ...u_gate_gather.u_icg... open in the seek phase
+   * - ``u_gate_lanes`` enable at 1
+     - ``idle``
+     - lane coarse gate and engine gate differ: lane gate 1, engine gate 0
+   * - ``u_gate_out`` enable at 1
+     - ``idle``
+     - gather gate closed in the check, a pass or the drain
+   * - ``u_gate_out`` also open in the check
+     - ``uniform``
+     - clock gate ...u_gate_out.u_icg... open outside the drain
+   * - ``u_gate_lanes`` also open in the check
+     - ``uniform``
+     - clock gate ...u_gate_lanes.u_icg... open outside the edge and relaxation passes
+   * - ``u_gate_outlier`` also open in the load
+     - ``uniform``
+     - clock gate ...u_gate_outlier.u_icg... open outside the check
+   * - ``u_gate_outlier`` also open in the edge pass
+     - ``uniform``
+     - gates of two phases open together: check 1, passes 1, drain 0
+   * - ``u_gate_flow_in`` also open in the relaxation
+     - ``uniform``
+     - clock gate ...u_gate_flow_in.u_icg... open while the tile is computed or drained
+   * - ``u_gate_flow_in`` closed in every other cycle of the load
+     - ``uniform``
+     - flow ingress gate closed while s_flow_tready is high
+
+Not checked
+-----------
+
+The gating testbench runs on the RTL only. The gate-level simulation of the sign-off runs the
+top testbench, and layout splits the fine gates into copies whose names the probes do not know.
+The first three cycles after a reset are not checked, and neither is the open side of most
+coarse gates beyond the phases row, since a gate that is closed too often loses edges that the
+top testbench would see in its data.
 
 Uncovered points
 ----------------
 
-Four points stay uncovered in both runs: the default arms of the state case in
-``ofr_flow_in`` and ``ofr_grad_in`` and of the phase case in ``ofr_seq``, and the framing-error
-branch of the seek phase in ``ofr_seq`` (line 160). An ingress unit reports a framing error
-only while a load is open, and the sequencer is then in the load phase until the cycle after
-the abort, so no input reaches that branch.
-
-The bench run time before the change was not measured by the sign-off check. The
-``core_reset`` run now takes 5.1 s of the 24.6 s.
+Four points stay uncovered in every run: the default arms of the state case in ``ofr_flow_in``
+and ``ofr_grad_in`` and of the phase case in ``ofr_seq``, and the framing-error branch of the
+seek phase in ``ofr_seq``. An ingress unit reports a framing error only while a load is open,
+and the sequencer is then in the load phase until the cycle after the abort, so no input
+reaches that branch.
