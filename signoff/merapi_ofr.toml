@@ -71,3 +71,10 @@ scheme = "qualified"
 from = ["u_apb.req_write$*", "u_apb.req_addr*", "u_apb.req_wdata*", "u_apb.req_strb*", "u_regs.ack_rdata*", "u_regs.ack_err$*"]
 modes = ["func"]
 reason = "held stable while the request or the acknowledge is up, and read only after its synchronised edge"
+
+# The top testbench sees only the ports. This one runs its tests with a probe on every clock gate, and
+# holds each gate to the idle rules of the clock gating section of the specification.
+[[extra_bench]]
+top = "merapi_ofr_gating_tb"
+files = ["tb/merapi_ofr_tb.sv", "tb/merapi_ofr_gating_tb.sv"]
+plusargs = ["+test=idle", "+test=workload", "+test=partial", "+test=framing", "+test=core_reset"]
