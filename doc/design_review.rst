@@ -172,3 +172,131 @@ Lesser findings
    * - Leaf clock gates load the idle clock.
      - The idle power ratio is estimated after the first clock tree.
      - Power runs on the final netlist.
+
+Closure findings
+----------------
+
+The first full sign-off of the routed design (run ``route-5``) and the measurements that
+followed it gave these findings. Each row names the change and the run that shows it. The
+figures are those of the release run unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Case
+     - Fix
+     - Covered by
+   * - K1
+     - Global routing left 7,965 tracks of overflow, mostly on M6 over the red working banks.
+       About 13,000 cells were placed in the free corner west of the red column, above the
+       backward field, and their wires to the lanes and to the red banks' pins crossed the column
+       (684 nets on 663 free tracks in its worst quarter).
+     - The corner is a partial placement blockage at 10 % density. Narrower working-bank
+       buses from the gather were built and verified, and global routing got worse (14,139 and
+       8,592 tracks against 6,214), so they were not taken. Holding the lanes and the red
+       write-back registers in regions failed global routing.
+     - Crossing table and congestion map (``make crossing``), runs in ``runs/closure.rst``.
+   * - K2
+     - ``m_out_tready`` reached the output stage's clock-gate enable, the worst setup path of
+       ``route-5``.
+     - ``m_out_tready`` is registered at the pins with a two-slot output stage, and every input
+       port meets a pin register or a short cone listed in the interface description.
+     - Bench run ``backpressure``, sign-off timing.
+   * - K3
+     - Idle power was 29.4 % of sustained against 15 %, because the tree above the fine gates
+       ran free.
+     - A coarse gate for each unit at the clock root, enabled by the sequencer's phase and the
+       streams' wake-up, with the fine gates and the SRAM clocks below it.
+     - ``make check-power``, gating testbench (mutants 14, 94 and 107 caught).
+   * - K4
+     - SRAM clock chains came up to 30 ps late on their target, and taps high in the tree hung
+       long wires on nets that clock many registers.
+     - A late chain is rebuilt from a higher tap, within 100 um of the pin.
+     - ``make clock-report``.
+   * - K5
+     - Hold in shift failed by 27 ps on ``clk`` to ``pclk`` read data, which only the shift mode
+       times.
+     - The ECO stage repairs with both modes' constraints loaded.
+     - Sign-off hold in shift.
+   * - K6
+     - Sign-off read slew up to 40 % worse than the flow on long nets, and four scan outputs
+       had no buffer.
+     - Repairs keep 30 % of the slew limit and 20 % of the load limit in hand, and every output
+       gets its own buffer.
+     - Sign-off electrical check.
+   * - K7
+     - The routed netlist's proof ended undecided, because the clock-gate copies of the tree
+       had no partner in the RTL. The ``rtl`` check paired 257 registers crosswise.
+     - The proof folds the copies into their originals and compares the two netlists register
+       by register. The edge-pass select copies are listed as retimed, with their proof. The
+       flag-row store got a fourth row, so its read is in range.
+     - ``make equiv``, ``make equiv-final``, sign-off ``rtl`` check.
+   * - K8
+     - Four M4 spacing errors lay in the 0.02 um gaps between side-by-side macros.
+     - Macros side by side keep 0.072 um, the wide-metal spacing.
+     - Router DRC of every later layout.
+
+Review of the clock-gate hierarchy and the output stage
+-------------------------------------------------------
+
+The specification with the coarse gates, the two-slot output stage and the input table was read
+against the requirements by a reviewer with no part in the change, given only the requirements,
+the specification and the interface description. No finding was rated high. The findings and
+what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 48
+
+   * - Id
+     - Failing case
+     - Severity
+     - Disposition
+   * - M1
+     - A unit that clears a flag on the first cycle after its phase gets no edge to do it, so
+       the flag could stand into the next tile.
+     - medium
+     - Open in the text. The bench and the gating testbench pass every run over several tiles.
+   * - M2
+     - The open rule of an ingress gate and the closed table could both apply at the load to
+       check boundary and after an abort.
+     - medium
+     - Open in the text. The gating testbench holds the closed table from port events and
+       passes.
+   * - M3
+     - The end of the drain is stated two ways. Read as the last beat entering a slot, a held
+       ``m_out_tready`` would repeat a beat.
+     - medium
+     - Open in the text. Bench run ``backpressure`` holds ready low across the tile's end and
+       passes.
+   * - M4
+     - An SRAM clock taken from a leaf below the gather gate arrives after that leaf's
+       registers.
+     - medium
+     - The chain climbs above the leaves within 100 um of the pin. ``make clock-report``
+       gives the margin at each corner.
+   * - M5
+     - The coarse gates sit at the root while their enable registers sit at leaves, so the
+       gating check loses the insertion delay.
+     - medium
+     - Measured by the sign-off timing. No budget is stated.
+   * - M6
+     - The flow split every gate over 48 flops, the coarse gates too.
+     - medium
+     - Fixed in the flow: coarse gates are not split.
+   * - M7
+     - The outlier's second reset register sits behind its closed gate.
+     - medium
+     - Open. The ``core_reset`` run passes.
+   * - M8
+     - ``m_out`` leaves through a multiplexer, and no output budget is derived.
+     - medium
+     - Measured by the sign-off output timing.
+   * - L1 to L6
+     - Checkability of the output rate, the drain's stall path, merging of the select copies,
+       bounds without a start point, gate enables untested in capture, and the flag-row store
+       not described.
+     - low
+     - Open.

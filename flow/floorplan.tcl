@@ -37,6 +37,18 @@ foreach layer [$tech getLayers] {
   odb::dbObstruction_create $block $layer $notch_x $keepout_y [$die xMax] [$die yMax]
 }
 
+# Above the backward field, logic placed west of the red banks reaches the lanes and its own banks' pins
+# across the red column, and M6 over that column overflowed. The corner is a soft blockage, which global
+# placement keeps clear and legalisation may still use. DEF allows no partial density on a soft blockage.
+set corner_west [expr {round(([dict get $layout backward_west] + $::wide_width) * $dbu)}]
+set corner_east [expr {round([dict get $layout red] * $dbu)}]
+set corner_south [expr {round(($::wide_pitch + $::wide_height) * $dbu)}]
+set corner [odb::dbBlockage_create $block $corner_west $corner_south $corner_east [$die yMax]]
+$corner setSoft
+utl::report [format "floorplan: north-west corner %.1f to %.1f um by %.1f to %.1f um kept clear" \
+  [expr {$corner_west / double($dbu)}] [expr {$corner_east / double($dbu)}] [expr {$corner_south / double($dbu)}] \
+  $die_height]
+
 # scan flops
 # Every flop becomes its SDFH twin under the same name, so that equivalence and the register checks still
 # pair it with the RTL. SDFH has QN only, like the DFFHQN it replaces, so the polarity stays.

@@ -35,6 +35,8 @@ set copies 0
 set split 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
+  # a unit's coarse gate stays at the root, and its branch is buffered by the tree builder
+  if {[string match u_gate_* [$gate getName]]} continue
   set gated [[$gate findITerm GCLK] getNet]
   set sinks [lmap term [$gated getITerms] { if {[$term isInputSignal]} { set term } else { continue } }]
   if {[llength $sinks] <= $fanout_limit} continue
