@@ -22,3 +22,97 @@ Known weaknesses of the frozen RTL, none of which the reports call on to change:
   are given in ``runs/coverage.rst``.
 - Two lanes give 40,122 cycles a tile, against 25,000 stated for four lanes
   (``runs/lane_count.rst``).
+
+Port-fed enables and coarse clock gates
+---------------------------------------
+
+The worst setup path of ``route-5`` ran from ``m_out_tready`` to the enable of the output
+stage's clock gate (-86 ps at the slow corner). The port arrives at half the period, and a gate
+enable is checked against the gate's own clock, which comes early. The output stage now holds
+two slots that take turns at the pins. The port moves only the slot pointer and clears the slot
+just sent, and a slot is filled only when it was empty before the edge, so throughput with
+``m_out_tready`` held high stays at one beat a cycle. The stream ingresses add an accepted beat
+to their count a cycle late, behind two last-beat flags, so ``s_flow_tvalid`` and
+``s_grad_tvalid`` no longer reach an 11-bit counter. The interface description lists what each
+input meets first.
+
+``route-5`` also missed both power ratios (29.4 % at idle and 57.9 % at 40 % load, against 15 %
+and 52 %), because the tree above the fine gates and the SRAM clocks ran free. Six coarse gates
+at the root of the tree now stop each unit's branch while the unit is idle, and the SRAMs take
+their clock from the gather's gate. The specification gives each gate's enable and the cycles
+in which it must be closed. So that an idle ingress can be stopped, a seeking stream raises
+``tready`` only once it has seen ``tvalid``, which adds one cycle to the tile.
+
+Run ``gate-1`` is the layout of commit ``a717425`` (place to GDS with the project's flow), with
+the power check on its extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``route-5``
+     - ``gate-1``
+     - Limit
+   * - idle over sustained standard-cell power
+     - 29.4 %
+     - 4.4 %
+     - 15 %
+   * - partial over sustained standard-cell power
+     - 57.9 %
+     - 43.0 %
+     - 52 %
+   * - clock network at idle
+     - 7.0 of 10.1 mW
+     - 1.14 of 1.55 mW
+     -
+   * - flops behind clock gates
+     -
+     - 99.4 %
+     - 92 %
+   * - setup at the slow corner, flow's final report
+     - -86.7 ps
+     - -109.0 ps
+     - 0
+   * - setup at the slow corner, sign-off
+     - -85.7 ps, 538 endpoints
+     - -110.2 ps, 922 endpoints
+     - 0
+   * - output ports at the slow corner, sign-off
+     - met
+     - -47.4 ps, 72 of 335 ports
+     - 0
+   * - hold, functional mode, fast corner, sign-off
+     - met
+     - -11.8 ps, 27 endpoints
+     - 0
+   * - hold, shift mode, slow corner, sign-off
+     - -26.8 ps, 32 endpoints
+     - -63.3 ps, 38 endpoints
+     - 0
+   * - cycles a tile (bench run ``workload``)
+     - 40,122
+     - 40,123
+     - 40,400
+
+The sustained standard-cell power of ``gate-1`` is 35.5 mW, of which the clock takes 11.9 mW.
+Setup got worse because the tree builder took each coarse gate as a leaf of the free tree and
+built a second tree below it, and the fine gates below that add a third level. At the slow
+corner the coarse gates are clocked at 250 to 330 ps and flops behind both levels at up to
+690 ps. The worst path, ``s_grad_tuser[0]`` into the gradient ingress's ready register, counts
+its input delay from a reference register clocked at 692 ps, while the ready register is
+clocked at 555 ps.
+The coarse gates want their
+clock pins at the root and their enable registers clocked as early, which is work for the clock
+tree script. The router left 4 metal spacing violations, as on ``route-5``, and global routing
+ended with 15,602 tracks of overflow against 7,965.
+
+The output ports of ``gate-1`` missed their budget because one slot-select register drove all
+266 multiplexers at the pins (``u_out.front_q`` to ``m_out_tdata[205]``). The select is now
+kept in nine copies of 30 bits each (commit ``ee01a95``). Its layout, ``gate-2``, reached GDS
+but left 75 router violations, 32 of them M6 shorts in one crowded spot near (104, 250) um, and
+the flow's extraction refused it, so its timing rests on sign-off's own extraction alone.
+Power was not measured again on ``gate-2``. The hold misses in both modes and the setup loss
+come from the clock skew between the gate levels, which the clock tree script does not yet
+balance.
+
