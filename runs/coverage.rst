@@ -76,7 +76,8 @@ without and with the entry above. The RTL and the mutant draw are the same withi
 runs with both testbenches took ``--only design,bench,coverage,mutants``, and the others left
 out the coverage check. For the top testbench alone the coverage figures are the ones
 that the sign-off notes at one decimal in the runs with both. The gating testbench repeats runs
-of the top testbench, so it reaches no line of its own.
+of the top testbench, so it reaches no line of its own. Both runs with the coarse gates gave
+the same figures at commit ``7130207``, before the output stage's slot select was copied.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +93,8 @@ of the top testbench, so it reaches no line of its own.
      -
      - ``1719eca``
      - ``2a24346``
-     - ``7130207``
-     - ``7130207``
+     - ``5f23146``
+     - ``5f23146``
    * - lines covered
      - 90 %
      - 99.5 %
