@@ -8,3 +8,17 @@ route-3,2faff1f,GDS,-221.5,,-14.6 (fast),,4,,100890 logic,clock gates split and 
 place-3,2faff1f,global route failed,,,,30 % of die over capacity,,,,SRAM register strips; dropped
 route-4,4ef01da,GDS and full sign-off,-158.4,,+3.0 (fast),8064 (global route),4,,99981 logic,sign-off setup func SS -154 ps
 route-5,3e59487,GDS and full sign-off,-86.7,,+2.6 (fast),,4,15566 cells,98577 logic,release run of this pass
+route-flag,fa548d9,GDS,,,,,4,,,in-range flag-row store with the route-5 scripts; equivalence proofs of the routed netlist
+gather-base,fa548d9,GDS,-164.7,,-11.0 (fast),6214 (global route),4,,,reference for the gather trials
+gather-parts,not committed,global route,-191.7 (global route),,,14139 (global route),,,,each bank hands the lanes one part of its word a cycle; not taken
+gather-parts-read,not committed,global route,-129.0 (global route),,,8592 (global route),,,,parts for reads only; not taken
+gate-1,a717425,GDS and sign-off timing,-110.2 (sign-off),,-11.8 (sign-off fast),15602 (global route),4,,,coarse clock gates split like fine ones; idle 4.4 % and 40 % load 43.0 % of sustained
+gate-2,ee01a95,GDS,,,,,75,,,output slot select in nine copies; routing faults
+route-6,72038d1,GDS,-175.3,,+10.1 (fast),9290 (global route),0,43745,,outline at 62 % of routed area; macros 0.072 um apart; ECO stage with both modes
+route-7,72038d1,GDS,-214.5,,+10.1 (fast),9070 (global route),0,44235,,SRAM chains rebuilt from higher taps
+place-4,not committed,global route stopped,,,,629338 (global route),,,,lanes and red write-back registers held in regions; dropped
+route-11,3d33bb7,GDS,-155.3,,+10.1 (fast),8856 (global route),,44741,,SRAM taps within 100 um; slew and load margins of 30 % and 20 %
+route-12,a9c8751,GDS,-224.8,,+2.3 (fast),8418 (global route),,45052,,coarse gates and two-slot output stage merged; coarse gates split by the flow
+route-13,f55abf1,GDS and sign-off timing,-144.7 (flow); -87.2 (sign-off),,+10.3 (flow); -9.2 (sign-off fast),925 (global route),0,44267,,corner above the backward field kept clear; coarse gates left whole
+route-14,not committed,GDS,-107.7,,+10.6 (fast),3287 (global route),0,44301,,output slot select held with the slots at the pins; overflow worse; not taken
+eco-13,not committed,ECO,-131.5,,+10.3 (fast),,26 faults,,,long wires split before the routed repair on route-13; routing faults; not taken
