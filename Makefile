@@ -20,13 +20,13 @@ ci: tools function model synth equiv place check-place early check-floorplan cts
 layout: place cts route eco
 
 # every result from a clean checkout, then the sign-off and the own checks
-# every check runs, and the target fails at the end if any failed
+# every check runs, the own checks on the routed layout, and the target fails at the end if any failed
 SIGNOFF_CHECKS := function model equiv equiv-final check-place early check-floorplan check-route clock-report scan-sim \
   lane-latency own-checks
 signoff: synth layout
 	status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "$$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(FINAL_SPEF) || { echo "$$check failed"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
 	exit $$status
