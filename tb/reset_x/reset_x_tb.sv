@@ -134,9 +134,9 @@ module reset_x_tb;
 
     // a register forced unknown after the reset must be seen at the pins
     if ($test$plusargs("force_unknown")) begin
-      force dut.u_out.out_valid = 1'bx;
+      force dut.u_out.slot_valid_q = 2'bxx;
       #(CLK_PERIOD);
-      release dut.u_out.out_valid;
+      release dut.u_out.slot_valid_q;
     end
 
     repeat (CHECK_CYCLES) @(posedge clk);
