@@ -1,11 +1,9 @@
-Hand-off views of route-5
-=========================
+Hand-off views of release-1.0
+=============================
 
-The hand-off views were written by ``make views`` from the routed database of run ``route-5``
-(commit ``3e59487``), with the view scripts of commit ``509ff24``. The outline and the RTL will
-still change before release, so every file and figure below is that of ``route-5``. The same
-target writes them again from the final database, with the build folder as its only argument
-(``make views BUILD=...``).
+The hand-off views were written by ``make views BUILD=...`` from the routed database of run
+``release-1.0`` (commit ``ac00f74``). The view scripts are unchanged since commit ``509ff24``.
+Every file and figure below is that of ``release-1.0``, the layout that is handed to the chip.
 
 Files
 -----
@@ -25,7 +23,7 @@ The files are written to ``views/`` in the build folder, with their SHA-256 sums
        so there is no density fill.
    * - ``merapi_ofr.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` in the slow-corner session, whose
-       obstructions are then redrawn by ``scripts/views/abstract_lef.py``: M1 to M7 are blocked
+       obstructions are then redrawn by ``scripts/views/abstract_lef.py``. M1 to M7 are blocked
        over the L, and the notch and M8 and M9 carry no shape. The writer itself blocks every used
        layer over the whole bounding box, M8, M9 and the notch included.
    * - ``merapi_ofr_slow.lib``, ``merapi_ofr_fast.lib``
@@ -42,8 +40,34 @@ The files are written to ``views/`` in the build folder, with their SHA-256 sums
      - the constraints of the two modes as committed. Both source the sign-off command's SDC
        procedures (``/opt/signoff/sdc.tcl``) for the mean clock arrival.
 
-The views took 5 min 12 s: about 30 s for the two model sessions, and the rest mostly for the
-model comparison, whose sessions read the routed netlist and its SPEF.
+The sums of ``release-1.0`` are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - SHA-256
+   * - ``merapi_ofr.gds``
+     - ``49c03b8b82e3a692c82b9965d445d03eb60768b0462a4dffd2f712a078b93cfe``
+   * - ``merapi_ofr.lef``
+     - ``37a6913d8cbad499dd87036465be80dc060c02bac01584db2b7ce5fab43e3b6f``
+   * - ``merapi_ofr.v``
+     - ``8e753848c4a90e61d918151f79064c2b1876d9620cee0a435cb51423d7f3d8af``
+   * - ``merapi_ofr.spef``
+     - ``25254957d2c5db67701ab949e6eae34c2f3ec80a1ebad342b1f32c7c10c0a4d6``
+   * - ``merapi_ofr_slow.lib``
+     - ``dd919d707e5fec0c9bd75073e0216681b654cf88792215d066f4b0b301ca6bc4``
+   * - ``merapi_ofr_fast.lib``
+     - ``59a5341ee9e63793936fd8902157972ddd8d5e93df7fbd20f999c0b7abdfdfb0``
+   * - ``merapi_ofr.func.sdc``
+     - ``472eac7a0be39c04f784dc7b65d2fedc705965235f43d5498adb3b7fc8c6f904``
+   * - ``merapi_ofr.shift.sdc``
+     - ``0d9fb4933dc92d2d9bbcc18d8163c6ea55173906dc947c08ff9d1c53ad3f67c0``
+
+The views took about 4 minutes by the times of their files. The two model sessions took about
+25 s, and the model comparison, whose sessions read the routed netlist and its SPEF, took the
+remaining 3.5 minutes.
 
 Abstract against the layout
 ---------------------------
@@ -53,23 +77,24 @@ where the LEF's size differs from the die, where a pin differs in name, layer, s
 or use, where an obstruction or pin reaches into the notch, where a layer of M1 to M7 is not
 blocked over the whole L, where M8 or M9 carries a shape, or where a signal pin is off the
 outline. The notch is the placement blockage at the north-east corner of the DEF. On
-``route-5``::
+``release-1.0`` the check passed::
 
-    outline: die 263.520 x 288.900 um, LEF size 263.520 x 288.900 um
-    notch: (184.464, 173.349) to (263.520, 288.900), 30.0 % of the width and 40.0 % of the height
+    outline: die 278.856 x 288.900 um, LEF size 278.856 x 288.900 um
+    notch: (195.210, 173.349) to (278.856, 288.900), 30.0 % of the width and 40.0 % of the height
     blocked M1: 100.00 % of the L
     free M8: 0 shapes
     free M9: 0 shapes
     pins: 833 of 833 match the DEF in layer, shape and direction
     PASS abstract against layout
 
-``make views-check-selftest`` runs the check on two bad abstracts, and both failed. The
-writer's own abstract failed with 19 faults (every layer reaches into the notch, M8 and M9 are
-blocked, and the implant and pad layers carry obstructions), and a copy with ``s_flow_tvalid``
-moved to y = 10 um failed on that pin::
+M2 to M7 are blocked over 100.00 % of the L as well. ``make views-check-selftest`` runs the
+check on two bad abstracts, and on ``release-1.0`` both failed. The writer's own abstract failed
+with 19 faults. Every layer of it reaches into the notch, M8 and M9 carry a shape, and the
+implant and pad layers carry obstructions. A copy with ``s_flow_tvalid`` moved to y = 10 um
+failed on that pin::
 
     pins: 832 of 833 match the DEF in layer, shape and direction
-      pin s_flow_tvalid differs: LEF [('M4', (0, 10000, 84, 10024))] against DEF [('M4', (0, 7872, 84, 7896))]
+      pin s_flow_tvalid differs: LEF [('M4', (0, 10000, 84, 10024))] against DEF [('M4', (0, 10080, 84, 10104))]
     FAIL abstract against layout: 1 faults
 
 Timing models against the block
@@ -78,8 +103,14 @@ Timing models against the block
 ``make views-timing`` (``scripts/views/model_timing.tcl``) times the routed netlist with the
 corner's libraries, the SPEF and ``views.sdc``, and the model alone in a top of its own, in
 separate sessions of the open timer. Each port gets a delay of zero against the ideal edge at
-its clock port, which is the reference of the model's arcs. The table gives setup and hold of
-inputs, and the latest and earliest clock-to-output of outputs, at the slow corner, in ps.
+its clock port, which is the reference of the model's arcs. The model side applies the 5 % cell
+derate that the chip's constraints apply to every cell, because the model's delay arcs carry no
+on-chip variation while its setup and hold checks do. A chip that reads the models must do the
+same. On ``route-5`` a comparison without that derate left the output arcs 5 % apart, while the
+inputs agreed.
+
+The table gives setup and hold of inputs, and the latest and earliest clock-to-output of
+outputs, at the slow corner, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -96,112 +127,109 @@ inputs, and the latest and earliest clock-to-output of outputs, at the slow corn
    * - ``s_flow_tdata[0]``
      - clk
      - setup, hold
-     - -127.9
-     - -128.0
-     - 249.2
-     - 249.4
-     - +0.2
+     - -237.7
+     - -237.7
+     - 380.0
+     - 380.0
+     - +0.0
    * - ``s_grad_tdata[0]``
      - clk
      - setup, hold
-     - -173.9
-     - -174.0
-     - 298.0
-     - 298.3
-     - +0.3
+     - -238.0
+     - -238.3
+     - 366.2
+     - 366.5
+     - -0.3
    * - ``m_out_tready``
      - clk
      - setup, hold
-     - -84.5
-     - -84.7
-     - 361.4
-     - 361.7
-     - +0.3
+     - -260.6
+     - -260.8
+     - 435.4
+     - 435.5
+     - -0.2
    * - ``m_out_tdata[0]``
      - clk
      - clock to output
-     - 646.5
-     - 647.2
-     - 548.3
-     - 548.4
-     - +0.7
+     - 833.2
+     - 833.9
+     - 682.5
+     - 674.5
+     - -8.0
    * - ``apb_paddr[2]``
      - pclk
      - setup, hold
-     - -264.2
-     - -264.1
-     - 361.0
-     - 360.9
-     - -0.1
+     - -255.5
+     - -255.4
+     - 414.4
+     - 414.5
+     - +0.1
    * - ``apb_psel``
      - pclk
      - setup, hold
-     - -159.5
-     - -159.5
-     - 373.2
-     - 373.1
-     - -0.1
+     - -108.5
+     - -108.4
+     - 458.9
+     - 458.8
+     - +0.1
    * - ``apb_pwrite``
      - pclk
      - setup, hold
-     - -263.9
-     - -263.9
-     - 370.7
-     - 370.6
-     - -0.1
+     - -345.3
+     - -345.2
+     - 455.9
+     - 455.7
+     - -0.2
    * - ``apb_pwdata[0]``
      - pclk
      - setup, hold
-     - -248.2
-     - -248.1
-     - 359.8
-     - 359.7
-     - -0.1
+     - -341.3
+     - -341.2
+     - 456.7
+     - 456.5
+     - -0.2
    * - ``apb_pstrb[0]``
      - pclk
      - setup, hold
-     - -256.6
-     - -256.5
-     - 364.2
-     - 364.1
+     - -237.9
+     - -237.9
+     - 372.7
+     - 372.8
      - +0.1
    * - ``apb_prdata[0]``
      - pclk
      - clock to output
-     - 848.1
-     - 848.3
-     - 722.5
-     - 722.3
-     - -0.2
+     - 794.9
+     - 794.4
+     - 670.2
+     - 669.8
+     - -0.5
    * - ``apb_pready``
      - pclk
      - clock to output
-     - 840.2
-     - 839.5
-     - 674.0
-     - 673.8
-     - -0.7
+     - 914.1
+     - 913.5
+     - 691.5
+     - 691.3
+     - -0.6
    * - ``apb_pslverr``
      - pclk
      - clock to output
-     - 824.4
-     - 825.0
-     - 709.7
-     - 709.0
-     - -0.7
+     - 819.3
+     - 819.1
+     - 684.6
+     - 684.1
+     - -0.5
 
-At the fast corner the largest difference is 0.5 ps (``apb_pslverr``), with
-``s_flow_tdata[0]`` at -85.6 ps setup and 152.5 ps hold and ``m_out_tdata[0]`` at 354.7 and
-305.9 ps. ``apb_penable`` has no timing path in either view, because the bridge does not use
-it, and ``apb_paddr[1:0]`` are ignored likewise.
+The largest difference is 8.0 ps, on the earliest clock-to-output of ``m_out_tdata[0]``, where
+the model gives 674.5 ps against 682.5 ps in the block. Its latest clock-to-output is 0.7 ps
+later than the block's, so the model of this output is the more pessimistic on both sides. Every
+other port agrees within 0.6 ps. At the fast corner the largest difference is 0.4 ps
+(``m_out_tdata[0]``), with ``s_flow_tdata[0]`` at -145.1 ps setup and 215.7 ps hold and
+``m_out_tdata[0]`` at 443.1 and 367.6 ps in the block. ``apb_penable`` has no timing path in
+either view, because the bridge does not use it, and ``apb_paddr[1:0]`` are ignored likewise.
 
-The first comparison read the model without a derate, and the output arcs then differed by 5 %
-(``m_out_tdata[0]`` at 616.4 and 577.3 ps in the model against 646.5 and 548.3 in the block),
-while the inputs agreed. The model's delay arcs carry no on-chip variation and its setup and
-hold checks do. The model side of the comparison therefore applies the 5 % cell derate that the
-chip's constraints apply to every cell, and a chip that reads the models must do the same.
-
-The writer warns that it leaves out path exceptions with ``-through`` or ``-to``. The
+The model writer warns that it leaves out path exceptions with ``-through`` or ``-to``. The
 functional constraints have such exceptions only between ``clk`` and ``pclk``, on paths inside
 the block, so no port arc is affected.
 
@@ -209,5 +237,6 @@ Not checked
 -----------
 
 The LEF was compared with the DEF, not with the GDS. Only the thirteen ports above were
-compared with the models, and pin capacitances and limits in the models were not compared.
-No typical-corner model is written.
+compared with the models, and pin capacitances and limits in the models were not compared. The
+cause of the 8.0 ps difference at ``m_out_tdata[0]`` was not traced. No typical-corner model is
+written.
