@@ -1389,18 +1389,16 @@ The SoC must provide the following around it:
 Known limitations
 -----------------
 
-The design is not signed off. These are the open items of ``route-5``, each listed with its
-figure in the pending list of the sign-off configuration:
+The design is not signed off. These are the open items of the release layout, each listed with
+its figure in the pending list of the sign-off configuration:
 
-- Setup at the slow corner misses by 86 ps, and long wires in the lane channel exceed the slew
-  limit.
-- Hold in shift misses by 27 ps from the acknowledge data into the ``pclk`` read-data
-  registers.
-- Port registers lie up to 62 ps from the mean clock arrival against 37, and clock-pin slew
-  reaches 84 ps against 60.
-- Idle and partial standard-cell power are 29.4 % and 57.9 % of sustained, against 15 % and
-  52 %.
-- Utilization of the L is 65.3 % against 62 %.
-- The router leaves four spacing violations on M4.
-- A tile takes 40,122 cycles at two lanes, and the register comparison and the proof of the
-  routed netlist against the RTL are open.
+- The gradient input pins miss setup by 87 ps at the slow corner and hold by 9 ps at the fast
+  corner. Their pin registers are clocked up to 58 ps after the mean clock arrival, against a
+  skew limit of 37 ps, so the port budget of 45 % leaves too narrow a window. Every internal path
+  meets setup and hold.
+- Clock-pin slew reaches 76 ps at the typical corner against 60, on the same pin registers.
+- 193 pins exceed the 0.32 ns slew limit at the slow corner, worst 0.44 ns on scan-enable
+  branches.
+- Four SRAMs are clocked less than 45 ps ahead of their input registers at the fast corner
+  (15.8 ps at the worst).
+- Two lanes give 40,123 cycles a tile and about 105 Mpx/s, below the 155 Mpx/s of the scope.

@@ -86,9 +86,12 @@ Clock tree
 The SRAM clock chains of ``route-5`` came up to 30 ps late on their target. A chain that comes
 late is now taken down and built again from a higher tap, allowing for the delay of its first
 buffer and wire. Taps far up the tree hung long wires on first-level nets (286 ps of slew on one
-on ``route-7``), so a tap must lie within 100 um of the pin. On ``route-13`` four SRAMs stayed 19
-to 49 ps later than their target at the slow corner. The port-register skew and the clock-pin
-slew were not measured again before the release run.
+on ``route-7``), so a tap must lie within 100 um of the pin. On the release layout four SRAMs
+are clocked less than 45 ps ahead of their input registers at the fast corner (15.8 ps at the
+worst, ``g_grad[1]``), where the distance limit stops the climb. The output-stage registers of
+``route-5`` no longer stand out, but the gradient pin registers, behind the ingress's coarse gate
+and the copies of its pin gate, are clocked up to 58 ps after the mean arrival against 37, and
+their clock pins see 76 ps of slew at the typical corner against 60. These stay open.
 
 Hold in shift
 -------------
