@@ -22,3 +22,4 @@ route-12,a9c8751,GDS,-224.8,,+2.3 (fast),8418 (global route),,45052,,coarse gate
 route-13,f55abf1,GDS and sign-off timing,-144.7 (flow); -87.2 (sign-off),,+10.3 (flow); -9.2 (sign-off fast),925 (global route),0,44267,,corner above the backward field kept clear; coarse gates left whole
 route-14,not committed,GDS,-107.7,,+10.6 (fast),3287 (global route),0,44301,,output slot select held with the slots at the pins; overflow worse; not taken
 eco-13,not committed,ECO,-131.5,,+10.3 (fast),,26 faults,,,long wires split before the routed repair on route-13; routing faults; not taken
+release-1.0,ac00f74,GDS and full sign-off,-87.2 (sign-off),,-9.2 (sign-off fast),925 (global route),0,16052,104765 cells,make signoff from a clean clone; layout identical to route-13
