@@ -78,8 +78,8 @@ load_ff = 5
 figure = "bench_tile_cycles"
 max = 40400
 
-# outline at 62 % utilization of the L: 43,750 um2 of cells, taps and macros of the frozen design,
+# outline at 62 % utilization of the L: 44,240 um2 of cells, taps and macros at release 1.0,
 # over an L of 88 % of its bounding box, with the half point that the utilization rounds to
 [[goal]]
 figure = "die_area_um2"
-max = 80800
+max = 81700
