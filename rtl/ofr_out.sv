@@ -368,7 +368,8 @@ module ofr_out
   logic [1:0]   fill;
   logic         sent;
   logic [1:0]   slot_clk;
-  logic [265:0] slot_data [2];
+  logic [265:0] slot0_data_q;
+  logic [265:0] slot1_data_q;
   logic [265:0] presented;
 
   always_comb begin
@@ -390,6 +391,7 @@ module ofr_out
     end
   end
 
+  // The slots are two named registers, each on its own gated clock.
   for (genvar k = 0; k < 2; k++) begin : g_slot
     ofr_clock_gate u_slot_gate (
       .clk(clk),
@@ -398,10 +400,13 @@ module ofr_out
       .test_en(test_en),
       .gclk(slot_clk[k])
     );
-
-    always_ff @(posedge slot_clk[k])
-      slot_data[k] <= source;
   end
+
+  always_ff @(posedge slot_clk[0])
+    slot0_data_q <= source;
+
+  always_ff @(posedge slot_clk[1])
+    slot1_data_q <= source;
 
   // The slot select is kept in copies that each drive 30 bits, so the path from it to the pins needs
   // no buffer tree. Every copy follows front_q.
@@ -412,7 +417,7 @@ module ofr_out
 
   always_comb begin
     for (int i = 0; i < 266; i++)
-      presented[i] = select_q[i / SELECT_WIDTH] ? slot_data[1][i] : slot_data[0][i];
+      presented[i] = select_q[i / SELECT_WIDTH] ? slot1_data_q[i] : slot0_data_q[i];
   end
 
   assign m_out_tvalid = slot_valid_q[front_q] & core_rst_n;
