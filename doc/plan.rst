@@ -310,10 +310,12 @@ Clocks
 ------
 
 ``clk`` has one tree. Each SRAM clock pin is taken from the tree ahead of the register leaves,
-so that the SRAM is clocked at least 45 ps before the registers that drive its inputs at the
-fast corner (about 90 ps at the slow corner). Hold at the SRAM inputs is then met by skew, and
-the register-to-SRAM paths at the slow corner give up that much setup. Hold buffers remain
-allowed where the tree comes out short.
+aiming to clock the SRAM 70 ps before the registers that drive its inputs at the fast corner
+(about twice that at the slow corner). Hold at the SRAM inputs is then met mostly by skew, and
+the register-to-SRAM paths at the slow corner give up that much setup. An SRAM must never be
+clocked after its input registers. Where the tree offers no tap early enough within 100 um of
+the clock pin, the SRAM leads by less, and hold at its inputs is met by hold buffers, which the
+timing repair inserts. Hold at every SRAM input pin must be met at the fast corner in both modes.
 
 The tree is built in these steps:
 
@@ -323,13 +325,19 @@ The tree is built in these steps:
    whose branch would otherwise need three levels of buffers after an early gate.
 2. The tree builder builds both trees with leaf clusters of at most 24 flops and 30 um.
 3. Each SRAM clock pin is fed through a chain of buffers from the nearest leaf below the gate
-   that drives it in the netlist, which is the gather's coarse gate. The chain is timed to
-   clock the SRAM 70 ps ahead of its input registers at the fast corner. The margin
-   over 45 ps covers the change from placement estimates to routed wires.
+   that drives it in the netlist, which is the gather's coarse gate. The chain climbs the tree
+   no further than 100 um from the pin, because a longer stub would slow the registers on the
+   tapped net, and is timed to clock the SRAM 70 ps ahead of its input registers at the fast
+   corner where the tap allows it.
 4. The ``pclk`` tree is delayed at its root to the mean arrival of the ``clk`` registers. In
    shift both clocks come from one tester source, and paths between the domains must then
    meet hold without padding.
-5. Each scan chain is walked again with its flops grouped by clock leaf, so that a scan path
+5. The stream budgets count from the mean clock arrival of the port registers, so each gate
+   copy that clocks mostly port registers, and then each port register, is moved to the tree
+   net that brings the port registers closest to that mean. A move stays within the buffers
+   below the same gate, and is kept only if it narrows the spread of all port registers and
+   leaves at most 50 ps of clock slew at them, as placement estimates it at the slow corner.
+6. Each scan chain is walked again with its flops grouped by clock leaf, so that a scan path
    joins flops of one leaf almost everywhere and skew between leaves costs no hold padding.
 
 Only the APB bridge runs on ``pclk``. A request crosses to ``clk`` by a four-phase request

@@ -62,6 +62,12 @@ export SRAM_CLOCK_EARLY = 70
 export SRAM_CLOCK_STEP = 12
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
 export PCLK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+# port registers are moved on the tree to within this many ps of their mean arrival, by taps this many um
+# from the gate or register
+export PORT_CLOCK_TOLERANCE = 8
+export PORT_CLOCK_REACH = 60
+# clock slew, in ps at the slow corner as the flow estimates it, that a move may leave at a port register
+export PORT_CLOCK_SLEW = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 

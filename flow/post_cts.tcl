@@ -10,57 +10,7 @@ set max_chain 6
 # this distance of the pin, in database units.
 set max_stub [expr {100 * $dbu}]
 set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-
-proc is_tree_cell {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
-}
-
-proc output_net {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getNet]
-    }
-  }
-  return NULL
-}
-
-# walk the tree below a root net through buffers only, so every net found carries the root's polarity and
-# no clock gate lies in between
-proc free_tree {root} {
-  set parent [dict create [$root getName] {}]
-  set leaves {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set leaf 0
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} continue
-      set inst [$term getInst]
-      if {[is_tree_cell $inst]} {
-        set child [output_net $inst]
-        if {$child ne "NULL"} {
-          dict set parent [$child getName] [$net getName]
-          lappend queue $child
-        }
-      } else {
-        set leaf 1
-      }
-    }
-    if {$leaf} {
-      lappend leaves $net
-    }
-  }
-  return [list $parent $leaves]
-}
-
-proc driver_location {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [[$term getInst] getLocation]
-    }
-  }
-  return {}
-}
+source [file dirname [info script]]/clock_tree.tcl
 
 # registers that drive an SRAM's inputs, and their mean clock arrival
 proc input_registers_arrival {sram} {
@@ -223,6 +173,7 @@ odb::dbNet_destroy $root_net
 utl::report [format "clock: pclk delayed by %d buffers, mean arrival %.1f ps against %.1f ps for clk" \
   $delay_buffers [mean_register_arrival pclk] $target]
 
+source [file dirname [info script]]/port_clocks.tcl
 source [file dirname [info script]]/scan_restitch.tcl
 source [file dirname [info script]]/port_buffers.tcl
 global_connect

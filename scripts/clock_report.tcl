@@ -1,6 +1,6 @@
 # Clock tree figures at one corner: insertion delay, skew and clock-pin slew of each clock at its registers,
-# how early each SRAM is clocked against the registers that drive its inputs, and the worst hold slack at
-# each SRAM pin group. Run by openroad with LAYOUT_DEF, CORNER (slow, typical or fast) and optionally SPEF;
+# how early each SRAM is clocked against the registers that drive its inputs with the hold buffers on its
+# inputs, and the worst hold slack at each SRAM pin group. Run by openroad with LAYOUT_DEF, CORNER (slow, typical or fast) and optionally SPEF;
 # without SPEF the wires are estimated from placement. Exits 1 when a figure misses its bound.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -85,9 +85,23 @@ foreach clock [dict keys $slowest] {
   }
 }
 
-# SRAM clocks against the registers that drive their inputs
-set early_bound 45.0
-puts [format "%-44s %10s %12s %10s" sram "clock ps" "drivers ps" "early ps"]
+# SRAM clocks against the registers that drive their inputs, and the hold buffers on those inputs
+proc hold_buffers {pin} {
+  set count 0
+  set net [get_nets -quiet -of_objects $pin]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match hold* [get_full_name $cell]]} break
+    incr count
+    set net [get_nets -quiet -of_objects [get_pins [get_full_name $cell]/A]]
+  }
+  return $count
+}
+
+puts [format "%-44s %10s %12s %10s %8s" sram "clock ps" "drivers ps" "early ps" "hold buf"]
+set all_hold_buffers 0
 foreach sram [get_cells -hierarchical *u_macro] {
   set name [get_full_name $sram]
   set clock_arrival [get_property [get_pins $name/clk] arrival_max_rise]
@@ -103,12 +117,18 @@ foreach sram [get_cells -hierarchical *u_macro] {
     fail "$name: no register drives its inputs"
     continue
   }
+  set buffers 0
+  foreach pin [get_pins $name/* -filter "direction==input"] {
+    incr buffers [hold_buffers $pin]
+  }
+  incr all_hold_buffers $buffers
   set early [expr {$sum / $count - $clock_arrival}]
-  puts [format "%-44s %10.1f %12.1f %10.1f" $name $clock_arrival [expr {$sum / $count}] $early]
-  if {$corner eq "fast" && $early < $early_bound} {
-    fail "$name clocked $early ps early at the fast corner, under $early_bound ps"
+  puts [format "%-44s %10.1f %12.1f %10.1f %8d" $name $clock_arrival [expr {$sum / $count}] $early $buffers]
+  if {$corner eq "fast" && $early < 0.0} {
+    fail "$name clocked [expr {-$early}] ps after its input registers at the fast corner"
   }
 }
+puts "hold buffers on SRAM inputs: $all_hold_buffers"
 
 # hold at each SRAM pin group
 puts [format "%-10s %10s" "pin group" "hold ps"]
