@@ -73,8 +73,10 @@ modes = ["func"]
 reason = "held stable while the request or the acknowledge is up, and read only after its synchronised edge"
 
 # The top testbench sees only the ports. This one runs its tests with a probe on every clock gate, and
-# holds each gate to the idle rules of the clock gating section of the specification.
+# holds each gate to the idle rules of the clock gating section of the specification. The last four
+# runs are directed cases at the ends of phases and in resets; the top bench already has its twelve.
 [[extra_bench]]
 top = "merapi_ofr_gating_tb"
 files = ["tb/merapi_ofr_tb.sv", "tb/merapi_ofr_gating_tb.sv"]
-plusargs = ["+test=idle", "+test=workload", "+test=partial", "+test=framing", "+test=core_reset"]
+plusargs = ["+test=idle", "+test=workload", "+test=partial", "+test=framing", "+test=core_reset",
+            "+test=drain_end", "+test=tile_turn", "+test=reset_gates", "+test=ingress_edges"]

@@ -47,6 +47,23 @@ module merapi_ofr_gating_tb;
   // an idle ingress closes after four cycles without tvalid
   localparam int VALID_QUIET = 3;
 
+  // The pins take the last beat of a load, the ingress writes it at the next edge, and the check begins
+  // at the edge after that.
+  localparam int LOAD_SETTLE = 2;
+
+  // The seek phase begins three edges after the pins take the beat in error: the ingress flags the error,
+  // the sequencer raises abort, and the load phase ends with the abort cycle.
+  localparam int ABORT_SETTLE = 3;
+
+  // every gate below the core reset is open from the fourth edge at which rst_n is low
+  localparam int RESET_OPEN = 4;
+
+  // the bridge's field gate is closed from the third pclk edge at which presetn is low
+  localparam int PRESET_CLOSED = 3;
+
+  // stream states of the top bench's framing model
+  localparam int MODEL_HEAD = 1;
+
   merapi_ofr_tb bench ();
 
   // lane slots, counted by the probes on the lane input gates
@@ -64,8 +81,6 @@ module merapi_ofr_gating_tb;
   longint cycle = 0;
   int settle = RESET_SETTLE;
   bit reset_seen = 1'b0;
-  bit flow_complete = 1'b0;
-  bit grad_complete = 1'b0;
   bit tile_open = 1'b0;
   bit drain_seen = 1'b0;
   bit out_active = 1'b0;
@@ -78,9 +93,25 @@ module merapi_ofr_gating_tb;
   int flow_quiet = 0;
   int grad_quiet = 0;
   int tiles_checked = 0;
+  int reset_low = 0;
+  int reset_edges_checked = 0;
+  int preset_low = 0;
+  int preset_edges_checked = 0;
+  bit preset_window = 1'b0;
+  realtime pclk_rise = 0.0;
+
+  // the top bench's framing model between edges: loads it completed, framing errors, and held heads
+  int model_loads = 0;
+  int model_errors = 0;
+  bit model_flow_head = 1'b0;
+  bit model_grad_head = 1'b0;
+  int loads_seen = 0;
+  int errors_seen = 0;
+  int aborts_checked = 0;
 
   // gate windows, set at each edge for the next
   bit armed = 1'b0;
+  bit reset_window = 1'b0;
   bit sweep_window = 1'b0;
   bit check_window = 1'b0;
   bit drain_window = 1'b0;
@@ -93,11 +124,24 @@ module merapi_ofr_gating_tb;
     $error("gating cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
   endfunction
 
+  always @(posedge bench.pclk) begin
+    pclk_rise = $realtime;
+    preset_low = bench.presetn ? 0 : preset_low + 1;
+    preset_window = preset_low >= PRESET_CLOSED && !bench.test_mode && !bench.scan_en;
+    if (preset_window)
+      preset_edges_checked++;
+  end
+
+  always @(negedge bench.clk) begin
+    model_loads = bench.loads_completed;
+    model_errors = bench.framing_errors;
+    model_flow_head = bench.stream_state[0] == MODEL_HEAD;
+    model_grad_head = bench.stream_state[1] == MODEL_HEAD;
+  end
+
   always @(posedge bench.clk) begin
     bit flow_fire;
     bit grad_fire;
-    bit was_loaded;
-    bit loaded;
 
     cycle++;
     clk_rise = $realtime;
@@ -106,15 +150,21 @@ module merapi_ofr_gating_tb;
     flow_fire = bench.s_flow_tvalid && bench.s_flow_tready;
     grad_fire = bench.s_grad_tvalid && bench.s_grad_tready;
 
+    // every gate of the core gives an edge in each cycle of a reset from its fourth edge on
+    reset_low = bench.rst_n ? 0 : reset_low + 1;
+    reset_window = reset_low >= RESET_OPEN && !bench.test_mode && !bench.scan_en;
+    if (reset_window)
+      reset_edges_checked++;
+
     // core reset, and the cycles until its synchronised release reaches the gates
     if (!bench.rst_n) begin
       reset_seen = 1'b1;
       settle = RESET_SETTLE;
-      flow_complete = 1'b0;
-      grad_complete = 1'b0;
       tile_open = 1'b0;
       out_active = 1'b0;
       seeking = 1'b0;
+      loads_seen = model_loads;
+      errors_seen = model_errors;
     end else if (settle > 0) begin
       settle--;
       if (settle == 0) begin
@@ -125,33 +175,29 @@ module merapi_ofr_gating_tb;
       end
     end
 
-    // a stream is complete from its last beat to the next first beat, discarded beats included
-    was_loaded = flow_complete && grad_complete;
-    if (flow_fire && bench.s_flow_tuser[0]) begin
-      flow_complete = 1'b0;
-      flow_head = 1'b1;
-    end
-    if (flow_fire && bench.s_flow_tlast)
-      flow_complete = 1'b1;
-    if (grad_fire && bench.s_grad_tuser[0]) begin
-      grad_complete = 1'b0;
-      grad_head = 1'b1;
-    end
-    if (grad_fire && bench.s_grad_tlast)
-      grad_complete = 1'b1;
-    loaded = flow_complete && grad_complete;
-    if (!loaded)
-      tile_open = 1'b0;
-    if (loaded && !was_loaded) begin
+    // A stream holds a head from the edge that takes it until the load begins or the head is dropped,
+    // as the framing model had it after the edge before, and from a head taken at this edge.
+    flow_head = model_flow_head || (flow_fire && bench.s_flow_tuser[0]);
+    grad_head = model_grad_head || (grad_fire && bench.s_grad_tuser[0]);
+
+    // a load that the model completed at the edge before, with its last beat taken there
+    if (bench.rst_n && model_loads != loads_seen) begin
+      loads_seen = model_loads;
       tile_open = 1'b1;
-      load_end = cycle;
+      load_end = cycle - 1;
       drain_seen = 1'b0;
-      flow_head = 1'b0;
-      grad_head = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         sor_from[lane] = sor_slots[lane];
         edge_from[lane] = edge_slots[lane];
       end
+    end
+
+    // a framing error at the edge before ends the load, and the core seeks
+    if (bench.rst_n && model_errors != errors_seen) begin
+      errors_seen = model_errors;
+      aborts_checked++;
+      seeking = 1'b1;
+      seek_from = cycle - 1 + ABORT_SETTLE;
     end
 
     // a load can begin only once both streams hold a first beat
@@ -190,7 +236,7 @@ module merapi_ofr_gating_tb;
     sweep_window <= tile_open && !drain_seen && cycle - load_end >= CHECK_CYCLES;
     check_window <= tile_open && !drain_seen;
     drain_window <= out_active || (tile_open && cycle - load_end >= CHECK_CYCLES) || cycle - drain_end < DRAIN_SETTLE;
-    busy_window <= tile_open && cycle - load_end >= CHECK_CYCLES;
+    busy_window <= tile_open && cycle - load_end >= LOAD_SETTLE;
     gather_idle <= seeking && cycle + 1 >= seek_from + GATHER_HOLD;
     flow_idle <= seeking && cycle >= seek_from && !flow_head && flow_quiet >= VALID_QUIET;
     grad_idle <= seeking && cycle >= seek_from && !grad_head && grad_quiet >= VALID_QUIET;
@@ -268,7 +314,8 @@ module merapi_ofr_gating_tb;
   end
 
   final
-    $display("gating: %0d tiles with their lane slots checked", tiles_checked);
+    $display("gating: %0d tiles with their lane slots checked, %0d aborts, %0d reset edges with every core gate open, %0d APB reset edges with the field gate closed",
+             tiles_checked, aborts_checked, reset_edges_checked, preset_edges_checked);
 
 endmodule
 
@@ -286,6 +333,9 @@ module ofr_gate_probe (
   int role = OTHER;
   int lane = 0;
   string name;
+  bit core_domain = 1'b0;
+  bit field_gate = 1'b0;
+  realtime last_edge = -1.0;
 
   function automatic int find(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -305,7 +355,26 @@ module ofr_gate_probe (
       lane = name.substr(at + 7, at + 7).atoi();
     end
     merapi_ofr_gating_tb.probes_found[role]++;
+
+    // The bridge runs on pclk, and the response gate of the register set stays closed in reset so that
+    // read data the bridge may be sampling holds still; neither register behind it has a reset.
+    core_domain = find(name, "u_apb.") < 0 && find(name, "u_response_gate.") < 0;
+    field_gate = find(name, "u_apb.u_field_gate.") >= 0;
   end
+
+  always @(posedge GCLK)
+    last_edge = $realtime;
+
+  always @(negedge merapi_ofr_gating_tb.bench.clk)
+    if (core_domain && merapi_ofr_gating_tb.reset_window && last_edge != merapi_ofr_gating_tb.clk_rise)
+      merapi_ofr_gating_tb.fail($sformatf("clock gate %s gave no edge at cycle %0d of a core reset", name,
+                                          merapi_ofr_gating_tb.reset_low));
+
+  // a request in flight to the core keeps its fields through an APB reset
+  always @(negedge merapi_ofr_gating_tb.bench.pclk)
+    if (field_gate && merapi_ofr_gating_tb.preset_window && last_edge == merapi_ofr_gating_tb.pclk_rise)
+      merapi_ofr_gating_tb.fail($sformatf("clock gate %s gave an edge at pclk cycle %0d of an APB reset", name,
+                                          merapi_ofr_gating_tb.preset_low));
 
   always @(posedge GCLK) begin
     string unit;

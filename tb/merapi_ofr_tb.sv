@@ -454,7 +454,8 @@ module merapi_ofr_tb;
         burst_left--;
         m_out_tready = burst_on;
       end
-      default: m_out_tready = 1'b0;
+      3: m_out_tready = 1'b0;
+      default: ;
     endcase
     if (junk_streams)
       m_out_tready = 1'($urandom_range(1));
@@ -484,7 +485,6 @@ module merapi_ofr_tb;
     bit interior;
     longint first_cycle;
     real first_time;
-    bit last_presented;
   } expect_t;
 
   expect_t expected [$];
@@ -534,11 +534,9 @@ module merapi_ofr_tb;
     model_tile_count = 0;
   endfunction
 
+  // a tile is in flight until its last output beat has been taken at the pins
   function automatic bit tile_in_flight();
-    foreach (expected[i])
-      if (!expected[i].last_presented)
-        return 1'b1;
-    return 1'b0;
+    return expected.size() > 0;
   endfunction
 
   function automatic string stream_name(int stream);
@@ -588,7 +586,6 @@ module merapi_ofr_tb;
     entry.interior = case_exact[stream_case[FLOW]] || case_near[stream_case[FLOW]];
     entry.first_cycle = load_first_cycle;
     entry.first_time = load_first_time;
-    entry.last_presented = 1'b0;
     expected.push_back(entry);
   endfunction
 
@@ -703,12 +700,22 @@ module merapi_ofr_tb;
     end
   endfunction
 
+  // output rate: the cycle at which each of the last seven beats was taken, and the last cycle with tready low
+  longint take_cycle [7] = '{default: 0};
+  longint ready_low_cycle = 0;
+  longint rate_worst = 0;
+
+  // tile boundary: the last beat of a tile, and whether both heads of the next tile were waiting for it
+  longint turn_cycle = 0;
+  bit turn_heads = 1'b0;
+
   function automatic void check_output_beat();
     expect_t entry;
     logic [255:0] data;
     logic [8:0] user;
     bit last;
     string detail;
+    longint span;
     if (expected.size() == 0) begin
       fail($sformatf("output beat with no tile expected: data %h user %h last %b", m_out_tdata, m_out_tuser,
                      m_out_tlast));
@@ -733,6 +740,21 @@ module merapi_ofr_tb;
     end
     if (entry.interior)
       check_interior(entry, output_beat);
+
+    // with tready high since then, the beat seven places back left at most eight cycles ago
+    if (output_beat >= 7 && ready_low_cycle < take_cycle[output_beat % 7]) begin
+      span = cycle - take_cycle[output_beat % 7];
+      if (span > rate_worst)
+        rate_worst = span;
+      if (span > 8)
+        fail($sformatf("tile %0d output beat %0d left %0d cycles after beat %0d with tready high throughout, the drain sends seven beats in eight cycles",
+                       entry.tile, output_beat, span, output_beat - 7));
+    end
+    take_cycle[output_beat % 7] = cycle;
+    if (last) begin
+      turn_cycle = cycle;
+      turn_heads = s_flow_tvalid && s_flow_tuser[0] && s_grad_tvalid && s_grad_tuser[0];
+    end
     output_beat++;
     output_beats_total++;
     if (output_beat == OUT_BEATS) begin
@@ -767,6 +789,8 @@ module merapi_ofr_tb;
     logic last [2];
 
     cycle++;
+    if (!m_out_tready)
+      ready_low_cycle = cycle;
 
     // the handshake outputs see rst_n through the two-flop synchroniser, two edges late
     in_reset = !rst_sample_2;
@@ -804,8 +828,6 @@ module merapi_ofr_tb;
                        m_out_tvalid, hold_data, m_out_tdata, hold_user, m_out_tuser, hold_last, m_out_tlast));
       if (m_out_tvalid && expected.size() == 0)
         fail($sformatf("m_out_tvalid with no tile expected: data %h user %h", m_out_tdata, m_out_tuser));
-      if (m_out_tvalid && m_out_tlast && output_beat == OUT_BEATS - 1 && expected.size() > 0)
-        expected[0].last_presented = 1'b1;
       for (int s = 0; s < 2; s++)
         if (fire[s])
           model_beat(s, tag[s], user[s][0], int'(user[s][8:1]), last[s]);
@@ -1082,6 +1104,18 @@ module merapi_ofr_tb;
       end
     endtask
 
+    static task automatic wait_output_beat(int beat);
+      longint start;
+      start = cycle;
+      while (output_beat < beat) begin
+        @(negedge clk);
+        if (cycle - start > TILE_TIMEOUT) begin
+          fail($sformatf("waited %0d cycles for output beat %0d", TILE_TIMEOUT, beat));
+          return;
+        end
+      end
+    endtask
+
     static task automatic wait_idle(int limit);
       longint start;
       start = cycle;
@@ -1163,6 +1197,8 @@ module merapi_ofr_tb;
       report_tiles();
       $display("run %s: %0d tiles, %0d output beats, %0d framing errors, worst APB access %0d pclk cycles, %0d cycles",
                test_name, tiles_received, output_beats_total, framing_errors, apb_worst, cycle);
+      if (rate_worst > 0)
+        $display("slowest seven output beats with tready high: %0d cycles", rate_worst);
       $display("BENCH PASS");
       $finish;
     endtask
@@ -1214,7 +1250,8 @@ module merapi_ofr_tb;
       $display("FIGURE power_from_ns %0d", longint'(done_time[0]));
       $display("FIGURE power_to_ns %0d", longint'(done_time[1]));
       report_tiles();
-      $display("run %s: %0d tiles, %0d cycles", test_name, tiles_received, cycle);
+      $display("run %s: %0d tiles, %0d cycles, slowest seven output beats %0d cycles", test_name, tiles_received, cycle,
+               rate_worst);
       $display("BENCH PASS");
       $finish;
     endtask
@@ -1910,6 +1947,261 @@ module merapi_ofr_tb;
       finish_run();
     endtask
 
+    // 13: tready held low across the last beat and across the end of the tile
+    static task automatic test_drain_end();
+      int first;
+      int second;
+      int loads;
+      set_watchdog(2, 20000);
+      first = case_index("random1");
+      second = case_index("random2");
+      power_up();
+      configure(first);
+      ready_mode = 4;
+      m_out_tready = 1'b1;
+      push_tile(make_tile(first));
+      wait_loads(1, TILE_TIMEOUT);
+      configure(second);
+      push_tile(make_tile(second));
+
+      // twenty beats short of the end the sink stops, so both slots and the buffer fill and the drain stalls
+      wait_output_beat(OUT_BEATS - 20);
+      m_out_tready = 1'b0;
+      wait_cycles(40);
+
+      // single takes, seven cycles apart, until the last beat is at the pins
+      while (output_beat < OUT_BEATS - 1) begin
+        m_out_tready = 1'b1;
+        @(negedge clk);
+        m_out_tready = 1'b0;
+        wait_cycles(7);
+      end
+
+      // the last beat waits at the pins with the next tile's heads offered, and the inputs stay closed
+      wait_cycles(60);
+      if (!(m_out_tvalid && m_out_tlast && output_beat == OUT_BEATS - 1))
+        fail("bench: the last beat of the tile is not waiting at the pins");
+      if (!(s_flow_tvalid && s_flow_tuser[0] && s_grad_tvalid && s_grad_tuser[0]))
+        fail("bench: the next tile's heads are not offered");
+      loads = loads_started;
+
+      // one take, then tready stays low across the end of the tile while the next load begins
+      m_out_tready = 1'b1;
+      @(negedge clk);
+      m_out_tready = 1'b0;
+      if (tiles_received != 1)
+        fail("bench: the last beat was not taken");
+      wait_cycles(60);
+      if (m_out_tvalid)
+        fail("m_out_tvalid high after the last beat of the tile was taken");
+      if (loads_started == loads)
+        fail("the next load did not begin within 60 cycles of the last output beat");
+      $display("heads of the next tile taken %0d (flow) and %0d (gradient) cycles after the last output beat, tready low",
+               head_cycle[FLOW] - turn_cycle, head_cycle[GRAD] - turn_cycle);
+
+      // the second tile under random back-pressure, and its last beat held for one cycle
+      ready_mode = 1;
+      wait_output_beat(OUT_BEATS - 1);
+      ready_mode = 4;
+      m_out_tready = 1'b0;
+      @(negedge clk);
+      m_out_tready = 1'b1;
+      wait_received(2, 100);
+      wait_cycles(40);
+      if (m_out_tvalid)
+        fail("m_out_tvalid high after the last beat of the second tile was taken");
+      check_registers(0);
+      finish_run();
+    endtask
+
+    // 14: the next tile's heads wait at the pins when the drain ends, with a commit pending
+    static task automatic test_tile_turn();
+      int first;
+      int second;
+      set_watchdog(2, 20000);
+      first = case_index("config_old");
+      second = case_index("config_new");
+      power_up();
+      configure(first);
+      push_tile(make_tile(first));
+      push_tile(make_tile(second));
+      wait_loads(1, TILE_TIMEOUT);
+      configure(second);
+      check_registers(1);
+      wait_loads(2, TILE_TIMEOUT);
+      if (!turn_heads)
+        fail("bench: the second tile's heads were not waiting when the first tile's last beat left");
+      $display("heads of the next tile taken %0d (flow) and %0d (gradient) cycles after the last output beat",
+               head_cycle[FLOW] - turn_cycle, head_cycle[GRAD] - turn_cycle);
+
+      // the flags of the turn: busy again, the commit applied, one tile counted
+      check_registers(1);
+      wait_received(2, TILE_TIMEOUT);
+      wait_idle(2000);
+      check_registers(0);
+      finish_run();
+    endtask
+
+    // 15: each reset alone at its minimum length, while coarse gates are closed
+    // kind: -1 idle, else a point of a tile that the core reset then drops
+    static task automatic closed_gate_reset(string label, int index, int kind, int point);
+      tile_t victim;
+      int completed;
+      longint start;
+      bit write_error;
+      bit error;
+      logic [31:0] value;
+      logic [31:0] data;
+
+      $display("resets with closed gates: %s", label);
+      completed = loads_completed;
+      if (kind < 0)
+        wait_cycles(point);
+      else begin
+        victim = make_tile(index);
+        push_tile(victim);
+        if (kind == AT_FLOW_BEAT)
+          wait_flow_beat(victim.id, point, TILE_TIMEOUT);
+        else begin
+          start = cycle;
+          while (loads_completed == completed) begin
+            @(negedge clk);
+            if (cycle - start > TILE_TIMEOUT) begin
+              fail("victim tile never finished loading");
+              return;
+            end
+          end
+          wait_cycles(point);
+        end
+      end
+
+      // the APB reset alone, with an access in the first pclk cycle after it; the tile goes on
+      apb_reset(4);
+      apb_immediate = 1'b1;
+      apb_bound = APB_BOUND + 2;
+      apb_check(ADDR_ID, -1);
+      apb_bound = APB_BOUND;
+      if (kind >= 0 && tiles_received != 0)
+        fail($sformatf("%s: the tile finished before the core reset", label));
+
+      // the core reset alone, exactly the minimum, with a flow beat and an APB write in the first cycle after
+      core_reset_assert();
+      source_gate[GRAD] = 1'b0;
+      repeat (core_reset_minimum() - 1) @(negedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      core_release_time = $realtime;
+      value = ~reset_value(WORD_ALPHA) & config_mask[WORD_ALPHA];
+      apb_immediate = 1'b1;
+      apb_write(ADDR_ALPHA, value, 4'hF, write_error);
+      repeat (10) @(negedge pclk);
+      apb_read(ADDR_ALPHA, data, error);
+      if (error || data != (write_error ? reset_value(WORD_ALPHA) : value))
+        fail($sformatf("write of ALPHA in the first pclk cycle after a core reset: PSLVERR %b, ALPHA reads %h (read PSLVERR %b)",
+                       write_error, data, error));
+      model_shadow[WORD_ALPHA] = data;
+      configure(index);
+      check_registers(0);
+      source_gate[GRAD] = 1'b1;
+    endtask
+
+    static task automatic test_reset_gates();
+      int index;
+      real nominal_period;
+      set_watchdog(2, 30000);
+      index = case_index("random2");
+      power_up();
+      configure(index);
+
+      // idle: every coarse gate is closed
+      closed_gate_reset("idle", index, -1, 200);
+
+      // load: the gates of the check, the lanes and the drain are closed, and the flow source streams on
+      closed_gate_reset("load, flow beat 300", index, AT_FLOW_BEAT, 300);
+      wait_idle(4000);
+
+      // check: both ingress gates, the lanes and the drain are closed
+      closed_gate_reset("check", index, AFTER_LOAD, 1500);
+
+      // relaxation: both ingress gates, the check and the drain are closed
+      closed_gate_reset("relaxation", index, AFTER_LOAD, 8000);
+
+      // At a 2 ns clk the 8-cycle term of the minimum binds instead.
+      nominal_period = clk_period;
+      clk_period = 2.0;
+      closed_gate_reset("idle, 8 cycles at a 2 ns clk", index, -1, 200);
+      closed_gate_reset("relaxation, 8 cycles at a 2 ns clk", index, AFTER_LOAD, 8000);
+      clk_period = nominal_period;
+
+      // a whole tile afterwards, with the APB reset alone in its check, relaxation and drain
+      push_tile(make_tile(index));
+      wait_loads(loads_started + 1, TILE_TIMEOUT);
+      wait_cycles(1500);
+      apb_reset(4);
+      wait_cycles(8000);
+      apb_reset(4);
+      wait_output_beat(100);
+      apb_reset(4);
+      apb_immediate = 1'b1;
+      apb_bound = APB_BOUND + 2;
+      apb_check(ADDR_ID, -1);
+      apb_bound = APB_BOUND;
+      wait_received(1, TILE_TIMEOUT);
+      wait_idle(2000);
+      check_registers(0);
+      finish_run();
+    endtask
+
+    // 16: ingress gates at aborts and at the end of the load, with the next beats offered behind each
+    static task automatic test_ingress_edges();
+      int index;
+      longint start;
+      tile_t bad;
+      set_watchdog(2, 30000);
+      index = case_index("random3");
+      power_up();
+      configure(index);
+
+      // flow tile cut by tlast at beat 200, the flow source then quiet while the gradient tile streams on
+      bad = make_tile(index);
+      push(GRAD, bad);
+      bad.beats = 201;
+      bad.stray_last = 200;
+      push(FLOW, bad);
+      wait_idle(4000);
+
+      // gradient tile number changes at beat 300 while the flow tile streams on
+      bad = make_tile(index);
+      push(FLOW, bad);
+      bad.wrong_number = 300;
+      push(GRAD, bad);
+      wait_idle(4000);
+
+      // flow head at beat 700: it stays as the head of the next tile, which loads at once, with a third tile
+      // offered right behind it on both streams
+      bad = make_tile(index);
+      push(GRAD, bad);
+      bad.beats = 700;
+      push(FLOW, bad);
+      push_tile(make_tile(index));
+      push_tile(make_tile(index));
+      wait_received(1, 2 * TILE_TIMEOUT);
+      if (model_errors != 3)
+        fail($sformatf("bench: %0d framing errors in the model, 3 expected", model_errors));
+
+      // the third tile's load ends as well, then a core reset drops it
+      start = cycle;
+      while (loads_completed < 2 && cycle - start < 4000)
+        @(negedge clk);
+      if (loads_completed < 2)
+        fail("the third tile did not finish loading");
+      wait_cycles(200);
+      core_reset(core_reset_minimum(), 1'b1);
+      repeat (12) @(negedge pclk);
+      check_registers(0);
+      finish_run();
+    endtask
+
   endclass
 
   initial begin : main
@@ -1943,6 +2235,10 @@ module merapi_ofr_tb;
       "apb_reset": Runs::test_apb_reset();
       "min_reset": Runs::test_min_reset();
       "config": Runs::test_config();
+      "drain_end": Runs::test_drain_end();
+      "tile_turn": Runs::test_tile_turn();
+      "reset_gates": Runs::test_reset_gates();
+      "ingress_edges": Runs::test_ingress_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $finish;
