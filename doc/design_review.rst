@@ -244,7 +244,10 @@ Review of the clock-gate hierarchy and the output stage
 The specification with the coarse gates, the two-slot output stage and the input table was read
 against the requirements by a reviewer with no part in the change, given only the requirements,
 the specification and the interface description. No finding was rated high. The findings and
-what was done with each:
+what was done with each follow. The runs named here are of the gating testbench, which runs the
+top testbench's tests with a probe on every clock gate. The checks that they added, and the
+faults that make each check fail, are listed in the run record Runs for the review of the clock
+gates and the output stage.
 
 .. list-table::
    :header-rows: 1
@@ -258,19 +261,27 @@ what was done with each:
      - A unit that clears a flag on the first cycle after its phase gets no edge to do it, so
        the flag could stand into the next tile.
      - medium
-     - Open in the text. The bench and the gating testbench pass every run over several tiles.
+     - The specification now states that a unit still gets the edge at which its phase ends,
+       and that a flag raised to end a phase is a one-cycle pulse cleared at that edge. Gating
+       run ``tile_turn``: the next tile's heads wait at the pins when the drain ends, with a
+       commit pending, and that tile is exact with the new set, its lane slots are counted, and
+       the status registers read as stated.
    * - M2
      - The open rule of an ingress gate and the closed table could both apply at the load to
        check boundary and after an abort.
      - medium
-     - Open in the text. The gating testbench holds the closed table from port events and
-       passes.
+     - The specification now gives the edges: the check begins at the second edge after the
+       pins take the last beat, and the seek phase at the third edge after the beat in error.
+       The gating testbench applies the closed table from those edges. Gating runs
+       ``ingress_edges`` (three aborts, next beats offered behind each load) and ``framing``.
    * - M3
      - The end of the drain is stated two ways. Read as the last beat entering a slot, a held
        ``m_out_tready`` would repeat a beat.
      - medium
-     - Open in the text. Bench run ``backpressure`` holds ready low across the tile's end and
-       passes.
+     - The interface description now states one end, the edge at which the last beat is taken
+       at the pins, and inputs stay closed through it. The bench counts a tile in flight until
+       then in every run. Gating run ``drain_end`` holds ready low across the last beat and for
+       60 cycles after it, with the next heads offered.
    * - M4
      - An SRAM clock taken from a leaf below the gather gate arrives after that leaf's
        registers.
@@ -289,14 +300,42 @@ what was done with each:
    * - M7
      - The outlier's second reset register sits behind its closed gate.
      - medium
-     - Open. The ``core_reset`` run passes.
+     - The specification now states that the enable registers reset to one, so every coarse
+       gate is open in reset and at the first edge after it. Gating run ``reset_gates``:
+       ``rst_n`` and ``presetn`` each alone at its minimum, at idle with every coarse gate
+       closed and in the load, check and relaxation, each followed by an access. Every core
+       gate gives an edge at every reset edge from the fourth, no handshake completes in reset,
+       and the tile after the resets is exact.
    * - M8
      - ``m_out`` leaves through a multiplexer, and no output budget is derived.
      - medium
      - Measured by the sign-off output timing.
-   * - L1 to L6
-     - Checkability of the output rate, the drain's stall path, merging of the select copies,
-       bounds without a start point, gate enables untested in capture, and the flag-row store
-       not described.
+   * - L1
+     - "A beat leaves in every cycle" cannot be checked, as the drain sends seven beats in
+       eight cycles.
      - low
-     - Open.
+     - The interface description states the rate as a bound on any seven beats, which the
+       bench checks in every run with ready held high (worst 8 cycles).
+   * - L2
+     - How the drain stops under back-pressure is not described.
+     - low
+     - The specification describes the buffer places that a read reserves. Gating run
+       ``drain_end`` stops the sink twenty beats before the end, with buffer and slots full.
+   * - L3
+     - Synthesis could merge the nine copies of the slot select, which are equal from reset.
+     - low
+     - Synthesis keeps every register under its own name. The synthesized netlist holds all
+       nine copies.
+   * - L4
+     - Bounds without a start point: the APB access time, accesses after a core reset and the
+       clear core.
+     - low
+     - Each bound now names the edge it counts from, as the bench counts it.
+   * - L5
+     - ``test_mode`` holds every gate open in capture, so scan covers no enable.
+     - low
+     - Stated as the outcome. The gating testbench covers the enables in function.
+   * - L6
+     - The flag-row store of the edge pass, with its fourth row, is not described.
+     - low
+     - Described in the specification.

@@ -189,9 +189,11 @@ fanout. The scan and test ports are timed against the tester's clock and are not
 
 The output stage holds two beats in slots that take turns at the pins. ``m_out_tready``
 moves the slot pointer and clears the slot just sent, and a beat is written only into a slot
-that was empty before the edge, so the port never reaches the 266 bits of a slot. With
-``m_out_tready`` held high a beat leaves in every cycle. The slot select is kept in nine copies
-that each drive 30 bits, so the path to the pins needs no buffer tree.
+that was empty before the edge, so the port never reaches the 266 bits of a slot. The stage
+can send a beat in every cycle, and the drain delivers the seven beats of a row in eight
+cycles. With ``m_out_tready`` high from one beat to another, a beat therefore leaves at most
+eight cycles after the beat seven places before it in the same tile. The slot select is kept
+in nine copies that each drive 30 bits, so the path to the pins needs no buffer tree.
 
 Tile format
 -----------
@@ -248,12 +250,15 @@ first beat and seeks again, which is not a framing error. A number is older when
 number minus it, modulo 256, lies between 1 and 128. A stream whose tile is complete holds ``tready`` low until the other
 stream has completed too.
 
-After the load the core computes the tile, and both inputs hold ``tready`` low until the
-tile's last output beat has been taken by the output register, when both seek the next
-first beat. There is no overlap between tiles.
+After the load the core computes the tile, and both inputs hold ``tready`` low up to and
+including the edge at which the tile's last output beat is taken at the pins
+(``m_out_tvalid``, ``m_out_tready`` and ``m_out_tlast`` high). Both then seek the next first
+beat. There is no overlap between tiles, and the end of a tile does not wait for
+``m_out_tready`` once its last beat has been taken.
 
 ``m_out`` sends 392 beats a tile. ``m_out_tvalid`` never falls before a beat is taken.
-``m_out_tready`` may be held low for any time, and the core then stops in the drain.
+``m_out_tready`` may be held low for any time, and the core then stops in the drain, with no
+beat lost or sent twice, the last one included.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -303,7 +308,7 @@ field read 0.
      - STATUS
      - RO, W1C
      - 0
-     - bit 0 BUSY (from the start of a load to the tile's last output beat), bit 1
+     - bit 0 BUSY (from the start of a load until the tile's last output beat is taken), bit 1
        COMMIT_PENDING, bit 2 FRAME_ERR (sticky, write 1 to clear)
    * - 0x00C
      - ERR_COUNT
@@ -358,7 +363,10 @@ APB transfers
 
 APB accesses cross to the core by a request and acknowledge handshake, so ``apb_pready``
 rises some cycles after the access phase begins. With both clocks at their nominal periods an
-access completes within 10 ``pclk`` cycles. Accesses are served one at a time in order.
+access completes within 10 ``pclk`` cycles of its access phase: ``apb_pready`` is high at one
+of the first ten rising edges of ``pclk`` after the setup phase. Accesses are served one at a
+time in order. An access that begins more than eight ``pclk`` cycles after ``rst_n`` rises is
+served normally, and one that begins earlier may still complete with PSLVERR and no effect.
 
 Resets
 ------

@@ -304,7 +304,22 @@ phase, and that every write-back follows the read of its word by the designed la
 An edge pass reads row y + 1 (working words of both colours and their data weights) and the
 gradients of row y while it writes row y, so each row is read and written once. Only whether
 a data weight is zero matters to the edge pass, so the gather keeps one flag a pixel for three
-rows.
+rows. The flag store has four rows, each of a red and a black half of 32 flags. Row y is held
+in store row y mod 3, which the schedule gives with each edge-pass row, and is written four
+flags of each colour at a time as the anchor words of row y arrive. An edge at (x, y) reads the
+rows y mod 3 and (y + 1) mod 3. The fourth row is zero and never written, so that every value
+of the two-bit row index reads a defined row.
+
+The drain walks rows 4 to 59 in eight read slots a row. An output beat spans parts of two
+neighbouring words, so the first slot of a row only reads ahead and each of the seven others
+gives one beat. With ``m_out_tready`` held high the seven beats of a row therefore leave in
+eight cycles. Read data returns three cycles after its slot into a buffer of four beats, and
+from there into the two slots at the pins. A slot is read only when a buffer place is free for
+its beat, counting every beat read and not yet moved to a pin slot, so the drain stops reading
+once four beats are waiting or in flight, and never loses a beat however long ``m_out_tready``
+stays low. ``m_out_tready`` itself reaches only the pin slots and one register that tells the
+drain that the last beat has left. The drain phase ends at the second edge after the edge at
+which the last beat of the tile is taken at the pins.
 
 Clocks
 ------
@@ -343,9 +358,11 @@ Clock gating
 Clock gates form two levels. A coarse gate for each unit sits at the root of the ``clk`` tree,
 and the unit's fine gates lie below it. Every gate is an ``ofr_clock_gate`` around
 ``ICGx1_ASAP7_75t_R``. The wrapper ORs the enable with the domain's reset, so every gate is open
-while its domain is in reset, and its test enable is ``scan_en`` or ``test_mode``. A gate is
-closed in a cycle when its enable (the wrapper's ``en``) is low, so its clock has no rising edge
-at the end of that cycle.
+while its domain is in reset, and its test enable is ``scan_en`` or ``test_mode``. Two gates
+take no reset: the response gate of the register set (``u_regs.u_response_gate``) and the field
+gate of the APB bridge (``u_apb.u_field_gate``). Their registers have no reset and must hold
+still while the other domain may be sampling them. A gate is closed in a cycle when its enable
+(the wrapper's ``en``) is low, so its clock has no rising edge at the end of that cycle.
 
 The fine gates cover at least 92 % of the flops. Every enable inside a unit is a register that
 the schedule sets one cycle ahead, and every lane has its own copy, so no combinational stall
@@ -388,10 +405,16 @@ condition, which comes from registers of the output stage alone.
 
 The phase is the sequencer's register ``u_seq.phase`` in that cycle: seek 0, load 1, check 2,
 edge 3, SOR 4 and drain 5. The sequencer sets its four enables from the next phase, so each is
-high in exactly the cycles that the table gives. The gather's enable stays high for four cycles
-of the seek phase because a bank write of a beat taken in the abort cycle reaches its SRAM two
-cycles after the load phase ends. The gather's own ``u_gather.u_engine_gate`` is enabled by the
-sequencer's ``engine_enable``, which is high exactly when the phase is edge or SOR.
+high in exactly the cycles that the table gives. A cycle ends with the edge at which the phase
+register takes its next value, so a phased unit still gets the edge at which its phase ends.
+Every flag that a unit raises to end its phase (``check_done``, ``drain_done``) is a pulse of
+one cycle that the sequencer reads at that edge, and the unit clears it at that same edge, so
+no flag of the unit stands when it next runs. The enable registers reset to one, so every
+coarse gate is open in reset and at the first edge after it. The gather's enable stays high for
+four cycles of the seek phase because a bank write of a beat taken in the abort cycle reaches
+its SRAM two cycles after the load phase ends. The gather's own ``u_gather.u_engine_gate`` is
+enabled by the sequencer's ``engine_enable``, which is high exactly when the phase is edge or
+SOR.
 
 An ingress is busy after an edge when, from that edge on, it is loading or holds a first beat,
 its ready is high, its pin or skid register holds a beat, or it issued a bank write or found a
@@ -408,7 +431,9 @@ SRAMs take their clock from the gather's gate, so that they are stopped with the
 
 The testbench holds each gate to these rules, from the fourth ``clk`` cycle after ``rst_n``
 rises, with ``scan_en`` and ``test_mode`` low. A gate is open in every cycle that its row of the
-table above names. It is closed in every cycle given below, where its unit is idle.
+table above names. It is closed in every cycle given below, where its unit is idle. In a core
+reset, every gate of the core except the response gate gives an edge at each edge from the
+fourth at which ``rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -435,6 +460,15 @@ seek phase until the load begins or that beat is discarded as the older one. An 
 is also open in every cycle in which its ``tready`` port is high or its stream holds a first
 beat. At idle, with no tile in progress and both ``tvalid`` low, every coarse gate is closed.
 
+The phase changes at fixed edges after the port events that cause it. The ingress writes a
+beat at the edge after the pins take it, so the check begins at the second edge after the pins
+take the last beat of the later stream, and both ingress gates are closed from then on. A
+framing error ends the load at the third edge after the pins take the beat in error: the
+ingress flags it, the sequencer raises ``abort``, and the load phase lasts through the abort
+cycle. In the seek phase that follows, the open rule and the closed rule never meet, because a
+seeking ingress raises ``tready`` only on ``tvalid`` and lowers it in the cycle after ``tvalid``
+is low, and a stream that holds a first beat is never closed.
+
 Resets
 ------
 
@@ -449,7 +483,10 @@ reached every register of the core in the first routed netlist.
 
 The minimum length of ``rst_n`` follows from what it must clear. Inside the core one edge of
 the synchronised reset is enough, because every gate is open in reset, and the outlier check
-registers its reset once more, so the core is clear four ``clk`` cycles after ``rst_n`` falls.
+registers its reset once more, so every register of the core is at its reset value after the
+fourth rising edge of ``clk`` at which ``rst_n`` is low. At release the coarse gates are still
+open at the first edge after the synchronised reset rises, which releases the outlier check's
+own reset register even though its gate then stays closed until the next check.
 The bridge sets the longer bound. It can raise a request for up to two ``pclk`` cycles after
 the core reset begins, before its own synchroniser shows the reset, and the core must still be
 in reset when that request arrives (two ``clk`` cycles of synchroniser and one of the
@@ -486,7 +523,10 @@ chain changes clock only through a lockup latch on the sending clock, and no cha
 synchroniser's first stage. A chain that holds ``pclk`` flops begins and ends on ``clk``
 flops, because the scan ports are timed against ``clk`` in functional mode. In shift, ``clk`` and ``pclk`` run at 100 MHz,
 ``scan_en`` and ``test_mode`` are high, every clock gate is open through its test enable, each
-synchronised reset is replaced by its port, and the SRAM wrappers hold ``ce_in`` low.
+synchronised reset is replaced by its port, and the SRAM wrappers hold ``ce_in`` low. The test
+enable is also high in capture, where ``test_mode`` stays high, so scan test covers no fault on
+a clock gate's enable. These enables are covered only by the functional tests, in which the
+gating testbench holds every gate to its rules.
 
 Floorplan
 ---------

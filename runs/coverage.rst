@@ -18,7 +18,11 @@ coverage and mutants but not at a release:
    [[extra_bench]]
    top = "merapi_ofr_gating_tb"
    files = ["tb/merapi_ofr_tb.sv", "tb/merapi_ofr_gating_tb.sv"]
-   plusargs = ["+test=idle", "+test=workload", "+test=partial", "+test=framing", "+test=core_reset"]
+   plusargs = ["+test=idle", "+test=workload", "+test=partial", "+test=framing", "+test=core_reset",
+               "+test=drain_end", "+test=tile_turn", "+test=reset_gates", "+test=ingress_edges"]
+
+The last four are directed runs of the top testbench for the review of the clock-gate hierarchy
+and the output stage. They are listed here only, because the top testbench has its twelve runs.
 
 Gating testbench
 ----------------
@@ -47,9 +51,17 @@ Gating testbench
      - ``u_gate_gather`` is closed from the fifth cycle of a seek until both streams have
        taken a first beat.
    * - ingress
-     - ``u_gate_flow_in`` and ``u_gate_grad_in`` are closed while a tile is computed or
-       drained, and while seeking with ``tvalid`` low in the cycle and the three before and no
-       first beat taken. Each is open in every cycle in which its ``tready`` is high.
+     - ``u_gate_flow_in`` and ``u_gate_grad_in`` are closed from the third edge after the
+       pins take the last beat of a load until the drain ends, and while seeking with
+       ``tvalid`` low in the cycle and the three before and no first beat held. Each is open in
+       every cycle in which its ``tready`` is high.
+   * - abort
+     - After a framing error the seek rules of the gather and ingress rows apply from the third
+       edge after the pins take the beat in error.
+   * - reset
+     - Every gate of the core, except the register set's response gate, gives an edge at each
+       ``clk`` edge from the fourth at which ``rst_n`` is low. The bridge's field gate gives no
+       edge from the third ``pclk`` edge at which ``presetn`` is low.
    * - phases
      - The check, pass and drain gates never open at the same edge, the gather gate is open
        whenever one of them is, no ingress gate opens with them, and ``u_gate_lanes`` opens
@@ -57,13 +69,16 @@ Gating testbench
    * - presence
      - Every probed gate is found once, and the lane input gates once for each lane.
 
-The phase is not visible at the ports, so each window is bounded by port events. The load ends
-when both streams have taken their ``tlast`` beat. No pass can start within 4,096 cycles of it,
-because the check takes one pixel a cycle, and the passes are over by the tile's first output
-beat. The drain ends in the cycle after the last output beat has left the pins. A seek begins
-four cycles after a reset or at the end of a drain, and lasts at least until both streams have
-taken a first beat. A gate is held closed only where these events leave no doubt about the phase,
-so a gate that closes a cycle or two late at a phase boundary is not caught there. Within the
+The phase is not visible at the ports, so each window is bounded by port events. Loads, framing
+errors and held first beats are taken from the top testbench's framing model, one edge late, so
+that an aborted tile never counts as loaded. The load ends at the edge at which the later
+stream's last beat is taken, and the check begins two edges later. No pass can start within
+4,096 cycles of it, because the check takes one pixel a cycle, and the passes are over by the
+tile's first output beat. The drain ends in the cycle after the last output beat has left the
+pins. A seek begins four cycles after a reset or at the end of a drain, three edges after a beat
+in error, and lasts at least until both streams hold a first beat. A gate is held closed only
+where these events leave no doubt about the phase, so a gate that closes a cycle or two late at
+a phase boundary is caught only at the end of a load and after a framing error. Within the
 tile the cross-checks of the phases row stand in for the phase. As the Clock gating section of
 the specification gives, the rules apply from the fourth ``clk`` cycle after ``rst_n`` rises,
 and not while ``scan_en`` or ``test_mode`` is high.
@@ -254,9 +269,9 @@ Not checked
 
 The gating testbench runs on the RTL only. The gate-level simulation of the sign-off runs the
 top testbench, and layout splits the fine gates into copies whose names the probes do not know.
-The first three cycles after a reset are not checked, and neither is the open side of most
-coarse gates beyond the phases row, since a gate that is closed too often loses edges that the
-top testbench would see in its data.
+The first three cycles after a reset are not checked for the idle rules, and neither is the
+open side of most coarse gates beyond the phases row, since a gate that is closed too often
+loses edges that the top testbench would see in its data.
 
 Uncovered points
 ----------------
