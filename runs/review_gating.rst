@@ -27,15 +27,15 @@ Runs
        tile's heads offered, is taken, and ``m_out_tready`` stays low for 60 more cycles while
        the next load begins. The second tile runs under random back-pressure, with its last
        beat held for one cycle.
-     - 0.9 to 1.2
-     - 2.0
+     - 0.8
+     - 2.3
    * - ``tile_turn``
      - M1
      - Two tiles with different register sets. The second tile's heads wait at the pins when
        the first tile's last beat leaves, with a commit pending. The registers are read during
        both tiles and after them.
-     - 1.3 to 1.6
-     - 1.9
+     - 0.8
+     - 2.2
    * - ``reset_gates``
      - M7
      - ``presetn`` alone for 4 ``pclk`` cycles, then ``rst_n`` alone for exactly its minimum
@@ -44,19 +44,19 @@ Runs
        ``clk``, where the 8-cycle term binds (idle and relaxation). An APB access follows
        each reset in its first ``pclk`` cycle. A whole tile follows, with ``presetn`` alone in
        its check, relaxation and drain.
-     - 0.7 to 0.8
-     - 1.9 to 2.2
+     - 0.7
+     - 2.0
    * - ``ingress_edges``
      - M2
      - Three aborts: a flow ``tlast`` at beat 200 with the flow source then idle, a changed
        gradient tile number at beat 300, and a flow head at beat 700 that starts the next
        tile at once. That tile and the one behind it load with the next beats offered, and a
        core reset at the minimum drops the last one in its check.
-     - 0.8
-     - 1.1 to 1.5
+     - 0.5
+     - 1.4
 
-The times are wall-clock seconds of the Verilator build of each testbench, with three runs side
-by side on a shared machine. The twelve runs of the top testbench took 22.8 s of simulation in
+The times are wall-clock seconds of the Verilator build of each testbench, one run at a time on
+a shared machine (load about 5). The twelve runs of the top testbench took 22.8 s of simulation in
 the sign-off bench check, against the 40 s of ``design.json``. All four runs also pass in the
 simulator, for the top testbench and the gating testbench alike.
 
@@ -170,6 +170,11 @@ with all four checks passed::
 
 All nine runs of the gating testbench passed in the coverage check. The new runs reach no new
 line, since they repeat the top testbench's code on the same RTL.
+
+``signoff run --only mutants`` on the same commit passed in 499 s, with 29 of 30 mutants caught
+over all modules and 18 of 20 in control logic, the same figures as before. The survivors are
+21, 98 and 103, which the coverage record answers. Mutant 107, the gather's start pipeline
+without reset, is now caught first by ``reset_gates`` in the gating testbench.
 
 Not checked
 -----------
