@@ -134,9 +134,16 @@ The coarse gates moved the draw. Before them the survivors of the top testbench 
 
 The gating testbench catches 14 and 94 in its ``idle`` run and 107 in its ``core_reset`` run,
 and 21, 98 and 103 remain. Mutant 106 of the earlier draw lay in the output stage that the coarse
-gates replaced, and is no longer drawn. Note that with the coarse gates the mutant check no
-longer tries survivors for equivalence, because its prover cannot model a memory cell of the
-design (``$mem_v2``).
+gates replaced, and is no longer drawn. From the coarse gates on, the mutant check did not try
+survivors for equivalence, because its prover could not model the output stage's two slots,
+then an array that it read as a memory (``$mem_v2``).
+
+Commit ``6351f79`` makes the slots two registers. Its run with both testbenches drew the same
+mutants and gave the same figures: 99.55 % of lines (1,775 of 1,783), 99.16 % of branches,
+29 of 30 mutants caught over all modules and 18 of 20 in control logic, with 14, 94 and 107
+caught by the gating testbench and 21, 98 and 103 surviving. The top testbench alone reaches
+99.6 % and 99.2 %, and 28 of 30 and 16 of 20. The check now tried each survivor for
+equivalence and proved none of them (below).
 
 Survivors
 ---------
@@ -156,7 +163,11 @@ Survivors
        ax ay is zero. That tap enters the sample only as ax (T11 - T01) in the bottom row and
        through ay (bottom - top) in the column. With ax = 0 the bottom row is exactly 8 T01, with
        ay = 0 the sample is exactly 8 times the top row, and a target outside the window gets
-       data weight 0 whatever its taps hold. No output changes for any input.
+       data weight 0 whatever its taps hold. No output changes for any input. The mutant
+       check at ``6351f79`` did not decide it. Its proof got no answer within the check's limit
+       of 20 s of processor time, and its search for changes that it may set aside (SRAM pins
+       while idle, reads that no output uses) failed in cycle 13 from a start of zeros, so the
+       mutant was not set aside either.
    * - 94
      - Caught. The engine gate and ``u_gate_lanes`` are held open outside the passes, and the
        gating testbench finds the lane gate open at edges where the engine gate is not.
@@ -169,10 +180,14 @@ Survivors
        heads on every beat produce 65,540 such aborts, ended after 486,040 cycles instead of
        551,573. The interface description (Stream operation, Framing errors) states that the
        number of cycles before the next load begins is not specified, after an error or
-       otherwise, so no test may fix it.
+       otherwise, so no test may fix it. The mutant is not equivalent, since the next load can
+       begin a cycle earlier. The mutant check at ``6351f79`` got no answer from its proof or
+       from its search for unused reads within their limits.
    * - 103 (102 before)
      - Equivalent. The read phase counter steps 0, 3, 2, 1 instead of 0, 1, 2, 3, and only
-       phase 0 is used, which still comes every fourth cycle from the check start.
+       phase 0 is used, which still comes every fourth cycle from the check start. The mutant
+       check at ``6351f79`` got no answer from its proof or its search for unused reads within
+       their limits, so it stays a survivor there.
    * - 107
      - Caught. Without its reset the start pipeline of the gather is cleared by shifting
        while the reset holds every gate open. The two 8-cycle core resets of the

@@ -123,7 +123,9 @@ which no longer has anything to cover.
 Proof runs
 ----------
 
-All proofs ran on 4 threads with a budget of 600 s.
+All proofs ran with a budget of 600 s, on 4 threads except the last, on 3. The last is the
+netlist of commit ``6351f79``, whose output-stage slots are two registers instead of an array,
+and it compared 22,171 and 22,003 register bits.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +180,11 @@ All proofs ran on 4 threads with a budget of 600 s.
      - against the folded netlist, register by register
      - equivalent
      - 3 s
+   * - synthesized
+     - ``6351f79``, every x must match
+     - against the RTL
+     - equivalent
+     - 25 s
 
 .. list-table:: What the passing runs of ``route-flag`` compared
    :header-rows: 1

@@ -172,3 +172,77 @@ Power was not measured again on ``gate-2``. The hold misses in both modes and th
 come from the clock skew between the gate levels, which the clock tree script does not yet
 balance.
 
+Output-stage slots as two registers
+-----------------------------------
+
+The ``rtl`` check of the release run (``release-1.0``, commit ``ac00f74``), which compares the
+routed netlist with the RTL register by register, ended in an error before it compared
+anything::
+
+    error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+
+The two slots of the output stage were one unpacked array, ``logic [265:0] slot_data [2]``,
+with each entry written under its own gated clock, and the RTL reader took the array for a
+memory (``$mem_v2``). The mutant check of the same run read the same cell and left its
+survivors untried for equivalence. Commit ``6351f79`` makes the slots two registers,
+``u_out.slot0_data_q`` and ``u_out.slot1_data_q``. Each is still clocked by its own gate
+(``u_out.g_slot[k].u_slot_gate``) with the same fill enable, so the behaviour at the pins is
+unchanged. Synthesis keeps them under these names (``u_out.slot0_data_q[0]$_DFF_P_`` and so
+on).
+
+The ``rtl`` check was run again on the new RTL with the routed netlist of ``release-1.0``,
+which was built from the array, and passed every item but the pending row
+``merapi_ofr:rtl``, which had nothing left to cover and was then removed. The bench,
+coverage and mutant checks of the sign-off, the proof of the synthesized netlist and the
+four-state reset check were run on commit ``6351f79``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - ``release-1.0`` (``ac00f74``)
+     - ``6351f79``
+   * - ``rtl``, outputs and SRAM inputs
+     - error, ``$mem_v2``
+     - 303 of 303 outputs and 3,649 of 3,649 SRAM inputs proved
+   * - ``rtl``, registers
+     - error, ``$mem_v2``
+     - next states of 20,399 of 21,839 proved, clocks and resets of 21,827 of 21,827,
+       0 differences in 64 random runs of 20,000 cycles (565 s)
+   * - bench
+     - 16 of 16 items
+     - 16 of 16 items (147 s)
+   * - cycles a tile (run ``workload``)
+     - 40,123
+     - 40,123
+   * - lines and branches covered
+     - 99.55 % (1,774 of 1,782) and 99.16 % (472 of 476)
+     - 99.55 % (1,775 of 1,783) and 99.16 % (472 of 476)
+   * - mutants caught, all modules and control logic
+     - 29 of 30 and 18 of 20
+     - 29 of 30 and 18 of 20 (527 s)
+   * - gating testbench, its five runs with no mutant on
+     - pass
+     - pass
+   * - survivors tried for equivalence
+     - no, ``$mem_v2``
+     - yes, none proved (Coverage and mutant survivors, section Survivors)
+   * - synthesized netlist against the RTL (``make equiv``)
+     - equivalent
+     - equivalent in 25 s on 3 threads, 335 outputs and 3,649 SRAM pins
+   * - four-state reset (``make check-reset-x``)
+     - did not compile
+     - 0 of 407 samples unknown
+
+Coverage counts one line more, the second slot's register. The 1,440 register bits left to
+random runs in the ``rtl`` check are the lane and outlier products and sums, as before (see
+Equivalence of the netlists with the RTL, section Register-by-register comparison with the
+RTL). The 532 slot flops of the release netlist, still named ``slot_data`` there, are neither
+among them nor among the registers found on one side only. The mutant draw is the one of the
+release run, with survivors 21, 98 and 103. The four-state reset check also failed as it
+should with the slot valid flags forced unknown (401 of 408 samples) and with a core reset of
+1.5 ns (12 of 425).
+
+Not run on this RTL: layout, and with it the crossings, the gate-level runs of the bench,
+the proof of the routed netlist and timing. These need a routed layout of commit ``6351f79``.
