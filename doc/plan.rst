@@ -358,8 +358,10 @@ at the end of that cycle.
 The fine gates cover at least 92 % of the flops. Every enable inside a unit is a register that
 the schedule sets one cycle ahead, and every lane has its own copy, so no combinational stall
 or enable crosses the macro field. The pin registers and skid buffers of the streams are gated
-by their own registered ready. The two slots of the output stage are gated by their fill
-condition, which comes from registers of the output stage alone.
+by their own registered ready. The two slots of the output stage are separate registers
+(``u_out.slot0_data_q`` and ``u_out.slot1_data_q``), each behind its own gate
+(``u_out.g_slot[k].u_slot_gate``) whose enable is the slot's fill condition. That condition
+comes from registers of the output stage alone.
 
 .. list-table::
    :header-rows: 1
