@@ -391,7 +391,6 @@ module ofr_out
     end
   end
 
-  // The slots are two named registers, each on its own gated clock.
   for (genvar k = 0; k < 2; k++) begin : g_slot
     ofr_clock_gate u_slot_gate (
       .clk(clk),
