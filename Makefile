@@ -12,7 +12,7 @@ FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_SPEF = $(RESULTS)/6_final.spef
 CORNERS := slow typical fast
 
-.PHONY: ci function model check-place early check-floorplan check-route clock-report layout signoff layout-picture lane-latency
+.PHONY: ci function model check-place early check-floorplan check-route clock-report clock-report-selftest layout signoff layout-picture lane-latency
 
 # the landing test
 ci: tools function model synth equiv place check-place early check-floorplan cts route eco equiv-final check-route
@@ -21,7 +21,7 @@ layout: place cts route eco
 
 # every result from a clean checkout, then the sign-off and the own checks
 # every check runs, the own checks on the routed layout, and the target fails at the end if any failed
-SIGNOFF_CHECKS := function model equiv equiv-final check-place early check-floorplan check-route clock-report scan-sim \
+SIGNOFF_CHECKS := function model equiv equiv-final check-place early check-floorplan check-route clock-report clock-report-selftest scan-sim \
   lane-latency own-checks
 signoff: synth layout
 	status=0; \
@@ -63,6 +63,15 @@ clock-report:
 	    scripts/clock_report.tcl > $(BUILD)/clock_$$corner.log 2>&1 || status=1; \
 	  grep -vE '^\[|^$$|^read|^source' $(BUILD)/clock_$$corner.log; \
 	done; exit $$status
+
+# the clock report must fail with one SRAM clocked late
+clock-report-selftest:
+	LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) CORNER=fast CLOCK_REPORT_SELFTEST=1 openroad -no_init -exit -threads $(THREADS) \
+	  scripts/clock_report.tcl > $(BUILD)/clock_selftest.log 2>&1; status=$$?; \
+	  grep -E '^(self-test|FAIL)' $(BUILD)/clock_selftest.log; \
+	  if [ $$status -eq 0 ]; then echo "clock report self-test: the late SRAM passed"; exit 1; fi; \
+	  grep -q 'clocked .* after its input registers' $(BUILD)/clock_selftest.log || { echo "clock report self-test: no SRAM miss reported"; exit 1; }; \
+	  echo "clock report self-test: pass (the report failed as it should)"
 
 # picture of the routed design for the record
 layout-picture:

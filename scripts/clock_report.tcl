@@ -100,6 +100,25 @@ proc hold_buffers {pin} {
   return $count
 }
 
+# self-test: one SRAM clock pin is fed through a chain of 20 buffers, so the report must fail at the
+# fast corner
+if {[info exists ::env(CLOCK_REPORT_SELFTEST)]} {
+  set block [ord::get_db_block]
+  set sram [sta::sta_to_db_inst [lindex [get_cells -hierarchical *u_macro] 0]]
+  set term [$sram findITerm clk]
+  set net [$term getNet]
+  $term disconnect
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  for {set index 0} {$index < 20} {incr index} {
+    set buffer [odb::dbInst_create $block $master selftest_delay_$index]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block selftest_delay_$index]
+    [$buffer findITerm Y] connect $net
+  }
+  $term connect $net
+  puts "self-test: [$sram getName]/clk fed through 20 buffers"
+}
+
 puts [format "%-44s %10s %12s %10s %8s" sram "clock ps" "drivers ps" "early ps" "hold buf"]
 set all_hold_buffers 0
 foreach sram [get_cells -hierarchical *u_macro] {
