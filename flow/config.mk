@@ -38,6 +38,8 @@ export NOTCH_HEIGHT = 0.40
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
+# length of the west edge, from the south corner, over which the gradient pins are spread, in um
+export GRAD_PIN_SPAN = 50
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/pin_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
 export SCAN_CHAINS = 32

@@ -18,8 +18,19 @@ proc ports {patterns} {
   return $names
 }
 
-# streams and the core clock on the west edge
-set_io_pin_constraint -region left:* -pin_names [ports {clk rst_n s_flow_* s_grad_*}]
+# The gradient stream is spread at an even pitch over the south end of the west edge. Left to the io
+# placer, its pins were packed into 17 um there, where their registers, input buffers and hold buffers
+# pushed the clock leaves 25 um away (route-16).
+set gradient [lsort -dictionary [ports {s_grad_*}]]
+set pitch [expr {$::env(GRAD_PIN_SPAN) / double([llength $gradient])}]
+set y [expr {$pitch / 2.0}]
+foreach name $gradient {
+  place_pin -pin_name $name -layer M4 -location [list 0 $y] -force_to_die_boundary
+  set y [expr {$y + $pitch}]
+}
+
+# the flow stream and the core clock on the same edge
+set_io_pin_constraint -region left:* -pin_names [ports {clk rst_n s_flow_*}]
 
 # output stream on the south edge, at the mouth of the lane channel where the drain sits
 set lane_west [dict get $layout lane_west]

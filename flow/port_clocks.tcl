@@ -56,7 +56,7 @@ utl::report [format "clock: %d port registers, %d behind %d gates of their own, 
 # rank the taps, and the three best are tried with timing estimated again, since a move loads the net it
 # joins and so shifts every register below that net. A move is kept only if it narrows the spread of all
 # port registers about their mean, or keeps it and brings them closer on the whole, and if it keeps the
-# clock slew at the registers within PORT_CLOCK_SLEW.
+# clock slew at the registers and at the moved pin within PORT_CLOCK_SLEW.
 proc clock_slew {members} {
   tcl::mathfunc::max {*}[lmap inst $members { get_property [get_pins "[$inst getName]/CLK"] slew_max_rise }]
 }
@@ -116,7 +116,8 @@ proc move_items {items registers tolerance reach slew_limit} {
       $clock_term connect $net
       estimate_parasitics -placement
       set trial [spread $registers]
-      if {[better $trial $best_spread] && [clock_slew $members] <= $slew_limit} {
+      set moved_slew [get_property [get_pins "[[$clock_term getInst] getName]/[[$clock_term getMTerm] getName]"] slew_max_rise]
+      if {[better $trial $best_spread] && max([clock_slew $members], $moved_slew) <= $slew_limit} {
         set best $net
         set best_spread $trial
       }

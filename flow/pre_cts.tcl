@@ -10,8 +10,9 @@ foreach inst [$block getInsts] {
 }
 utl::report "clock: [expr {[llength $::sram_clock_pins] / 2}] SRAM clock pins held off the tree"
 
-# clock wires are routed on M5 and above, whose resistance is far below the platform's estimate
-set_wire_rc -clock -layer M5
+# Routed leaf clock nets lie mostly on M2 to M4 (route-15: 36 of 47 mm of leaf wire), so the tree is
+# built and timed with M3's resistance, not M5's, which left leaf slew and port skew to the router.
+set_wire_rc -clock -layer M3
 
 # Synthesis gives one clock gate to each enable, up to 776 flops behind one gate, whose branch then needs
 # three levels of buffers after the gate. That gate is clocked early, and its enable loses the difference.
@@ -30,6 +31,14 @@ proc split_by_place {terms limit} {
     [split_by_place [lmap entry [lrange $sorted $half end] { lindex $entry 1 }] $limit]
 }
 
+# A gate's port registers and its other flops go to separate copies, so that the port registers, which
+# lie at the pins, get short leaves of their own.
+source [file dirname [info script]]/clock_tree.tcl
+set port_names [dict create]
+foreach inst [port_registers] {
+  dict set port_names [$inst getName] 1
+}
+
 set fanout_limit $::env(CLOCK_GATE_FANOUT)
 set copies 0
 set split 0
@@ -40,7 +49,21 @@ foreach gate [$block getInsts] {
   set gated [[$gate findITerm GCLK] getNet]
   set sinks [lmap term [$gated getITerms] { if {[$term isInputSignal]} { set term } else { continue } }]
   if {[llength $sinks] <= $fanout_limit} continue
-  set groups [split_by_place $sinks $fanout_limit]
+  set ports {}
+  set others {}
+  foreach term $sinks {
+    if {[dict exists $port_names [[$term getInst] getName]]} {
+      lappend ports $term
+    } else {
+      lappend others $term
+    }
+  }
+  set groups {}
+  foreach part [list $ports $others] {
+    if {[llength $part]} {
+      lappend groups {*}[split_by_place $part $fanout_limit]
+    }
+  }
   foreach group [lrange $groups 1 end] {
     set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copies"]
     foreach pin {CLK ENA SE} {
