@@ -66,3 +66,5 @@ foreach gate [$block getInsts] {
 global_connect
 detailed_placement
 utl::report "clock: $split gates over $fanout_limit flops split, $copies copies added"
+
+source [file dirname [info script]]/scan_enable_tree.tcl
