@@ -5,6 +5,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
 
+# Port budgets count from the register nearest the mean clock arrival, which sign-off picks on extracted
+# wires. Read before extraction, the constraints took a register 50 ps late of the mean on route-13, and the
+# ECO read setup 57 ps worse than sign-off. So the wires are extracted first, exactly, as sign-off does.
+set rules_args [list -ext_model_file $::env(RCX_RULES) -exact]
+extract_parasitics -for_timing {*}$rules_args
+
 # The shift mode times clk to pclk paths that are asynchronous in function, so hold is repaired with
 # both modes loaded.
 set ::clock_tree_built 1
@@ -13,10 +19,26 @@ read_sdc -mode shift $::env(SHIFT_SDC)
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 
+# laypnr starts a net that case analysis holds constant from a zero slew at its driver, where sign-off
+# propagates the driver's own. scan_en and test_mode are constant in both modes, so their trees read 0.15 ns
+# here against 0.44 ns at sign-off. A third mode leaves them free and checks no path, only slew and load,
+# at the slow corner.
+read_sdc -mode limits $::env(SHIFT_SDC)
+define_scene limits_slow -mode limits -liberty $::env(SLOW_LIB_FILES)
+set_mode limits
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [all_clocks]
+set_false_path -from [all_inputs]
+set_false_path -to [all_outputs]
+set_mode func
+
 remove_fillers
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -extract_args "-ext_model_file $::env(RCX_RULES)" \
-  -design_args "-slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)"
+  -extract_args $rules_args \
+  -design_args "-slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)"
+
+# the repair leaves its working parasitics in the session
+extract_parasitics -for_timing {*}$rules_args
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
