@@ -43,8 +43,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
 export SCAN_CHAINS = 32
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
-# Sign-off extracts long nets up to 40 % slower in slew than the flow's own extraction (route-5 with the
-# ECO: 0.43 ns against 0.31 on one scan-enable net), so repairs keep this share of the limits in hand.
+# Repairs on estimated wires keep this share of the slew and load limits in hand for routing.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -64,6 +63,12 @@ export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
 export PCLK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+
+# ECO on extracted wires
+# On route-13 sign-off read the slew of every pin over 0.2 ns at most 7 % above the flow's own extraction,
+# and every net's load below it, so the ECO keeps only that much of the limits in hand.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 5
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/port_nets.tcl
