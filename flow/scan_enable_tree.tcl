@@ -147,7 +147,9 @@ proc tree_build {root prefix sinks} {
   global leaf_size leaf_span branch_size leaf_master branch_master dbu
   set loads [lmap sink $sinks { list {*}[term_location $sink] $sink }]
   set loads [lmap group [tree_split $loads $leaf_size [expr {$leaf_span * $dbu}]] {
-    tree_drive $prefix $leaf_master $group
+    set load [tree_drive $prefix $leaf_master $group]
+    lappend ::tree_leaves [[lindex $load 2] getInst] [lrange $load 0 1]
+    set load
   }]
   set levels 1
   while {[llength $loads] > $branch_size} {
@@ -216,6 +218,7 @@ dict for {name walk} $found {
 
 set ::tree_cells {}
 set ::tree_nets {}
+set ::tree_leaves {}
 set removed 0
 foreach {root prefix} $roots {
   lassign [dict get $found [$root getName]] sinks repeaters
@@ -254,6 +257,31 @@ utl::report "scan enable tree: $removed repeaters of placement removed"
 
 global_connect
 detailed_placement
+
+# Legalisation can push a leaf buffer far from crowded sinks, such as the pin registers at the die edge,
+# and the router then takes its wire round them. One such leaf at the pin registers read 0.33 ns on routed
+# wires against 0.13 ns estimated. A leaf moved more than a fifth of its span is split into four, each part
+# with a buffer of its own on the same branch.
+set split 0
+foreach {inst location} $::tree_leaves {
+  lassign $location x y
+  lassign [$inst getLocation] legal_x legal_y
+  if {abs($legal_x - $x) + abs($legal_y - $y) <= $::leaf_span * $::dbu / 5} continue
+  set sinks [lmap term [[tree_output $inst] getITerms] { if {[$term isInputSignal]} { set term } else { continue } }]
+  if {[llength $sinks] <= 4} continue
+  set parent [[$inst findITerm A] getNet]
+  set prefix [regsub {_[0-9]+$} [$inst getName] ""]
+  set loads [lmap sink $sinks { list {*}[term_location $sink] $sink }]
+  set size [expr {([llength $sinks] + 3) / 4}]
+  foreach group [lrange [tree_split $loads $size [expr {$::leaf_span * $::dbu}]] 1 end] {
+    [lindex [tree_drive $prefix $::leaf_master $group] 2] connect $parent
+  }
+  incr split
+}
+if {$split} {
+  detailed_placement
+}
+utl::report "scan enable tree: $split leaves split after legalisation"
 
 # Repairs would size and rebuffer the tree again without seeing its slew, so it is kept as built.
 set_dont_touch [get_cells $::tree_cells]
