@@ -66,9 +66,10 @@ export HOLD_SLACK_MARGIN = 10
 
 # ECO on extracted wires
 # On route-13 sign-off read the slew of every pin over 0.2 ns at most 7 % above the flow's own extraction,
-# and every net's load below it, so the ECO keeps only that much of the limits in hand.
+# and loads over 10 fF up to 23 % above it (6 % for all but one in a hundred). The ECO keeps that much of
+# each limit in hand.
 export ECO_SLEW_MARGIN = 10
-export ECO_CAP_MARGIN = 5
+export ECO_CAP_MARGIN = 20
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/port_nets.tcl
