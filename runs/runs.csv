@@ -23,3 +23,6 @@ route-13,f55abf1,GDS and sign-off timing,-144.7 (flow); -87.2 (sign-off),,+10.3 
 route-14,not committed,GDS,-107.7,,+10.6 (fast),3287 (global route),0,44301,,output slot select held with the slots at the pins; overflow worse; not taken
 eco-13,not committed,ECO,-131.5,,+10.3 (fast),,26 faults,,,long wires split before the routed repair on route-13; routing faults; not taken
 release-1.0,ac00f74,GDS and full sign-off,-87.2 (sign-off),,-9.2 (sign-off fast),925 (global route),0,16052,104765 cells,make signoff from a clean clone; layout identical to route-13
+eco-release,2446351,ECO,-88.2 (flow),,+10.5 (flow),,,,,ECO with exact extraction ahead of the constraints and a limits mode on release-1.0's database before its ECO; 215 pins over limits before and 0 after; not finished or signed off
+slew-1,59b9226,GDS and sign-off timing,-90.5 (flow); -92.0 (sign-off),-2660 (sign-off),+9.9 (flow); +8.1 (sign-off fast),1489 (global route),0,,,scan-enable tree before the clock tree; standard-cell area 3.4 % over the release's by the finish report; 0 pins over slew and load limits; port_buffers failed on two inputs
+slew-2,a2fd36a,GDS and sign-off timing,-98.4 (flow); -103.3 (sign-off),-13640 (sign-off),+10.4 (flow); +8.6 (sign-off fast),1541 (global route),0,,,displaced scan-enable leaves split; standard-cell area 1.8 % over the release's by the finish report; electrical passed; 418 lane endpoints miss setup
