@@ -24,8 +24,11 @@ proc tree_output {inst} {
   return NULL
 }
 
+# A tree that this script built before is taken down too, so that it can run again once the clock tree
+# has moved the clock gates.
 proc is_repeater {inst} {
-  expr {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
+  expr {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    && (![$inst isDoNotTouch] || [regexp {_tree_([0-9]+|invert)$} [$inst getName]])}
 }
 
 # sinks below a root net through repeaters, each with its polarity, and the repeaters found
@@ -223,6 +226,15 @@ set removed 0
 foreach {root prefix} $roots {
   lassign [dict get $found [$root getName]] sinks repeaters
   foreach inst $repeaters {
+    $inst setDoNotTouch 0
+    if {[tree_output $inst] ne "NULL"} {
+      [tree_output $inst] setDoNotTouch 0
+    }
+  }
+  foreach sink $sinks {
+    tree_move [lindex $sink 0] $root
+  }
+  foreach inst $repeaters {
     set net [tree_output $inst]
     odb::dbInst_destroy $inst
     if {$net ne "NULL"} {
@@ -240,20 +252,20 @@ foreach {root prefix} $roots {
 
   # sinks that took the signal through an odd number of inverters get a tree of their own behind one
   if {[llength $inverted]} {
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx4_ASAP7_75t_R] ${prefix}_invert]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx4_ASAP7_75t_R] ${prefix}_tree_invert]
     [$inverter findITerm A] connect $root
-    set inverted_root [odb::dbNet_create $block ${prefix}_invert_net]
+    set inverted_root [odb::dbNet_create $block ${prefix}_tree_invert_net]
     [$inverter findITerm Y] connect $inverted_root
     $inverter setLocation {*}[tree_centre [lmap sink $inverted { term_location $sink }]]
     $inverter setPlacementStatus PLACED
-    lappend ::tree_cells ${prefix}_invert
-    lappend ::tree_nets ${prefix}_invert_net
+    lappend ::tree_cells ${prefix}_tree_invert
+    lappend ::tree_nets ${prefix}_tree_invert_net
     tree_build $inverted_root ${prefix}_invert_tree $inverted
   }
   utl::report [format "scan enable tree: %s drives %d sinks (%d inverted) through %d cells in %d levels" \
     $prefix [llength $sinks] [llength $inverted] [expr {[llength $::tree_cells] - $before}] $depth]
 }
-utl::report "scan enable tree: $removed repeaters of placement removed"
+utl::report "scan enable tree: $removed repeaters removed"
 
 global_connect
 detailed_placement
