@@ -26,3 +26,4 @@ release-1.0,ac00f74,GDS and full sign-off,-87.2 (sign-off),,-9.2 (sign-off fast)
 eco-release,2446351,ECO,-88.2 (flow),,+10.5 (flow),,,,,ECO with exact extraction ahead of the constraints and a limits mode on release-1.0's database before its ECO; 215 pins over limits before and 0 after; not finished or signed off
 slew-1,59b9226,GDS and sign-off timing,-90.5 (flow); -92.0 (sign-off),-2660 (sign-off),+9.9 (flow); +8.1 (sign-off fast),1489 (global route),0,,,scan-enable tree before the clock tree; standard-cell area 3.4 % over the release's by the finish report; 0 pins over slew and load limits; port_buffers failed on two inputs
 slew-2,a2fd36a,GDS and sign-off timing,-98.4 (flow); -103.3 (sign-off),-13640 (sign-off),+10.4 (flow); +8.6 (sign-off fast),1541 (global route),0,,,displaced scan-enable leaves split; standard-cell area 1.8 % over the release's by the finish report; electrical passed; 418 lane endpoints miss setup
+slew-3,not committed,GDS and sign-off timing,-114.2 (flow); -118.9 (sign-off),-5267 (sign-off),+10.6 (flow); +7.0 (sign-off fast),1252 (global route),0,,,7ddc4c2 with the scan-enable tree built again after the clock tree (one line in post_cts.tcl); electrical passed; standard-cell area 2.1 % over the release's by the finish report; 233 lane endpoints miss setup
