@@ -113,7 +113,8 @@ A leaf whose buffer legalisation moves more than 10 um is split into four. The c
 edge read 0.319 ns in sign-off after its buffer moved 30 um and the router went round the crowded
 edge. The clock tree builder then moves clock gates, so that test-enable leaves built before it read
 up to 0.282 ns in sign-off (``slew-2``). The script takes down a tree of its own before it builds one,
-so it can run again after the clock tree, which ``slew-3`` did.
+so it can run again after the clock tree, which ``slew-3`` did: its worst tree pin read 0.208 ns on
+sign-off's parasitics (``u_grad_in.pin_last/SE``).
 
 Results
 -------
