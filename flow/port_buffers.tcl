@@ -12,7 +12,11 @@ foreach term [$block getBTerms] {
   if {$net eq "NULL"} continue
   set cells [$net getITerms]
   if {![llength $cells]} continue
-  if {[llength $cells] == 1 && [string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]]} continue
+  # a port that already meets one buffer keeps it: a later repair removed such buffers (slew-1)
+  if {[llength $cells] == 1 && [string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]]} {
+    set_dont_touch [sta::db_inst_to_sta [[lindex $cells 0] getInst]]
+    continue
+  }
   set logic [expr {[$term getIoType] eq "OUTPUT"}]
   foreach cell $cells {
     if {![regexp {^(SDFH|DFF|BUF|INV|HB)} [[[$cell getInst] getMaster] getName]]} { set logic 1 }

@@ -175,6 +175,8 @@ utl::report [format "clock: pclk delayed by %d buffers, mean arrival %.1f ps aga
 
 source [file dirname [info script]]/port_clocks.tcl
 source [file dirname [info script]]/scan_restitch.tcl
+# the tree builder moves clock gates, so the test-enable leaves are built again to follow them
+source [file dirname [info script]]/scan_enable_tree.tcl
 source [file dirname [info script]]/port_buffers.tcl
 global_connect
 
