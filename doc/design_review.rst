@@ -237,6 +237,37 @@ figures are those of the release run unless another run is named.
      - Four M4 spacing errors lay in the 0.02 um gaps between side-by-side macros.
      - Macros side by side keep 0.072 um, the wide-metal spacing.
      - Router DRC of every later layout.
+   * - K9
+     - The register comparison of the release run could not read the RTL, because the output
+       stage's two slots were an unpacked array written from two gated clocks, which the reader
+       took for a memory.
+     - The slots are two named registers, ``slot0_data_q`` and ``slot1_data_q``.
+     - Sign-off ``rtl`` check; bench, coverage, mutants and ``make equiv`` rerun on the change.
+   * - K10
+     - The gradient pin registers were clocked up to 58 ps after the port mean at the slow
+       corner, with 76 ps of clock slew at the typical corner, and ``s_grad_tdata`` missed its
+       window. Their pins were packed into 17 um, so the clock leaves were pushed 25 um away, and
+       the tree was built on M5's wire resistance while the leaves route on M2 to M4.
+     - Gradient pins spread over 50 um of the west edge; the tree built and timed on M3's
+       resistance with half the slew limit as its aim; port registers in gate copies of their
+       own, moved after the tree towards the port mean (``runs/port_clocks.rst``).
+     - Sign-off ``clocks`` and ``slack`` checks.
+   * - K11
+     - Sign-off read 193 pins over the slew limit where the ECO read none. The repair's timer
+       starts a net held constant by case analysis from a zero slew, so the scan-enable and
+       test-enable nets were never repaired, and the ECO read its constraints before extracting,
+       so its port reference register sat 50 ps from sign-off's.
+     - A planned scan-enable and test-enable tree, built before the clock tree and again after it;
+       the ECO extracts exactly before it reads the constraints and times a third mode with both
+       test ports free (``runs/extraction.rst``).
+     - Sign-off ``electrical`` check; the ECO's last setup figure within 5 ps of sign-off's.
+   * - K12
+     - Four SRAMs led their input registers by less than 45 ps at the fast corner, because no tap
+       early enough lies within 100 um of their clock pins.
+     - The plan now aims at 70 ps and requires only that no SRAM is clocked after its input
+       registers; hold at short SRAMs is met by hold buffers, which the clock report counts.
+       The clock report's bound changed with the plan.
+     - ``make clock-report`` and its self-test; sign-off hold at the fast corner in both modes.
 
 Review of the clock-gate hierarchy and the output stage
 -------------------------------------------------------

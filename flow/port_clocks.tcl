@@ -33,6 +33,52 @@ proc arrivals_of {registers} {
 estimate_parasitics -placement
 set registers [port_registers]
 set gates [port_gates]
+
+# The tree builder left the leaves of port gates up to 30 um from their registers, across the macros
+# beside the pin strip (route-20), because the legaliser keeps cells outside a group out of its region.
+# Each buffer below a port gate, from the leaves up, and then the gate, is placed at the middle of what it
+# drives, joins the group of the region it lands in, and is legalised.
+proc join_region {inst} {
+  lassign [$inst getLocation] x y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        return
+      }
+    }
+  }
+}
+
+proc pull_in {net} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    if {[is_tree_cell $inst]} {
+      pull_in [output_net $inst]
+    }
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  set driver [driver_term $net]
+  if {$count && $driver ne "NULL"} {
+    set inst [$driver getInst]
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    join_region $inst
+  }
+}
+
+foreach gate $gates {
+  pull_in [[$gate findITerm GCLK] getNet]
+}
+detailed_placement
+estimate_parasitics -placement
 set gate_names [lmap gate $gates { $gate getName }]
 
 
