@@ -55,8 +55,10 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # clock tree
 export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl
 export CLOCK_GATE_FANOUT = 48
-# Skew and register clock slew are bounded for the port budgets and the clock-pin slew limit.
-export CTS_ARGS = -buf_list "BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R" -max_skew 30 -max_slew 45 -sink_clustering_size 24 -sink_clustering_max_diameter 30
+# Skew and register clock slew are bounded for the port budgets and the clock-pin slew limit. The slew aim
+# is half the limit, since routed leaves read up to twice the tree builder's estimate (route-19: 99 ps at the
+# slow corner against an aim of 45).
+export CTS_ARGS = -buf_list "BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R" -max_skew 30 -max_slew 30 -sink_clustering_size 16 -sink_clustering_max_diameter 20
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 # SRAM clocks in ps ahead of their input registers at the fast corner, margin over the 45 of the plan
 export SRAM_CLOCK_EARLY = 70
@@ -78,6 +80,8 @@ export HOLD_SLACK_MARGIN = 10
 # each limit in hand.
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 20
+# percent of area that 1 % of the period is worth in the ECO's repair
+export ECO_AREA_PER_PERIOD = 10
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/port_nets.tcl

@@ -27,3 +27,13 @@ eco-release,2446351,ECO,-88.2 (flow),,+10.5 (flow),,,,,ECO with exact extraction
 slew-1,59b9226,GDS and sign-off timing,-90.5 (flow); -92.0 (sign-off),-2660 (sign-off),+9.9 (flow); +8.1 (sign-off fast),1489 (global route),0,,,scan-enable tree before the clock tree; standard-cell area 3.4 % over the release's by the finish report; 0 pins over slew and load limits; port_buffers failed on two inputs
 slew-2,a2fd36a,GDS and sign-off timing,-98.4 (flow); -103.3 (sign-off),-13640 (sign-off),+10.4 (flow); +8.6 (sign-off fast),1541 (global route),0,,,displaced scan-enable leaves split; standard-cell area 1.8 % over the release's by the finish report; electrical passed; 418 lane endpoints miss setup
 slew-3,not committed,GDS and sign-off timing,-114.2 (flow); -118.9 (sign-off),-5267 (sign-off),+10.6 (flow); +7.0 (sign-off fast),1252 (global route),0,,,7ddc4c2 with the scan-enable tree built again after the clock tree (one line in post_cts.tcl); electrical passed; standard-cell area 2.1 % over the release's by the finish report; 233 lane endpoints miss setup
+route-15,75c42aa,GDS and sign-off timing,-171.8 (flow); -105.7 (sign-off),,+10.6 (flow); met (sign-off fast),,,,,port gate copies and port registers moved after the tree towards the port mean; port registers -49 to +58 ps about the mean at the slow corner with sign-off's parasitics; 176 slew pins; s_flow_tvalid without port buffer
+route-16,not committed,GDS,,,,,,,,tree built and timed on M3's resistance and port registers in gate copies of their own; port registers -54 to +41 ps (own extraction); gradient leaves 25 um from their registers
+route-17,not committed,global route,,,,8250 (global route),,,,every west-edge stream pin at an even pitch; stopped at global route
+route-18,c3f935b,detailed route,,,,162 (global route),,,,gradient pins spread over the south 50 um of the west edge; gradient pin registers +1 to +11 ps; all port registers -76 to +72 ps (own extraction)
+route-19,ad52ee0,GDS and sign-off timing,+5.5 (flow); met (sign-off),,+10.4 (flow); met (sign-off fast),472 (global route),,,,with the scan-enable tree and the exact ECO extraction at 6 threads; sign-off slack passed; 3 test-enable pins over slew; port registers -50 to +55 ps; clock slew 99.6 ps at the slow corner (own extraction)
+route-20,not committed,GDS,-44.8 (flow),,+9.9 (flow),1895 (global route),,,,tree with a slew aim of 30 ps and leaves of 16 flops within 20 um; port registers -33 to +32 ps; clock pins 30 um from the pin registers across the macros
+route-21,not committed,GDS,-37.6 (flow),,+10.3 (flow),2751 (global route),,45074,,leaves of port gates placed at their registers without joining the strip's group; the legaliser put them back; utilization 63.6 %
+route-22,not committed,GDS and sign-off timing,-98.2 (flow); -92.3 (sign-off),,+10.1 (flow); +7.9 (sign-off fast),1870 (global route),,44846,,leaves of port gates placed in the strip's group; port registers -27 to +20 ps and their clock slew 45 ps at the slow corner (own extraction); 598 lane and outlier endpoints miss setup
+route-23,02ceccd,GDS,-78.4 (flow),,+10.3 (flow),735 (global route),,44811,,as route-22 with the earlier tree aim (45 ps and 24 flops within 30 um); port registers -53 to +62 ps; the ECO stopped on its area price with 21,000 um2 free
+route-24,not committed,GDS,-88.9 (flow),,+3.1 (flow),8375 (global route),,44926,,outline grown to 81,600 um2 (CELL_AREA_GROWTH 1.205) with the ECO's area price lowered; macro columns moved and global routing overflowed; port registers -65 to +100 ps; not taken
