@@ -32,6 +32,9 @@ set_false_path -from [all_inputs]
 set_false_path -to [all_outputs]
 set_mode func
 
+# The repair prices area against period and stopped with the lanes 90 ps short while 21,000 um2 of the
+# core stood free (route-23), so area is priced lower here.
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 remove_fillers
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args $rules_args \
