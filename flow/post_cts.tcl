@@ -59,24 +59,49 @@ foreach {name root_name} $::sram_clock_pins {
   }
   set target [expr {[input_registers_arrival $sram] - $early}]
 
-  # the nearest leaf net of the free-running tree, by the place of its driver
+  # The first tap is the latest net of the free-running tree, within the longest stub of the pin, whose
+  # arrival still leaves a step for the chain; where none is early enough, the earliest such net. The
+  # nearest leaf alone, with its ancestors, left g_grad[1] clocked after its input registers (route-25).
   set nearest {}
-  set best 0
-  foreach leaf $leaves {
-    set location [driver_location $leaf]
+  set best {}
+  set earliest {}
+  set earliest_arrival {}
+  foreach candidate [dict keys $parent] {
+    set candidate_net [$block findNet $candidate]
+    set location [driver_location $candidate_net]
     if {![llength $location]} continue
     lassign $location x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest [$leaf getName]
-      set best $distance
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $max_stub} continue
+    set arrival [net_arrival $candidate_net]
+    if {$arrival <= $target - $step && ($best eq "" || $arrival > $best)} {
+      set nearest $candidate
+      set best $arrival
+    }
+    if {$earliest_arrival eq "" || $arrival < $earliest_arrival} {
+      set earliest $candidate
+      set earliest_arrival $arrival
     }
   }
   if {$nearest eq ""} {
-    error "clock: no buffered leaf on $root_name near $name"
+    set nearest $earliest
+  }
+  if {$nearest eq ""} {
+    foreach leaf $leaves {
+      set location [driver_location $leaf]
+      if {![llength $location]} continue
+      lassign $location x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest [$leaf getName]
+        set best $distance
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    error "clock: no buffered net on $root_name near $name"
   }
 
-  # Climb from that leaf while the chain would still come too late, then chain buffers beside the pin
+  # Climb from that tap while the chain would still come too late, then chain buffers beside the pin
   # until the SRAM clock reaches the target, at most one step early. The first buffer and its wire take
   # time too, so a chain that comes late is taken down, and its delay is allowed for on the next climb.
   # The climb ends where the next tap's driver is more than the longest stub from the pin.
