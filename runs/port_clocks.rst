@@ -112,3 +112,41 @@ and sign-off's cut resistances, or by sign-off itself.
      - Gradient pins alone spread over the south 50 um of the west edge
      - Gradient pin registers +1 to +11 ps; all port registers -76 to +72 ps, the extremes being
        registers on the coarse branches of the flow ingress and the output stage
+   * - ``route-27``
+     - SRAM chains tapped at the latest net within 100 um of the pin, with the port work above
+     - Port registers -29 to +26 ps about their mean; every SRAM leads its input registers
+
+Port-register arrivals
+----------------------
+
+Spread of the port registers' clock arrivals about their mean, worst register on either side. The
+release figures are sign-off's (``port_skew`` items of the ``clocks`` check). The ``route-27``
+figures come from the routed layout extracted with the kit's rules and sign-off's cut resistances
+(``laypnr`` script under ``build/an``, 962 registers found from the stream ports, where sign-off
+counts 1,025), so they are the flow's own reading until the release run judges them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - ``release-1.0``
+     - ``route-27``
+     - Limit
+   * - slow
+     - +57.5 ps
+     - -29.4 to +26.2 ps
+     - 37.0 ps
+   * - typical
+     - +56.0 ps
+     - -22.3 to +21.0 ps
+     - 37.0 ps
+   * - fast
+     - +53.8 ps
+     - -19.9 to +23.8 ps
+     - 37.0 ps
+
+The clock slew at the port registers is at most 66 ps at the typical corner on ``route-27``, on
+``u_grad_in.ready_q``, which sits alone on the ingress's coarse branch. Its leaf buffer was left
+outside the pin strip's region, because only the trees below port gates are pulled in. That miss is
+open.

@@ -37,3 +37,6 @@ route-21,not committed,GDS,-37.6 (flow),,+10.3 (flow),2751 (global route),,45074
 route-22,not committed,GDS and sign-off timing,-98.2 (flow); -92.3 (sign-off),,+10.1 (flow); +7.9 (sign-off fast),1870 (global route),,44846,,leaves of port gates placed in the strip's group; port registers -27 to +20 ps and their clock slew 45 ps at the slow corner (own extraction); 598 lane and outlier endpoints miss setup
 route-23,02ceccd,GDS,-78.4 (flow),,+10.3 (flow),735 (global route),,44811,,as route-22 with the earlier tree aim (45 ps and 24 flops within 30 um); port registers -53 to +62 ps; the ECO stopped on its area price with 21,000 um2 free
 route-24,not committed,GDS,-88.9 (flow),,+3.1 (flow),8375 (global route),,44926,,outline grown to 81,600 um2 (CELL_AREA_GROWTH 1.205) with the ECO's area price lowered; macro columns moved and global routing overflowed; port registers -65 to +100 ps; not taken
+route-25,af19b14,GDS and sign-off timing,-80.7 (flow); -74.0 (sign-off),,+10.2 (flow); met (sign-off fast),975 (global route),,45022,,as route-22 with the ECO's area price lowered; electrical passed; 472 lane endpoints miss setup; g_grad[1] clocked 25 ps after its input registers at the fast corner with 633 hold buffers on its inputs; utilization 63.5 %
+route-26,not committed,GDS,-96.3 (flow),,+10.9 (flow),2444 (global route),,44947,,SRAM chains tapped at the latest net within 100 um, outline grown to 81,600 um2; port registers -64 to +103 ps; not taken
+route-27,see README,GDS and sign-off timing,-33.8 (flow); -33.0 (sign-off),,+10.2 (flow); met (sign-off fast),1263 (global route),0,44754,,SRAM chains tapped at the latest net within 100 um at the release outline; electrical passed; port registers -29 to +26 ps at the slow corner and clock slew 66 ps on one port register at the typical corner (own extraction); every SRAM leads; utilization 63.1 %
