@@ -337,8 +337,12 @@ The tree is built in these steps:
 1. The SRAM clock pins are taken off the clock, and every clock gate with more than 48 flops
    is split into copies that share its clock, enable and test enable, one for each group of
    nearby flops. Synthesis gives one gate to each enable, up to 776 flops behind one gate,
-   whose branch would otherwise need three levels of buffers after an early gate.
-2. The tree builder builds both trees with leaf clusters of at most 24 flops and 30 um.
+   whose branch would otherwise need three levels of buffers after an early gate. A gate's port
+   registers and its other flops go to separate copies. The scan-enable and test-enable trees
+   are then built (see Scan), and built again after the clock tree, which moves clock gates.
+2. The tree builder builds both trees with leaf clusters of at most 16 flops and 20 um, and
+   aims at 30 ps of clock slew, half the limit, because routed leaves read up to twice its
+   estimate.
 3. Each SRAM clock pin is fed through a chain of buffers from the nearest leaf below the gate
    that drives it in the netlist, which is the gather's coarse gate. The chain climbs the tree
    no further than 100 um from the pin, because a longer stub would slow the registers on the
@@ -347,11 +351,14 @@ The tree is built in these steps:
 4. The ``pclk`` tree is delayed at its root to the mean arrival of the ``clk`` registers. In
    shift both clocks come from one tester source, and paths between the domains must then
    meet hold without padding.
-5. The stream budgets count from the mean clock arrival of the port registers, so each gate
-   copy that clocks mostly port registers, and then each port register, is moved to the tree
-   net that brings the port registers closest to that mean. A move stays within the buffers
-   below the same gate, and is kept only if it narrows the spread of all port registers and
-   leaves at most 50 ps of clock slew at them, as placement estimates it at the slow corner.
+5. The stream budgets count from the mean clock arrival of the port registers. The buffers
+   below each gate copy that clocks mostly port registers, and then the copy, are placed at the
+   middle of what they drive and join the group of the pin strip they land in, so that the
+   legaliser keeps them beside their registers. Each such copy, and then each port register, is
+   moved to the tree net that brings the port registers closest to that mean. A move stays
+   within the buffers below the same gate, and is kept only if it narrows the spread of all
+   port registers and leaves at most 50 ps of clock slew at them and at the moved pin, as
+   placement estimates it at the slow corner.
 6. Each scan chain is walked again with its flops grouped by clock leaf, so that a scan path
    joins flops of one leaf almost everywhere and skew between leaves costs no hold padding.
 
@@ -538,6 +545,12 @@ enable is also high in capture, where ``test_mode`` stays high, so scan test cov
 a clock gate's enable. These enables are covered only by the functional tests, in which the
 gating testbench holds every gate to its rules.
 
+``scan_en`` and the test enable run at 100 MHz, but their slew must still meet the 0.32 ns limit
+at the slow corner. Both are distributed by a planned buffer tree: leaves of up to 32 sinks
+within 50 um on ``BUFx6f``, branches of four on ``BUFx8``, and repeaters every 60 um. Its sinks
+are found from the ports through buffers and inverters, and its cells are kept from later
+repair. A leaf whose buffer the legaliser moves more than 10 um from its sinks is split in four.
+
 Floorplan
 ---------
 
@@ -579,8 +592,9 @@ flush with the core edge or at least 14 um from it.
    * - notch
      - empty
 
-Pins: ``s_flow_*``, ``s_grad_*``, ``clk`` and ``rst_n`` on the west edge. ``m_out_*`` on the
-south edge. ``apb_*``, ``pclk``, ``presetn``, ``scan_*`` and ``test_mode`` on the north edge of
+Pins: ``s_flow_*``, ``s_grad_*``, ``clk`` and ``rst_n`` on the west edge, with the ``s_grad_*``
+pins at an even pitch over its southern 50 um, so that their registers and the clock leaves that
+feed them fit in the pin strip beside them. ``m_out_*`` on the south edge. ``apb_*``, ``pclk``, ``presetn``, ``scan_*`` and ``test_mode`` on the north edge of
 the west limb. Signals use M2 to M7. Logic channels are sized for at most 70 % cell density.
 
 Power grid
