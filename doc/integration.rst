@@ -8,9 +8,12 @@ towards a NoC stop across a channel. It is configured over APB at the north edge
 limb. The core runs on ``clk`` at 1.35 GHz and the APB bridge on ``pclk`` at 200 MHz. The
 outline is an L, whose north-east notch holds the stereo engine's SRAM column.
 
-Unless a table names another source, every figure here comes from the routed layout of the
-release, run ``release-1.0`` (commit ``ac00f74``), and from the hand-off views that
-``make views`` wrote from it, recorded in the run record of those views.
+Unless a table or paragraph names another source, every figure here comes from the routed layout
+of release 1.1, run ``route-27`` (commit ``a1ebae7``), which the release run ``release-1.1``
+rebuilt byte for byte, and from the hand-off views that ``make views`` wrote from it, recorded in
+the run record of those views. The sign-off figures of ``release-1.1`` are in its sign-off run
+record (``runs/release_1_1.rst``). Where these notes quote a sign-off figure, it is that of
+``release-1.0`` or of the recorded sign-off of ``route-27``, as named.
 
 Outline
 -------
@@ -50,7 +53,7 @@ pins are described under the power grid.
 
 .. pin table begin
 
-Ports by edge, from the routed layout of run ``release-1.0`` (written by
+Ports by edge, from the routed layout of run ``release-1.1`` (written by
 ``scripts/views/pin_table.py``, ``make pin-table``). Positions are in um from the
 south-west corner, along the edge, and bits of a bus are spread over the range.
 
@@ -68,68 +71,68 @@ south-west corner, along the edge, and bits of a bus are spread over the range.
      - west
      - M4
      - 128
-     - 0.780
-     - 13.260
+     - 0.156
+     - 45.516
    * - ``s_flow_tready``
      - west
      - M4
      - 1
-     - 3.948
-     - 3.948
-   * - ``s_grad_tready``
-     - west
-     - M4
-     - 1
-     - 8.652
-     - 8.652
-   * - ``s_flow_tvalid``
-     - west
-     - M4
-     - 1
-     - 10.092
-     - 10.092
-   * - ``s_grad_tvalid``
-     - west
-     - M4
-     - 1
-     - 13.356
-     - 13.356
-   * - ``s_flow_tdata``
-     - west
-     - M4
-     - 256
-     - 13.452
-     - 232.620
+     - 1.452
+     - 1.452
    * - ``s_flow_tuser``
      - west
      - M4
      - 9
-     - 14.508
-     - 20.940
-   * - ``s_grad_tuser``
+     - 3.948
+     - 11.724
+   * - ``s_flow_tdata``
      - west
      - M4
-     - 9
-     - 14.700
-     - 19.500
+     - 256
+     - 4.044
+     - 232.620
+   * - ``s_flow_tvalid``
+     - west
+     - M4
+     - 1
+     - 4.332
+     - 4.332
    * - ``rst_n``
      - west
      - M4
      - 1
-     - 15.660
-     - 15.660
-   * - ``s_grad_tlast``
-     - west
-     - M4
-     - 1
-     - 16.716
-     - 16.716
+     - 7.404
+     - 7.404
    * - ``s_flow_tlast``
      - west
      - M4
      - 1
-     - 17.964
-     - 17.964
+     - 8.652
+     - 8.652
+   * - ``s_grad_tlast``
+     - west
+     - M4
+     - 1
+     - 45.900
+     - 45.900
+   * - ``s_grad_tready``
+     - west
+     - M4
+     - 1
+     - 46.236
+     - 46.236
+   * - ``s_grad_tuser``
+     - west
+     - M4
+     - 9
+     - 46.620
+     - 49.452
+   * - ``s_grad_tvalid``
+     - west
+     - M4
+     - 1
+     - 49.836
+     - 49.836
    * - ``clk``
      - west
      - M4
@@ -263,221 +266,221 @@ Every pin, by edge and position:
    :header: Edge, Position, Pin, Layer
    :widths: 15 20 45 20
 
-   west, 0.780, ``s_grad_tdata[111]``, M4
-   west, 0.876, ``s_grad_tdata[94]``, M4
-   west, 0.972, ``s_grad_tdata[36]``, M4
-   west, 1.068, ``s_grad_tdata[30]``, M4
-   west, 1.164, ``s_grad_tdata[6]``, M4
-   west, 1.260, ``s_grad_tdata[42]``, M4
-   west, 1.356, ``s_grad_tdata[35]``, M4
-   west, 1.452, ``s_grad_tdata[107]``, M4
-   west, 1.548, ``s_grad_tdata[124]``, M4
-   west, 1.644, ``s_grad_tdata[52]``, M4
-   west, 1.740, ``s_grad_tdata[0]``, M4
-   west, 1.836, ``s_grad_tdata[112]``, M4
-   west, 1.932, ``s_grad_tdata[27]``, M4
-   west, 2.028, ``s_grad_tdata[126]``, M4
-   west, 2.124, ``s_grad_tdata[91]``, M4
-   west, 2.220, ``s_grad_tdata[74]``, M4
-   west, 2.316, ``s_grad_tdata[95]``, M4
-   west, 2.412, ``s_grad_tdata[11]``, M4
-   west, 2.508, ``s_grad_tdata[18]``, M4
-   west, 2.604, ``s_grad_tdata[97]``, M4
-   west, 2.700, ``s_grad_tdata[9]``, M4
-   west, 2.796, ``s_grad_tdata[54]``, M4
-   west, 2.892, ``s_grad_tdata[93]``, M4
-   west, 2.988, ``s_grad_tdata[1]``, M4
-   west, 3.084, ``s_grad_tdata[50]``, M4
-   west, 3.180, ``s_grad_tdata[25]``, M4
-   west, 3.276, ``s_grad_tdata[100]``, M4
-   west, 3.372, ``s_grad_tdata[80]``, M4
-   west, 3.468, ``s_grad_tdata[13]``, M4
-   west, 3.564, ``s_grad_tdata[117]``, M4
-   west, 3.660, ``s_grad_tdata[71]``, M4
-   west, 3.756, ``s_grad_tdata[55]``, M4
-   west, 3.852, ``s_grad_tdata[69]``, M4
-   west, 3.948, ``s_flow_tready``, M4
-   west, 4.044, ``s_grad_tdata[73]``, M4
-   west, 4.140, ``s_grad_tdata[28]``, M4
-   west, 4.236, ``s_grad_tdata[31]``, M4
-   west, 4.332, ``s_grad_tdata[2]``, M4
-   west, 4.428, ``s_grad_tdata[23]``, M4
-   west, 4.524, ``s_grad_tdata[24]``, M4
-   west, 4.620, ``s_grad_tdata[90]``, M4
-   west, 4.716, ``s_grad_tdata[58]``, M4
-   west, 4.812, ``s_grad_tdata[77]``, M4
-   west, 4.908, ``s_grad_tdata[85]``, M4
-   west, 5.004, ``s_grad_tdata[33]``, M4
-   west, 5.100, ``s_grad_tdata[81]``, M4
-   west, 5.196, ``s_grad_tdata[43]``, M4
-   west, 5.292, ``s_grad_tdata[56]``, M4
-   west, 5.388, ``s_grad_tdata[119]``, M4
-   west, 5.484, ``s_grad_tdata[46]``, M4
-   west, 5.580, ``s_grad_tdata[5]``, M4
-   west, 5.676, ``s_grad_tdata[79]``, M4
-   west, 5.772, ``s_grad_tdata[49]``, M4
-   west, 5.868, ``s_grad_tdata[89]``, M4
-   west, 5.964, ``s_grad_tdata[21]``, M4
-   west, 6.060, ``s_grad_tdata[83]``, M4
-   west, 6.156, ``s_grad_tdata[127]``, M4
-   west, 6.252, ``s_grad_tdata[14]``, M4
-   west, 6.348, ``s_grad_tdata[48]``, M4
-   west, 6.444, ``s_grad_tdata[92]``, M4
-   west, 6.540, ``s_grad_tdata[47]``, M4
-   west, 6.636, ``s_grad_tdata[104]``, M4
-   west, 6.732, ``s_grad_tdata[114]``, M4
-   west, 6.828, ``s_grad_tdata[44]``, M4
-   west, 6.924, ``s_grad_tdata[17]``, M4
-   west, 7.020, ``s_grad_tdata[39]``, M4
-   west, 7.116, ``s_grad_tdata[101]``, M4
-   west, 7.212, ``s_grad_tdata[38]``, M4
-   west, 7.308, ``s_grad_tdata[66]``, M4
-   west, 7.404, ``s_grad_tdata[64]``, M4
-   west, 7.500, ``s_grad_tdata[4]``, M4
-   west, 7.596, ``s_grad_tdata[118]``, M4
-   west, 7.692, ``s_grad_tdata[41]``, M4
-   west, 7.788, ``s_grad_tdata[22]``, M4
-   west, 7.884, ``s_grad_tdata[57]``, M4
-   west, 7.980, ``s_grad_tdata[86]``, M4
-   west, 8.076, ``s_grad_tdata[34]``, M4
-   west, 8.172, ``s_grad_tdata[26]``, M4
-   west, 8.268, ``s_grad_tdata[65]``, M4
-   west, 8.364, ``s_grad_tdata[68]``, M4
-   west, 8.460, ``s_grad_tdata[45]``, M4
-   west, 8.556, ``s_grad_tdata[96]``, M4
-   west, 8.652, ``s_grad_tready``, M4
-   west, 8.748, ``s_grad_tdata[40]``, M4
-   west, 8.844, ``s_grad_tdata[61]``, M4
-   west, 8.940, ``s_grad_tdata[116]``, M4
-   west, 9.036, ``s_grad_tdata[60]``, M4
-   west, 9.132, ``s_grad_tdata[108]``, M4
-   west, 9.228, ``s_grad_tdata[106]``, M4
-   west, 9.324, ``s_grad_tdata[123]``, M4
-   west, 9.420, ``s_grad_tdata[62]``, M4
-   west, 9.516, ``s_grad_tdata[76]``, M4
-   west, 9.612, ``s_grad_tdata[12]``, M4
-   west, 9.708, ``s_grad_tdata[82]``, M4
-   west, 9.804, ``s_grad_tdata[72]``, M4
-   west, 9.900, ``s_grad_tdata[67]``, M4
-   west, 9.996, ``s_grad_tdata[102]``, M4
-   west, 10.092, ``s_flow_tvalid``, M4
-   west, 10.188, ``s_grad_tdata[37]``, M4
-   west, 10.284, ``s_grad_tdata[120]``, M4
-   west, 10.380, ``s_grad_tdata[51]``, M4
-   west, 10.476, ``s_grad_tdata[84]``, M4
-   west, 10.572, ``s_grad_tdata[98]``, M4
-   west, 10.668, ``s_grad_tdata[125]``, M4
-   west, 10.764, ``s_grad_tdata[109]``, M4
-   west, 10.860, ``s_grad_tdata[105]``, M4
-   west, 10.956, ``s_grad_tdata[78]``, M4
-   west, 11.052, ``s_grad_tdata[122]``, M4
-   west, 11.148, ``s_grad_tdata[20]``, M4
-   west, 11.244, ``s_grad_tdata[59]``, M4
-   west, 11.340, ``s_grad_tdata[115]``, M4
-   west, 11.436, ``s_grad_tdata[63]``, M4
-   west, 11.532, ``s_grad_tdata[10]``, M4
-   west, 11.628, ``s_grad_tdata[19]``, M4
-   west, 11.724, ``s_grad_tdata[99]``, M4
-   west, 11.820, ``s_grad_tdata[113]``, M4
-   west, 11.916, ``s_grad_tdata[88]``, M4
-   west, 12.012, ``s_grad_tdata[15]``, M4
-   west, 12.108, ``s_grad_tdata[29]``, M4
-   west, 12.204, ``s_grad_tdata[7]``, M4
-   west, 12.300, ``s_grad_tdata[70]``, M4
-   west, 12.396, ``s_grad_tdata[16]``, M4
-   west, 12.492, ``s_grad_tdata[3]``, M4
-   west, 12.588, ``s_grad_tdata[121]``, M4
-   west, 12.684, ``s_grad_tdata[53]``, M4
-   west, 12.780, ``s_grad_tdata[87]``, M4
-   west, 12.876, ``s_grad_tdata[75]``, M4
-   west, 12.972, ``s_grad_tdata[103]``, M4
-   west, 13.068, ``s_grad_tdata[110]``, M4
-   west, 13.164, ``s_grad_tdata[32]``, M4
-   west, 13.260, ``s_grad_tdata[8]``, M4
-   west, 13.356, ``s_grad_tvalid``, M4
-   west, 13.452, ``s_flow_tdata[157]``, M4
-   west, 13.548, ``s_flow_tdata[152]``, M4
-   west, 13.644, ``s_flow_tdata[158]``, M4
-   west, 13.740, ``s_flow_tdata[29]``, M4
-   west, 13.836, ``s_flow_tdata[28]``, M4
-   west, 13.932, ``s_flow_tdata[57]``, M4
-   west, 14.028, ``s_flow_tdata[159]``, M4
-   west, 14.124, ``s_flow_tdata[90]``, M4
-   west, 14.220, ``s_flow_tdata[31]``, M4
-   west, 14.316, ``s_flow_tdata[92]``, M4
-   west, 14.412, ``s_flow_tdata[26]``, M4
-   west, 14.508, ``s_flow_tuser[0]``, M4
-   west, 14.604, ``s_flow_tdata[94]``, M4
-   west, 14.700, ``s_grad_tuser[0]``, M4
-   west, 14.796, ``s_flow_tdata[63]``, M4
-   west, 14.892, ``s_flow_tdata[222]``, M4
-   west, 14.988, ``s_flow_tdata[217]``, M4
-   west, 15.084, ``s_flow_tdata[218]``, M4
-   west, 15.180, ``s_flow_tdata[89]``, M4
-   west, 15.276, ``s_flow_tdata[156]``, M4
-   west, 15.372, ``s_flow_tdata[124]``, M4
-   west, 15.468, ``s_flow_tdata[59]``, M4
-   west, 15.564, ``s_flow_tdata[60]``, M4
-   west, 15.660, ``rst_n``, M4
-   west, 15.756, ``s_flow_tdata[155]``, M4
-   west, 15.852, ``s_flow_tdata[88]``, M4
-   west, 15.948, ``s_flow_tdata[221]``, M4
-   west, 16.044, ``s_flow_tuser[1]``, M4
-   west, 16.140, ``s_flow_tdata[93]``, M4
-   west, 16.236, ``s_flow_tdata[191]``, M4
-   west, 16.332, ``s_flow_tdata[249]``, M4
-   west, 16.428, ``s_flow_tdata[250]``, M4
-   west, 16.524, ``s_flow_tdata[123]``, M4
-   west, 16.620, ``s_flow_tdata[25]``, M4
-   west, 16.716, ``s_grad_tlast``, M4
-   west, 16.812, ``s_flow_tdata[219]``, M4
-   west, 16.908, ``s_grad_tuser[8]``, M4
-   west, 17.004, ``s_flow_tdata[56]``, M4
-   west, 17.100, ``s_flow_tdata[120]``, M4
-   west, 17.196, ``s_grad_tuser[6]``, M4
-   west, 17.292, ``s_grad_tuser[7]``, M4
-   west, 17.388, ``s_flow_tuser[8]``, M4
-   west, 17.484, ``s_flow_tuser[3]``, M4
-   west, 17.580, ``s_flow_tuser[2]``, M4
-   west, 17.676, ``s_grad_tuser[4]``, M4
-   west, 17.772, ``s_flow_tdata[153]``, M4
-   west, 17.868, ``s_flow_tdata[61]``, M4
-   west, 17.964, ``s_flow_tlast``, M4
-   west, 18.060, ``s_flow_tdata[254]``, M4
-   west, 18.156, ``s_flow_tdata[24]``, M4
-   west, 18.252, ``s_flow_tdata[251]``, M4
-   west, 18.348, ``s_flow_tdata[252]``, M4
-   west, 18.444, ``s_flow_tdata[91]``, M4
-   west, 18.540, ``s_flow_tdata[187]``, M4
-   west, 18.636, ``s_flow_tdata[122]``, M4
-   west, 18.732, ``s_flow_tdata[126]``, M4
-   west, 18.828, ``s_flow_tdata[121]``, M4
-   west, 18.924, ``s_flow_tdata[220]``, M4
-   west, 19.020, ``s_flow_tdata[30]``, M4
-   west, 19.116, ``s_grad_tuser[1]``, M4
-   west, 19.212, ``s_grad_tuser[2]``, M4
-   west, 19.308, ``s_flow_tdata[188]``, M4
-   west, 19.404, ``s_grad_tuser[3]``, M4
-   west, 19.500, ``s_grad_tuser[5]``, M4
-   west, 19.596, ``s_flow_tdata[125]``, M4
-   west, 19.692, ``s_flow_tdata[27]``, M4
-   west, 19.788, ``s_flow_tuser[7]``, M4
-   west, 19.884, ``s_flow_tuser[5]``, M4
-   west, 19.980, ``s_flow_tdata[58]``, M4
-   west, 20.076, ``s_flow_tdata[184]``, M4
-   west, 20.172, ``s_flow_tdata[190]``, M4
-   west, 20.268, ``s_flow_tuser[4]``, M4
-   west, 20.364, ``s_flow_tdata[223]``, M4
-   west, 20.460, ``s_flow_tdata[185]``, M4
-   west, 20.556, ``s_flow_tdata[168]``, M4
-   west, 20.652, ``s_flow_tdata[253]``, M4
-   west, 20.748, ``s_flow_tdata[127]``, M4
-   west, 20.844, ``s_flow_tdata[95]``, M4
-   west, 20.940, ``s_flow_tuser[6]``, M4
-   west, 21.036, ``s_flow_tdata[62]``, M4
-   west, 21.132, ``s_flow_tdata[189]``, M4
-   west, 21.228, ``s_flow_tdata[40]``, M4
+   west, 0.156, ``s_grad_tdata[0]``, M4
+   west, 0.540, ``s_grad_tdata[1]``, M4
+   west, 0.876, ``s_grad_tdata[2]``, M4
+   west, 1.260, ``s_grad_tdata[3]``, M4
+   west, 1.452, ``s_flow_tready``, M4
+   west, 1.596, ``s_grad_tdata[4]``, M4
+   west, 1.980, ``s_grad_tdata[5]``, M4
+   west, 2.316, ``s_grad_tdata[6]``, M4
+   west, 2.700, ``s_grad_tdata[7]``, M4
+   west, 3.036, ``s_grad_tdata[8]``, M4
+   west, 3.372, ``s_grad_tdata[9]``, M4
+   west, 3.756, ``s_grad_tdata[10]``, M4
+   west, 3.948, ``s_flow_tuser[0]``, M4
+   west, 4.044, ``s_flow_tdata[31]``, M4
+   west, 4.092, ``s_grad_tdata[11]``, M4
+   west, 4.140, ``s_flow_tdata[92]``, M4
+   west, 4.236, ``s_flow_tdata[26]``, M4
+   west, 4.332, ``s_flow_tvalid``, M4
+   west, 4.428, ``s_flow_tdata[63]``, M4
+   west, 4.476, ``s_grad_tdata[12]``, M4
+   west, 4.524, ``s_flow_tdata[218]``, M4
+   west, 4.620, ``s_flow_tdata[217]``, M4
+   west, 4.716, ``s_flow_tdata[156]``, M4
+   west, 4.812, ``s_grad_tdata[13]``, M4
+   west, 4.908, ``s_flow_tdata[88]``, M4
+   west, 5.004, ``s_flow_tuser[1]``, M4
+   west, 5.100, ``s_flow_tdata[191]``, M4
+   west, 5.196, ``s_grad_tdata[14]``, M4
+   west, 5.292, ``s_flow_tdata[249]``, M4
+   west, 5.388, ``s_flow_tdata[250]``, M4
+   west, 5.484, ``s_flow_tdata[123]``, M4
+   west, 5.532, ``s_grad_tdata[15]``, M4
+   west, 5.580, ``s_flow_tdata[25]``, M4
+   west, 5.676, ``s_flow_tdata[56]``, M4
+   west, 5.772, ``s_flow_tdata[29]``, M4
+   west, 5.868, ``s_flow_tdata[158]``, M4
+   west, 5.916, ``s_grad_tdata[16]``, M4
+   west, 6.060, ``s_flow_tdata[152]``, M4
+   west, 6.156, ``s_flow_tdata[157]``, M4
+   west, 6.252, ``s_grad_tdata[17]``, M4
+   west, 6.348, ``s_flow_tdata[159]``, M4
+   west, 6.444, ``s_flow_tdata[28]``, M4
+   west, 6.540, ``s_flow_tdata[57]``, M4
+   west, 6.588, ``s_grad_tdata[18]``, M4
+   west, 6.636, ``s_flow_tdata[90]``, M4
+   west, 6.732, ``s_flow_tdata[94]``, M4
+   west, 6.828, ``s_flow_tdata[222]``, M4
+   west, 6.924, ``s_flow_tdata[89]``, M4
+   west, 6.972, ``s_grad_tdata[19]``, M4
+   west, 7.116, ``s_flow_tdata[60]``, M4
+   west, 7.212, ``s_flow_tdata[124]``, M4
+   west, 7.308, ``s_grad_tdata[20]``, M4
+   west, 7.404, ``rst_n``, M4
+   west, 7.500, ``s_flow_tdata[59]``, M4
+   west, 7.596, ``s_flow_tdata[155]``, M4
+   west, 7.692, ``s_grad_tdata[21]``, M4
+   west, 7.788, ``s_flow_tdata[221]``, M4
+   west, 7.884, ``s_flow_tdata[93]``, M4
+   west, 7.980, ``s_flow_tdata[219]``, M4
+   west, 8.028, ``s_grad_tdata[22]``, M4
+   west, 8.076, ``s_flow_tdata[120]``, M4
+   west, 8.172, ``s_flow_tuser[8]``, M4
+   west, 8.268, ``s_flow_tuser[3]``, M4
+   west, 8.364, ``s_flow_tuser[2]``, M4
+   west, 8.412, ``s_grad_tdata[23]``, M4
+   west, 8.460, ``s_flow_tdata[153]``, M4
+   west, 8.556, ``s_flow_tdata[61]``, M4
+   west, 8.652, ``s_flow_tlast``, M4
+   west, 8.748, ``s_grad_tdata[24]``, M4
+   west, 8.844, ``s_flow_tdata[254]``, M4
+   west, 8.940, ``s_flow_tdata[24]``, M4
+   west, 9.036, ``s_flow_tdata[251]``, M4
+   west, 9.084, ``s_grad_tdata[25]``, M4
+   west, 9.132, ``s_flow_tdata[252]``, M4
+   west, 9.228, ``s_flow_tdata[91]``, M4
+   west, 9.324, ``s_flow_tdata[187]``, M4
+   west, 9.420, ``s_flow_tdata[122]``, M4
+   west, 9.468, ``s_grad_tdata[26]``, M4
+   west, 9.516, ``s_flow_tdata[126]``, M4
+   west, 9.612, ``s_flow_tdata[121]``, M4
+   west, 9.708, ``s_flow_tdata[220]``, M4
+   west, 9.804, ``s_grad_tdata[27]``, M4
+   west, 9.900, ``s_flow_tdata[30]``, M4
+   west, 9.996, ``s_flow_tdata[188]``, M4
+   west, 10.092, ``s_flow_tdata[125]``, M4
+   west, 10.188, ``s_grad_tdata[28]``, M4
+   west, 10.284, ``s_flow_tdata[27]``, M4
+   west, 10.380, ``s_flow_tuser[7]``, M4
+   west, 10.476, ``s_flow_tuser[5]``, M4
+   west, 10.524, ``s_grad_tdata[29]``, M4
+   west, 10.572, ``s_flow_tdata[58]``, M4
+   west, 10.668, ``s_flow_tdata[184]``, M4
+   west, 10.764, ``s_flow_tdata[190]``, M4
+   west, 10.860, ``s_flow_tuser[4]``, M4
+   west, 10.908, ``s_grad_tdata[30]``, M4
+   west, 10.956, ``s_flow_tdata[223]``, M4
+   west, 11.052, ``s_flow_tdata[185]``, M4
+   west, 11.148, ``s_flow_tdata[168]``, M4
+   west, 11.244, ``s_grad_tdata[31]``, M4
+   west, 11.340, ``s_flow_tdata[253]``, M4
+   west, 11.436, ``s_flow_tdata[127]``, M4
+   west, 11.532, ``s_flow_tdata[95]``, M4
+   west, 11.628, ``s_grad_tdata[32]``, M4
+   west, 11.724, ``s_flow_tuser[6]``, M4
+   west, 11.820, ``s_flow_tdata[62]``, M4
+   west, 11.916, ``s_flow_tdata[189]``, M4
+   west, 11.964, ``s_grad_tdata[33]``, M4
+   west, 12.012, ``s_flow_tdata[40]``, M4
+   west, 12.300, ``s_grad_tdata[34]``, M4
+   west, 12.684, ``s_grad_tdata[35]``, M4
+   west, 13.020, ``s_grad_tdata[36]``, M4
+   west, 13.404, ``s_grad_tdata[37]``, M4
+   west, 13.740, ``s_grad_tdata[38]``, M4
+   west, 14.124, ``s_grad_tdata[39]``, M4
+   west, 14.460, ``s_grad_tdata[40]``, M4
+   west, 14.844, ``s_grad_tdata[41]``, M4
+   west, 15.180, ``s_grad_tdata[42]``, M4
+   west, 15.516, ``s_grad_tdata[43]``, M4
+   west, 15.900, ``s_grad_tdata[44]``, M4
+   west, 16.236, ``s_grad_tdata[45]``, M4
+   west, 16.620, ``s_grad_tdata[46]``, M4
+   west, 16.956, ``s_grad_tdata[47]``, M4
+   west, 17.340, ``s_grad_tdata[48]``, M4
+   west, 17.676, ``s_grad_tdata[49]``, M4
+   west, 18.060, ``s_grad_tdata[50]``, M4
+   west, 18.396, ``s_grad_tdata[51]``, M4
+   west, 18.732, ``s_grad_tdata[52]``, M4
+   west, 19.116, ``s_grad_tdata[53]``, M4
+   west, 19.452, ``s_grad_tdata[54]``, M4
+   west, 19.836, ``s_grad_tdata[55]``, M4
+   west, 20.172, ``s_grad_tdata[56]``, M4
+   west, 20.556, ``s_grad_tdata[57]``, M4
+   west, 20.892, ``s_grad_tdata[58]``, M4
+   west, 21.228, ``s_grad_tdata[59]``, M4
+   west, 21.612, ``s_grad_tdata[60]``, M4
+   west, 21.948, ``s_grad_tdata[61]``, M4
+   west, 22.332, ``s_grad_tdata[62]``, M4
+   west, 22.668, ``s_grad_tdata[63]``, M4
+   west, 23.052, ``s_grad_tdata[64]``, M4
+   west, 23.388, ``s_grad_tdata[65]``, M4
+   west, 23.772, ``s_grad_tdata[66]``, M4
+   west, 24.108, ``s_grad_tdata[67]``, M4
+   west, 24.444, ``s_grad_tdata[68]``, M4
+   west, 24.828, ``s_grad_tdata[69]``, M4
+   west, 25.164, ``s_grad_tdata[70]``, M4
+   west, 25.548, ``s_grad_tdata[71]``, M4
+   west, 25.884, ``s_grad_tdata[72]``, M4
+   west, 26.268, ``s_grad_tdata[73]``, M4
+   west, 26.604, ``s_grad_tdata[74]``, M4
+   west, 26.988, ``s_grad_tdata[75]``, M4
    west, 27.276, ``s_flow_tdata[210]``, M4
+   west, 27.324, ``s_grad_tdata[76]``, M4
+   west, 27.660, ``s_grad_tdata[77]``, M4
+   west, 28.044, ``s_grad_tdata[78]``, M4
+   west, 28.380, ``s_grad_tdata[79]``, M4
+   west, 28.764, ``s_grad_tdata[80]``, M4
+   west, 29.100, ``s_grad_tdata[81]``, M4
+   west, 29.484, ``s_grad_tdata[82]``, M4
+   west, 29.820, ``s_grad_tdata[83]``, M4
+   west, 30.156, ``s_grad_tdata[84]``, M4
+   west, 30.540, ``s_grad_tdata[85]``, M4
+   west, 30.876, ``s_grad_tdata[86]``, M4
+   west, 31.260, ``s_grad_tdata[87]``, M4
+   west, 31.596, ``s_grad_tdata[88]``, M4
+   west, 31.980, ``s_grad_tdata[89]``, M4
+   west, 32.316, ``s_grad_tdata[90]``, M4
+   west, 32.700, ``s_grad_tdata[91]``, M4
+   west, 33.036, ``s_grad_tdata[92]``, M4
+   west, 33.372, ``s_grad_tdata[93]``, M4
+   west, 33.756, ``s_grad_tdata[94]``, M4
+   west, 34.092, ``s_grad_tdata[95]``, M4
+   west, 34.476, ``s_grad_tdata[96]``, M4
+   west, 34.812, ``s_grad_tdata[97]``, M4
+   west, 35.196, ``s_grad_tdata[98]``, M4
+   west, 35.532, ``s_grad_tdata[99]``, M4
+   west, 35.916, ``s_grad_tdata[100]``, M4
+   west, 36.252, ``s_grad_tdata[101]``, M4
+   west, 36.588, ``s_grad_tdata[102]``, M4
+   west, 36.972, ``s_grad_tdata[103]``, M4
+   west, 37.308, ``s_grad_tdata[104]``, M4
+   west, 37.692, ``s_grad_tdata[105]``, M4
+   west, 38.028, ``s_grad_tdata[106]``, M4
+   west, 38.412, ``s_grad_tdata[107]``, M4
+   west, 38.748, ``s_grad_tdata[108]``, M4
+   west, 39.084, ``s_grad_tdata[109]``, M4
+   west, 39.468, ``s_grad_tdata[110]``, M4
+   west, 39.804, ``s_grad_tdata[111]``, M4
+   west, 40.188, ``s_grad_tdata[112]``, M4
+   west, 40.524, ``s_grad_tdata[113]``, M4
+   west, 40.908, ``s_grad_tdata[114]``, M4
+   west, 41.244, ``s_grad_tdata[115]``, M4
+   west, 41.628, ``s_grad_tdata[116]``, M4
+   west, 41.964, ``s_grad_tdata[117]``, M4
+   west, 42.300, ``s_grad_tdata[118]``, M4
+   west, 42.684, ``s_grad_tdata[119]``, M4
+   west, 43.020, ``s_grad_tdata[120]``, M4
+   west, 43.404, ``s_grad_tdata[121]``, M4
+   west, 43.740, ``s_grad_tdata[122]``, M4
+   west, 44.124, ``s_grad_tdata[123]``, M4
+   west, 44.460, ``s_grad_tdata[124]``, M4
+   west, 44.844, ``s_grad_tdata[125]``, M4
+   west, 45.180, ``s_grad_tdata[126]``, M4
+   west, 45.516, ``s_grad_tdata[127]``, M4
+   west, 45.900, ``s_grad_tlast``, M4
+   west, 46.236, ``s_grad_tready``, M4
+   west, 46.620, ``s_grad_tuser[0]``, M4
+   west, 46.956, ``s_grad_tuser[1]``, M4
+   west, 47.340, ``s_grad_tuser[2]``, M4
+   west, 47.676, ``s_grad_tuser[3]``, M4
+   west, 48.060, ``s_grad_tuser[4]``, M4
+   west, 48.396, ``s_grad_tuser[5]``, M4
+   west, 48.732, ``s_grad_tuser[6]``, M4
+   west, 49.116, ``s_grad_tuser[7]``, M4
+   west, 49.452, ``s_grad_tuser[8]``, M4
+   west, 49.836, ``s_grad_tvalid``, M4
    west, 52.908, ``s_flow_tdata[108]``, M4
    west, 63.564, ``s_flow_tdata[248]``, M4
    west, 73.260, ``clk``, M4
@@ -1118,7 +1121,7 @@ every output leaves from a register.
      - ``clk``
      - 45 % (333.3 ps)
      - ``BUFx2_ASAP7_75t_R``
-     - 0.5 to 22.9
+     - 1.0 to 25.0
    * - ``s_flow_tready``, ``s_grad_tready``
      - ``clk``
      - 50 % (370.4 ps)
@@ -1133,7 +1136,7 @@ every output leaves from a register.
      - ``clk``
      - 50 % (370.4 ps)
      - ``BUFx2_ASAP7_75t_R``
-     - 10.7
+     - 11.5
    * - ``apb_*`` inputs
      - ``pclk``
      - 40 % (2,000 ps)
@@ -1148,7 +1151,7 @@ every output leaves from a register.
      - ``clk``
      - 40 % (296.3 ps)
      - ``BUFx2_ASAP7_75t_R``
-     - 0.6 to 12.5
+     - 0.6 to 15.1
    * - ``scan_out``
      - ``clk``
      - 40 % (296.3 ps)
@@ -1158,21 +1161,22 @@ every output leaves from a register.
      - own clock
      - one ``clk`` period from the pin to the synchroniser
      - ``BUFx2_ASAP7_75t_R``
-     - 13.9 and 1.1
+     - 19.1 and 1.0
    * - ``clk``, ``pclk``
      -
      -
      - ``BUFx4_ASAP7_75t_R``
-     - 8.6 and 0.8
+     - 9.5 and 0.7
 
 In shift every port is timed against the 10 ns tester clock with 40 % outside. Both SDC files
 source the sign-off command's SDC procedures, which set each budget against a register whose
 clock arrives at the mean, so a chip flow that reads them needs those procedures too. ``apb_penable``
 is not used by the bridge, and ``apb_paddr[1:0]`` are ignored, so these pins have no timing
 arc. The timing models at the slow and fast corners give each port's arcs against the edge at
-the clock pin, and agree with the routed block within 0.7 ps. The one exception is the earliest
-clock-to-output of ``m_out_tdata[0]`` at the slow corner, which the model gives 8.0 ps earlier
-than the block, on the safe side for hold. The models' delay arcs carry no on-chip variation
+the clock pin, and agree with the routed block within 0.5 ps. There are two exceptions, both on
+the safe side. The earliest clock-to-output of ``m_out_tdata[0]`` at the slow corner is 4.7 ps
+earlier in the model than in the block, and the hold of ``m_out_tready`` at the fast corner is
+4.0 ps longer. The models' delay arcs carry no on-chip variation
 while their setup and hold checks do, so the chip must apply its 5 % cell derate to them as to
 its own cells.
 
@@ -1184,7 +1188,7 @@ ends on a two-flop synchroniser or on data that the request and acknowledge hold
 shift both clocks come from one tester source at 100 MHz and are timed as one clock. The tree
 of ``pclk`` is delayed at its root to the mean arrival of ``clk``.
 
-.. list-table:: Mean clock arrival at the block's registers, from the clock pin (ps, clock report of release-1.0)
+.. list-table:: Mean clock arrival at the block's registers, from the clock pin (ps, clock report of route-27)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1193,16 +1197,17 @@ of ``pclk`` is delayed at its root to the mean arrival of ``clk``.
      - Typical
      - Fast
    * - ``clk``
-     - 565
-     - 394
-     - 298
+     - 656
+     - 454
+     - 341
    * - ``pclk``
-     - 566
-     - 386
-     - 284
+     - 663
+     - 456
+     - 337
 
 The SRAMs are clocked ahead of the registers that drive them, so the arrival at their clock
-pins is earlier than the mean above. The chip sees this only through the models.
+pins is earlier than the mean above, by 39.2 ps at the least at the fast corner
+(``g_grad[1]``). The chip sees this only through the models.
 
 Resets
 ------
@@ -1241,9 +1246,10 @@ The block has 32 scan chains of 680 or 681 flops, 21,790 in all, with ``scan_in[
 others 681. Chains 5 and 6 pass through the ``pclk`` flops, with a lockup latch at each change
 of clock, four in all. The scan flops have an inverting output, so a chain inverts the shifted
 data where it holds an odd number of inversions, which is the case for chains 0 to 29 and not
-for chains 30 and 31. These figures come from the chain trace and scan shift simulation of the
-placed netlist of ``release-1.0`` in its sign-off run, whose chain table lists every element of
-every chain. A trace of the routed netlist gives the same lengths, latches and parities.
+for chains 30 and 31. These figures come from the chain trace of the routed netlist of
+``route-27`` (``scripts/scan/trace_chains.py`` on ``6_final.v``), whose chain table lists every
+element of every chain, and they equal those of ``release-1.0``. The scan shift simulation was
+last run on the placed netlist of ``release-1.0`` in its sign-off run, and not on ``route-27``.
 
 .. list-table::
    :header-rows: 1
@@ -1286,16 +1292,20 @@ limb and the south part.
      - Value
    * - static drop inside the block, from the M7 straps, each rail
      - 0.73 % (5.1 mV) on VDD and 0.76 % (5.4 mV) on VSS, against a limit of 3 % (sign-off
-       of release-1.0)
+       of ``release-1.0`` on its own layout, since that of ``release-1.1`` is in its sign-off
+       run record)
    * - supplies in that analysis
      - ideal at every M7 strap of each net
    * - SRAM power in that analysis
      - 3 mW for each of the 19 SRAMs, 57 mW in all, every SRAM active
    * - remainder for the chip grid to the M7 straps
-     - 2.2 % of the supply, since the drops of the two levels add
+     - 2.2 % of the supply, since the drops of the two levels add (from the figure of
+       ``release-1.0``)
 
 Standard-cell power of the routed layout, from its parasitics and the gate-level activity of
-the three bench loads (power report of ``release-1.0``), is given below in mW. By their model
+the three bench loads (power report of ``route-27``, ``make power-report LAYOUT_RUN=release-1.1``),
+is given below in mW. At the typical corner idle takes 2.8 % and the partial load 42.0 % of the
+sustained power, against the specification's 15 % and 52 %. By their model
 the SRAMs come to 2.4 mW at idle, 30.1 mW at the partial load and 71.5 mW at the sustained
 load, and the grid's assumption puts them at 57 mW. The model figures rest on the macros' one
 typical view at every corner, so both SRAM figures are estimates.
@@ -1310,16 +1320,16 @@ typical view at every corner, so both SRAM figures are estimates.
      - Fast
    * - idle
      - 0.95
-     - 2.23
-     - 1.06
+     - 1.98
+     - 1.09
    * - partial, 40 % of the tile rate
-     - 13.54
-     - 12.47
-     - 17.36
+     - 14.33
+     - 12.75
+     - 18.40
    * - sustained
-     - 32.12
-     - 27.56
-     - 41.40
+     - 34.08
+     - 28.62
+     - 43.96
 
 Layers and keep-outs
 --------------------
@@ -1332,24 +1342,24 @@ outline.
 In the abstract, M1 to M7 are blocked over the whole L, and the notch carries no shape on any
 layer. The chip may route on M8 and M9 over the block, and on every layer in the notch.
 
-.. list-table:: Routed wire by layer (detailed routing of release-1.0)
+.. list-table:: Routed wire by layer (detailed routing of the ECO stage of route-27)
    :header-rows: 1
    :widths: 40 30
 
    * - Layer
      - Length (mm)
    * - M2
-     - 134.2
+     - 139.0
    * - M3
-     - 322.0
+     - 326.6
    * - M4
-     - 242.5
+     - 247.5
    * - M5
-     - 343.1
+     - 350.8
    * - M6
-     - 273.2
+     - 285.4
    * - M7
-     - 205.7
+     - 211.3
    * - M8, M9
      - 0
 
@@ -1363,14 +1373,14 @@ no channel is needed. The stream inputs are registered at the pin, so the flow e
 clock-to-output and the abutting wire, and it must take ``s_flow_tready`` and
 ``s_grad_tready`` within 50 %. Hold at the inputs is met at the block's registers as long as
 the chip balances its clock to the block's mean arrival. At the slow corner the models ask for
-a hold of 380.0 ps (``s_flow_tdata[0]``) and 366.5 ps (``s_grad_tdata[0]``) after the edge at
+a hold of 460.1 ps (``s_flow_tdata[0]``) and 538.7 ps (``s_grad_tdata[0]``) after the edge at
 the ``clk`` pin, which that balance covers.
 
 Throughput
 ----------
 
 The block is built with two relaxation lanes. Tiles do not overlap, and in the bench run
-``workload`` on the netlist of ``release-1.0`` they follow each other every 40,123 ``clk``
+``workload`` on the routed netlist of ``route-27`` they follow each other every 40,123 ``clk``
 cycles, of which 40,118 lie between a tile's first input beat and its last output beat. The block therefore refines 3,136 pixels every
 29.7 us, about 105 Mpx/s at 1.35 GHz. The scope's cameras give about 155 Mpx/s, so one
 instance refines about two thirds of it.
@@ -1390,15 +1400,19 @@ Known limitations
 -----------------
 
 The design is not signed off. These are the open items of the release layout, each listed with
-its figure in the pending list of the sign-off configuration:
+its figure in the pending list of the sign-off configuration, as measured on ``route-27``. The
+verdict of the release run is in the sign-off run record of ``release-1.1``.
 
-- The gradient input pins miss setup by 87 ps at the slow corner and hold by 9 ps at the fast
-  corner. Their pin registers are clocked up to 58 ps after the mean clock arrival, against a
-  skew limit of 37 ps, so the port budget of 45 % leaves too narrow a window. Every internal path
-  meets setup and hold.
-- Clock-pin slew reaches 76 ps at the typical corner against 60, on the same pin registers.
-- 193 pins exceed the 0.32 ns slew limit at the slow corner, worst 0.44 ns on scan-enable
-  branches.
-- Four SRAMs are clocked less than 45 ps ahead of their input registers at the fast corner
-  (15.8 ps at the worst).
+- Setup misses by 33.0 ps at the slow corner on 354 endpoints, from ``m_out_tready`` into the
+  output stage and on lane paths (recorded sign-off of ``route-27``). Hold is met in both modes
+  (+8.7 ps at the fast corner).
+- Clock-pin slew reaches 66.2 ps at the typical corner against 60, on ``u_grad_in.ready_q``
+  alone (clock report of ``route-27``).
+- The port registers sit -29 to +26 ps about their mean clock arrival at the slow corner against
+  a skew limit of 37 ps, by the flow's own extraction. Sign-off has not yet judged this layout's
+  port skew.
+- Utilization is 63.1 % of the L against 62 %.
+- ``g_grad[1]`` is clocked 39.2 ps ahead of its input registers at the fast corner, under the
+  45 ps of the specification, while every SRAM pin group meets hold (28.2 ps at the worst, on the
+  write data).
 - Two lanes give 40,123 cycles a tile and about 105 Mpx/s, below the 155 Mpx/s of the scope.
