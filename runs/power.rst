@@ -151,12 +151,16 @@ At idle and at 40 % of the tile rate the standard cells take 2.8 % and 42.0 % of
 power at the typical corner, against the specification's 15 % and 52 %. The own power check,
 which reads the same activity at the typical corner with ideal clocks, passed with 2.6 % and
 41.9 % (0.806, 13.174 and 31.405 mW). It was run without ``LAYOUT_SPEF``, so it estimated the
-parasitics from placement and its figures are estimates, while on ``release-1.0`` it read the
-SPEF. This report reads the SPEF and propagates the clocks through the routed tree::
+parasitics from placement and its figures are estimates::
 
     parasitics estimated from placement, so every figure below is an estimate
     PASS idle standard-cell power 2.6 % of sustained, limit 15 %
     PASS partial standard-cell power 41.9 % of sustained, limit 52 %
+
+Its last step (``scripts/own/power.tcl``) was then run alone on the same activity with
+``LAYOUT_SPEF`` set to ``6_final.spef``, as on ``release-1.0``, and gave the same shares as this
+report, 2.8 % and 42.0 % (0.963, 14.513 and 34.518 mW). This report reads the SPEF too and
+propagates the clocks through the routed tree.
 
 At the slow corner (0.63 V, 100 C) leakage is about seven times that of the typical corner
 (0.7 V, 25 C), so the idle share rises to 6.9 %. The fast corner (0.77 V, 0 C) gives the most
@@ -293,5 +297,5 @@ Not covered
 The activity comes from a simulation without cell delays, so glitch power is left out. The
 SRAM power was not measured, and rests on the model and on the 3 mW assumption. The idle
 clock table counts the tree's cells and wires only, with the clock pins of registers and SRAMs
-in the sequential and SRAM figures. The own power check was not repeated on the SPEF of
-``route-27``, and the sign-off's power figures of ``release-1.1`` are in its run record.
+in the sequential and SRAM figures. The sign-off's power figures of ``release-1.1`` are in its
+run record.
