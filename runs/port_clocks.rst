@@ -150,3 +150,12 @@ The clock slew at the port registers is at most 66 ps at the typical corner on `
 ``u_grad_in.ready_q``, which sits alone on the ingress's coarse branch. Its leaf buffer was left
 outside the pin strip's region, because only the trees below port gates are pulled in. That miss is
 open.
+
+The release run judged the same layout (``release-1.1``). Sign-off's ``clocks`` check counts 1,025
+port registers and found 8 over the bound at the slow corner (worst 96.3 ps, against 124 on
+``release-1.0``), 5 at the typical corner (80.0 ps) and 1 at the fast corner (68.1 ps). The worst
+is ``u_gather.anch_bank[0].read_q[52]``, which sign-off takes as a port register and the flow's
+port balancing does not, because it finds port registers only through the stream ports' fan-in
+and fan-out. Every gradient pin register is within the bound. Clock-pin slew at the typical corner
+is over 60 ps on one pin, ``u_grad_in.ready_q`` at 66.3 ps, against 57 pins and 76.1 ps on
+``release-1.0``. Both stay open.
