@@ -39,4 +39,5 @@ route-23,02ceccd,GDS,-78.4 (flow),,+10.3 (flow),735 (global route),,44811,,as ro
 route-24,not committed,GDS,-88.9 (flow),,+3.1 (flow),8375 (global route),,44926,,outline grown to 81,600 um2 (CELL_AREA_GROWTH 1.205) with the ECO's area price lowered; macro columns moved and global routing overflowed; port registers -65 to +100 ps; not taken
 route-25,af19b14,GDS and sign-off timing,-80.7 (flow); -74.0 (sign-off),,+10.2 (flow); met (sign-off fast),975 (global route),,45022,,as route-22 with the ECO's area price lowered; electrical passed; 472 lane endpoints miss setup; g_grad[1] clocked 25 ps after its input registers at the fast corner with 633 hold buffers on its inputs; utilization 63.5 %
 route-26,not committed,GDS,-96.3 (flow),,+10.9 (flow),2444 (global route),,44947,,SRAM chains tapped at the latest net within 100 um, outline grown to 81,600 um2; port registers -64 to +103 ps; not taken
-route-27,see README,GDS and sign-off timing,-33.8 (flow); -33.0 (sign-off),,+10.2 (flow); met (sign-off fast),1263 (global route),0,44754,,SRAM chains tapped at the latest net within 100 um at the release outline; electrical passed; port registers -29 to +26 ps at the slow corner and clock slew 66 ps on one port register at the typical corner (own extraction); every SRAM leads; utilization 63.1 %
+route-27,a1ebae7,GDS and sign-off timing,-33.8 (flow); -33.0 (sign-off),,+10.2 (flow); met (sign-off fast),1263 (global route),0,44754,,SRAM chains tapped at the latest net within 100 um at the release outline; electrical passed; port registers -29 to +26 ps at the slow corner and clock slew 66 ps on one port register at the typical corner (own extraction); every SRAM leads; utilization 63.1 %
+release-1.1,a1ebae7,GDS and full sign-off,-33.0 (sign-off),,+8.7 (sign-off fast),1263 (global route),0,16539,108224 cells,make signoff from a clean clone; layout byte-identical to route-27; SIGNOFF OPEN with slack and clocks open; own checks check-place clock-report and utilization failed
