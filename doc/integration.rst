@@ -12,8 +12,7 @@ Unless a table or paragraph names another source, every figure here comes from t
 of release 1.1, run ``route-27`` (commit ``a1ebae7``), which the release run ``release-1.1``
 rebuilt byte for byte, and from the hand-off views that ``make views`` wrote from it, recorded in
 the run record of those views. The sign-off figures of ``release-1.1`` are in its sign-off run
-record (``runs/release_1_1.rst``). Where these notes quote a sign-off figure, it is that of
-``release-1.0`` or of the recorded sign-off of ``route-27``, as named.
+record (``runs/release_1_1.rst``), and these notes quote them.
 
 Outline
 -------
@@ -1291,9 +1290,8 @@ limb and the south part.
    * - Item
      - Value
    * - static drop inside the block, from the M7 straps, each rail
-     - 0.73 % (5.1 mV) on VDD and 0.76 % (5.4 mV) on VSS, against a limit of 3 % (sign-off
-       of ``release-1.0`` on its own layout, since that of ``release-1.1`` is in its sign-off
-       run record)
+     - 0.84 % (5.9 mV) on VDD and 0.70 % (4.9 mV) on VSS, against a limit of 3 % (sign-off
+       of ``release-1.1``)
    * - supplies in that analysis
      - ideal at every M7 strap of each net
    * - SRAM power in that analysis
@@ -1400,19 +1398,20 @@ Known limitations
 -----------------
 
 The design is not signed off. These are the open items of the release layout, each listed with
-its figure in the pending list of the sign-off configuration, as measured on ``route-27``. The
-verdict of the release run is in the sign-off run record of ``release-1.1``.
+its figure in the pending list of the sign-off configuration, as the release run measured them.
+That run's sign-off gave ``SIGNOFF OPEN`` with ``slack`` and ``clocks`` open.
 
 - Setup misses by 33.0 ps at the slow corner on 354 endpoints, from ``m_out_tready`` into the
-  output stage and on lane paths (recorded sign-off of ``route-27``). Hold is met in both modes
+  output stage and on lane paths (sign-off of ``release-1.1``). Hold is met in both modes
   (+8.7 ps at the fast corner).
-- Clock-pin slew reaches 66.2 ps at the typical corner against 60, on ``u_grad_in.ready_q``
-  alone (clock report of ``route-27``).
-- The port registers sit -29 to +26 ps about their mean clock arrival at the slow corner against
-  a skew limit of 37 ps, by the flow's own extraction. Sign-off has not yet judged this layout's
-  port skew.
+- Clock-pin slew reaches 66.3 ps at the typical corner against 60, on ``u_grad_in.ready_q``
+  alone (sign-off of ``release-1.1``).
+- 8 of the 1,025 port registers lie more than the 37 ps skew limit from their mean clock arrival
+  at the slow corner, 96.3 ps at the worst (``u_gather.anch_bank[0].read_q[52]``), 5 at the
+  typical corner and 1 at the fast corner (sign-off of ``release-1.1``).
 - Utilization is 63.1 % of the L against 62 %.
-- ``g_grad[1]`` is clocked 39.2 ps ahead of its input registers at the fast corner, under the
-  45 ps of the specification, while every SRAM pin group meets hold (28.2 ps at the worst, on the
-  write data).
+- ``g_grad[1]`` is clocked 39.2 ps ahead of its input registers at the fast corner, the least of
+  the 19 SRAMs. The specification aims at 70 ps and requires only that no SRAM is clocked after
+  its input registers, and every SRAM pin group meets hold (28.2 ps at the worst, on the write
+  data).
 - Two lanes give 40,123 cycles a tile and about 105 Mpx/s, below the 155 Mpx/s of the scope.

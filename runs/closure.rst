@@ -137,3 +137,13 @@ stages. The landing test and ``make signoff`` run it. It repairs setup, hold and
 load limits on extracted wires, routes each round and undoes rounds that lose. Setting the slew
 limit 30 % below the libraries' inside the ECO took ``route-5`` from -89 to -214 ps of setup in
 the round that cut the slew misses, so it was dropped.
+
+After release 1.0
+-----------------
+
+Two explanations above were later found wrong. The slow-corner slew misses on the scan-enable
+branches did not come from a one-corner extraction: the flow's SPEF agrees with sign-off's within
+2 % of resistance, but the repair's timer starts a net held constant by case analysis from a zero
+slew, so the ECO never saw those nets (``runs/extraction.rst``). The gradient pin registers were
+late because their pins were packed into 17 um and the clock leaves were legalised away from them
+(``runs/port_clocks.rst``). Release 1.1 is recorded in ``runs/release_1_1.rst``.

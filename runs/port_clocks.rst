@@ -156,6 +156,6 @@ port registers and found 8 over the bound at the slow corner (worst 96.3 ps, aga
 ``release-1.0``), 5 at the typical corner (80.0 ps) and 1 at the fast corner (68.1 ps). The worst
 is ``u_gather.anch_bank[0].read_q[52]``, which sign-off takes as a port register and the flow's
 port balancing does not, because it finds port registers only through the stream ports' fan-in
-and fan-out. Every gradient pin register is within the bound. Clock-pin slew at the typical corner
+and fan-out. Clock-pin slew at the typical corner
 is over 60 ps on one pin, ``u_grad_in.ready_q`` at 66.3 ps, against 57 pins and 76.1 ps on
 ``release-1.0``. Both stay open.
