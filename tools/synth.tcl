@@ -26,10 +26,22 @@ set_dont_touch {u_core_reset u_apb_reset}
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+# The constraints count port budgets from the registers' mean clock arrival. Without a latency gatesyn
+# counts them from the clock's source, less the depth of the tree it foresees: it then found the output
+# stage 131 ps short, took the clock as out of reach (FLOW-042), and let every other path miss by as much.
+set_clock_latency 0 [get_clocks {clk pclk}]
+# In function the reset ports reach the outputs only through the synchronisers' test-mode bypass, which
+# case analysis closes at sign-off; synthesis timed presetn to apb_pready through it, 45 ps short.
+set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
+# Synthesis keeps no margin of its own, and the estimate that it meets leaves out what layout loses (clock
+# skew, derates against a propagated tree), so its late derate is 5 % over the constraints' 1.05.
+set_timing_derate -late 1.10
+
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist -flat $out_dir/merapi_ofr.v
 report_cell_usage > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 report_wns > $out_dir/wns.rpt
+report_estimate -path_count 20 > $out_dir/estimate.rpt
 report_design_area > $out_dir/area.rpt
