@@ -79,6 +79,22 @@ proc port_registers {} {
   dict values $found
 }
 
+# The ends of the scan chains: sign-off counts them as port registers, since scan_in and scan_out are
+# ports of clk in the functional mode too.
+proc scan_port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach pin [concat [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] \
+                 [get_fanin -to [get_ports scan_out*] -startpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    dict set found [$inst getName] $inst
+  }
+  dict values $found
+}
+
 # the clock gate that clocks a register through buffers, or NULL
 proc feeding_gate {inst} {
   set net [[$inst findITerm CLK] getNet]

@@ -31,8 +31,11 @@ export POST_PDN_TCL = $(flow_dir)/pdn_trim.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TARGET_UTILIZATION = 0.62
-# routed standard-cell and tap area over the synthesized cells with scan flops (route-5: 15,852 over 13,638 um2)
-export CELL_AREA_GROWTH = 1.163
+# Routed standard-cell and tap area over the synthesized cells with scan flops (release 1.1: 16,856 over
+# 13,802 um2).
+export CELL_AREA_GROWTH = 1.221
+# The specification's outline goal, in um2, caps the box that the growth asks for.
+export OUTLINE_LIMIT = 81700
 export NOTCH_WIDTH = 0.30
 export NOTCH_HEIGHT = 0.40
 
@@ -41,6 +44,8 @@ export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
 # length of the west edge, from the south corner, over which the gradient pins are spread, in um
 export GRAD_PIN_SPAN = 50
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/pin_registers.tcl
+# depth of the band along the south edge that holds the output stage's registers, in um
+export OUT_STRIP_HEIGHT = 35
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
 export SCAN_CHAINS = 32
 export PLACE_DENSITY = 0.68

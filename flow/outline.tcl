@@ -33,6 +33,12 @@ set placed_area [expr {$cell_area * $::env(CELL_AREA_GROWTH) + $macro_area}]
 set outline_area [expr {$placed_area / $::env(TARGET_UTILIZATION)}]
 set die_width [expr {max($outline_area / $l_share / $die_height, [least_width 40.0 14.0])}]
 set die_width [snap $die_width $site_width]
+set limit_width [snap [expr {$::env(OUTLINE_LIMIT) / $die_height}] $site_width floor]
+if {$die_width > $limit_width} {
+  utl::report [format "outline: %.3f um wide by the growth, %.3f um by the outline goal of %s um2" \
+    $die_width $limit_width $::env(OUTLINE_LIMIT)]
+  set die_width $limit_width
+}
 
 utl::report [format "outline: cells %.0f um2 with scan, %.0f um2 grown, macros %.0f um2, box %.3f x %.3f um, L %.0f um2" \
   $cell_area [expr {$cell_area * $::env(CELL_AREA_GROWTH)}] $macro_area $die_width $die_height \

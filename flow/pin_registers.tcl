@@ -60,9 +60,22 @@ proc registers_before {term} {
   return $found
 }
 
-proc hold_near {name box patterns} {
+# registers that an input port reaches through logic, with no register between
+proc registers_behind_logic {ports} {
   set block [ord::get_db_block]
-  set members {}
+  set found {}
+  foreach pin [get_fanout -from [get_ports $ports] -endpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [is_register $inst]} { lappend found $inst }
+  }
+  return $found
+}
+
+proc hold_near {name box patterns {extra {}}} {
+  set block [ord::get_db_block]
+  set members $extra
   foreach term [$block getBTerms] {
     set port [$term getName]
     foreach pattern $patterns {
@@ -88,7 +101,11 @@ proc hold_near {name box patterns} {
 set strip [expr {round($edge_clearance * $dbu)}]
 hold_near west_streams [list 0 0 $strip [$die yMax]] {s_flow_* s_grad_*}
 
-set mouth [expr {round(($wide_height + $edge_clearance / 2.0) * $dbu)}]
+# The output stage stands in a band along the south edge below the channel's mouth, OUT_STRIP_HEIGHT um
+# deep, with the registers that m_out_tready reaches through the pop logic. Held anywhere up to the mouth
+# (91 um), the placer drew them to its top, and m_out_tready, which has half a cycle, crossed 90 um to them
+# (release 1.1: -33 ps at the slow corner).
+set mouth [expr {round(min($wide_height + $edge_clearance / 2.0, $::env(OUT_STRIP_HEIGHT)) * $dbu)}]
 set lane_west [expr {round([dict get $layout lane_west] * $dbu)}]
 set lane_east [expr {round([dict get $layout lane_east] * $dbu)}]
-hold_near south_stream [list $lane_west 0 $lane_east $mouth] {m_out_*}
+hold_near south_stream [list $lane_west 0 $lane_east $mouth] {m_out_*} [registers_behind_logic m_out_tready]

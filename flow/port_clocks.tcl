@@ -31,7 +31,10 @@ proc arrivals_of {registers} {
 }
 
 estimate_parasitics -placement
-set registers [port_registers]
+# the stream ports' registers and the ends of the scan chains, each once
+set registers [dict values [dict merge \
+  [dict create {*}[concat {*}[lmap inst [port_registers] { list [$inst getName] $inst }]]] \
+  [dict create {*}[concat {*}[lmap inst [scan_port_registers] { list [$inst getName] $inst }]]]]]
 set gates [port_gates]
 
 # The tree builder left the leaves of port gates up to 30 um from their registers, across the macros
@@ -77,6 +80,22 @@ proc pull_in {net} {
 foreach gate $gates {
   pull_in [[$gate findITerm GCLK] getNet]
 }
+# The leaf buffer of a port register outside such a gate is placed at the middle of its registers too:
+# u_grad_in.ready_q, alone in the pin strip on a leaf whose buffer stood outside it, read 66 ps of clock
+# slew at the typical corner against a limit of 60 (release 1.1).
+set gate_names [lmap gate $gates { $gate getName }]
+set leaves [dict create]
+foreach inst $registers {
+  set feeder [feeding_gate $inst]
+  if {$feeder ne "NULL" && [$feeder getName] in $gate_names} continue
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_term $net]
+  if {$driver ne "NULL" && [is_tree_cell [$driver getInst]]} { dict set leaves [$net getName] $net }
+}
+foreach net [dict values $leaves] {
+  pull_in $net
+}
+utl::report "clock: [dict size $leaves] leaves of other port registers placed at the middle of their registers"
 detailed_placement
 estimate_parasitics -placement
 set gate_names [lmap gate $gates { $gate getName }]

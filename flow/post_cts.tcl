@@ -198,8 +198,10 @@ odb::dbNet_destroy $root_net
 utl::report [format "clock: pclk delayed by %d buffers, mean arrival %.1f ps against %.1f ps for clk" \
   $delay_buffers [mean_register_arrival pclk] $target]
 
-source [file dirname [info script]]/port_clocks.tcl
+# The chains are walked again first, since their ends are port registers of the scan ports, which the
+# port clocks then bring to the mean arrival.
 source [file dirname [info script]]/scan_restitch.tcl
+source [file dirname [info script]]/port_clocks.tcl
 # the tree builder moves clock gates, so the test-enable leaves are built again to follow them
 source [file dirname [info script]]/scan_enable_tree.tcl
 source [file dirname [info script]]/port_buffers.tcl
