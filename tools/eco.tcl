@@ -40,6 +40,18 @@ repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(HOLD_SLACK_M
   -extract_args $rules_args \
   -design_args "-slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)"
 
+# Chain ends that stand far from the port registers' mean clock arrival change places with a flop of their
+# chain nearby; the few scan nets touched are routed again, and the repair runs once more for the hold of
+# the new scan paths.
+extract_parasitics -for_timing {*}$rules_args
+global_route -start_incremental
+source $::env(SCAN_ENDS_TCL)
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+repair_routed_timing -rounds 2 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -extract_args $rules_args \
+  -design_args "-slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)"
+
 # the repair leaves its working parasitics in the session
 extract_parasitics -for_timing {*}$rules_args
 report_worst_slack -max
