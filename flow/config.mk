@@ -88,5 +88,11 @@ export ECO_CAP_MARGIN = 20
 # percent of area that 1 % of the period is worth in the ECO's repair
 export ECO_AREA_PER_PERIOD = 10
 
+# Chain ends further than this many ps from the port registers' mean clock arrival change places, in the
+# ECO, with the nearest flop of their chain within SCAN_END_REACH um that is within as much of it.
+export SCAN_ENDS_TCL = $(flow_dir)/scan_ends.tcl
+export SCAN_END_TOLERANCE = 15
+export SCAN_END_REACH = 80
+
 # finishing
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/port_nets.tcl
