@@ -86,19 +86,28 @@ proc sweep_repeaters {} {
   return $removed
 }
 
-# the load on a net of the flop's QN through which the scan output is reached, found from the port
-proc scan_out_load {index qn_net} {
+# The input of the repeaters that serve a scan output port alone, walked back from the port for as long as
+# each net between them has no other load. The repairs may have hung the way to the port on repeaters that
+# also feed logic, which must keep their input, and a long way to the port keeps its repeaters.
+proc scan_out_chain_input {index} {
   set term [[ord::get_db_block] findBTerm scan_out\[$index\]]
   set net [$term getNet]
-  while {$net ne "NULL" && $net ne $qn_net} {
+  if {$net eq "NULL"} { return NULL }
+  set drv [driver $net]
+  if {$drv eq "NULL" || [llength [$net getITerms]] != 1} { return NULL }
+  set inst [$drv getInst]
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return NULL }
+  set pin [$inst findITerm A]
+  while {1} {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} break
     set drv [driver $net]
-    if {$drv eq "NULL"} { return NULL }
-    set input [[$drv getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return NULL }
-    if {[$input getNet] eq $qn_net} { return $input }
-    set net [$input getNet]
+    if {$drv eq "NULL"} break
+    set inst [$drv getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+    set pin [$inst findITerm A]
   }
-  return NULL
+  return $pin
 }
 
 # moves a pin to another net; a port buffer is kept from repair, so it is freed for the move alone
@@ -166,10 +175,11 @@ dict for {index entries} $chains {
     } else {
       # the old last flop, then the moved flop, then scan_out
       set end_qn [[$end findITerm QN] getNet]
-      set out_load [scan_out_load $index $end_qn]
+      set out_load [scan_out_chain_input $index]
       if {$out_load eq "NULL"} {
-        error "scan ends: the path from [$end getName] to scan_out\[$index\] is not a chain of repeaters"
+        error "scan ends: scan_out\[$index\] is not driven by a repeater of its own"
       }
+      touch [$out_load getNet]
       reconnect $out_load $flop_qn
       reconnect [$flop findITerm SI] $end_qn
       touch $end_qn
