@@ -48,7 +48,9 @@ global_route -start_incremental
 source $::env(SCAN_ENDS_TCL)
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-repair_routed_timing -rounds 2 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+# These rounds aim ECO_SETUP_MARGIN ps over zero: on route-31 the own route check, which times the flow's
+# final extraction, read -0.0 ps where these rounds read +0.3 and sign-off +1.1.
+repair_routed_timing -rounds 2 -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args $rules_args \
   -design_args "-slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)"
 
