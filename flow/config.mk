@@ -87,6 +87,8 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 20
 # percent of area that 1 % of the period is worth in the ECO's repair
 export ECO_AREA_PER_PERIOD = 10
+# setup slack in ps that the ECO's last rounds, after the scan ends move, aim for
+export ECO_SETUP_MARGIN = 5
 
 # Chain ends further than this many ps from the port registers' mean clock arrival change places, in the
 # ECO, with the nearest flop of their chain within SCAN_END_REACH um that is within as much of it.
