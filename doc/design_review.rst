@@ -268,6 +268,24 @@ figures are those of the release run unless another run is named.
        registers; hold at short SRAMs is met by hold buffers, which the clock report counts.
        The clock report's bound changed with the plan.
      - ``make clock-report`` and its self-test; sign-off hold at the fast corner in both modes.
+   * - K13
+     - Release 1.1 missed setup by 33 ps on 354 endpoints. Synthesis counted the stream budgets
+       from the clock's source less the tree it foresaw, found the output stage 131 ps short,
+       and, taking the clock as out of reach, let every path miss by as much.
+     - Synthesis takes the clocks at latency 0, as sign-off counts budgets from the registers'
+       mean arrival, leaves out the reset-to-output bypass that case analysis closes, and adds
+       5 % of late derate; the output stage and the registers behind ``m_out_tready`` stand in a
+       35 um band at the south pins (record "Synthesis aim").
+     - Sign-off ``slack`` check; the synthesis estimate (FLOW-040) met.
+   * - K14
+     - Sign-off counts the first and last flop of each scan chain as port registers. Walked
+       from the latest clock leaf to the earliest, the chains left their heads up to 68 ps after
+       the port mean; walked in place order, they had needed 4,700 hold buffers in shift.
+     - Chains are walked latest leaf first; after the routed ECO, an end over 15 ps from the
+       mean swaps with the nearest flop of its chain that is as near, and only repeaters that
+       serve ``scan_out`` alone move.
+     - Sign-off ``clocks`` check; the routed netlist's proof and the gate-level workload, which
+       both failed on a first version that moved a shared repeater.
 
 Review of the clock-gate hierarchy and the output stage
 -------------------------------------------------------

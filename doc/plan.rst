@@ -351,16 +351,26 @@ The tree is built in these steps:
 4. The ``pclk`` tree is delayed at its root to the mean arrival of the ``clk`` registers. In
    shift both clocks come from one tester source, and paths between the domains must then
    meet hold without padding.
-5. The stream budgets count from the mean clock arrival of the port registers. The buffers
-   below each gate copy that clocks mostly port registers, and then the copy, are placed at the
-   middle of what they drive and join the group of the pin strip they land in, so that the
-   legaliser keeps them beside their registers. Each such copy, and then each port register, is
-   moved to the tree net that brings the port registers closest to that mean. A move stays
-   within the buffers below the same gate, and is kept only if it narrows the spread of all
-   port registers and leaves at most 50 ps of clock slew at them and at the moved pin, as
-   placement estimates it at the slow corner.
-6. Each scan chain is walked again with its flops grouped by clock leaf, so that a scan path
-   joins flops of one leaf almost everywhere and skew between leaves costs no hold padding.
+5. Each scan chain is walked again with its flops grouped by clock leaf, and the leaves in the
+   order of their clock arrival, latest first. A scan path then joins flops of one leaf almost
+   everywhere, and where it changes leaf it runs from a later clock to an earlier one, so skew
+   between leaves costs no hold padding in shift.
+6. The stream budgets count from the mean clock arrival of the port registers: the registers
+   next to the stream ports and the first and last flop of each scan chain, since ``scan_in``
+   and ``scan_out`` are ports of ``clk`` in the functional mode too. The buffers below each gate
+   copy that clocks mostly port registers, and then the copy, are placed at the middle of what
+   they drive and join the group of the pin strip they land in, so that the legaliser keeps
+   them beside their registers; so is the leaf buffer of each other port register. Each such
+   copy, and then each port register, is moved to the tree net that brings the port registers
+   closest to that mean. A move stays within the buffers below the same gate, and is kept only
+   if it narrows the spread of all port registers and leaves at most 50 ps of clock slew at
+   them and at the moved pin, as placement estimates it at the slow corner.
+7. On the routed layout, after the ECO's repair, a chain end that stands more than 15 ps from
+   that mean, on extracted wires at the slow corner, changes places with the nearest flop of its
+   chain within 80 um that stands as near: the flop leaves its place, its neighbours are joined,
+   and it becomes the chain's first or last flop. The latest-first order of step 5 leaves chain
+   heads late and tails early, and the moves of step 6 reach only nets below the same gate. The
+   touched scan nets are routed again and the repair runs once more for their hold.
 
 Only the APB bridge runs on ``pclk``. A request crosses to ``clk`` by a four-phase request
 and acknowledge handshake with two-flop synchronisers each way. Address, write data and
@@ -551,6 +561,19 @@ within 50 um on ``BUFx6f``, branches of four on ``BUFx8``, and repeaters every 6
 are found from the ports through buffers and inverters, and its cells are kept from later
 repair. A leaf whose buffer the legaliser moves more than 10 um from its sinks is split in four.
 
+Synthesis
+---------
+
+Synthesis maps the RTL at the slow corner with all three threshold voltages and keeps every
+register under its own name. It times the stream budgets from the registers' clock, as sign-off
+counts them from the registers' mean arrival, and leaves out the reset ports' paths to the
+outputs, which pass only through the synchronisers' test-mode bypass that case analysis closes
+in function. Its late derate is 1.10, 5 % over the constraints', because its estimate of the
+layout leaves out the skew and derates of a propagated tree. Release 1.1's netlist was built
+without these three settings: synthesis counted the output stage's budget from the clock's
+source, found the clock 131 ps out of reach, and let every other path miss by as much (record
+"Synthesis aim").
+
 Floorplan
 ---------
 
@@ -559,10 +582,12 @@ its height, which is kept free of rows, cells, pins and wires on every layer for
 engine's SRAM column. The L at 62 % utilization is the routed cell, tap and macro area
 divided by 0.62, with fill and decap cells left out. Taps, the clock tree, scan and repair add
 to the synthesized cells, so the floorplan script grows the synthesized area (scan flops at the
-size of their scan twins) by 1.163, the ratio of the routed standard-cell and tap area of run
-route-5 to its synthesized area (15,852 over 13,638 um2). With 27,900 um2 of SRAM this gives an
-L of about 70,600 um2, and since the L keeps 88 % of its bounding box, a box of about
-80,200 um2. The height is set by the macro stacks, so the growth goes to the width. The aspect
+size of their scan twins) by 1.221, the ratio of the routed standard-cell and tap area of
+release 1.1 to its synthesized area (16,856 over 13,802 um2). The L keeps 88 % of its bounding
+box, and the box is capped at the outline goal of 81,700 um2, which binds: with 27,900 um2 of
+SRAM the box is 282.744 x 288.900 um (81,685 um2) and the L 71,883 um2. The routed area then
+has to stay within 61.5 % to 62.5 % of the L, which the scan and port hold padding decides
+most (see Clocks). The height is set by the macro stacks, so the growth goes to the width. The aspect
 ratio and the regions are derived by the floorplan script from the macro columns. Macros that
 stand side by side are kept at least 0.072 um apart, the M4 spacing of wide metal, because
 their obstructions reach their edges.
@@ -586,7 +611,9 @@ flush with the core edge or at least 14 um from it.
    * - gradients and control
      - gradient banks near the lane channel, APB bridge at the north pins of the west limb
    * - south edge
-     - drain and skid buffer with the ``m_out`` pins
+     - drain and skid buffer with the ``m_out`` pins; the output stage's registers, and those
+       that ``m_out_tready`` reaches through the pop logic, in a band 35 um deep along the
+       edge below the lane channel
    * - west edge
      - stream pin registers and ingress
    * - notch

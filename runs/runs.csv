@@ -41,3 +41,13 @@ route-25,af19b14,GDS and sign-off timing,-80.7 (flow); -74.0 (sign-off),,+10.2 (
 route-26,not committed,GDS,-96.3 (flow),,+10.9 (flow),2444 (global route),,44947,,SRAM chains tapped at the latest net within 100 um, outline grown to 81,600 um2; port registers -64 to +103 ps; not taken
 route-27,a1ebae7,GDS and sign-off timing,-33.8 (flow); -33.0 (sign-off),,+10.2 (flow); met (sign-off fast),1263 (global route),0,44754,,SRAM chains tapped at the latest net within 100 um at the release outline; electrical passed; port registers -29 to +26 ps at the slow corner and clock slew 66 ps on one port register at the typical corner (own extraction); every SRAM leads; utilization 63.1 %
 release-1.1,a1ebae7,GDS and full sign-off,-33.0 (sign-off),,+8.7 (sign-off fast),1263 (global route),0,16539,108224 cells,make signoff from a clean clone; layout byte-identical to route-27; SIGNOFF OPEN with slack and clocks open; own checks check-place clock-report and utilization failed
+eco-1,not committed,ECO on route-27's routed database,-33.8 (flow),,+10.2 (flow),,,,,the ECO as committed at 4 threads; round 2 undone; the ECO cannot make up the time
+eco-2,not committed,ECO on route-27's routed database,-33.9 (flow),,+10.2 (flow),,,,,as eco-1 with the repair at high effort; no gain
+eco-3,not committed,ECO on route-27's routed database,-33.8 (flow),,+10.2 (flow),,,,,as eco-1 with a routed tree repair that may spend 20 ps of skew and two more rounds; rounds undone
+route-28,530c9fe,GDS and sign-off timing,+0.7 (flow); +4.3 (sign-off),,+10.1 (flow); +8.8 (sign-off),14540 (global route),0,44509,,synthesis at the clock that sign-off times (debd1ec); output stage in a 35 um band; scan leaves latest first; box capped at 81685 um2; utilization 61.9 %; 8 chain heads 39 to 68 ps after the port mean at the slow corner (sign-off clocks open)
+route-29,not committed,GDS,-35.5 (flow),,+11.1 (flow),4229 (global route),0,44448,,as route-28 with the netlist built at the constraints' derate (high effort); not taken
+route-30,not committed,GDS,-57.0 (flow),,+12.0 (flow),13299 (global route),0,44591,,as route-28 with chains begun and ended on the leaves nearest the port mean; port registers -18 to +18 ps at the tree but setup lost after it; not taken
+eco-4,not committed,ECO on route-28's routed database,+0.7 (flow),,+10.1 (flow),,,,,scan ends swapped with the first repeater towards scan_out moved; that repeater also drove an SRAM write enable: routed netlist NOT-EQUIVALENT and gate-level workload failed; not taken
+eco-5,not committed,ECO on route-28's routed database,-531.4 (flow),,+10.1 (flow),,,,,scan ends swapped with only the port buffer's input moved: 200 um of unbuffered wire to scan_out; not taken
+route-31,0bab7a9,GDS and sign-off timing,+0.3 (flow); +1.1 (sign-off),,+10.1 (flow),14540 (global route),0,44514,,route-28 with the chain ends swapped in the ECO (48 ends); routed netlist equivalent; sign-off slack electrical power and routing passed; own route check read -0.0 ps; superseded by route-32
+route-32,0b4a7f4,GDS and sign-off subset,+4.1 (flow); +4.8 (sign-off),,+10.1 (flow); +9.1 (sign-off fast),14540 (global route),0,44514,102527 cells,route-31 with the ECO's last rounds aiming at 5 ps; sign-off size placement electrical slack power routing gatesim exceptions constrained and clocks passed (port skew 33.3 ps at the slow corner against 37); utilization 61.9 %; every own check passed; recorded into runs/signoff.csv
