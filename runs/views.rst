@@ -1,11 +1,19 @@
-Hand-off views of release-1.1
+Hand-off views of release-1.2
 =============================
 
-The hand-off views were written by ``make views THREADS=3`` from the routed database of run
-``route-27`` (commit ``a1ebae7``), which the release run ``release-1.1`` rebuilt byte for byte
-(``6_final.def`` with MD5 ``da18d8e4f681becaa32f73313d0e404c``). The view scripts are unchanged
-since commit ``509ff24``. Every file and figure below is that of this layout, which is handed to
-the chip, and replaces those of ``release-1.0`` (commit ``ac00f74``).
+The hand-off views were written by ``make views THREADS=4`` from the routed database of run
+``route-32`` (flow of commit ``0b4a7f4``). The release run ``release-1.2``, ``make signoff`` of
+commit ``d1d66d0`` from a clean clone, rebuilt that database. Its ``6_final.def`` (MD5
+``a4e3b31b1e62149a714063cfc70541a0``), ``6_final.odb``, ``6_final.v`` and ``6_final.spef`` are
+byte-identical to those of ``route-32``, and its ``6_final.gds`` has the same geometry by a KLayout
+layout comparison and differs from it only outside the geometry. Between the two commits only
+records, documents, the pending list and the tools notes changed. Every file and figure below is
+that of this layout, which is handed to the chip as release 1.2, and replaces those of
+``release-1.1`` (``route-27``, commit ``a1ebae7``). The view scripts are unchanged since commit
+``509ff24``.
+
+The views had already been written once in the same build. They were written again for this
+record, and the second run gave the same SHA-256 sum for every file and the same comparison tables.
 
 Files
 -----
@@ -42,8 +50,11 @@ The files are written to ``views/`` in the build folder, with their SHA-256 sums
      - the constraints of the two modes as committed. Both source the sign-off command's SDC
        procedures (``/opt/signoff/sdc.tcl``) for the mean clock arrival.
 
-The sums of ``release-1.1`` are these. Every file but the two constraint files differs from
-``release-1.0``, and the constraints are those of ``release-1.0`` unchanged.
+The sums of ``release-1.2`` are these. Every file but the two constraint files differs from
+``release-1.1``, and the constraints are unchanged since ``release-1.0``. The sum of
+``merapi_ofr.gds`` is that of the GDS of ``route-32``. The release run's own GDS has the same
+geometry but other bytes, so a copy of it gives another sum. Every other view is written from the
+DEF, database, netlist and SPEF, which are the same files in both runs.
 
 .. list-table::
    :header-rows: 1
@@ -52,25 +63,24 @@ The sums of ``release-1.1`` are these. Every file but the two constraint files d
    * - File
      - SHA-256
    * - ``merapi_ofr.gds``
-     - ``e183da9b1257f63f48cf814923efdf1fd492568da11a145df64e454a75b13603``
+     - ``5a8324b73b4bfaac016f314a1087fe225b4115ac448528d07263dd9c2aeadec3``
    * - ``merapi_ofr.lef``
-     - ``adbd5d34e47973b7155a457cb282e846c8fb7a7c00c5874573aca7af20c73d55``
+     - ``6e4817cef49b25df6695b8c08ca56f2bacdbce14219768c3ae73edf892b6144a``
    * - ``merapi_ofr.v``
-     - ``3543a1d261bb83dd94c3e5206c92e9aa88e4f502d87de904f4f2d96fc0f19c27``
+     - ``a9f1f83cf9d59aca4db9e77e25b3b0fd3c50bd6adb6f3171a6189c5e39a18b13``
    * - ``merapi_ofr.spef``
-     - ``23610a1bc9a959d261d2c520114ec9d22d96c607c58ce1c7f70e24d1075349bb``
+     - ``0ce7b0890b5e987f5878f008a430b3e876b504454c7e482c1581870872d623b6``
    * - ``merapi_ofr_slow.lib``
-     - ``2fa8b583bcb2d7d225f6b2b8d5eb8aa8f6e241b6793a103c101e825afe4c5779``
+     - ``ad5f796195e791841df1192bb4f473be5a999051ed391245a607bcb4a4ef8e45``
    * - ``merapi_ofr_fast.lib``
-     - ``bbcf61a7f9356ab09ac35f9d36fc1d6aafbf25a9f98a47329a4a6015f48b4e8a``
+     - ``379d0f21c26330bd797a2af3f89c05ad073afbc556b8bb5b71d373c7abd9b35a``
    * - ``merapi_ofr.func.sdc``
      - ``472eac7a0be39c04f784dc7b65d2fedc705965235f43d5498adb3b7fc8c6f904``
    * - ``merapi_ofr.shift.sdc``
      - ``0d9fb4933dc92d2d9bbcc18d8163c6ea55173906dc947c08ff9d1c53ad3f67c0``
 
-The views took about 4 minutes by the times of their files, as on ``release-1.0``. The two model
-sessions took about 25 s, and the model comparison, whose sessions read the routed netlist and its
-SPEF, took the remaining 3.5 minutes.
+The views took 3 minutes 55 seconds. The two model sessions took about 25 s, and the model
+comparison, whose sessions read the routed netlist and its SPEF, took the remaining 3.5 minutes.
 
 Abstract against the layout
 ---------------------------
@@ -80,25 +90,26 @@ where the LEF's size differs from the die, where a pin differs in name, layer, s
 or use, where an obstruction or pin reaches into the notch, where a layer of M1 to M7 is not
 blocked over the whole L, where M8 or M9 carries a shape, or where a signal pin is off the
 outline. The notch is the placement blockage at the north-east corner of the DEF. On
-``release-1.1`` the check passed::
+``release-1.2`` the check passed::
 
-    outline: die 278.856 x 288.900 um, LEF size 278.856 x 288.900 um
-    notch: (195.210, 173.349) to (278.856, 288.900), 30.0 % of the width and 40.0 % of the height
+    outline: die 282.744 x 288.900 um, LEF size 282.744 x 288.900 um
+    notch: (197.964, 173.349) to (282.744, 288.900), 30.0 % of the width and 40.0 % of the height
     blocked M1: 100.00 % of the L
     free M8: 0 shapes
     free M9: 0 shapes
     pins: 833 of 833 match the DEF in layer, shape and direction
     PASS abstract against layout
 
-M2 to M7 are blocked over 100.00 % of the L as well. ``make views-check-selftest`` runs the
-check on two bad abstracts, and on ``release-1.1`` both failed. The writer's own abstract failed
-with 19 faults. Every layer of it reaches into the notch, M8 and M9 carry a shape, and the
-implant and pad layers carry obstructions. A copy with ``s_flow_tvalid`` moved to y = 10 um
-failed on that pin, which now sits at y = 4.332 um (10.092 um on ``release-1.0``) since the
-gradient pins were spread over the south of the west edge::
+M2 to M7 are blocked over 100.00 % of the L as well. The die is 3.888 um wider than on
+``release-1.1`` (278.856 um) and as tall, so the notch now starts at x = 197.964 um (195.210 um).
+``make views-check-selftest`` runs the check on two bad abstracts, and on ``release-1.2`` both
+failed. The writer's own abstract failed with 19 faults. Every layer of it reaches into the notch,
+M8 and M9 carry a shape, and the implant and pad layers carry obstructions. A copy with
+``s_flow_tvalid`` moved to y = 10 um failed on that pin, which sits at y = 12.588 um on this
+layout (4.332 um on ``release-1.1``)::
 
     pins: 832 of 833 match the DEF in layer, shape and direction
-      pin s_flow_tvalid differs: LEF [('M4', (0, 10000, 84, 10024))] against DEF [('M4', (0, 4320, 84, 4344))]
+      pin s_flow_tvalid differs: LEF [('M4', (0, 10000, 84, 10024))] against DEF [('M4', (0, 12576, 84, 12600))]
     FAIL abstract against layout: 1 faults
 
 Timing models against the block
@@ -131,115 +142,121 @@ outputs, at the slow corner, in ps.
    * - ``s_flow_tdata[0]``
      - clk
      - setup, hold
-     - -325.6
-     - -325.5
-     - 460.2
-     - 460.1
-     - +0.1
+     - -317.3
+     - -317.2
+     - 446.6
+     - 446.4
+     - -0.2
    * - ``s_grad_tdata[0]``
      - clk
      - setup, hold
-     - -404.3
-     - -404.2
-     - 538.7
-     - 538.7
-     - +0.1
+     - -258.2
+     - -258.2
+     - 400.0
+     - 400.0
+     - +0.0
    * - ``m_out_tready``
      - clk
      - setup, hold
-     - -324.0
-     - -323.8
-     - 517.8
-     - 517.8
-     - +0.2
+     - -321.9
+     - -321.0
+     - 502.8
+     - 502.7
+     - +0.9
    * - ``m_out_tdata[0]``
      - clk
      - clock to output
-     - 900.7
-     - 901.0
-     - 753.4
-     - 748.7
-     - -4.7
+     - 811.5
+     - 811.7
+     - 644.2
+     - 643.2
+     - -1.0
    * - ``apb_paddr[2]``
      - pclk
      - setup, hold
-     - -289.5
-     - -289.3
-     - 442.7
-     - 442.4
-     - -0.3
+     - -102.5
+     - -102.4
+     - 289.0
+     - 288.8
+     - -0.2
    * - ``apb_psel``
      - pclk
      - setup, hold
-     - -56.1
-     - -55.9
-     - 539.0
-     - 539.0
-     - +0.2
+     - -50.4
+     - -50.3
+     - 341.5
+     - 341.4
+     - -0.1
    * - ``apb_pwrite``
      - pclk
      - setup, hold
-     - -440.6
-     - -440.6
-     - 561.6
-     - 561.6
-     - +0.0
+     - -163.6
+     - -163.7
+     - 309.4
+     - 309.5
+     - +0.1
    * - ``apb_pwdata[0]``
      - pclk
      - setup, hold
-     - -392.4
-     - -392.4
-     - 526.1
-     - 526.1
-     - +0.0
+     - -246.5
+     - -246.4
+     - 408.8
+     - 408.8
+     - +0.1
    * - ``apb_pstrb[0]``
      - pclk
      - setup, hold
-     - -293.3
-     - -293.2
-     - 469.2
-     - 469.1
-     - +0.1
+     - -255.4
+     - -255.3
+     - 398.6
+     - 398.5
+     - -0.1
    * - ``apb_prdata[0]``
      - pclk
      - clock to output
-     - 907.7
-     - 907.5
-     - 775.6
-     - 775.1
-     - -0.5
+     - 908.7
+     - 908.4
+     - 771.9
+     - 771.6
+     - -0.3
    * - ``apb_pready``
      - pclk
      - clock to output
-     - 1015.4
-     - 1014.9
-     - 787.2
-     - 786.7
-     - -0.5
+     - 1209.3
+     - 1209.3
+     - 930.3
+     - 929.4
+     - -0.9
    * - ``apb_pslverr``
      - pclk
      - clock to output
-     - 999.2
-     - 999.7
-     - 857.1
-     - 856.7
-     - +0.5
+     - 875.3
+     - 875.1
+     - 758.8
+     - 758.4
+     - -0.4
 
-The largest difference is 4.7 ps (8.0 ps on ``release-1.0``), on the earliest clock-to-output of
-``m_out_tdata[0]``, where the model gives 748.7 ps against 753.4 ps in the block. Its latest
-clock-to-output is 0.3 ps later than the block's, so the model of this output is the more
-pessimistic on both sides. Every other port agrees within 0.5 ps. At the fast corner the largest
-difference is 4.0 ps, on the hold of ``m_out_tready``, which the model asks for as 261.4 ps against
-257.4 ps in the block, on the safe side. The other ports agree within 0.4 ps there, with
-``s_flow_tdata[0]`` at -180.9 ps setup and 248.1 ps hold and ``m_out_tdata[0]`` at 482.5 and
-399.3 ps in the block.
+The largest difference is 1.0 ps (4.7 ps on ``release-1.1``), on the earliest clock-to-output of
+``m_out_tdata[0]``, where the model gives 643.2 ps against 644.2 ps in the block, on the safe
+side for hold at the chip. The two others over 0.5 ps are on the safe side too. The model asks
+``m_out_tready`` for 0.9 ps more setup, and gives ``apb_pready`` an earliest clock-to-output
+0.9 ps earlier. Every other port agrees within 0.4 ps. At the fast corner the largest difference
+is 0.4 ps (4.0 ps on ``release-1.1``), on the latest clock-to-output of ``apb_prdata[0]`` and
+``apb_pslverr``, which the model gives later than the block. There ``s_flow_tdata[0]`` has
+-173.7 ps setup and 241.3 ps hold and ``m_out_tdata[0]`` leaves at 432.3 and 337.4 ps in the
+block.
 
-Every arc moved against ``release-1.0``, in line with the later mean clock arrival at the
-registers of ``route-27`` (655.7 ps for ``clk`` and 663.0 ps for ``pclk`` at the slow corner,
-against 565 and 566 ps). At the slow corner the hold of every input is 28 to 173 ps longer, every
-clock-to-output is 67 to 180 ps later, and the setup of every input but ``apb_psel`` is 34 to
-166 ps more negative. The setup of ``apb_psel`` went from -108.5 to -56.1 ps. The tables of both corners are in ``model_timing.rst`` of the views. ``apb_penable`` has no timing path in
-either view, because the bridge does not use it, and ``apb_paddr[1:0]`` are ignored likewise.
+Every arc moved against ``release-1.1``. The mean clock arrival at the registers of ``route-32`` is
+earlier, 616.8 ps for ``clk`` and 605.0 ps for ``pclk`` at the slow corner against 655.7 and 663.0
+ps. At the slow corner the hold of every input is 13.6 to 252.2 ps shorter, and the setup of every
+input is 2.1 to 277.0 ps less negative. The clock-to-output of ``m_out_tdata[0]`` is 89.2 (latest)
+and 109.2 ps (earliest) earlier, and that of ``apb_pslverr`` 123.9 and 98.3 ps earlier.
+``apb_prdata[0]`` moved by less than 4 ps. ``apb_pready`` is the exception, 193.9 and 143.1 ps
+later, at 1,209.3 ps, still within the 3 ns that its 40 % budget outside leaves to the block. Most
+of these moves are larger than the change of the mean arrival, and the rest of their cause was not
+traced. The tables of both corners are in ``model_timing.rst`` of the views. ``apb_penable`` has no
+timing path in either view, because the bridge does not use it, and ``apb_paddr[1:0]`` are ignored
+likewise.
 
 The model writer warns that it leaves out path exceptions with ``-through`` or ``-to``. The
 functional constraints have such exceptions only between ``clk`` and ``pclk``, on paths inside
@@ -248,8 +265,9 @@ the block, so no port arc is affected.
 Not checked
 -----------
 
-The LEF was compared with the DEF, not with the GDS. Only the twelve ports above and
-``apb_penable`` were compared with the models, and pin capacitances and limits in the models were
-not compared. The causes of the 4.7 ps difference at ``m_out_tdata[0]`` and the 4.0 ps difference
-at ``m_out_tready`` were not traced. No typical-corner model is
-written.
+The LEF was compared with the DEF, not with the GDS. The views were written from the database of
+``route-32`` and not from the release run's files. That run's GDS was not opened here, and its
+geometry is taken as equal on the strength of the KLayout comparison made in the release run.
+Only the twelve ports above and ``apb_penable`` were compared with the models, and pin
+capacitances and limits in the models were not compared. The cause of the later
+``apb_pready`` arcs was not traced. No typical-corner model is written.
