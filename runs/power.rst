@@ -1,19 +1,21 @@
-Power of release-1.1 at three loads
+Power of release-1.2 at three loads
 ===================================
 
-``make power-report LAYOUT_RUN=release-1.1`` gave the power of the routed layout of run
-``route-27`` (commit ``a1ebae7``), which the release run ``release-1.1`` rebuilt byte for byte,
-from its extracted parasitics (``6_final.spef``) and the gate-level activity that
-``make check-power THREADS=3`` recorded on the same layout's netlist just before it. Each corner
-runs in an OpenROAD session of its own with that corner's cell libraries, and the three sessions
-took about 8 minutes side by side. The SRAMs have one typical view, which every corner reads. The
-power scripts and the testbench are unchanged since ``release-1.0``.
+``make power-report LAYOUT_RUN=release-1.2`` gave the power of the routed layout of run
+``route-32`` (flow of commit ``0b4a7f4``), whose DEF, netlist and SPEF the release run
+``release-1.2`` rebuilt byte for byte (``6_final.def`` with MD5
+``a4e3b31b1e62149a714063cfc70541a0``), from its extracted parasitics (``6_final.spef``) and the
+gate-level activity that ``make check-power THREADS=4`` recorded on the same layout's netlist just
+before it. Each corner runs in an OpenROAD session of its own with that corner's cell libraries,
+and the three sessions took about 8 minutes side by side. The SRAMs have one typical view, which
+every corner reads. The power scripts, the constraints and the testbench are unchanged since
+``release-1.1``.
 
 Loads
 -----
 
 The activity of each load covers the power window that the testbench prints for its run on the
-netlist of ``route-27``. The windows and the traffic are those of ``release-1.0`` to the
+netlist of ``route-32``. The windows and the traffic are those of ``release-1.1`` to the
 nanosecond.
 
 .. list-table::
@@ -38,7 +40,7 @@ nanosecond.
      - the second of two tiles at the full rate, 40,123 cycles
 
 Every bench run passed on the netlist (``BENCH PASS``), each tile taking 40,118 cycles from its
-first input beat to its last output beat.
+first input beat to its last output beat. The six simulations took about 6 minutes.
 
 Results
 -------
@@ -61,110 +63,109 @@ that of every standard cell. The ratio to sustained is that of the standard cell
      - SRAMs
    * - typical
      - idle
-     - 0.57
-     - 0.17
+     - 0.72
+     - 0.18
      - 0.00
-     - 0.20
-     - 0.95
-     - 2.8 %
+     - 0.19
+     - 1.09
+     - 3.1 %
      - 2.4 (estimate)
    * - typical
      - partial
-     - 4.89
-     - 5.05
-     - 4.19
-     - 0.19
-     - 14.33
-     - 42.0 %
+     - 5.24
+     - 5.32
+     - 4.20
+     - 0.18
+     - 14.95
+     - 42.2 %
      - 30.1 (estimate)
    * - typical
      - sustained
-     - 11.34
-     - 12.09
-     - 10.47
-     - 0.18
-     - 34.08
+     - 11.99
+     - 12.77
+     - 10.51
+     - 0.17
+     - 35.44
      - 100.0 %
      - 71.5 (estimate)
    * - slow
      - idle
-     - 0.45
+     - 0.56
      - 0.14
      - 0.00
-     - 1.39
-     - 1.98
+     - 1.33
+     - 2.04
      - 6.9 %
      - 2.4 (estimate)
    * - slow
      - partial
-     - 3.83
-     - 4.11
+     - 4.09
+     - 4.33
      - 3.47
-     - 1.35
-     - 12.75
+     - 1.29
+     - 13.19
      - 44.5 %
      - 30.1 (estimate)
    * - slow
      - sustained
-     - 8.86
-     - 9.82
-     - 8.68
-     - 1.26
-     - 28.62
+     - 9.36
+     - 10.37
+     - 8.69
+     - 1.22
+     - 29.64
      - 100.0 %
      - 71.5 (estimate)
    * - fast
      - idle
-     - 0.74
+     - 0.94
      - 0.22
      - 0.00
-     - 0.13
-     - 1.09
-     - 2.5 %
+     - 0.12
+     - 1.28
+     - 2.8 %
      - 2.4 (estimate)
    * - fast
      - partial
-     - 6.33
-     - 6.49
-     - 5.46
+     - 6.79
+     - 6.82
+     - 5.48
      - 0.12
-     - 18.40
-     - 41.8 %
+     - 19.20
+     - 42.0 %
      - 30.1 (estimate)
    * - fast
      - sustained
-     - 14.66
      - 15.52
-     - 13.66
-     - 0.12
-     - 43.96
+     - 16.36
+     - 13.70
+     - 0.11
+     - 45.69
      - 100.0 %
      - 71.5 (estimate)
 
 The SRAM column comes from the macros' one typical model at every corner, so each figure in it
 is an estimate. The model follows the SRAMs' activity, with 2.4, 30.1 and 71.5 mW for the 19
-SRAMs at the three loads, as on ``release-1.0``. The grid and its static drop were checked with
+SRAMs at the three loads, as on ``release-1.1``. The grid and its static drop were checked with
 each active SRAM drawing 3 mW, 57 mW for the 19, which is an assumption and not a result of this
 report.
 
-At idle and at 40 % of the tile rate the standard cells take 2.8 % and 42.0 % of the sustained
+At idle and at 40 % of the tile rate the standard cells take 3.1 % and 42.2 % of the sustained
 power at the typical corner, against the specification's 15 % and 52 %. The own power check,
-which reads the same activity at the typical corner with ideal clocks, passed with 2.6 % and
-41.9 % (0.806, 13.174 and 31.405 mW). It was run without ``LAYOUT_SPEF``, so it estimated the
-parasitics from placement and its figures are estimates::
+which reads the same activity at the typical corner with ideal clocks, was run with
+``LAYOUT_SPEF`` set to ``6_final.spef`` this time, so its figures rest on the extracted
+parasitics too. It passed with the same shares as this report, 3.1 % and 42.2 % (1.106, 15.147
+and 35.891 mW)::
 
-    parasitics estimated from placement, so every figure below is an estimate
-    PASS idle standard-cell power 2.6 % of sustained, limit 15 %
-    PASS partial standard-cell power 41.9 % of sustained, limit 52 %
+    parasitics extracted, .../flow/orfs/results/asap7/merapi_ofr/base/6_final.spef
+    PASS idle standard-cell power 3.1 % of sustained, limit 15 %
+    PASS partial standard-cell power 42.2 % of sustained, limit 52 %
 
-Its last step (``scripts/own/power.tcl``) was then run alone on the same activity with
-``LAYOUT_SPEF`` set to ``6_final.spef``, as on ``release-1.0``, and gave the same shares as this
-report, 2.8 % and 42.0 % (0.963, 14.513 and 34.518 mW). This report reads the SPEF too and
-propagates the clocks through the routed tree.
+Its absolute figures lie up to 0.46 mW above those of this report, which propagates the clocks
+through the routed tree.
 
 At the slow corner (0.63 V, 100 C) leakage is about seven times that of the typical corner
 (0.7 V, 25 C), so the idle share rises to 6.9 %. The fast corner (0.77 V, 0 C) gives the most
-dynamic power, 43.96 mW of standard cells at the sustained load.
+dynamic power, 45.69 mW of standard cells at the sustained load.
 
 Clock tree at idle
 ------------------
@@ -184,65 +185,65 @@ figure is in mW and holds a cell with its leakage and the wires that it drives.
      - Slow
      - Fast
    * - clk trunk, to gates and registers
-     - 24
-     - 0.243
-     - 0.191
-     - 0.313
-   * - trunk to the clock gates
-     - 16
-     - 0.112
-     - 0.088
+     - 19
+     - 0.183
      - 0.144
+     - 0.237
+   * - trunk to the clock gates
+     - 23
+     - 0.141
+     - 0.110
+     - 0.185
    * - trunk to free-running registers
-     - 37
-     - 0.171
-     - 0.133
-     - 0.221
+     - 78
+     - 0.354
+     - 0.276
+     - 0.461
    * - SRAM clock chains
      - 0
      - 0.000
      - 0.000
      - 0.000
    * - clock gates
-     - 646
+     - 647
      - 0.013
      - 0.012
      - 0.016
    * - clock gates to the registers
-     - 4253
+     - 4489
      - 0.002
-     - 0.026
+     - 0.027
      - 0.001
    * - pclk tree
-     - 59
-     - 0.036
-     - 0.029
-     - 0.047
+     - 56
+     - 0.031
+     - 0.024
+     - 0.040
    * - rest of the clock network
      -
      - 0.000
      - 0.000
      - 0.000
    * - clock network
-     - 5035
-     - 0.577
-     - 0.479
-     - 0.742
+     - 5312
+     - 0.724
+     - 0.593
+     - 0.940
 
-Of the 0.57 mW of idle clock power at the typical corner, 0.36 mW go to the trunk and its
-branches to the 646 clock gates, and 0.17 mW to the branches of free-running registers. The
-4,253 cells below the gates take 0.002 mW, so the gates hold their branches still at idle. No
+Of the 0.72 mW of idle clock power at the typical corner, 0.32 mW go to the trunk and its
+branches to the 647 clock gates, and 0.35 mW to the branches of free-running registers. The
+4,489 cells below the gates take 0.002 mW, so the gates hold their branches still at idle. No
 ungated buffer drives an SRAM clock pin alone, so the row of SRAM clock chains is empty. Report
 lines of the typical session::
 
-    clock tree: trunk 24 cells, feed 16 cells, free 37 cells, sram 0 cells, gate 646 cells, leaf 4253 cells, pclk 59 cells
-    power typical idle clock 0.574 sequential 0.173 combinational 0.000 leakage 0.199 cells 0.946 srams 2.449 macros 19 window 29924 nets 116610 116612
-    tree typical idle trunk 0.243 24 feed 0.112 16 free 0.171 37 sram 0.000 0 gate 0.013 646 leaf 0.002 4253 pclk 0.036 59 other -0.000 0
-    power typical sustained clock 11.338 sequential 12.090 combinational 10.475 leakage 0.181 cells 34.084 srams 71.518 macros 19 window 29719 nets 116610 116612
+    clock tree: trunk 19 cells, feed 23 cells, free 78 cells, sram 0 cells, gate 647 cells, leaf 4489 cells, pclk 56 cells
+    power typical idle clock 0.722 sequential 0.176 combinational 0.000 leakage 0.190 cells 1.088 srams 2.449 macros 19 window 29924 nets 110977 110979
+    tree typical idle trunk 0.183 19 feed 0.141 23 free 0.354 78 sram 0.000 0 gate 0.013 647 leaf 0.002 4489 pclk 0.031 56 other -0.000 0
+    power typical sustained clock 11.988 sequential 12.765 combinational 10.510 leakage 0.173 cells 35.436 srams 71.518 macros 19 window 29719 nets 110977 110979
 
-Every net of the layout but two had an activity from the simulation (116,610 of 116,612).
+Every net of the layout but two had an activity from the simulation (110,977 of 110,979).
 
-Against release-1.0
+Against release-1.1
 -------------------
 
 Both columns come from this report at the typical corner, on each layout's SPEF.
@@ -252,44 +253,50 @@ Both columns come from this report at the typical corner, on each layout's SPEF.
    :widths: 40 20 20 20
 
    * - Standard cells, typical corner
-     - ``release-1.0``
      - ``route-27`` (``release-1.1``)
+     - ``route-32`` (``release-1.2``)
      - Limit
    * - idle, of sustained
-     - 3.0 %
      - 2.8 %
+     - 3.1 %
      - 15 %
    * - partial, of sustained
-     - 42.2 %
      - 42.0 %
+     - 42.2 %
      - 52 %
    * - sustained (mW)
-     - 32.12
      - 34.08
+     - 35.44
      -
    * - sustained clock network (mW)
-     - 9.12
      - 11.34
+     - 11.99
+     -
+   * - sustained sequential (mW)
+     - 12.09
+     - 12.77
      -
    * - idle clock network (mW)
-     - 0.53
      - 0.57
+     - 0.72
      -
    * - leakage at idle (mW)
-     - 0.25
      - 0.20
+     - 0.19
      -
    * - clock network cells
-     - 4,132
      - 5,035
+     - 5,312
      -
 
-Both shares still meet their limits and fell slightly. Every standard-cell figure changed. The
-sustained power rose by 1.96 mW, of which 2.22 mW are the clock network, whose cells below the
-gates grew from 3,372 to 4,253 and whose trunk grew from 13 to 24 cells with the finer tree of
-``route-27``. Sequential and combinational power changed by less than 0.3 mW at each load.
-Leakage fell by about a fifth at every corner although the cell area grew, and the cause was not
-traced. The SRAM figures and the windows are unchanged.
+Both shares still meet their limits and rose by 0.3 and 0.2 points. The sustained power rose by
+1.35 mW, of which 0.65 mW are the clock network and 0.68 mW sequential power. Combinational power
+and leakage each changed by less than 0.1 mW at every load and corner. The idle clock power rose
+by 0.15 mW. The branches to free-running registers grew from 37 to 78 cells and from 0.17 to 0.35
+mW, while the trunk shrank from 24 to 19 cells and from 0.24 to 0.18 mW. The cells below the
+gates grew from 4,253 to 4,489. The layout of ``route-32`` places the leaf buffer of each lone
+port register at its registers and walks the scan chains by clock arrival, but which of these
+changes added the cells was not traced. The SRAM figures and the windows are unchanged.
 
 Not covered
 -----------
@@ -297,5 +304,7 @@ Not covered
 The activity comes from a simulation without cell delays, so glitch power is left out. The
 SRAM power was not measured, and rests on the model and on the 3 mW assumption. The idle
 clock table counts the tree's cells and wires only, with the clock pins of registers and SRAMs
-in the sequential and SRAM figures. The sign-off's power figures of ``release-1.1`` are in its
-run record.
+in the sequential and SRAM figures. The report ran on the layout of ``route-32`` in this build
+and not on the release run's own files, which are the same bytes. Sign-off's power check gave
+163.97 mW on ``route-32`` (recorded in *Synthesis aim, output band and scan order*), and its
+figures for the release run were not read here.
