@@ -1404,7 +1404,8 @@ The SoC must provide the following around it:
 Known limitations
 -----------------
 
-RELEASE_VERDICT_HERE (the sign-off verdict of the release run ``release-1.2`` goes here).
+The release run ``release-1.2`` (``make signoff`` of commit ``d1d66d0`` from a clean clone) gave
+``SIGNOFF PASS`` with 29 checks passed and none open, and every own check passed.
 
 The pending list of the sign-off configuration is empty. On ``route-32``, whose files the release
 run rebuilt, the sign-off checks size, placement, routing, power, slack, constrained, exceptions,

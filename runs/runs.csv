@@ -51,3 +51,4 @@ eco-4,not committed,ECO on route-28's routed database,+0.7 (flow),,+10.1 (flow),
 eco-5,not committed,ECO on route-28's routed database,-531.4 (flow),,+10.1 (flow),,,,,scan ends swapped with only the port buffer's input moved: 200 um of unbuffered wire to scan_out; not taken
 route-31,0bab7a9,GDS and sign-off timing,+0.3 (flow); +1.1 (sign-off),,+10.1 (flow),14540 (global route),0,44514,,route-28 with the chain ends swapped in the ECO (48 ends); routed netlist equivalent; sign-off slack electrical power and routing passed; own route check read -0.0 ps; superseded by route-32
 route-32,0b4a7f4,GDS and sign-off subset,+4.1 (flow); +4.8 (sign-off),,+10.1 (flow); +9.1 (sign-off fast),14540 (global route),0,44514,102527 cells,route-31 with the ECO's last rounds aiming at 5 ps; sign-off size placement electrical slack power routing gatesim exceptions constrained and clocks passed (port skew 33.3 ps at the slow corner against 37); utilization 61.9 %; every own check passed; recorded into runs/signoff.csv
+release-1.2,d1d66d0,GDS and full sign-off,+4.8 (sign-off),,+9.1 (sign-off fast),14540 (global route),0,16299,102527 cells,make signoff from a clean clone; layout byte-identical to route-32; SIGNOFF PASS with 29 checks passed; every own check passed

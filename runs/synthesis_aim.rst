@@ -291,3 +291,6 @@ three corners (411 hold buffers on SRAM inputs); scan shift simulation 32 of 32 
 utilization 61.9 %; gating 99.4 %; SLVT 10.1 % of 102,527 cells; idle and partial power 3.1 % and
 42.2 %; the routed netlist's two proofs EQUIVALENT. The routed netlist holds 10,359 hold buffers
 (16,493 in release 1.1).
+
+The release run ``release-1.2`` (``make signoff`` of commit ``d1d66d0`` from a clean clone) rebuilt
+``route-32`` byte for byte and gave ``SIGNOFF PASS``; its record is the release 1.2 sign-off run.
