@@ -1,3 +1,4 @@
+include block.mk
 include tools/tools.mk
 include tools/equiv.mk
 include scan.mk
@@ -5,7 +6,6 @@ include checks.mk
 include channel.mk
 include handoff.mk
 
-SIGNOFF_CONFIG := signoff/merapi_ofr.toml
 PLACED_DEF = $(RESULTS)/3_place.def
 
 FINAL_DEF = $(RESULTS)/6_final.def
@@ -32,7 +32,7 @@ signoff: synth layout
 	exit $$status
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 model:
 	python3 model/test_model.py
@@ -43,7 +43,7 @@ check-place:
 	  tail -1 $(BUILD)/check_place.log; exit $$status
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/merapi_ofr.early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/$(BLOCK).early -j $(THREADS)
 
 check-floorplan:
 	PLACED_DEF=$(PLACED_DEF) openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
@@ -80,5 +80,8 @@ layout-picture:
 	convert $(BUILD)/layout_full.png -resize 700x -colors 64 $(BUILD)/layout.png
 
 # lane latency from the core testbench's assertion
+# The core bench copies the two-lane package with the lane count of the build; the copy must equal the
+# build's own package.
 lane-latency:
-	$(MAKE) --no-print-directory -C tb/unit/core run
+	$(MAKE) --no-print-directory -C tb/unit/core run LANES=$(BLOCK_LANES)
+	cmp $(BLOCK_PACKAGE) build/core/lanes$(BLOCK_LANES)/ofr_pkg.sv

@@ -1,4 +1,4 @@
-CROSSING_OUT ?= $(CURDIR)/build/crossing/$(notdir $(BUILD))
+CROSSING_OUT ?= $(CURDIR)/$(BUILD_ROOT)/crossing/$(notdir $(BUILD))
 CROSSING_DEF ?= $(FINAL_DEF)
 CONGESTION ?= $(firstword $(wildcard $(REPORTS)/congestion_post_recover_power.rpt) $(REPORTS)/congestion.rpt)
 

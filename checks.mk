@@ -1,7 +1,7 @@
 # the simulator command SIMULATE and its options SIMULATE_ACTIVITY(file, scope, from_ps, to_ps),
 # which record the switching activity of a window, come from tools/tools.mk
 
-OWN := $(CURDIR)/build/own
+OWN := $(CURDIR)/$(BUILD_ROOT)/own
 OWN_OPENROAD := openroad -no_init -exit -threads 3
 LAYOUT_DEF ?= $(RESULTS)/3_place.def
 LAYOUT_SPEF ?=
@@ -26,7 +26,7 @@ own-simulator:
 
 # four-state reset of the RTL at the minimum reset lengths
 check-reset-x: own-simulator
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(OWN)/reset_x.f
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $(OWN)/reset_x.f
 	printf '%s\n' $(wildcard sim/*.sv) tb/reset_x/reset_x_tb.sv >> $(OWN)/reset_x.f
 	@$(SIMULATE) -f $(OWN)/reset_x.f --top reset_x_tb $(RESET_X_ARGS) > $(OWN)/reset_x.log 2>&1; status=$$?; \
 	  grep -E '^(at |FIGURE|RESET X PASS)|RESET X FAIL' $(OWN)/reset_x.log; \
@@ -45,7 +45,7 @@ own-netlist: own-simulator
 	python3 scripts/own/cell_models.py $(KIT_MODELS) $(OWN)/power/cells.v
 	printf 'source scripts/own/read_layout.tcl\nwrite_verilog %s\n' $(OWN)/power/netlist.v > $(OWN)/power/netlist.tcl
 	LAYOUT_DEF=$(LAYOUT_DEF) $(OWN_OPENROAD) $(OWN)/power/netlist.tcl > $(OWN)/power/netlist.log 2>&1 || { tail $(OWN)/power/netlist.log; exit 1; }
-	printf '%s\n' rtl/ofr_pkg.sv $(OWN)/power/cells.v sim/fakeram7_64x256.sv sim/fakeram_256x128.sv \
+	printf '%s\n' $(BLOCK_PACKAGE) $(OWN)/power/cells.v sim/fakeram7_64x256.sv sim/fakeram_256x128.sv \
 	  $(OWN)/power/netlist.v tb/merapi_ofr_tb.sv > $(OWN)/power/netlist.f
 
 # the first run gives the bench's power window, and the second records activity over it and is

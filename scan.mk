@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-SCAN_BUILD := $(CURDIR)/build/scan
+SCAN_BUILD := $(CURDIR)/$(BUILD_ROOT)/scan
 SCAN_DEF ?= $(RESULTS)/3_place.def
 SCAN_NETLIST ?= $(SCAN_BUILD)/merapi_ofr.v
 SCAN_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

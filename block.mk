@@ -1,0 +1,30 @@
+# Two builds of one design. BLOCK selects one; every result of a build lives under its own folder.
+#   merapi_ofr     two lanes, the design of record (make signoff)
+#   merapi_ofr_x4  the four-lane derivative, the same RTL with the four-lane package (make signoff-x4)
+BLOCK ?= merapi_ofr
+
+ifeq ($(BLOCK),merapi_ofr)
+BUILD_ROOT := build
+DESIGN_JSON := design.json
+FLOW_CONFIG := flow/config.mk
+THREADS := 8
+else ifeq ($(BLOCK),merapi_ofr_x4)
+BUILD_ROOT := build/x4
+DESIGN_JSON := design_x4.json
+FLOW_CONFIG := flow/config_x4.mk
+# The two builds run side by side in CI, on 8 and 7 of the 15 cores. A layout repeats exactly only at the
+# same thread count, so each build keeps its own.
+THREADS := 7
+else
+$(error BLOCK is merapi_ofr or merapi_ofr_x4, not $(BLOCK))
+endif
+
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+# the package of the build: the first file of its list
+BLOCK_PACKAGE := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["files"][0])')
+BLOCK_LANES := $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' $(BLOCK_PACKAGE))
+
+# every target of the derivative's build: make x4-synth, make x4-layout, make x4-signoff, ...
+X4_BLOCK := merapi_ofr_x4
+x4-%:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BLOCK=$(X4_BLOCK) $*
