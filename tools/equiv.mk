@@ -3,7 +3,7 @@ $(if $(NETLIST),,$(error tools/equiv.mk takes NETLIST and the tool names from to
 
 # Each job runs in the real folder behind build, with its inputs one folder below, because eqcheck
 # refuses a path through a symbolic link and inputs in its working folder.
-EQUIV_ROOT = $(realpath $(CURDIR)/build)
+EQUIV_ROOT = $(realpath $(CURDIR)/$(BUILD_ROOT))
 EQUIV_SYNTH_DIR = $(EQUIV_ROOT)/equiv
 EQUIV_FINAL_DIR = $(EQUIV_ROOT)/equiv_final
 EQUIV_COPIES_DIR = $(EQUIV_ROOT)/equiv_gate_copies

@@ -1,12 +1,12 @@
 # Synthesis, equivalence, and the layout flow up to placement, by the team's tools.
-# Each step runs on 8 threads.
+# block.mk, which comes first, selects the build: its folder, file list, flow settings and thread count.
+$(if $(BUILD_ROOT),,$(error tools/tools.mk takes BUILD_ROOT, DESIGN_JSON, FLOW_CONFIG and THREADS from block.mk, which must come first))
 
 FLOW_HOME ?= /opt/orfs/flow
-BUILD := $(CURDIR)/build/flow
-THREADS := 8
+BUILD := $(CURDIR)/$(BUILD_ROOT)/flow
 TOP := merapi_ofr
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 GATESYN := gatesyn
 SIMULATOR := poppy sim -nospecify --threads 3 --build-threads 3
@@ -28,7 +28,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 synth: $(NETLIST) synth-units
 
 $(NETLIST): $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl
-	@test -n "$(RTL_SOURCES)" || { echo "synthesis: no RTL sources (design.json)"; exit 1; }
+	@test -n "$(RTL_SOURCES)" || { echo "synthesis: no RTL sources ($(DESIGN_JSON))"; exit 1; }
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(GATESYN) --run-record $(SYNTH_DIR)/record.json tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_SOURCES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -48,7 +48,7 @@ ORFS_DIR := $(BUILD)/orfs
 RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/base
 REPORTS := $(ORFS_DIR)/reports/asap7/$(TOP)/base
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
