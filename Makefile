@@ -19,6 +19,24 @@ ci: tools function model synth equiv place check-place early check-floorplan cts
 
 layout: place cts route eco
 
+# both builds side by side, each in its own folder and on its own threads, with a log each
+CI_BLOCKS := merapi_ofr merapi_ofr_x4
+.PHONY: ci-all
+ci-all:
+	@mkdir -p build
+	@for block in $(CI_BLOCKS); do \
+	  ( start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BLOCK=$$block ci > build/ci_$$block.log 2>&1; \
+	    echo "$$? $$(( $$(date +%s) - start ))" > build/ci_$$block.status ) & \
+	done; wait
+	@passed=0; failed=0; for block in $(CI_BLOCKS); do \
+	  echo "== $$block"; cat build/ci_$$block.log; \
+	  read status seconds < build/ci_$$block.status; \
+	  if [ "$$status" -eq 0 ]; then passed=$$((passed + 1)); verdict=pass; else failed=$$((failed + 1)); verdict=FAIL; fi; \
+	  echo "ci $$block: $$verdict in $$seconds s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
 # every result from a clean checkout, then the sign-off and the own checks
 # every check runs, the own checks on the routed layout, and the target fails at the end if any failed
 SIGNOFF_CHECKS := function model equiv equiv-final check-place early check-floorplan check-route clock-report clock-report-selftest scan-sim \
@@ -38,7 +56,7 @@ model:
 	python3 model/test_model.py
 
 check-place:
-	PLACED_DEF=$(PLACED_DEF) openroad -no_init -exit -threads $(THREADS) scripts/check_place.tcl > $(BUILD)/check_place.log 2>&1; \
+	BLOCK=$(BLOCK) PLACED_DEF=$(PLACED_DEF) openroad -no_init -exit -threads $(THREADS) scripts/check_place.tcl > $(BUILD)/check_place.log 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL|open|slack|worst|  [^ ])' $(BUILD)/check_place.log; \
 	  tail -1 $(BUILD)/check_place.log; exit $$status
 
@@ -51,7 +69,7 @@ check-floorplan:
 	  tail -1 $(BUILD)/check_floorplan.log; exit $$status
 
 check-route:
-	LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) ROUTE_DRC=$(REPORTS)/5_route_drc.rpt \
+	BLOCK=$(BLOCK) LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) ROUTE_DRC=$(REPORTS)/5_route_drc.rpt \
 	  openroad -no_init -exit -threads $(THREADS) scripts/check_route.tcl > $(BUILD)/check_route.log 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL|open|slack|worst|  [^ ])' $(BUILD)/check_route.log; \
 	  tail -1 $(BUILD)/check_route.log; exit $$status

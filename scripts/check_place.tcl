@@ -79,6 +79,7 @@ foreach net {VDD VSS} {
 }
 
 # slack, and where negative, a row in signoff/pending
+set level $::env(BLOCK)
 set pending [read [set file [open signoff/pending]]]
 close $file
 proc worst {scene delay} {
@@ -92,7 +93,7 @@ foreach corner {slow fast} {
   puts [format "slack at %s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
   foreach kind {setup hold} value [list $setup $hold] {
     if {$value >= 0} continue
-    if {[regexp -line "^merapi_ofr:slack:$kind/func/\\S*\\s" $pending]} {
+    if {[regexp -line "^${level}:slack:$kind/func/\\S*\\s" $pending]} {
       puts "open $kind slack at $corner, listed in signoff/pending"
     } else {
       fail [format "%s slack %.1f ps at %s, not listed in signoff/pending" $kind $value $corner]

@@ -36,6 +36,7 @@ proc fail {text} {
   lappend ::failures $text
   puts "FAIL $text"
 }
+set level $::env(BLOCK)
 set pending [read [set file [open signoff/pending]]]
 close $file
 
@@ -48,7 +49,7 @@ if {![file exists $::env(ROUTE_DRC)]} {
   set violations [regexp -all -line {^\s*violation type:} $report]
   if {$violations == 0} {
     puts "pass no router DRC violation"
-  } elseif {[regexp -line {^router_drc\s} $pending]} {
+  } elseif {[regexp -line "^${level}_router_drc\\s" $pending]} {
     puts "open $violations router DRC violations, listed in signoff/pending"
   } else {
     fail "$violations router DRC violations, not listed in signoff/pending"
@@ -80,7 +81,7 @@ foreach corner {slow fast} {
   puts [format "slack at %s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
   foreach kind {setup hold} value [list $setup $hold] {
     if {$value >= 0} continue
-    if {[regexp -line "^merapi_ofr:slack(:$kind/func/\\S*)?\\s" $pending]} {
+    if {[regexp -line "^${level}:slack(:$kind/func/\\S*)?\\s" $pending]} {
       puts "open $kind slack at $corner, listed in signoff/pending"
     } else {
       fail [format "%s slack %.1f ps at %s, not listed in signoff/pending" $kind $value $corner]
