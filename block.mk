@@ -1,6 +1,6 @@
 # Two builds of one design. BLOCK selects one; every result of a build lives under its own folder.
 #   merapi_ofr     two lanes, the design of record (make signoff)
-#   merapi_ofr_x4  the four-lane derivative, the same RTL with the four-lane package (make signoff-x4)
+#   merapi_ofr_x4  the four-lane derivative, the same RTL with the four-lane package (make x4-signoff)
 BLOCK ?= merapi_ofr
 
 ifeq ($(BLOCK),merapi_ofr)
