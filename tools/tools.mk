@@ -77,6 +77,20 @@ place-picture:
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
 	convert $(BUILD)/placement_full.png -resize 700x -colors 64 $(BUILD)/placement.png
 
+# congestion of the placement by a global route of a copy, as a map drawn by the channel report
+PLACE_CONGESTION := $(BUILD)/place_congestion
+.PHONY: place-congestion
+place-congestion:
+	mkdir -p $(PLACE_CONGESTION)
+	PLACE_ODB=$(RESULTS)/3_place.odb CONGESTION_REPORT=$(PLACE_CONGESTION)/congestion.rpt \
+	  FASTROUTE_TCL=$$($(ORFS) print-FASTROUTE_TCL | sed -n 's/^FASTROUTE_TCL: //p') \
+	  MIN_CLK_ROUTING_LAYER=M4 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  $(LAYPNR) -exit -threads $(THREADS) scripts/place_congestion.tcl > $(PLACE_CONGESTION)/global_route.log 2>&1 \
+	  || { tail $(PLACE_CONGESTION)/global_route.log; exit 1; }
+	grep -E 'GRT-9038|GRT-9011' $(PLACE_CONGESTION)/global_route.log | tail -2
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) crossing CROSSING_DEF=$(RESULTS)/3_place.def \
+	  CONGESTION=$(PLACE_CONGESTION)/congestion.rpt CROSSING_OUT=$(PLACE_CONGESTION)
+
 # layout, clock tree to GDS, each stage from the database that the one before saved
 CTS_STAGES := 4_1_cts 4_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell 5_route 5_route.sdc
