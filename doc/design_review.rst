@@ -388,3 +388,76 @@ gates and the output stage.
      - The flag-row store of the edge pass, with its fourth row, is not described.
      - low
      - Described in the specification.
+
+Review of the four-lane derivative
+----------------------------------
+
+The four-lane derivative, as the specification describes it, was reviewed against the
+requirements and the records of release 1.2, apart from its writing. Its cell area, box, width
+and lane latency were recomputed and agree with the specification. The rows below give the
+disposition of each finding and the run that must show it. None of those runs has been made, so
+every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - D1
+     - Two builds on one main. If the derivative lands before it is signed off, "signed off when
+       one run passes at every level" can be read across both builds, and main is then unsigned
+       although the two-lane block passed.
+     - high
+     - The two-lane block stays the design of record, and ``make signoff`` still builds and signs
+       it off. The derivative is a second build of the same RTL (``BLOCK=merapi_ofr_x4``,
+       ``make x4-signoff``) with its own configuration, build folder, run and table of targets.
+       Each build is signed off by its own run.
+     - The two-lane ``make signoff`` from a clean clone at the derivative's release, with a
+       DEF byte-identical to release 1.2's (MD5 ``a4e3b31b1e62149a714063cfc70541a0``). Open.
+   * - D2
+     - The locked testbench cannot take tests for mutants that survive in lanes 2 and 3, or for
+       coverage gaps that only four lanes open.
+     - medium
+     - The locked files stay as they are. A test that four lanes need goes into a new bench file
+       that the derivative's configuration lists as an extra bench. A locked test that fails at
+       four lanes stays in and is listed.
+     - The derivative's mutant and coverage checks (``make x4-function``), with a test in the new
+       bench file for every survivor. Open, and the bench file does not exist yet.
+   * - D3
+     - A fix in a shared source changes the two-lane netlist and reopens a layout with 4.8 ps of
+       setup margin. Selecting four lanes by a define would need an edit of the frozen package.
+     - high
+     - A second package file (``rtl/ofr_pkg_x4.sv``), which differs in ``LANES`` alone, selects
+       four lanes. A fix that changes the two-lane netlist brings a new two-lane layout and
+       sign-off in the same release.
+     - The package file is in place. The two-lane equivalence proofs (``make equiv``,
+       ``make equiv-final``) and the two-lane DEF checksum at the derivative's release. Open.
+   * - D4
+     - Two flows through detailed routing, one after the other, take CI from about 19 to about
+       45 minutes against its aim of 30.
+     - medium
+     - CI runs the two flows side by side, the block on 8 threads and the derivative on 7.
+     - CI's run time in the run records. Open, as CI still runs the two-lane flow alone.
+   * - D5
+     - The utilization window fixes the width to within about 5 um, so the lane channel cannot
+       be widened against congestion while its buses double to about 1,760 bits. Release 1.2
+       ended global routing with 14,540 tracks of overflow at a channel density of 50 %, with the
+       flow's stock layer adjustment.
+     - high
+     - Room for the channel comes from other regions inside the L. The layer adjustment is set
+       per layer from the capacity that detailed routing used on release 1.2, so that global
+       routing reads the real capacity. The global-route overflow is a recorded figure of every
+       run, with its hot spots named, and detailed routing must leave no violation and no
+       unrouted net.
+     - The congestion map of the derivative's first placement, and the global-route overflow
+       with its hot spots and the detailed-routing result of its first route. Open, and the
+       derivative's flow settings do not yet set the adjustment.
+
+A lesser finding corrected the growth from synthesized to placed area. The factor measured on
+release 1.2 with scan flops had been applied to the raw synthesized area, while the growth on raw
+area is about 1.35. The two added lanes then add about 5,800 um2 of placed cells and the box comes
+to about 92,200 um2, the figures that the specification now uses.
