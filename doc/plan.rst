@@ -204,7 +204,8 @@ Lane pipeline
 A lane is a slice of the eight-pixel working word. Lane l updates slots l, l + LANES and so
 on, so a word takes 8 / LANES cycles. LANES is 2 or 4, the divisors of eight in the accepted
 range. It is 2, the count whose first synthesis came nearest the planned 80,000 cells (77,093
-cells against 106,330 at four lanes).
+cells against 106,330 at four lanes). A second build with four lanes is described under
+Four-lane derivative.
 
 The lane latency counts from the edge at which a working bank samples a word's read address
 to the edge at which it samples that word's write. The path is the bank's output register,
@@ -212,10 +213,10 @@ the transport register at the lane (which also aligns the neighbours), C compute
 the return register at the bank (which also packs the word). The last slot of a word follows
 the first by 8 / LANES - 1 cycles, so the write comes 3 + C + 8 / LANES cycles after the read.
 
-Black row y reads red row y + 1 three row slots after red row y + 1 was read (24 cycles at
-four lanes), so the write-back must come within 16 cycles to leave a margin of eight. With
-C = 9 the latency is 14 cycles at four lanes and 16 at two, so both lane counts keep the
-bound. The compute stages are:
+Black row y reads red row y + 1 three row slots after red row y + 1 was read (see Tile
+schedule), so a word's write-back must reach its bank before then. Four lanes have the shorter
+row slot and set the bound of 16 cycles (``MAX_LANE_LATENCY``), whose margin is derived under
+Four-lane derivative. With C = 9 the block's two lanes take 16 cycles. The compute stages are:
 
 .. list-table::
    :header-rows: 1
@@ -631,3 +632,122 @@ The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the sup
 macro grid joins each SRAM's M4 supply pins. M8 and M9 are left to the chip grid, whose M8
 straps, one for each net every 20 um, feed the block where they cross its M7 straps. The
 static drop on each rail must stay within 3 % of the supply with every SRAM drawing 3 mW.
+
+Four-lane derivative
+--------------------
+
+The derivative ``merapi_ofr_x4`` is this design built with four lanes, for the pixel rate of the
+scope that two lanes miss. Its top module is still ``merapi_ofr``. Its ports, clocks, resets,
+modes, pin sides, port budgets and SRAMs are those of the block, and the same constraint files
+serve both. The two-lane block stays the design of record, and each build is signed off by its
+own run.
+
+Build
+~~~~~
+
+``LANES`` = 4 comes from a second package file, ``rtl/ofr_pkg_x4.sv``, which differs from
+``rtl/ofr_pkg.sv`` in ``LANES`` alone. The derivative's file list names it in place of the
+two-lane package, and every other RTL file is shared. ``BLOCK`` selects the build, and
+``make x4-TARGET`` runs any target for the derivative (``make x4-layout``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Item
+     - Block
+     - Derivative
+   * - ``BLOCK``
+     - ``merapi_ofr`` (the default)
+     - ``merapi_ofr_x4``
+   * - package
+     - ``rtl/ofr_pkg.sv``
+     - ``rtl/ofr_pkg_x4.sv``
+   * - file list
+     - ``design.json``
+     - ``design_x4.json``
+   * - build folder
+     - ``build/``
+     - ``build/x4/``
+   * - flow settings
+     - ``flow/config.mk``
+     - ``flow/config_x4.mk``, which starts from the block's
+   * - sign-off configuration
+     - ``signoff/merapi_ofr.toml``
+     - ``signoff/merapi_ofr_x4.toml``, which includes the locked
+       ``signoff/merapi_ofr_x4.limits.toml``
+   * - sign-off
+     - ``make signoff``
+     - ``make x4-signoff``
+
+Throughput
+~~~~~~~~~~
+
+Tiles overlap by four pixels on each side, so each tile yields its 56 x 56 interior of 3,136
+pixels, and a tile of N cycles at clock frequency f gives f x 3,136 / N pixels a second. The
+derivative's goal is ``bench_tile_cycles`` at most 25,000 (the ``tile_cycles`` figure of bench
+run ``workload``), about 169 Mpx/s at 1.35 GHz when the bound is just met. The four-lane column
+of the tile schedule (23,055 cycles, about 184 Mpx/s) comes from the lane-count trial on the RTL
+of commit ``3eeed53``, which predates later changes, so the derivative's own bench runs must
+measure it again.
+
+Lane latency
+~~~~~~~~~~~~
+
+At four lanes ``SLOTS_PER_LANE`` is 2, so a word takes two cycles. With the C = 9 compute stages
+of ``LANE_STAGES`` the write-back of a word comes 3 + 9 + 2 = 14 cycles after its read, within
+the 16 cycles of ``MAX_LANE_LATENCY``. The edge pass writes a word back 8 cycles after its read.
+The gather derives both figures from its schedule taps and checks them against the bound at the
+start of simulation.
+
+A row slot takes eight cycles at four lanes. Black row y reads red row y + 1 as its south
+neighbour three row slots (24 cycles) after the own read of the same red word, and neighbour
+reads lead own reads by one cycle, so the two reads lie 23 cycles apart. A write-back at the
+16-cycle bound therefore reaches its bank 7 cycles before black row y reads it, and the 14 cycles
+of the RTL leave 9. At two lanes a row slot takes 16 cycles, and the bound leaves 31.
+
+Outline
+~~~~~~~
+
+The L keeps the block's regions, with the notch at 30 % of the box's width and 40 % of its
+height. The macro stacks set the height at 288.9 um, so the added cells widen the box. The two
+added lanes with their edge slices synthesize to about 4,300 um2 (lane-count record), and release
+1.2 grew its raw synthesized cell area by about 1.35 in layout, which gives about 5,800 um2 more
+of placed cells. At 62 % of an L that keeps 88 % of its box this leads to the estimates below.
+The flow derives the outline from the synthesized cell area (see Floorplan), and the block's
+outline goal of 81,700 um2 must not cap the derivative's box. The derivative's outline joins its
+limits as a goal on ``die_area_um2`` after its first routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Block, release 1.2
+     - Derivative, estimate
+   * - box
+     - 282.744 x 288.900 um
+     - about 319 x 288.9 um
+   * - box area
+     - 81,685 um2
+     - about 92,200 um2
+   * - L
+     - 71,883 um2
+     - about 81,100 um2
+   * - utilization of the L (``check-utilization``, 61.5 % to 62.5 %)
+     - 61.9 %
+     - about 62 %
+
+Lane channel
+~~~~~~~~~~~~
+
+The working field's two bank columns face the lane channel, which holds the lanes and the
+gather, as in the block. Four lanes double the operand and result buses between the gather and
+the lanes to 1,760 bits, and these cross the channel. Each lane takes 398 bits (169 for the SOR
+update and 229 for the edge slice, valid bits included) and returns 42. The utilization window
+fixes the area, so the channel can take more room only from other regions inside the L.
+
+Global routing takes a layer adjustment set per layer from the capacity that detailed routing
+used on release 1.2, whose stock adjustment left 14,540 tracks of overflow. Every run records its
+global-route overflow with the hot spots named, and detailed routing must leave no violation and
+no unrouted net.
