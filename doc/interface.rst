@@ -432,3 +432,18 @@ Concurrent requests
        next first beat.
    * - First beats of different tiles
      - The older one is discarded, the newer one waits.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative (``merapi_ofr_x4``) has the ports, clocks, resets and their minimum
+lengths, port budgets, tile format, stream behaviour, registers and concurrent-request outcomes
+given here. Only the time that the core takes for a tile differs. Both inputs therefore hold
+``tready`` low for a shorter time between the end of a load and the tile's last output beat,
+while the load and the drain run at the rates stated above. The bound on a tile is given in the
+design specification, section Four-lane derivative.
+
+The ID register reads 0x4F465201 in both builds, and no register shows the lane count, so
+software cannot tell the two apart. The derivative has the same 32 scan chains, but it has more
+flops, so its chains are longer. Its outline, pin positions, power and timing views come from its
+own layout, not from the release 1.2 layout that the integration notes describe.
