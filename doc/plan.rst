@@ -52,7 +52,7 @@ Each pixel holds an east weight wE (link to (x + 1, y)) and a south weight wS (l
 (x, y + 1)), four bits each. An edge pass computes both from the current flow. For the east
 link, the flow-difference energy is (uE - u)^2 + (vE - v)^2 (13-bit differences, 25-bit
 energy). The link is cut (weight 0) where the energy exceeds EDGE_THR and both pixels have a
-non-zero data weight. Otherwise wE = GRAD_TABLE[min(|Ix|, 127) >> 3], a 4-bit entry indexed by
+non-zero data weight. Otherwise wE = ``GRAD_TABLE[min(|Ix|, 127) >> 3]``, a 4-bit entry indexed by
 the gradient at the pixel. The south link uses the south neighbour and Iy. A link that leaves
 the tile has weight 0. Because a link to a pixel with data weight 0 is never cut, a rejected
 pixel takes its neighbours' flow.
