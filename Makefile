@@ -91,6 +91,22 @@ clock-report-selftest:
 	  grep -q 'clocked .* after its input registers' $(BUILD)/clock_selftest.log || { echo "clock report self-test: no SRAM miss reported"; exit 1; }; \
 	  echo "clock report self-test: pass (the report failed as it should)"
 
+# hold buffers of the routed netlist by class; the derivative's share of them may not pass the two-lane
+# block's, whose counts its own build leaves in build/flow
+HOLD_REFERENCE := $(CURDIR)/build/flow/hold_buffers.json
+.PHONY: hold-report hold-report-selftest
+hold-report:
+	python3 scripts/hold_buffers.py $(RESULTS)/6_final.v --name $(BLOCK) --json $(BUILD)/hold_buffers.json \
+	  $(if $(filter-out merapi_ofr,$(BLOCK)),--against $(HOLD_REFERENCE))
+
+# the comparison must fail against a block with half the hold buffers
+hold-report-selftest:
+	python3 -c 'import json,sys; f=json.load(open(sys.argv[1])); f["hold"]//=2; json.dump(f,open(sys.argv[2],"w"))' \
+	  $(BUILD)/hold_buffers.json $(BUILD)/hold_buffers_half.json
+	! python3 scripts/hold_buffers.py $(RESULTS)/6_final.v --against $(BUILD)/hold_buffers_half.json > $(BUILD)/hold_selftest.log
+	grep -q '^FAIL hold share' $(BUILD)/hold_selftest.log
+	@echo "hold report self-test: pass (the comparison failed as it should)"
+
 # picture of the routed design for the record
 layout-picture:
 	QT_QPA_PLATFORM=offscreen PLACE_DEF=$(FINAL_DEF) PICTURE=$(BUILD)/layout_full.png \
