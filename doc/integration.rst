@@ -1254,7 +1254,47 @@ whose chain table lists every element of every chain. On ``release-1.1`` the ``p
 on chains 5 and 6 and only chains 30 and 31 did not invert. Each chain holds the same flops as
 in the placed netlist of ``route-32``, whose trace still gives an odd number of inversions on
 chains 9, 24, 25 and 29, so these four changed after placement. A tester program must therefore
-take the parities of the routed netlist. The scan shift simulation (``make scan-sim`` with
+take the parities of the routed netlist.
+
+The four chains lose one inversion in the ECO, where chain ends far from the port registers' mean
+clock arrival change places with a flop of their chain, and at no other stage: the traces of
+netlists written from the placed, clock-tree and routed databases before the ECO give them their
+placed parity (``scripts/scan/parity_diff.py`` on each pair). Up to the ECO every scan input is
+joined straight to the ``QN`` net of the flop before it, and the repairs keep the polarity at each
+load, but they hang the way to ``scan_out`` behind inverters that also feed logic. At a chain's
+tail the ECO moves onto the new last flop only the repeaters that serve ``scan_out`` alone. The
+inverters ahead of them stay on the old last flop and leave the chain, and on these four chains
+they are odd in number. The function is unchanged, since those inverters still drive their logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 34 28
+
+   * - Chain
+     - Old last flop
+     - New last flop
+     - Inverters left behind
+   * - 9
+     - ``u_grad_in.done``
+     - ``u_gather.anch_bank[0].data_q[11]``
+     - ``_094221_``
+   * - 24
+     - ``u_gather.anch_we_q[1]``
+     - ``u_out.read_q[1]``
+     - ``rebuffer2452``
+   * - 25
+     - ``g_lane[1].u_lane.s1_nbr[68]``
+     - ``u_gather.south_role_q[2][7]``
+     - ``rebuffer10348``
+   * - 29
+     - ``u_grad_in.last_beat``
+     - ``u_gather.grad_bank[0].read_q[23]``
+     - five repeaters, ``rebuffer16796`` to ``rebuffer16806``
+
+The other 22 moved tails left no inverter behind, and a move at a chain's head keeps the parity.
+Both equivalence proofs take the scan outputs off, and the scan shift simulation reads its
+parities from the netlist it simulates, so no check compares the routed parities with the placed
+ones. The derivative's chains change in the same way (see Four-lane derivative). The scan shift simulation (``make scan-sim`` with
 ``SCAN_NETLIST`` set to ``6_final.v``) passed on all 32 chains of the routed netlist of
 ``route-32`` with these lengths and parities, and it passed on the placed netlist with its own.
 
