@@ -1289,7 +1289,7 @@ they are odd in number. The function is unchanged, since those inverters still d
    * - 29
      - ``u_grad_in.last_beat``
      - ``u_gather.grad_bank[0].read_q[23]``
-     - five repeaters, ``rebuffer16796`` to ``rebuffer16806``
+     - ``rebuffer16796``, ``rebuffer16806``, ``remap17214``, ``rebuffer16805``, ``rebuffer16799``
 
 The other 22 moved tails left no inverter behind, and a move at a chain's head keeps the parity.
 Both equivalence proofs take the scan outputs off, and the scan shift simulation reads its
