@@ -20,9 +20,14 @@ proc end_arrival {inst} {
   get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
 }
 
-# the chains in order, latches included, as the stitching wrote them
+# the chains in order, latches included, as the stitching wrote them; the list before the first swap is
+# kept, so that the ECO can run again on the database that it started from
 set chains [dict create]
-set file [open $::env(RESULTS_DIR)/scan_chains.txt]
+set stitched $::env(RESULTS_DIR)/scan_chains_pre_eco.txt
+if {![file exists $stitched]} {
+  file copy $::env(RESULTS_DIR)/scan_chains.txt $stitched
+}
+set file [open $stitched]
 foreach line [split [read $file] "\n"] {
   if {[llength $line] != 3} continue
   lassign $line index kind name

@@ -49,6 +49,8 @@ proc leaf_order {chain} {
   concat {*}[lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 1 }]
 }
 
+# the ECO's copy of an earlier chain list no longer holds
+file delete $::env(RESULTS_DIR)/scan_chains_pre_eco.txt
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set leaf_changes 0
 dict for {index chain} $chains {
