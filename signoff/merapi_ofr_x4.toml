@@ -80,3 +80,11 @@ top = "merapi_ofr_gating_tb"
 files = ["tb/merapi_ofr_tb.sv", "tb/merapi_ofr_gating_tb.sv"]
 plusargs = ["+test=idle", "+test=workload", "+test=partial", "+test=framing", "+test=core_reset",
             "+test=drain_end", "+test=tile_turn", "+test=reset_gates", "+test=ingress_edges"]
+
+# A gather gate held open changes no port, so the top and gating benches pass it, and at four lanes the
+# mutants drew three of them (a history entry found only at four lanes, and the write data of two working
+# banks). This bench holds every gather gate that the check does not use closed through the check.
+[[extra_bench]]
+top = "merapi_ofr_x4_tb"
+files = ["tb/merapi_ofr_tb.sv", "tb/merapi_ofr_x4_tb.sv"]
+plusargs = ["+test=workload", "+test=framing", "+test=core_reset"]
