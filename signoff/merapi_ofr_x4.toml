@@ -1,5 +1,8 @@
 include = "signoff/merapi_ofr_x4.limits.toml"
 design = "design_x4.json"
+# A whole run of the two-lane block took 62 minutes, and four lanes add a third of the cells; each tool
+# gets twice its time-out, so that one run is not lost to a time-out near its end.
+patience = 2
 
 [vars]
 results = "build/x4/flow/orfs/results/asap7/merapi_ofr/base"
