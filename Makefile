@@ -40,7 +40,7 @@ ci-all:
 # every result from a clean checkout, then the sign-off and the own checks
 # every check runs, the own checks on the routed layout, and the target fails at the end if any failed
 SIGNOFF_CHECKS := function model equiv equiv-final check-place early check-floorplan check-route clock-report clock-report-selftest scan-sim \
-  lane-latency own-checks
+  lane-latency hold-report hold-report-selftest own-checks
 signoff: synth layout
 	status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -92,8 +92,8 @@ clock-report-selftest:
 	  echo "clock report self-test: pass (the report failed as it should)"
 
 # hold buffers of the routed netlist by class; the derivative's share of them may not pass the two-lane
-# block's, whose counts its own build leaves in build/flow
-HOLD_REFERENCE := $(CURDIR)/build/flow/hold_buffers.json
+# block's, whose counts on the release 1.2 layout make hold-report wrote into runs/
+HOLD_REFERENCE := runs/hold_buffers_merapi_ofr.json
 .PHONY: hold-report hold-report-selftest
 hold-report:
 	python3 scripts/hold_buffers.py $(RESULTS)/6_final.v --name $(BLOCK) --json $(BUILD)/hold_buffers.json \

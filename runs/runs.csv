@@ -52,3 +52,15 @@ eco-5,not committed,ECO on route-28's routed database,-531.4 (flow),,+10.1 (flow
 route-31,0bab7a9,GDS and sign-off timing,+0.3 (flow); +1.1 (sign-off),,+10.1 (flow),14540 (global route),0,44514,,route-28 with the chain ends swapped in the ECO (48 ends); routed netlist equivalent; sign-off slack electrical power and routing passed; own route check read -0.0 ps; superseded by route-32
 route-32,0b4a7f4,GDS and sign-off subset,+4.1 (flow); +4.8 (sign-off),,+10.1 (flow); +9.1 (sign-off fast),14540 (global route),0,44514,102527 cells,route-31 with the ECO's last rounds aiming at 5 ps; sign-off size placement electrical slack power routing gatesim exceptions constrained and clocks passed (port skew 33.3 ps at the slow corner against 37); utilization 61.9 %; every own check passed; recorded into runs/signoff.csv
 release-1.2,d1d66d0,GDS and full sign-off,+4.8 (sign-off),,+9.1 (sign-off fast),14540 (global route),0,16299,102527 cells,make signoff from a clean clone; layout byte-identical to route-32; SIGNOFF PASS with 29 checks passed; every own check passed
+synth-x4,31b6403,synthesis,,,,,,16456,105739,four lanes with the synthesis settings of release 1.2; estimate met by 1 ps; lane-count trial 106330
+x4-1,64e358e,placement,-40.7 (own placement check),,,1159 (global route of the placement; 108 with the per-layer capacity),,,,first placement; growth 1.197 of release 1.2; stock layer adjustment; box 316.872 x 288.900 um
+x4-2,0a962b9,GDS and sign-off subset,+6.4 (flow); +6.0 (own); +3.9 (sign-off),,+11.8 (own fast); +11.3 (sign-off fast),509 (global route),0,21237,138173 cells,first routed layout; per-layer capacity; cells 21237 um2 taps 346 um2 macros 27898 um2; box 316.872 x 288.900 um; utilization 61.4 %; hold buffers 15204 (11.0 %); sign-off slack electrical and clocks passed
+x4-3a,0a962b9 with growth 1.172,GDS,-10.0 (flow); -10.8 (own),,+10.2 (own fast),327 (global route),0,21528,142392 cells,box 313.956 um; worst the gather's coarse clock-gate enable; utilization 62.4 %; hold buffers 19675 (13.8 %)
+x4-3b,x4-3a with synthesis late derate 1.15,GDS,-196.2 (own),,+10.5 (own fast),266 (global route),0,,,107441 synthesized cells; box 314.928 um; scan outputs and an SRAM input missed after the ECO; not pursued
+x4-3c,x4-3a from its clock tree with ECO area price 30,GDS,-22.5 (flow); -22.0 (own),,+10.2 (own fast),274 (global route),0,,141493 cells,the clock tree read the chain list that x4-3a's ECO had rewritten (fixed by 274208a); utilization 62.3 %; hold buffers 18329 (13.0 %)
+x4-3d,0a962b9 with growth 1.180 and ECO area price 30,GDS,-41.9 (flow and own),,+10.1 (own fast),246 (global route),0,21018,136125 cells,stream input registers clocked 72 to 94 ps before the port reference; utilization 61.5 %; hold buffers 13546 (10.0 %)
+x4-4,0a962b9 with growth 1.173,GDS,-8.2 (flow); -8.4 (own),,+10.2 (own fast),785 (global route),0,,140355 cells,box 314.064 um; utilization 62.2 %; hold buffers 17891 (12.7 %)
+x4-5,0a962b9 with growth 1.190,GDS,+6.3 (flow); +3.8 (own),,+10.6 (own fast),203 (global route),0,,137723 cells,box 316.008 um; utilization 61.7 %; hold buffers 14539 (10.56 %); placement check -60.5 ps
+x4-6,x4-4 with hold margin 5,GDS,+0.7 (flow); +1.4 (own),,+8.7 (own fast),759 (global route),0,,137552 cells,utilization 61.9 %; hold buffers 14980 (10.9 %) against 17891 with margin 10
+x4-7,x4-5 with hold margin 5,GDS,+4.8 (flow); +6.2 (own),,+6.3 (own fast),218 (global route),0,20923,134227 cells,utilization 61.2 %; hold buffers 11315 (8.4 %)
+x4-8,x4-7 with growth 1.157,GDS,+5.9 (flow); +5.7 (own),,+7.5 (own fast),281 (global route),0,21074,136059 cells,box 312.174 x 288.900 um; utilization 62.1 %; hold buffers 13410 (9.9 %); placement check -45.5 ps; densest channel 53 %; clock report passed at three corners

@@ -93,7 +93,8 @@ foreach corner {slow fast} {
   puts [format "slack at %s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
   foreach kind {setup hold} value [list $setup $hold] {
     if {$value >= 0} continue
-    if {[regexp -line "^${level}:slack:$kind/func/\\S*\\s" $pending]} {
+    if {[regexp -line "^${level}:slack:$kind/func/\\S*\\s" $pending]
+        || [regexp -line "^${level}_place_$kind\\s" $pending]} {
       puts "open $kind slack at $corner, listed in signoff/pending"
     } else {
       fail [format "%s slack %.1f ps at %s, not listed in signoff/pending" $kind $value $corner]
