@@ -1294,7 +1294,8 @@ they are odd in number. The function is unchanged, since those inverters still d
 The other 22 moved tails left no inverter behind, and a move at a chain's head keeps the parity.
 Both equivalence proofs take the scan outputs off, and the scan shift simulation reads its
 parities from the netlist it simulates, so no check compares the routed parities with the placed
-ones. The derivative's chains change in the same way (see Four-lane derivative). The scan shift simulation (``make scan-sim`` with
+ones. The derivative's chains change in the same way (Four-lane derivative, synthesis to routed
+layout, section Scan chain parity). The scan shift simulation (``make scan-sim`` with
 ``SCAN_NETLIST`` set to ``6_final.v``) passed on all 32 chains of the routed netlist of
 ``route-32`` with these lengths and parities, and it passed on the placed netlist with its own.
 
