@@ -395,8 +395,7 @@ Review of the four-lane derivative
 The four-lane derivative, as the specification describes it, was reviewed against the
 requirements and the records of release 1.2, apart from its writing. Its cell area, box, width
 and lane latency were recomputed and agree with the specification. The rows below give the
-disposition of each finding and the run that must show it. None of those runs has been made, so
-every row is open.
+disposition of each finding and the run that shows it, with the state of that run.
 
 .. list-table::
    :header-rows: 1
@@ -425,8 +424,9 @@ every row is open.
      - The locked files stay as they are. A test that four lanes need goes into a new bench file
        that the derivative's configuration lists as an extra bench. A locked test that fails at
        four lanes stays in and is listed.
-     - The derivative's mutant and coverage checks (``make x4-function``), with a test in the new
-       bench file for every survivor. Open, and the bench file does not exist yet.
+     - The derivative's mutant and coverage checks (``runs/function_x4.rst``). Done: the new bench
+       ``tb/merapi_ofr_x4_tb.sv`` catches mutants 2, 92 and 102, which hold gather gates open, and
+       the four survivors left (24, 98, 104, 107) are argued there. No locked test fails.
    * - D3
      - A fix in a shared source changes the two-lane netlist and reopens a layout with 4.8 ps of
        setup margin. Selecting four lanes by a define would need an edit of the frozen package.
@@ -434,14 +434,16 @@ every row is open.
      - A second package file (``rtl/ofr_pkg_x4.sv``), which differs in ``LANES`` alone, selects
        four lanes. A fix that changes the two-lane netlist brings a new two-lane layout and
        sign-off in the same release.
-     - The package file is in place. The two-lane equivalence proofs (``make equiv``,
-       ``make equiv-final``) and the two-lane DEF checksum at the derivative's release. Open.
+     - The package file is in place, and no shared source has changed the two-lane netlist: the
+       two-lane flow rebuilt at ``64e358e`` gave release 1.2's DEF byte for byte. The two-lane
+       proofs and checksum at the derivative's release are still to run.
    * - D4
      - Two flows through detailed routing, one after the other, take CI from about 19 to about
        45 minutes against its aim of 30.
      - medium
      - CI runs the two flows side by side, the block on 8 threads and the derivative on 7.
-     - CI's run time in the run records. Open, as CI still runs the two-lane flow alone.
+     - ``make ci-all`` runs both builds side by side. CI's run time of both is still to be
+       recorded.
    * - D5
      - The utilization window fixes the width to within about 5 um, so the lane channel cannot
        be widened against congestion while its buses double to about 1,760 bits. Release 1.2
@@ -453,9 +455,10 @@ every row is open.
        routing reads the real capacity. The global-route overflow is a recorded figure of every
        run, with its hot spots named, and detailed routing must leave no violation and no
        unrouted net.
-     - The congestion map of the derivative's first placement, and the global-route overflow
-       with its hot spots and the detailed-routing result of its first route. Open, and the
-       derivative's flow settings do not yet set the adjustment.
+     - ``runs/derivative_layout.rst``. Done: the per-layer adjustment (``flow/fastroute_x4.tcl``)
+       cut the first placement's edges over capacity from 1,147 to 105; every routed run ended
+       global routing between 203 and 785 tracks of overflow, mostly on M6 in the east half of
+       the channel, and detailed routing left no violation.
 
 A lesser finding corrected the growth from synthesized to placed area. The factor measured on
 release 1.2 with scan flops had been applied to the raw synthesized area, while the growth on raw
