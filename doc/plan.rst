@@ -687,9 +687,9 @@ Tiles overlap by four pixels on each side, so each tile yields its 56 x 56 inter
 pixels, and a tile of N cycles at clock frequency f gives f x 3,136 / N pixels a second. The
 derivative's goal is ``bench_tile_cycles`` at most 25,000 (the ``tile_cycles`` figure of bench
 run ``workload``), about 169 Mpx/s at 1.35 GHz when the bound is just met. The four-lane column
-of the tile schedule (23,055 cycles, about 184 Mpx/s) comes from the lane-count trial on the RTL
-of commit ``3eeed53``, which predates later changes, so the derivative's own bench runs must
-measure it again.
+of the tile schedule (23,055 cycles) comes from the lane-count trial on the RTL of commit
+``3eeed53``. On the current RTL the derivative's bench run ``workload`` measures 23,056 cycles, about
+184 Mpx/s (``runs/function_x4.rst``).
 
 Lane latency
 ~~~~~~~~~~~~
@@ -720,23 +720,28 @@ limits as a goal on ``die_area_um2`` after its first routed layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Quantity
      - Block, release 1.2
      - Derivative, estimate
+     - Derivative, run ``x4-8``
    * - box
      - 282.744 x 288.900 um
      - about 319 x 288.9 um
+     - 312.174 x 288.900 um
    * - box area
      - 81,685 um2
      - about 92,200 um2
+     - 90,187 um2
    * - L
      - 71,883 um2
      - about 81,100 um2
+     - 79,365 um2
    * - utilization of the L (``check-utilization``, 61.5 % to 62.5 %)
      - 61.9 %
      - about 62 %
+     - 62.1 %
 
 Lane channel
 ~~~~~~~~~~~~
@@ -748,6 +753,7 @@ update and 229 for the edge slice, valid bits included) and returns 42. The util
 fixes the area, so the channel can take more room only from other regions inside the L.
 
 Global routing takes a layer adjustment set per layer from the capacity that detailed routing
-used on release 1.2, whose stock adjustment left 14,540 tracks of overflow. Every run records its
+used on release 1.2, whose stock adjustment left 14,540 tracks of overflow: 0.40 on M2, 0.20 on
+M3, 0.25 on M4, 0.10 on M5 and 0.15 on M6 and M7 (``flow/fastroute_x4.tcl``). Every run records its
 global-route overflow with the hot spots named, and detailed routing must leave no violation and
 no unrouted net.
