@@ -65,3 +65,4 @@ x4-6,x4-4 with hold margin 5,GDS,+0.7 (flow); +1.4 (own),,+8.7 (own fast),759 (g
 x4-7,x4-5 with hold margin 5,GDS,+4.8 (flow); +6.2 (own),,+6.3 (own fast),218 (global route),0,20923,134227 cells,utilization 61.2 %; hold buffers 11315 (8.4 %)
 x4-8,x4-7 with growth 1.157,GDS,+5.9 (flow); +5.7 (own),,+7.5 (own fast),281 (global route),0,21074,136059 cells,box 312.174 x 288.900 um; utilization 62.1 %; hold buffers 13410 (9.9 %); placement check -45.5 ps; densest channel 53 %; clock report passed at three corners
 x4-9,x4-8 with growth 1.160,GDS,-91.3 (flow),,+6.8 (flow fast),534 (global route),0,,,box 312.552 um; run beside x4-8; the ECO ended 91 ps short; not pursued
+x4-signoff-1,a2cd8bf,GDS and full sign-off,+5.9 (sign-off),,+6.4 (sign-off fast),281 (global route),0,21074,136059 cells,make x4-signoff from a clean clone; layout byte-identical to x4-8; SIGNOFF FAIL with 27 checks passed; clocks failed on port skew 45.4 ps at the slow corner (44 of 1024 over) and record on a missing row; every own check passed but the listed placement-stage setup; 6791 s
