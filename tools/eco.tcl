@@ -46,11 +46,17 @@ repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(HOLD_SLACK_M
 extract_parasitics -for_timing {*}$rules_args
 global_route -start_incremental
 source $::env(SCAN_ENDS_TCL)
+# a build may also move the clock pins of port registers towards the sinks' mean here (flow/port_clock_eco.tcl)
+if {[info exists ::env(PORT_CLOCK_ECO_TCL)]} {
+  source $::env(PORT_CLOCK_ECO_TCL)
+}
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 # These rounds aim ECO_SETUP_MARGIN ps over zero: on route-31 the own route check, which times the flow's
 # final extraction, read -0.0 ps where these rounds read +0.3 and sign-off +1.1.
-repair_routed_timing -rounds 2 -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+# A build may give these rounds more (ECO_FINAL_ROUNDS, 2 unset).
+set final_rounds [expr {[info exists ::env(ECO_FINAL_ROUNDS)] ? $::env(ECO_FINAL_ROUNDS) : 2}]
+repair_routed_timing -rounds $final_rounds -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args $rules_args \
   -design_args "-slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)"
 
