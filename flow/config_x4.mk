@@ -16,3 +16,17 @@ export FASTROUTE_TCL = $(flow_dir)/fastroute_x4.tcl
 # (+10.1 and +9.1), so a margin of 5 ps is kept in place of 10; on the placement of x4-4 it saved 2,900 hold
 # buffers.
 export HOLD_SLACK_MARGIN = 5
+
+# port registers on the routed layout
+# Sign-off holds port registers within 37 ps of the mean arrival of all sinks of clk. On x4-8 two gates of
+# stream input registers stood 45 and 44 ps after it, because the balancing after the tree works on placement
+# estimates and about the port registers' own mean. The ECO moves, on extracted wires, the clock pin of each
+# gate or register whose port registers stand more than 25 ps from that mean on average, to a net of the same
+# tree within 60 um that brings it at least 5 ps nearer.
+export PORT_CLOCK_ECO_TCL = $(flow_dir)/port_clock_eco.tcl
+export PORT_ECO_TOLERANCE = 25
+export PORT_ECO_REACH = 60
+export PORT_ECO_GAIN = 5
+# The clock pins moved above leave new clock wires, and the repair after them ended its two rounds 14.7 ps
+# short, the second undone (x4-15); up to four rounds are given.
+export ECO_FINAL_ROUNDS = 4
