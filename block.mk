@@ -8,6 +8,8 @@ BUILD_ROOT := build
 DESIGN_JSON := design.json
 FLOW_CONFIG := flow/config.mk
 THREADS := 8
+VIEW_CELL := merapi_ofr
+INTEGRATION_DOC := doc/integration.rst
 else ifeq ($(BLOCK),merapi_ofr_x4)
 BUILD_ROOT := build/x4
 DESIGN_JSON := design_x4.json
@@ -15,6 +17,10 @@ FLOW_CONFIG := flow/config_x4.mk
 # The two builds run side by side in CI, on 8 and 7 of the 15 cores. A layout repeats exactly only at the
 # same thread count, so each build keeps its own.
 THREADS := 7
+# The hand-off views carry the derivative's own cell name, so that an integrator cannot take one build's
+# views for the other's; the RTL's top module stays merapi_ofr in both, as the testbench instantiates it.
+VIEW_CELL := merapi_ofr_x4
+INTEGRATION_DOC := doc/integration_x4.rst
 else
 $(error BLOCK is merapi_ofr or merapi_ofr_x4, not $(BLOCK))
 endif

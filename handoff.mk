@@ -3,6 +3,11 @@
 # models and the abstract before it calls views-files, and OWN comes from checks.mk
 
 VIEW_CORNERS := slow fast
+# the cell name of the hand-off views, from block.mk; the klayout module renames the GDS's top cell
+VIEW_CELL ?= $(TOP)
+VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# the integration notes whose pin table the routed layout writes, from block.mk
+INTEGRATION_DOC ?= doc/integration.rst
 VIEW_BLOCKED := M1 M2 M3 M4 M5 M6 M7
 VIEW_FREE := M8 M9
 LAYOUT_RUN ?=
@@ -11,7 +16,7 @@ POWER_ACTIVITY ?= $(OWN)/power
 POWER_CORNERS := typical slow fast
 POWER = $(BUILD)/power
 
-.PHONY: views-files views-check views-check-selftest views-timing pin-table power-report
+.PHONY: views-files views-check views-check-selftest views-rename-selftest views-timing pin-table power-report
 
 views-files:
 	@test -s $(RESULTS)/6_final.odb -a -s $(RESULTS)/6_final.def -a -s $(RESULTS)/6_final.gds || { echo "views: no final database in $(RESULTS)"; exit 1; }
@@ -25,8 +30,15 @@ views-files:
 	cp constraints/func.sdc $(VIEWS)/$(TOP).func.sdc
 	cp constraints/shift.sdc $(VIEWS)/$(TOP).shift.sdc
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check views-timing
-	cd $(VIEWS) && sha256sum $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(addprefix $(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
-	  $(TOP).func.sdc $(TOP).shift.sdc > $(TOP).sha256
+ifneq ($(VIEW_CELL),$(TOP))
+	@# the views are checked under the flow's name, then handed over under the build's own (block.mk)
+	$(VIEW_PYTHON) scripts/views/rename_cell.py $(VIEWS) $(TOP) $(VIEW_CELL) --corners $(VIEW_CORNERS)
+	mkdir -p $(VIEWS)/as_built
+	cd $(VIEWS) && mv $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(addprefix $(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+	  $(TOP).func.sdc $(TOP).shift.sdc as_built/
+endif
+	cd $(VIEWS) && sha256sum $(VIEW_CELL).gds $(VIEW_CELL).lef $(VIEW_CELL).v $(VIEW_CELL).spef \
+	  $(addprefix $(VIEW_CELL)_,$(addsuffix .lib,$(VIEW_CORNERS))) $(VIEW_CELL).func.sdc $(VIEW_CELL).shift.sdc > $(VIEW_CELL).sha256
 	ls -l $(VIEWS)
 
 # the abstract against the layout: outline, notch, pins and layers
@@ -49,6 +61,19 @@ views-check-selftest:
 	tail -n 4 $(VIEWS)/selftest/abstract.log $(VIEWS)/selftest/moved_pin.log
 	@echo "views check selftest: both bad abstracts failed"
 
+# The renaming must fail on a view that names the cell once more than expected, here a netlist with a
+# second module line.
+views-rename-selftest:
+	rm -rf $(VIEWS)/rename_selftest && mkdir -p $(VIEWS)/rename_selftest
+	cd $(VIEWS)/as_built && cp $(TOP).gds $(TOP).lef $(TOP).spef $(addprefix $(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+	  $(TOP).func.sdc $(TOP).shift.sdc $(VIEWS)/rename_selftest/
+	{ cat $(VIEWS)/as_built/$(TOP).v; echo "module $(TOP) (); endmodule"; } > $(VIEWS)/rename_selftest/$(TOP).v
+	! $(VIEW_PYTHON) scripts/views/rename_cell.py $(VIEWS)/rename_selftest $(TOP) $(VIEW_CELL) --corners $(VIEW_CORNERS) \
+	  > $(VIEWS)/rename_selftest/rename.log
+	grep -q '^FAIL $(TOP).v: pattern' $(VIEWS)/rename_selftest/rename.log
+	grep '^FAIL' $(VIEWS)/rename_selftest/rename.log
+	@echo "views rename selftest: the netlist with a second module failed"
+
 # each timing model against the routed netlist at its corner
 views-timing:
 	rm -rf $(VIEWS)/timing && mkdir -p $(VIEWS)/timing
@@ -66,7 +91,7 @@ views-timing:
 # pin table of the integration notes from the routed DEF
 pin-table:
 	@test -n "$(LAYOUT_RUN)" || { echo "pin table: name the run of the layout, LAYOUT_RUN=..."; exit 1; }
-	python3 scripts/views/pin_table.py $(RESULTS)/6_final.def doc/integration.rst --run $(LAYOUT_RUN)
+	python3 scripts/views/pin_table.py $(RESULTS)/6_final.def $(INTEGRATION_DOC) --run $(LAYOUT_RUN)
 
 # standard-cell and SRAM power of the three bench loads at each corner, from the routed layout, its
 # parasitics and the gate-level activity that check-power records when run on the same layout
