@@ -21,11 +21,11 @@ def rename_text(text, old, new, patterns):
     if re.search(r"\b%s\b" % re.escape(new), text):
         raise ValueError(f"the new name {new} is already in the view")
     for pattern, count in patterns:
-        found = len(re.findall(pattern.format(name=re.escape(old)), text))
+        found = len(re.findall(pattern.format(name=re.escape(old)), text, re.M))
         if found != count:
             raise ValueError(f"pattern {pattern!r} matched {found} times, expected {count}")
         text = re.sub(pattern.format(name=re.escape(old)),
-                      lambda match: match.group(0).replace(old, new), text)
+                      lambda match: match.group(0).replace(old, new), text, flags=re.M)
     left = re.findall(r"\b%s\b" % re.escape(old), text)
     if left:
         raise ValueError(f"{len(left)} other mentions of {old} are left")
@@ -35,7 +35,7 @@ def rename_text(text, old, new, patterns):
 def text_views(old, corners):
     """(suffix, patterns) for each text view; a pattern counts whole mentions of the cell name."""
     views = [
-        (".lef", [(r"^MACRO {name}$", 1), (r"^END {name}$", 1)]),
+        (".lef", [(r"^MACRO {name}$", 1), (r"^\s*FOREIGN {name}\b", 1), (r"^END {name}$", 1)]),
         (".v", [(r"^module {name}\b", 1)]),
         (".spef", [(r'^\*DESIGN "{name}"$', 1)]),
         (".func.sdc", []),
