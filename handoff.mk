@@ -8,6 +8,8 @@ VIEW_CELL ?= $(TOP)
 VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # the integration notes whose pin table the routed layout writes, from block.mk
 INTEGRATION_DOC ?= doc/integration.rst
+# where the views under the flow's name stay once views-files has run
+VIEW_BUILT = $(if $(filter $(VIEW_CELL),$(TOP)),$(VIEWS),$(VIEWS)/as_built)
 VIEW_BLOCKED := M1 M2 M3 M4 M5 M6 M7
 VIEW_FREE := M8 M9
 LAYOUT_RUN ?=
@@ -54,7 +56,7 @@ views-check-selftest:
 	grep -q 'reach into the notch' $(VIEWS)/selftest/abstract.log
 	grep -q 'which belongs to the chip' $(VIEWS)/selftest/abstract.log
 	sed '/^  PIN s_flow_tvalid$$/,/^  END s_flow_tvalid$$/s/RECT .*/RECT  0 10.000 0.084 10.024 ;/' \
-	  $(VIEWS)/$(TOP).lef > $(VIEWS)/selftest/moved_pin.lef
+	  $(VIEW_BUILT)/$(TOP).lef > $(VIEWS)/selftest/moved_pin.lef
 	! python3 scripts/views/check_lef.py $(VIEWS)/selftest/moved_pin.lef $(RESULTS)/6_final.def --blocked $(VIEW_BLOCKED) \
 	  --free $(VIEW_FREE) > $(VIEWS)/selftest/moved_pin.log
 	grep -q 'pin s_flow_tvalid differs' $(VIEWS)/selftest/moved_pin.log
@@ -65,9 +67,9 @@ views-check-selftest:
 # second module line.
 views-rename-selftest:
 	rm -rf $(VIEWS)/rename_selftest && mkdir -p $(VIEWS)/rename_selftest
-	cd $(VIEWS)/as_built && cp $(TOP).gds $(TOP).lef $(TOP).spef $(addprefix $(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+	cd $(VIEW_BUILT) && cp $(TOP).gds $(TOP).lef $(TOP).spef $(addprefix $(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
 	  $(TOP).func.sdc $(TOP).shift.sdc $(VIEWS)/rename_selftest/
-	{ cat $(VIEWS)/as_built/$(TOP).v; echo "module $(TOP) (); endmodule"; } > $(VIEWS)/rename_selftest/$(TOP).v
+	{ cat $(VIEW_BUILT)/$(TOP).v; echo "module $(TOP) (); endmodule"; } > $(VIEWS)/rename_selftest/$(TOP).v
 	! $(VIEW_PYTHON) scripts/views/rename_cell.py $(VIEWS)/rename_selftest $(TOP) $(VIEW_CELL) --corners $(VIEW_CORNERS) \
 	  > $(VIEWS)/rename_selftest/rename.log
 	grep -q '^FAIL $(TOP).v: pattern' $(VIEWS)/rename_selftest/rename.log
