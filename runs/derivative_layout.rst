@@ -278,6 +278,44 @@ Sign-off of ``x4-2``, ``signoff run signoff/merapi_ofr_x4.toml --only clocks,sla
 (-j 4): slack passed with +3.9 ps of setup and +11.3 ps of hold, electrical passed, and clocks
 (port skew, clock-pin slew) passed; the run took 38 minutes, of which clocks took 31.
 
+Port-register skew
+------------------
+
+The first sign-off run of the derivative (``x4-signoff-1``, layout ``x4-8``) failed port skew at the
+slow corner: 45.4 ps against 37, 44 of 1,024 port registers over. Sign-off's timing files of that run
+give the cause. It measures every port register against the mean arrival of all 26,729 sinks of
+``clk`` (616.4 ps), while the flow's balancing after the tree (``flow/port_clocks.tcl``) aims at the
+port registers' own mean, which lay 12.2 ps later (628.6 ps). 43 of the registers over the bound are
+the stream inputs below two copies of the flow input's pin gate, ``u_icg_copy249`` (33 registers, all
+over, up to +45.4 ps) and ``u_icg_copy248`` (10 of 33 over). The first copy holds 7 registers near
+y = 14 um and 26 near y = 83 um, since the split of large gates halves the flops by count and the pin
+registers lie in clusters along the west edge; its clock pin was fed from 57 um away. The 44th is
+``u_outlier.stage_valid[13]``, 37.6 ps early. The two-lane block passes with the same flow (33.3 ps on
+release 1.2).
+
+Two kinds of fix were tried (runs ``x4-10`` to ``x4-17`` in ``runs/runs.csv``):
+
+- At the tree (``x4-10`` to ``x4-13``): gate copies cut at gaps over 20 um, the balancing aimed at the
+  sinks' mean, any narrowing move kept, gates of lone scan ends moved whole, and moves allowed up to
+  65 ps of slow-corner clock slew. After routing the port registers spread -20.6 to +19.6 ps, but
+  the new tree made a new layout: ``x4-13`` missed setup by 111.6 ps on a stream input whose port
+  buffer was legalised 35 um from its pin, and by 40 ps in lane 3. These changes were dropped.
+- On the routed database (``x4-14`` to ``x4-17``): the layout of ``x4-8`` is kept through routing, and
+  the ECO, after the scan-end swap, moves the clock pin of each gate of port registers, or of each
+  port register outside such a gate, that stands more than 25 ps from the sinks' mean, to a net of
+  the same tree within 60 um (``flow/port_clock_eco.tcl``). Each move is timed again by placement
+  estimate, since a move loads the net it joins: ``x4-14`` planned all moves at once and put ten gates
+  on one leaf, which left the four gates already there up to 59.5 ps late. The move that is kept
+  brings its item within the tolerance and moves it least, since the flow closed timing on the
+  clock as it stood: in ``x4-15`` and ``x4-16`` the stream inputs moved 42 ps earlier kept the hold
+  buffers of their late clock, and setup was met by 0.2 ps. The final repair has four rounds in place
+  of two (``x4-16``), since its second round was undone.
+
+``x4-17`` is the derivative's layout: 11 clock pins moved, the port registers -22.0 to +27.0 ps about
+the sinks' mean on the flow's extraction (about 0.93 of that in sign-off's measure), setup +3.6 ps and
+hold +7.5 ps by the own route check. The two-lane block sets none of these variables, so its flow is
+unchanged.
+
 Hold buffers by class
 ---------------------
 

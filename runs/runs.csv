@@ -66,3 +66,11 @@ x4-7,x4-5 with hold margin 5,GDS,+4.8 (flow); +6.2 (own),,+6.3 (own fast),218 (g
 x4-8,x4-7 with growth 1.157,GDS,+5.9 (flow); +5.7 (own),,+7.5 (own fast),281 (global route),0,21074,136059 cells,box 312.174 x 288.900 um; utilization 62.1 %; hold buffers 13410 (9.9 %); placement check -45.5 ps; densest channel 53 %; clock report passed at three corners
 x4-9,x4-8 with growth 1.160,GDS,-91.3 (flow),,+6.8 (flow fast),534 (global route),0,,,box 312.552 um; run beside x4-8; the ECO ended 91 ps short; not pursued
 x4-signoff-1,a2cd8bf,GDS and full sign-off,+5.9 (sign-off),,+6.4 (sign-off fast),281 (global route),0,21074,136059 cells,make x4-signoff from a clean clone; layout byte-identical to x4-8; SIGNOFF FAIL with 27 checks passed; clocks failed on port skew 45.4 ps at the slow corner (44 of 1024 over) and record on a missing row; every own check passed but the listed placement-stage setup; 6791 s
+x4-10,x4-8 flow with gate copies cut at gaps over 20 um and port balancing about the mean of all clk sinks,GDS,,,,,0,,,after the tree port registers -50.1 to +61.8 ps about the sinks' mean with 5 moves; single scan-end gates and scan ends in large gates not movable; not pursued
+x4-11,x4-10 with any move that narrows the spread kept,GDS,-17.6 (flow ECO),,+8.0 (flow ECO),,0,,,394 moves; routed port registers -25.5 to +62.0 ps (flow SPEF); two scan ends alone below their gates 62 and 37 ps late; not pursued
+x4-12,x4-11 with such gates moved whole,clock tree,,,,,,,,port registers -27.2 to +52.7 ps after the tree; moves refused at the 50 ps clock-slew bound; stopped in the ECO
+x4-13,x4-12 with a clock-slew bound of 65 ps for moves,GDS,-111.6 (flow ECO),,+7.7 (flow ECO),,0,,,routed port registers -20.6 to +19.6 ps; setup lost on an input path whose port buffer was legalised 35 um from its pin and on lane 3 (-40 ps); the tree-stage changes were dropped
+x4-14,x4-8 through routing; ECO moves port clock pins towards the sinks' mean (planned at once; tolerance 15 ps),GDS,-11.8 (flow ECO),,+7.4 (flow ECO),281 (global route),0,,,37 moves; ten gates moved onto one leaf left the four already on it up to 59.5 ps late
+x4-15,x4-14 with each move timed again by estimate (tolerance 25 ps; 3 nets tried),GDS,+0.2 (own),,+7.5 (own fast),281 (global route),0,,,11 moves; routed port registers -22.0 to +27.0 ps (flow SPEF); the final repair ended 14.7 ps short in its own measure with its second round undone
+x4-16,x4-15 with four final repair rounds,GDS,+0.2 (own),,+7.5 (own fast),281 (global route),0,,,worst setup on the stream input registers moved 42 ps earlier that kept their hold buffers
+x4-17,x4-16 moving each item least within the tolerance (5 nets tried),GDS,+3.6 (own),,+7.5 (own fast),281 (global route),0,,,DEF MD5 2f391af468a078ab5933ce35047586b4; 11 moves; routed port registers -22.0 to +27.0 ps about the sinks' mean (flow SPEF); the flow of commit ab72c1e

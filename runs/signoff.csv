@@ -17,16 +17,16 @@ merapi_ofr,setup_slack_ns,0.004804
 merapi_ofr,synth_cells,76878
 merapi_ofr,timed_endpoints,96009
 merapi_ofr,wire_length_um,1.68715e+06
-merapi_ofr_x4,cell_area_um2,21074.3
+merapi_ofr_x4,cell_area_um2,21072.5
 merapi_ofr_x4,core_area_um2,90187.1
 merapi_ofr_x4,die_area_um2,90187.1
 merapi_ofr_x4,excepted_endpoints,4504
 merapi_ofr_x4,exceptions,12
-merapi_ofr_x4,hold_slack_ns,0.006392
+merapi_ofr_x4,hold_slack_ns,0.006416
 merapi_ofr_x4,max_delays_ns,10.7407
 merapi_ofr_x4,period_ns,0.7407
-merapi_ofr_x4,power_mw,183.197
-merapi_ofr_x4,setup_slack_ns,0.005886
+merapi_ofr_x4,power_mw,183.198
+merapi_ofr_x4,setup_slack_ns,0.003713
 merapi_ofr_x4,synth_cells,105720
 merapi_ofr_x4,timed_endpoints,116155
-merapi_ofr_x4,wire_length_um,1.79068e+06
+merapi_ofr_x4,wire_length_um,1.79085e+06
