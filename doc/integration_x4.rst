@@ -1194,6 +1194,39 @@ Power
 -----
 
 .. power table begin
+
+Standard-cell power of the routed layout, from its parasitics and the gate-level activity of the
+three bench loads on the routed netlist (``make x4-check-power`` and
+``make x4-power-report LAYOUT_RUN=x4-17``), in mW. At the typical corner idle takes 2.0 % and the
+partial load 41.5 % of the sustained power, against the specification's 15 % and 52 %.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Typical
+     - Slow
+     - Fast
+   * - idle
+     - 1.09
+     - 2.56
+     - 1.23
+   * - partial, 40 % of the tile rate
+     - 22.75
+     - 19.98
+     - 29.26
+   * - sustained
+     - 54.80
+     - 45.78
+     - 70.75
+
+Against the two-lane block (1.09, 14.95 and 35.44 mW at the typical corner) the sustained load
+takes 1.55 times the power for 1.74 times the pixel rate. By their model the SRAMs come to 2.4 mW
+at idle, 30.1 mW at the partial load and 71.5 mW at the sustained load, the same as at two lanes
+to 0.1 mW; their one typical view was not examined for why, and these SRAM figures are estimates.
+Sign-off's power check of ``x4-17`` gave 183.2 mW in all, 129.5 mW of it in the macros.
+
 .. power table end
 
 Throughput
