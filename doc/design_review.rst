@@ -416,7 +416,9 @@ disposition of each finding and the run that shows it, with the state of that ru
        ``make x4-signoff``) with its own configuration, build folder, run and table of targets.
        Each build is signed off by its own run.
      - The two-lane ``make signoff`` from a clean clone at the derivative's release, with a
-       DEF byte-identical to release 1.2's (MD5 ``a4e3b31b1e62149a714063cfc70541a0``). Open.
+       DEF byte-identical to release 1.2's (MD5 ``a4e3b31b1e62149a714063cfc70541a0``). Done:
+       ``SIGNOFF PASS`` with 29 checks on that DEF, from a clean clone of ``526b4ea``, and the
+       flow of ``4ae31bb`` rebuilt the same DEF (Release 2.0 sign-off runs).
    * - D2
      - The locked testbench cannot take tests for mutants that survive in lanes 2 and 3, or for
        coverage gaps that only four lanes open.
@@ -435,15 +437,16 @@ disposition of each finding and the run that shows it, with the state of that ru
        four lanes. A fix that changes the two-lane netlist brings a new two-lane layout and
        sign-off in the same release.
      - The package file is in place, and no shared source has changed the two-lane netlist: the
-       two-lane flow rebuilt at ``64e358e`` gave release 1.2's DEF byte for byte. The two-lane
-       proofs and checksum at the derivative's release are still to run.
+       two-lane flow rebuilt at ``64e358e`` gave release 1.2's DEF byte for byte. Done at the
+       release: the two-lane release run's own proofs (``equiv``, ``equiv-final``) and sign-off's
+       equivalence checks passed, and its DEF has release 1.2's MD5.
    * - D4
      - Two flows through detailed routing, one after the other, take CI from about 19 to about
        45 minutes against its aim of 30.
      - medium
      - CI runs the two flows side by side, the block on 8 threads and the derivative on 7.
-     - ``make ci-all`` runs both builds side by side. CI's run time of both is still to be
-       recorded.
+     - ``make ci-all`` runs both builds side by side. Done: CI passed in 1,721 s (29 minutes)
+       on the landing of ``526b4ea``, as the CI service reported it.
    * - D5
      - The utilization window fixes the width to within about 5 um, so the lane channel cannot
        be widened against congestion while its buses double to about 1,760 bits. Release 1.2
