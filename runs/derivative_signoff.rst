@@ -17,8 +17,10 @@ antenna, rebuilt, levels and faults not applicable. The excerpt is ``runs/x4/sig
   the typical and fast corners it was 31.6 and 23.5 ps, with none over. The flow's port balancing
   after the clock tree had left the port registers from -45.2 to +45.9 ps about their mean, after
   19 moves. The layout ``x4-2`` had passed the same check (``runs/derivative_layout.rst``). The
-  cause of the late ``u_flow_in`` registers was not traced, and no layout change was tried. The
-  item stands in ``signoff/pending`` with this figure.
+  cause of the late ``u_flow_in`` registers was not traced at the time of this run, and no layout
+  change was tried. It has since been traced and fixed by the ECO on layout ``x4-17`` (Four-lane
+  derivative, synthesis to routed layout, section Port-register skew; Release 2.0 sign-off runs),
+  and the pending row was removed.
 - record: ``runs/signoff.csv`` had no row for the derivative. The figures were then recorded from the
   same build with ``signoff run signoff/merapi_ofr_x4.toml --only
   size,placement,routing,power,slack,constrained,exceptions --record`` and committed.
