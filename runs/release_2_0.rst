@@ -76,3 +76,39 @@ Four-lane derivative
 
 .. derivative run begin
 .. derivative run end
+
+Hand-off of the derivative
+--------------------------
+
+The derivative's views were written by ``make x4-views`` from the routed database of ``x4-17`` in
+the working build (flow of commit ``ab72c1e``), whose final DEF, database, netlist and SPEF the
+derivative's release run rebuilt byte for byte, and whose GDS has the same geometry as the release
+run's by a KLayout layout comparison. The views were checked under the flow's name (abstract
+against the layout: outline, notch at (218.538, 173.349) um, M1 to M7 blocked over the L, M8 and
+M9 free, 833 of 833 pins; each timing model against the routed netlist at its corner) and then
+renamed to the cell ``merapi_ofr_x4`` (``scripts/views/rename_cell.py``, with the renaming fixed at
+``28b98c5`` and the files rewritten by ``make x4-views-files``). Both view self-tests passed:
+the writer's own abstract and a copy with one pin moved failed the abstract check, and a netlist
+with a second module failed the renaming.
+
+The models agree with the routed block within 0.1 ps on the stream inputs. On the output stream
+they differ by up to 6.5 ps at the slow corner and 3.7 ps at the fast one, on the safe side: the
+earliest clock-to-output of ``m_out_tdata[0]`` is earlier in the model, and the hold of
+``m_out_tready`` longer.
+
+SHA-256 sums of the views (``merapi_ofr_x4.sha256``):
+
+::
+
+    87eb3cb2ede865fe7f7e94ac720435467b697e0b4c246bb3a9c130332344f83c  merapi_ofr_x4.gds
+    54cd2b28d8ee1db55afcbd52d775d51ba158417ebb7be08ab943963631a101b2  merapi_ofr_x4.lef
+    66eb0a673b90d8a19b2132c3e5001cef8d0dc073f824189ef34d43bf22c744d4  merapi_ofr_x4.v
+    b05ff128c2353d2d032000f4de684995d067024c0ad413007993be939e5af1a6  merapi_ofr_x4.spef
+    3e0ac50957e0d37789bcb06efe98b3b177b8226eaf87b9bf1040c5bdb32e7fcd  merapi_ofr_x4_slow.lib
+    715915484e47c56ae28528910d302e04e38a180510aefedad753749b88b2ffae  merapi_ofr_x4_fast.lib
+    472eac7a0be39c04f784dc7b65d2fedc705965235f43d5498adb3b7fc8c6f904  merapi_ofr_x4.func.sdc
+    0d9fb4933dc92d2d9bbcc18d8163c6ea55173906dc947c08ff9d1c53ad3f67c0  merapi_ofr_x4.shift.sdc
+
+The power reports (``make x4-check-power`` with the final DEF, then ``make x4-power-report
+LAYOUT_RUN=x4-17``) and the pin table, clock arrivals, chain trace and power grid are in the
+derivative's integration notes (Integration of the four-lane derivative).
