@@ -351,6 +351,9 @@ those of release 1.2 (``runs/hold_buffers_merapi_ofr.json``), the four-lane ones
      - 13,410 of 136,059 (9.9 %)
      - 1.25, against 1.33 for the cells
 
+The release layout ``x4-17``, which is ``x4-8`` with the port-clock ECO, has 1,482, 2,199, 408 and
+9,336 in these classes, 13,425 of 136,072 cells (9.9 %), by the hold report of the release run.
+
 The scan inputs grow fastest. Nearly all their hold buffers stand where a chain passes from one
 clock leaf to another (on ``x4-2``, 3,398 of 3,597, against 1,184 of 1,327 at two lanes); why the
 derivative has more such steps that need padding was not traced. The largest group of
