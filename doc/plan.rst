@@ -725,7 +725,7 @@ limits as a goal on ``die_area_um2`` after its first routed layout.
    * - Quantity
      - Block, release 1.2
      - Derivative, estimate
-     - Derivative, run ``x4-8``
+     - Derivative, runs ``x4-8`` and ``x4-17`` (release 2.0)
    * - box
      - 282.744 x 288.900 um
      - about 319 x 288.9 um
