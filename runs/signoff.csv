@@ -17,6 +17,11 @@ merapi_ofr,setup_slack_ns,0.004804
 merapi_ofr,synth_cells,76878
 merapi_ofr,timed_endpoints,96009
 merapi_ofr,wire_length_um,1.68715e+06
+merapi_ofr_x4,bench_power_from_ns,17156
+merapi_ofr_x4,bench_power_to_ns,34234
+merapi_ofr_x4,bench_straddle_cycles,23051
+merapi_ofr_x4,bench_tile_cycles,23056
+merapi_ofr_x4,bench_window_edges_cycles,23051
 merapi_ofr_x4,cell_area_um2,21072.5
 merapi_ofr_x4,core_area_um2,90187.1
 merapi_ofr_x4,die_area_um2,90187.1
