@@ -1239,8 +1239,11 @@ against the 155 Mpx/s of the scope and the specification's bound of 25,000 cycle
 Known limitations
 -----------------
 
-- The hand-off views are written from ``x4-17``; the release run of the derivative rebuilds that
-  layout from a clean clone (Release 2.0 sign-off runs).
+- The hand-off views are written from ``x4-17`` in the working build; the derivative's release
+  run rebuilt its DEF, database, netlist and SPEF byte for byte from a clean clone, and its GDS
+  with the same geometry (Release 2.0 sign-off runs).
+- Setup is met by 3.7 ps at the slow corner and hold by 6.4 ps at the fast corner (sign-off of
+  the release run); port skew is 26.6 ps against 37.
 - The outline is 10.4 % larger than the two-lane block's.
 - Chains 11 and 29 invert after the ECO; a tester program reads the parities of the routed
   netlist.

@@ -75,6 +75,38 @@ Four-lane derivative
 --------------------
 
 .. derivative run begin
+
+Run ``release-2.0-x4``: ``make x4-signoff`` from a clean clone of commit ``17da730``, with
+``build/`` and ``HOME`` empty, started at 00:13 and ended after 7,404 s (2 h 3 min) with exit
+status 2. It rebuilt synthesis and the layout with the ECO stage, ran every own check on the routed
+layout and its parasitics, and then the whole ``signoff run`` at four jobs (71 minutes). Its final
+DEF, database, netlist and SPEF are byte-identical to those of run ``x4-17`` (DEF MD5
+``2f391af468a078ab5933ce35047586b4``), and its GDS has the same geometry by a KLayout layout
+comparison. The pending list held only the own row ``merapi_ofr_x4_place_setup``.
+
+The verdict was ``SIGNOFF FAIL``: 28 checks passed and ``record`` failed, because
+``runs/signoff.csv`` held no bench figures for the derivative (``bench_tile_cycles`` and four
+more). The row had been written by a recording run that left the bench out. Every other check
+passed; the excerpt is ``runs/x4/signoff_release_2_0.txt``. The bench figures were then recorded
+from the same build (``signoff run signoff/merapi_ofr_x4.toml --only bench --record``, 48 s) and
+committed in ``0415503``.
+
+Figures of the run: setup +3.7 ps at the slow corner (``u_core_reset.stage2`` into the gather's
+coarse gate enable), +117.8 ps typical, +177.5 ps fast; hold +6.4 ps at the fast corner; port skew
+26.6 ps at the slow corner against 37, 22.5 typical and 20.6 fast, 0 of 1,024 over; clock-pin slew
+37.4 ps at the typical corner; static drop 1.00 % on VDD and 0.93 % on VSS; coverage 99.55 % of
+lines and 98.53 % of branches; power 183.2 mW; 105,720 synthesized cells; tile 23,056 cycles.
+
+Own checks of the run, all passed: ``function`` (bench, coverage, mutants), ``model`` (103 of 103),
+``equiv``, ``equiv-final`` and the gate-copy proof (each ``EQUIVALENT``), ``check-place`` (setup
+-45.5 ps with ideal clocks, the listed own row, and hold +1.1 ps), ``early``, ``check-floorplan``,
+``check-route`` (no router violation, setup +3.6 ps, hold +7.5 ps), ``clock-report`` at three
+corners and its self-test, ``scan-sim`` (32 chains of 838 flops, 0 mismatches), ``lane-latency``
+(14 cycles against 16), ``hold-report`` (13,425 of 136,072 cells, 9.9 %, against 10.5 % for the
+two-lane block) and its self-test, and the own checks on the layout (utilization 62.1 %, 99.5 % of
+flops gated, SLVT 11.9 %, idle 2.0 % and partial 41.5 % of sustained power, no control output
+unknown after reset).
+
 .. derivative run end
 
 Hand-off of the derivative
