@@ -1,8 +1,8 @@
 Release 2.0 sign-off runs
 =========================
 
-Release 2.0 adds the four-lane derivative ``merapi_ofr_x4`` beside the two-lane block
-``merapi_ofr``, which stays the design of record. Each build has its own release run: ``make
+Release 2.0 is commit ``0415503``. It adds the four-lane derivative ``merapi_ofr_x4`` beside the
+two-lane block ``merapi_ofr``, which stays the design of record. Both builds are signed off. Each build has its own release run: ``make
 signoff`` for the two-lane block and ``make x4-signoff`` for the derivative, each from a clean clone
 with an empty ``build/``, on this machine (15 cores, 48 GB), one after the other.
 
@@ -90,6 +90,14 @@ more). The row had been written by a recording run that left the bench out. Ever
 passed; the excerpt is ``runs/x4/signoff_release_2_0.txt``. The bench figures were then recorded
 from the same build (``signoff run signoff/merapi_ofr_x4.toml --only bench --record``, 48 s) and
 committed in ``0415503``.
+
+Run ``release-2.0-x4-signoff``: the same clean clone, brought to ``0415503`` (whose files differ
+from ``17da730`` only in ``runs/signoff.csv`` and records), ran the whole ``signoff run
+signoff/merapi_ofr_x4.toml -j 10`` with ``HOME`` empty on that run's build, from 02:21 for 2,037 s
+(34 minutes), exit status 0: ``SIGNOFF PASS merapi_ofr_x4: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, with ``record`` passed (20 of 20 items). Its figures are those
+below. It did not rebuild the layout or run the own checks again; those are the ones of
+``release-2.0-x4`` above, on the same files. The excerpt is ``runs/x4/signoff_release_2_0_pass.txt``.
 
 Figures of the run: setup +3.7 ps at the slow corner (``u_core_reset.stage2`` into the gather's
 coarse gate enable), +117.8 ps typical, +177.5 ps fast; hold +6.4 ps at the fast corner; port skew

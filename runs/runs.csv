@@ -76,3 +76,4 @@ x4-16,x4-15 with four final repair rounds,GDS,+0.2 (own),,+7.5 (own fast),281 (g
 x4-17,x4-16 moving each item least within the tolerance (5 nets tried),GDS,+3.6 (own),,+7.5 (own fast),281 (global route),0,,,DEF MD5 2f391af468a078ab5933ce35047586b4; 11 moves; routed port registers -22.0 to +27.0 ps about the sinks' mean (flow SPEF); the flow of commit ab72c1e
 release-2.0-two-lane,526b4ea,GDS and full sign-off,+4.8 (sign-off),,+9.1 (sign-off fast),14540 (global route),0,16299,102527 cells,make signoff from a clean clone; layout byte-identical to release 1.2 (route-32); SIGNOFF PASS with 29 checks; every own check passed; 6028 s
 release-2.0-x4,17da730,GDS and full sign-off,+3.7 (sign-off),,+6.4 (sign-off fast),281 (global route),0,21073,136072 cells,make x4-signoff from a clean clone; layout byte-identical to x4-17; port skew 26.6 ps; SIGNOFF FAIL with 28 checks passed and record failed for want of the bench figures in runs/signoff.csv; every own check passed; 7404 s
+release-2.0-x4-signoff,0415503,full sign-off on the build of release-2.0-x4,+3.7 (sign-off),,+6.4 (sign-off fast),281 (global route),0,21073,136072 cells,whole signoff run -j 10 in the release clone brought to 0415503 after the bench figures were recorded; SIGNOFF PASS with 29 checks; 2037 s
