@@ -45,7 +45,7 @@ Every own check passed, apart from the placement check's setup, which is an own 
      - 53 %, 32 chains of 838 flops
    * - equivalence of the synthesized and the routed netlists
      - equivalent
-     - equivalent (three eqcheck jobs, exit 0)
+     - equivalent (three jobs of the equivalence checker, exit 0)
    * - clock report, SRAMs ahead of their input registers
      - never after them
      - pass at three corners; ``g_back[0]`` ahead by 41.1 ps the least at the fast corner; 408 hold

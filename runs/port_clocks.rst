@@ -11,7 +11,7 @@ Capture clock of the two worst paths
 ------------------------------------
 
 Both paths were timed again on the release database with sign-off's parasitics of each corner
-and the functional constraints, one corner a session (``laypnr`` script under
+and the functional constraints, one corner a session (a router script under
 ``build/an``, not committed). The launch side is the input delay, counted from the register that
 the constraints take as the mean arrival.
 
@@ -122,7 +122,7 @@ Port-register arrivals
 Spread of the port registers' clock arrivals about their mean, worst register on either side. The
 release figures are sign-off's (``port_skew`` items of the ``clocks`` check). The ``route-27``
 figures come from the routed layout extracted with the kit's rules and sign-off's cut resistances
-(``laypnr`` script under ``build/an``, 962 registers found from the stream ports, where sign-off
+(a router script under ``build/an``, 962 registers found from the stream ports, where sign-off
 counts 1,025), so they are the flow's own reading until the release run judges them.
 
 .. list-table::

@@ -51,9 +51,9 @@ early derate, 31 ps before the reference without derates. The output stage's cel
 the placer drew them towards the drain, away from the pins.
 
 The lane and outlier paths are arithmetic (squares, the low and high parts of the quotient, sums).
-The synthesis log of the release netlist ends with FLOW-040 "the clock of 741 ps is missed by
-131 ps, by an estimate of the layout" and FLOW-042 "the clock is out of reach, so gatesyn aims at
-what is in reach ... other paths may miss by as much as the worst", and names
+The synthesis log of the release netlist ends with two warnings. FLOW-040 gives the 741 ps clock
+as missed by 131 ps on an estimate of the layout, and FLOW-042 says that the synthesis tool then
+aimed at the period within reach, so other paths could miss by as much as the worst. The log names
 ``u_out.select_q[2]`` to ``m_out_tdata[60]`` as the latest path. The constraints give the stream
 ports budgets from the registers' mean clock arrival; before the tree that reads as the clock
 itself. Without a latency synthesis counts such a budget from the clock's source less the tree
