@@ -298,6 +298,33 @@ gates grew from 4,253 to 4,489. The layout of ``route-32`` places the leaf buffe
 port register at its registers and walks the scan chains by clock arrival, but which of these
 changes added the cells was not traced. The SRAM figures and the windows are unchanged.
 
+SRAM power of the two builds
+----------------------------
+
+The four-lane layout ``x4-17`` (``make x4-power-report LAYOUT_RUN=x4-17``) gives 2.45, 30.09 and
+71.54 mW for its SRAMs, the two-lane figures to within 0.1 mW, because the macros' Liberty charges
+power per clock edge and not per access. In ``fakeram7_64x256`` and ``fakeram_256x128`` alike the
+``clk`` pin has one ``internal_power`` group, ``rise_power`` and ``fall_power`` of 1.345 pJ with no
+``when``, so a macro takes 2.69 pJ in every cycle that its clock toggles, whether ``ce_in`` is
+asserted or not. The ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in`` pins carry 0.013 pJ a
+transition (``wd_in`` in two groups under ``when`` on ``we_in``, of equal value), and
+``cell_leakage_power`` is 128.9 uW.
+
+The enables' activity does reach the macros. This report sets each net's activity on its driver,
+and the gated SRAM clock leaves leakage alone at idle. Sign-off's power check sets it on every
+macro pin by name (``ce_in`` high for 24 % of the window at a working bank, 4 % at a gradient
+bank), and its instance table still gives every macro 3.63 mW of internal power to within 0.01 mW.
+All 19 SRAMs are clocked from the gather's gate, which is open through the whole tile, and each
+bench load is set as a share of its own build's tile rate. Both builds therefore clock their SRAMs
+in every cycle of the sustained window and in 40 % of the partial one, and the column is that share
+of 69.0 mW (19 x 2.69 pJ at 1.35 GHz) plus 2.45 mW of leakage. The other pins add less than 0.1 mW.
+A tile costs about 2.05 uJ of dynamic SRAM energy at two lanes and 1.18 uJ at four, and a model
+charged per access would set the two builds apart. The column stays an estimate. Sign-off's check
+adds the 3 mW of ``[power.macro_mw]`` to each macro on top of the Liberty figure (129.5 mW of macro
+power on the four-lane release build, 72.5 plus 57.0), while this report leaves that setting to the
+grid. How the timer weighs the 0.013 pJ of the input pins was not traced. Sign-off's table puts
+them at 0.2 to 10 uW a macro, below what the annotated transitions would give.
+
 Not covered
 -----------
 
