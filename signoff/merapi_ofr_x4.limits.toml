@@ -77,3 +77,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_tile_cycles"
 max = 25000
+
+# outline at 62 % utilization of the L: 49,481 um2 of cells, taps and macros on the first routed
+# layout, over an L of 88 % of its bounding box, with the half point that the utilization rounds to
+[[goal]]
+figure = "die_area_um2"
+max = 91400
