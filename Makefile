@@ -5,6 +5,7 @@ include scan.mk
 include checks.mk
 include channel.mk
 include handoff.mk
+include eco.mk
 
 PLACED_DEF = $(RESULTS)/3_place.def
 
@@ -17,7 +18,14 @@ CORNERS := slow typical fast
 # the landing test
 ci: tools function model synth equiv place check-place early check-floorplan cts route eco equiv-final check-route
 
+ifeq ($(RELEASE_BLOCK),)
 layout: place cts route eco
+else
+# a register change: the released layout first, then the change on its final database (eco.mk)
+layout:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) release-layout
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) register-change
+endif
 
 # both builds side by side, each in its own folder and on its own threads, with a log each
 CI_BLOCKS := merapi_ofr merapi_ofr_x4
