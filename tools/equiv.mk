@@ -89,3 +89,68 @@ equiv-final: $(FINAL_NETLIST) $(NETLIST)
 	cp $(EQUIV_FINAL_DIR)/in/ref.v.boxes $(EQUIV_COPIES_DIR)/in/ref.v.boxes
 	$(call equiv_job,$(EQUIV_FINAL_DIR),proof_final,ref,$(EQUIV_RTL_KEYS) $(EQUIV_LAYOUT_KEYS))
 	$(call equiv_job,$(EQUIV_COPIES_DIR),proof_final,folded,$(EQUIV_COPIES_KEYS) $(EQUIV_LAYOUT_KEYS))
+
+# Extent of the CONFIG register change (eco.mk): the released synthesized netlist against the
+# resynthesized patched one, register by register, since both keep the RTL's register names. equiv
+# proves the patched netlist equal to the patched RTL, so the points that differ here are those where the
+# release differs from the patched RTL. The first job lists differing points, which tools/extent.py holds
+# to the registers that the patch changes. The checker may leave points undecided once it has found a
+# difference, so the second job proves both netlists equal with those registers' D pins cut to new inputs.
+# The self-test holds the list to the other build's lane count, and leaves ack_err uncut.
+ifneq ($(RELEASE_BLOCK),)
+EQUIV_EXTENT_DIR = $(EQUIV_ROOT)/equiv_extent
+RELEASE_NETLIST = $(CURDIR)/$(RELEASE_ROOT)/flow/synth/$(TOP).v
+EXTENT_REGISTERS = $(shell python3 tools/extent.py --lanes $(BLOCK_LANES) --registers)
+
+# job file of a register-by-register proof of netlists $(2) against $(3) in folder $(1)
+define extent_job
+	printf '%s\n' \
+	  "input_paths: ['in/$(2)', 'in/$(3)']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$$(echo $(EQUIV_LIBERTY) | sed 's/ /, /g')]" \
+	  "registers: paired" \
+	  "clock: [clk, pclk]" \
+	  "control_rule: off" \
+	  "max_reported_differences: 1000" \
+	  "threads: $(EQUIV_THREADS)" \
+	  "budget_wall_s: $(EQUIV_BUDGET_S)" \
+	  "report_json: $(4).json" \
+	  "log_file: $(4).log" > $(1)/$(4).yaml
+endef
+
+.PHONY: extent extent-selftest
+extent: $(NETLIST)
+	@test -s $(RELEASE_NETLIST) || { echo "extent: no released netlist $(RELEASE_NETLIST)"; exit 1; }
+	rm -rf $(EQUIV_EXTENT_DIR) && mkdir -p $(EQUIV_EXTENT_DIR)/in
+	cp $(NETLIST) $(EQUIV_EXTENT_DIR)/in/patched.v
+	cp $(RELEASE_NETLIST) $(EQUIV_EXTENT_DIR)/in/released.v
+	$(call extent_job,$(EQUIV_EXTENT_DIR),patched.v,released.v,differences)
+	cd $(EQUIV_EXTENT_DIR) && $(EQCHECK) --config differences.yaml > differences.run.log 2>&1; \
+	  grep -h 'Verdict' $(EQUIV_EXTENT_DIR)/differences.run.log
+	python3 tools/extent.py $(EQUIV_EXTENT_DIR)/differences.json --lanes $(BLOCK_LANES) > $(EQUIV_EXTENT_DIR)/extent.txt; \
+	  status=$$?; cat $(EQUIV_EXTENT_DIR)/extent.txt; exit $$status
+	for netlist in patched released; do \
+	  python3 tools/cut_registers.py $(EQUIV_EXTENT_DIR)/in/$$netlist.v $(EQUIV_EXTENT_DIR)/in/$${netlist}_cut.v \
+	    $(foreach register,$(EXTENT_REGISTERS),--register '$(register)') || exit 1; \
+	done
+	$(call extent_job,$(EQUIV_EXTENT_DIR),patched_cut.v,released_cut.v,rest)
+	cd $(EQUIV_EXTENT_DIR) && $(EQCHECK) --config rest.yaml > rest.run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' $(EQUIV_EXTENT_DIR)/rest.run.log; \
+	  test $$status -eq 0 || { echo "FAIL extent: with those registers cut, eqcheck exit $$status, which is no pass"; exit 1; }
+	@echo "pass extent: every other point of the released netlist equals the patched design's"
+
+extent-selftest:
+	@test -s $(EQUIV_EXTENT_DIR)/differences.json || { echo "extent self-test: run extent first"; exit 1; }
+	! python3 tools/extent.py $(EQUIV_EXTENT_DIR)/differences.json --lanes $(if $(filter 2,$(BLOCK_LANES)),4,2) \
+	  > $(EQUIV_EXTENT_DIR)/selftest.txt
+	grep -q '^FAIL extent' $(EQUIV_EXTENT_DIR)/selftest.txt
+	for netlist in patched released; do \
+	  python3 tools/cut_registers.py $(EQUIV_EXTENT_DIR)/in/$$netlist.v $(EQUIV_EXTENT_DIR)/in/$${netlist}_short.v \
+	    $(foreach register,$(filter-out u_regs.ack_err%,$(EXTENT_REGISTERS)),--register '$(register)') || exit 1; \
+	done
+	$(call extent_job,$(EQUIV_EXTENT_DIR),patched_short.v,released_short.v,selftest)
+	cd $(EQUIV_EXTENT_DIR) && $(EQCHECK) --config selftest.yaml > selftest.run.log 2>&1; test $$? -eq 1
+	grep -q 'u_regs.ack_err' $(EQUIV_EXTENT_DIR)/selftest.run.log
+	@echo "extent self-test: pass (the other lane count, and ack_err left uncut, both failed as they should)"
+endif
