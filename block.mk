@@ -50,6 +50,8 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 # the package of the build: the first file of its list
 BLOCK_PACKAGE := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["files"][0])')
 BLOCK_LANES := $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' $(BLOCK_PACKAGE))
+# the top testbench of the build: the patched copy in a register change's build
+BLOCK_BENCH := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["files"][0])')
 
 # every target of the derivative's build: make x4-synth, make x4-layout, make x4-signoff, ...
 X4_BLOCK := merapi_ofr_x4

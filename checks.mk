@@ -46,7 +46,7 @@ own-netlist: own-simulator
 	printf 'source scripts/own/read_layout.tcl\nwrite_verilog %s\n' $(OWN)/power/netlist.v > $(OWN)/power/netlist.tcl
 	LAYOUT_DEF=$(LAYOUT_DEF) $(OWN_OPENROAD) $(OWN)/power/netlist.tcl > $(OWN)/power/netlist.log 2>&1 || { tail $(OWN)/power/netlist.log; exit 1; }
 	printf '%s\n' $(BLOCK_PACKAGE) $(OWN)/power/cells.v sim/fakeram7_64x256.sv sim/fakeram_256x128.sv \
-	  $(OWN)/power/netlist.v tb/merapi_ofr_tb.sv > $(OWN)/power/netlist.f
+	  $(OWN)/power/netlist.v $(BLOCK_BENCH) > $(OWN)/power/netlist.f
 
 # the first run gives the bench's power window, and the second records activity over it and is
 # stopped at its end, so only the length of its record is judged

@@ -13,9 +13,9 @@ CONFIG_START := $(CURDIR)/$(BUILD_ROOT)/start
 
 ifneq ($(RELEASE_BLOCK),)
 
-.PHONY: config-sources release-layout register-change
+.PHONY: sources release-layout register-change ci-beside ci-after
 
-config-sources: $(CONFIG_STAMP)
+sources: $(CONFIG_STAMP)
 
 # every RTL and testbench file is copied, so that a patch hunk on any of them applies
 $(CONFIG_STAMP): $(CONFIG_PATCH) $(wildcard rtl/*.sv tb/*.sv)
@@ -46,5 +46,13 @@ register-change: $(NETLIST)
 	  CONFIG_REPORT=$(CURDIR)/$(BUILD_ROOT)/config_compare.txt
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) stage-def STAGE=5_route
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish
+
+# CI: the resynthesis, its proof and the patched bench beside the build's layout, then the change on the
+# build's routed database and the proof of its netlist
+ci-beside: synth equiv
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 2 --out $(BUILD_ROOT)/signoff/function
+
+ci-after: register-change equiv-final extent
+	signoff run $(SIGNOFF_CONFIG) --only lock --out $(BUILD_ROOT)/signoff/lock
 
 endif
