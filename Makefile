@@ -69,13 +69,16 @@ SIGNOFF_CHECKS := function model equiv extent extent-selftest equiv-final check-
   clock-report-selftest scan-sim lane-latency hold-report hold-report-selftest own-checks power-report
 SIGNOFF_ARGS := SCAN_DEF=$(FINAL_DEF) ROUTE_DRC=$(REPORTS)/5_5_config_drc.rpt
 endif
+# whole sign-off runs of several builds on one machine take turns
+SIGNOFF_LOCK ?= /tmp/merapi_ofr_signoff.lock
+SIGNOFF_JOBS ?= 8
 signoff: synth layout
 	status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(FINAL_SPEF) $(SIGNOFF_ARGS) \
 	    || { echo "$$check failed"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
 function:
