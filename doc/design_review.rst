@@ -467,3 +467,109 @@ A lesser finding corrected the growth from synthesized to placed area. The facto
 release 1.2 with scan flops had been applied to the raw synthesized area, while the growth on raw
 area is about 1.35. The two added lanes then add about 5,800 um2 of placed cells and the box comes
 to about 92,200 um2, the figures that the specification now uses.
+
+Review of the lane-count register change
+----------------------------------------
+
+The change of release 2.1, which adds the read-only register CONFIG and raises the ID's revision
+on each build's released routed database, was reviewed apart from its writing. The review read
+the requirements, the specification with its section on the change, the register block, the APB
+bridge, both package files, the testbench's register map and PSLVERR test, the interface
+description, both sign-off configurations with their limits, and the make and equivalence files.
+Where a result belongs to a run that has not been made, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - E1
+     - A sign-off configuration named ``merapi_ofr_eco`` would fail the lock for want of a locked
+       limits file of its own name.
+     - low
+     - Not a fault as stated. A ``--only lock`` run of such a configuration, which includes its
+       build's limits, passed, because the lock asks for a limits file of the configuration's
+       name only where one is locked. The limits are now locked under both names
+       (``merapi_ofr_eco``, ``merapi_ofr_x4_eco``) as copies of each build's own, so that each
+       change is held to them by name.
+     - ``signoff run --only lock`` of each change's configuration in CI, after its build's
+       routing. In CI: not run yet.
+   * - E2
+     - The change reached more registers than the read path. ``write_value`` merges
+       ``read_value`` into the shadow registers under the byte strobes, so a new term in
+       ``read_value`` reaches the next state of every shadow register, and the
+       register-by-register proof of a change confined to the read registers fails.
+     - high
+     - The patch changes only the capture of the acknowledge. ``ack_rdata`` takes a value formed
+       from ``read_value`` (ID revision and lane count), and the CONFIG hit joins the mapped set
+       only in the ``ack_err`` term. ``read_value``, ``write_value`` and ``mapped`` stay as
+       released. Resynthesis renames gates, so the change finds its cones by the names of their
+       registers.
+     - ``make config-equiv``: the resynthesized netlist equals the patched RTL. ``make
+       config-extent``: the released netlist differs from the patched one exactly at
+       ``ack_err``, ``ack_rdata[0]`` and ``ack_rdata[1]`` at two lanes, and also
+       ``ack_rdata[2]`` at four, and with those registers' D pins cut the rest is proved equal.
+       Its self-test fails, as it must, on the other build's lane count and with ``ack_err``
+       left uncut. Sign-off's ``equiv`` and ``rtl`` checks of each change: not run yet.
+   * - E3
+     - The change's route can detour neighbouring nets, while the plan allowed repair on the
+       changed logic alone, with 4.8 ps (two lanes) and 3.7 ps (four lanes) of setup margin and
+       3.7 ps of port skew margin at stake.
+     - high
+     - After the route, every endpoint's setup and hold slack and every ``clk`` register's clock
+       arrival are compared with the released layout in the same session, on exact extraction,
+       in the func and shift modes. Setup and hold are repaired only where the change leaves a
+       miss, with every released instance locked.
+     - The comparison report of each change. Two lanes: worst setup +3.87 ps released and
+       +3.95 ps changed, worst hold +10.14 ps in both, 48,256 endpoints, the changed registers'
+       setup 24 to 56 ps lower and above 150 ps, largest clock arrival change 1.06 ps (at
+       ``ack_rdata[0]``). Four lanes: setup +4.58 to +4.74 ps, hold +7.59 to +7.46 ps, 58,389
+       endpoints, largest clock arrival change 0.26 ps. Neither build needed a repair. Each
+       change's sign-off: not run yet.
+   * - E4
+     - Software that reads 0x014 within eight ``pclk`` cycles of the end of a core reset gets
+       PSLVERR and 0, the answer of a release 2.0 block, and ID read the same in both releases.
+     - medium
+     - ID reads 0x4F465202 from release 2.1, and the interface description tells software to
+       identify the release by ID.
+     - The patched testbench reads ID and CONFIG after reset, during a tile and in the first
+       served access after each core and APB reset, writes CONFIG with random data and reads it
+       back unchanged, and keeps the PSLVERR test of the other 11 unmapped offsets. Its runs in
+       each change's sign-off: not run yet.
+   * - E5
+     - CI passed in 1,721 s, and the change adds a resynthesis, a route, a patched bench and
+       proofs in series after each build's routing, past the 30-minute aim.
+     - medium
+     - CI runs each change's resynthesis, its proof and the patched bench beside its build's
+       layout, and the change, the proof of its final netlist, the extent proof and the lock
+       check after the build's routing (``make ci-all``). CI's run time with the change is recorded.
+     - CI's run time with the change in the records: not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Lesser case
+     - Fix
+     - Covered by
+   * - ``req_addr`` comes from the ``pclk`` domain.
+     - The specification states that the changed paths are timed by the one-period maximum delay
+       between the clocks, with no hold check in the functional mode, as the existing decode, and
+       add no register, crossing or scan flop.
+     - Sign-off's ``crossings`` and ``slack`` checks of each change: not run yet.
+   * - Filler cells inserted again are named by position, so the ``[frozen]`` exceptions and the
+       cells-added goal would have to match them by pattern.
+     - The frozen check compares no filler cell, and an exception that matches no change fails it
+       (one on ``FILLER_*`` did), so the table lists no exception. ``cells_added`` leaves fillers
+       out.
+     - ``signoff run --only lock,frozen`` of the two-lane change: no change to any kept item,
+       10 cells added, none removed, resized or moved, 27 nets routed again. Four lanes: not run
+       yet.
+   * - The tile figure of the derivative section (23,055 cycles) is the trial's and that of the
+       change's section (23,056) the release's.
+     - The change's section names its runs.
+     - Specification, section Lane-count register change.

@@ -15,7 +15,8 @@ of release 1.2, run ``route-32`` (flow of commit ``0b4a7f4``), and from the hand
 Its DEF, database, netlist and SPEF are byte-identical to those of ``route-32``, and its GDS has
 the same geometry. The sign-off figures quoted here come from sign-off checks run on
 ``route-32`` itself, recorded in *Synthesis aim, output band and scan order*, except the static
-drop, whose run is named with it.
+drop, whose run is named with it. The release 2.0 run rebuilt the same DEF (Release 2.0 sign-off
+runs). Release 2.1 changes the registers by a change on that layout, described under Release 2.1.
 
 Outline
 -------
@@ -1441,6 +1442,56 @@ The SoC must provide the following around it:
   output beat, about 38,800 cycles.
 - A plan for the remaining third of the pixel rate. With four lanes a tile takes about 23,055
   cycles (184 Mpx/s), but the block then exceeds its planned size.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the read-only register CONFIG at 0x014, whose bits 3:0 read 2, the lane count
+of this block, and raises ID to 0x4F465202 (interface description, section Registers). A release
+2.0 block reads ID as 0x4F465201 and answers an access to 0x014 with PSLVERR and read data 0.
+Software must identify the release by ID, because an access within eight ``pclk`` cycles of the
+end of a core reset gets the same answer from either release.
+
+The change is made on the release 2.0 layout. It adds 10 cells named ``u_config_*`` and routes 27
+nets again, and it removes, resizes and moves no released cell. The frozen check of the change
+found no change to the ports, pins, pin order, outline, clock tree or placement, so the outline,
+pins, clocks and scan chains given here hold for release 2.1 too. By the change's own timing the
+clock arrival at a ``clk`` register moved by 1.06 ps at the most. The hand-off views of release
+2.1 are written from the change's database by ``make config-views``, under the same cell name,
+``merapi_ofr``, and with the same pins in the layout. That the abstract gives every pin as release
+2.0's does is to be checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - ID
+     - 0x4F465201
+     - 0x4F465202
+   * - access to 0x014
+     - PSLVERR, reads 0
+     - reads 0x2, a write changes nothing
+   * - hand-off views
+     - ``make views``
+     - ``make config-views``
+   * - worst setup slack, the change's own timing
+     - +3.87 ps
+     - +3.95 ps
+   * - worst hold slack, the change's own timing
+     - +10.14 ps
+     - +10.14 ps
+   * - LEF pins against release 2.0's
+     -
+     - to be checked
+   * - whole sign-off run
+     - ``SIGNOFF PASS``
+     - not run yet
+
+The other figures of these notes, the timing models' included, are those of the release 2.0
+layout until the release 2.1 run has been made.
 
 Known limitations
 -----------------

@@ -3,16 +3,18 @@ Integration of the four-lane derivative
 
 ``merapi_ofr_x4`` is the four-lane build of Merapi-OFR: the same RTL, ports, protocol, registers,
 clocks, resets and test pins as the two-lane block ``merapi_ofr``, whose integration notes
-(Integration) hold everything that this document does not repeat. What differs for an integrator
-is the cell name, the outline and pin positions, the clock arrivals, the scan chains, the power,
-and the throughput. The RTL's top module is ``merapi_ofr`` in both builds, since the testbench
-instantiates it; the hand-off views name the cell ``merapi_ofr_x4``, so that one build's views
-cannot be taken for the other's, and both can stand in one chip.
+(Integration) hold everything that this document does not repeat. What differs for an integrator is
+the cell name, the outline and pin positions, the clock arrivals, the scan chains, the power, the
+throughput and, from release 2.1, the lane count that CONFIG reads. The RTL's top module is
+``merapi_ofr`` in both builds, since the testbench instantiates it; the hand-off views name the cell
+``merapi_ofr_x4``, so that one build's views cannot be taken for the other's, and both can stand in
+one chip.
 
 Unless a table or paragraph names another source, every figure here comes from the routed
 layout of run ``x4-17`` (``make x4-layout`` with the flow of commit ``ab72c1e``; Four-lane
 derivative, synthesis to routed layout) and from the hand-off views written from it by
-``make x4-views``.
+``make x4-views``. Release 2.1 changes the registers by a change on that layout, described under
+Release 2.1.
 
 Views
 -----
@@ -23,6 +25,10 @@ that are handed over, with the cell renamed by ``scripts/views/rename_cell.py``.
 view names the cell only where expected and gives back the checked view byte for byte when the
 name is replaced again; the renamed GDS equals the checked one by a KLayout layout comparison
 once its top cell is named back. The checked views stay in ``as_built/``.
+
+The views of release 2.1 are written in the same way from the change's database by
+``make x4-config-views``, under the same cell name, ``merapi_ofr_x4``, and with the same pins in
+the layout. That the abstract gives every pin as release 2.0's does is to be checked.
 
 .. list-table::
    :header-rows: 1
@@ -1235,6 +1241,55 @@ Throughput
 At four lanes a tile takes 23,056 cycles in the bench run ``workload`` (function record of the
 derivative), so the block refines 3,136 pixels every 17.1 us, about 183 Mpx/s at 1.35 GHz,
 against the 155 Mpx/s of the scope and the specification's bound of 25,000 cycles a tile.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the read-only register CONFIG at 0x014, whose bits 3:0 read 4, the lane count
+of the derivative, and raises ID to 0x4F465202 in both builds (interface description, section
+Registers). A release 2.0 block reads ID as 0x4F465201 and answers an access to 0x014 with
+PSLVERR and read data 0, so software must identify the release by ID and then read the lane
+count from CONFIG.
+
+The change is made on the release 2.0 layout, which is ``x4-17``. It adds 11 cells named
+``u_config_*`` and routes 26 nets again by its own count, and it removes, resizes and moves no
+released cell. By the change's own timing the clock arrival at a ``clk`` register moved by
+0.26 ps at the most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - ID
+     - 0x4F465201
+     - 0x4F465202
+   * - access to 0x014
+     - PSLVERR, reads 0
+     - reads 0x4, a write changes nothing
+   * - hand-off views
+     - ``make x4-views``
+     - ``make x4-config-views``
+   * - worst setup slack, the change's own timing
+     - +4.58 ps
+     - +4.74 ps
+   * - worst hold slack, the change's own timing
+     - +7.59 ps
+     - +7.46 ps
+   * - frozen check (ports, pins, pin order, outline, clock tree, placement)
+     -
+     - not run yet
+   * - LEF pins against release 2.0's
+     -
+     - to be checked
+   * - whole sign-off run
+     - ``SIGNOFF PASS``
+     - not run yet
+
+The other figures of these notes, the timing models' included, are those of ``x4-17`` until the
+release 2.1 run has been made.
 
 Known limitations
 -----------------

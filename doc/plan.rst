@@ -757,3 +757,251 @@ used on release 1.2, whose stock adjustment left 14,540 tracks of overflow: 0.40
 M3, 0.25 on M4, 0.10 on M5 and 0.15 on M6 and M7 (``flow/fastroute_x4.tcl``). Every run records its
 global-route overflow with the hot spots named, and detailed routing must leave no violation and
 no unrouted net.
+
+Lane-count register change
+--------------------------
+
+Release 2.1 adds the read-only register CONFIG at 0x014, whose bits 3:0 give the lane count, and
+raises ID to 0x4F465202 (interface description, section Registers). Up to release 2.0 both builds
+read the same ID and no register shows the lane count, while a tile takes 40,123 cycles at two
+lanes (bench run ``workload`` on the routed netlist of ``route-32``) and 23,056 at four (function
+record of the derivative). A driver that plans the tile rate needs the lane count. The change is
+made on each build's released routed database, and everything outside it stays as signed off.
+
+Start and builds
+~~~~~~~~~~~~~~~~
+
+Release 2.0 is frozen. Its RTL, testbench, constraints and flow stay as they are, and
+``make signoff`` and ``make x4-signoff`` still rebuild its two databases. A change's build first
+makes its released build, then starts from that build's final database. ``config-`` before a
+target runs it on the block's change, and ``x4-config-`` on the derivative's
+(``make x4-config-views``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Block
+     - Derivative
+   * - ``BLOCK``
+     - ``merapi_ofr_eco``
+     - ``merapi_ofr_x4_eco``
+   * - released build
+     - ``merapi_ofr`` in ``build/``
+     - ``merapi_ofr_x4`` in ``build/x4/``
+   * - build folder
+     - ``build/config/``
+     - ``build/x4/config/``
+   * - file list
+     - ``eco/design.json``
+     - ``eco/design_x4.json``
+   * - sign-off configuration
+     - ``signoff/merapi_ofr_eco.toml``, which includes the locked
+       ``signoff/merapi_ofr_eco.limits.toml``
+     - ``signoff/merapi_ofr_x4_eco.toml``, which includes the locked
+       ``signoff/merapi_ofr_x4_eco.limits.toml``
+   * - sign-off
+     - ``make config-signoff``
+     - ``make x4-config-signoff``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``config-synth``
+     - resynthesis of the patched copy with the release's synthesis settings, the synthesized
+       netlist of the change's sign-off
+   * - ``config-equiv``
+     - proof of that netlist against the patched RTL
+   * - ``config-extent``
+     - the released synthesized netlist against the resynthesized one, register by register (see
+       Patch), and its self-test
+   * - ``config-register-change``
+     - the change on the released final database, its route and the comparison with the
+       released layout
+   * - ``config-equiv-final``
+     - proof of the changed final netlist
+   * - ``config-views``
+     - the hand-off views of release 2.1, under the build's cell name
+
+``make eco`` is the timing repair stage of the released flow and has no part in this change.
+
+Patch
+~~~~~
+
+``eco/config_register.patch`` changes ``rtl/ofr_regs.sv`` and the top testbench. make applies it
+to a copy of ``rtl/`` and ``tb/`` in the change's build folder, and the change's file list takes
+the patched ``ofr_regs.sv`` from there. The checkout's ``rtl/`` and ``tb/`` stay as released.
+
+In the register block only the capture of the acknowledge changes. ``ack_rdata`` takes a value
+formed from ``read_value`` with the ID's new revision and, at 0x014, the lane count, and the
+CONFIG hit joins the mapped set only in the term that ``ack_err`` captures. ``read_value``,
+``write_value`` and ``mapped`` stay as released. ``write_value`` merges ``read_value`` into the
+shadow registers under the byte strobes, so a new term there would change the next state of every
+shadow register.
+
+The testbench's register map gains CONFIG and the new ID. It reads ID and CONFIG after reset,
+during a tile and in the first access served after each core and APB reset, writes CONFIG with
+random data and reads it back unchanged, and keeps the PSLVERR test of the other 11 unmapped
+offsets.
+
+The changed cones are those of four registers at most. The new revision clears bit 0 of ID and
+sets bit 1, and the lane count sets bit 1 or bit 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Register
+     - Block
+     - Derivative
+   * - ``ack_err``
+     - AND with "not CONFIG"
+     - AND with "not CONFIG"
+   * - ``ack_rdata[0]``
+     - AND with "not a read of ID"
+     - AND with "not a read of ID"
+   * - ``ack_rdata[1]``
+     - OR with the reads of ID and CONFIG
+     - OR with the read of ID
+   * - ``ack_rdata[2]``
+     - as released
+     - OR with the read of CONFIG
+
+The resynthesized netlist is proved equal to the patched RTL. The extent proof compares the
+released synthesized netlist with it register by register. They must differ exactly at the
+registers of the table, and with those registers' D pins cut the rest must be proved equal. Its
+self-test must fail with the other build's lane count and with ``ack_err`` left uncut.
+Resynthesis renames gates, so the layout change finds the cones by their registers' names and not
+from a netlist difference.
+
+The new decode reads ``req_addr`` and ``req_write``, which come from the ``pclk`` domain and are
+held stable by the bridge while the request is up (a qualified crossing). The changed paths are
+therefore timed by the one-period maximum delay between the clocks, with no hold check in the
+functional mode, like the existing decode. The change adds no register, crossing or scan flop.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The change (``flow/config_register.tcl``) opens the released final database and adds cells named
+``u_config_*``. An address decode takes the QN outputs of the bridge's ``req_addr`` and
+``req_write`` registers. ID (word 0) and CONFIG (word 5) share address bits 9 to 3 and a clear
+bit 1, so one common term serves the read of ID, the read of CONFIG and the miss of CONFIG. One
+gate at the D pin of each changed register then takes the released term and the new one. No
+released cell is removed, replaced, resized or moved.
+
+Each new cell is placed at the mean position of the cells that it connects and legalised with
+every other instance locked. Filler cells are removed before and inserted again around the new
+cells. The wires of the changed nets are removed, and the nets are routed again by an
+incremental global route and the detailed router, which must leave no violation.
+
+After the route, every endpoint's setup and hold slack and every ``clk`` register's clock arrival
+are compared with the released layout in the same session, on exact extraction, in the func and
+shift modes. Setup is repaired only where the worst slack falls below both the released figure
+and the setup margin of the ECO stage (5 ps), and hold only where it falls below both the released
+figure and zero. The repair keeps every released instance locked, so it can only add cells,
+which count against the cells-added goal.
+
+.. list-table:: Change on each released layout (comparison report of the change)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Block
+     - Derivative
+   * - cells added, filler cells not counted
+     - 10
+     - 11
+   * - nets routed again
+     - 27 (frozen check)
+     - 26 (the change's own count)
+   * - worst setup slack, released and changed
+     - +3.87 and +3.95 ps
+     - +4.58 and +4.74 ps
+   * - worst hold slack, released and changed
+     - +10.14 and +10.14 ps
+     - +7.59 and +7.46 ps
+   * - endpoints
+     - 48,256
+     - 58,389
+   * - largest change of clock arrival at a ``clk`` register
+     - 1.06 ps (``ack_rdata[0]``)
+     - 0.26 ps
+   * - repair
+     - none needed
+     - none needed
+
+At two lanes the setup slack at the changed registers' D pins fell by 24 to 56 ps and stays above
+150 ps. These figures are the change's own timing. The sign-off figures come from each change's
+whole sign-off run, which has not been run yet.
+
+Frozen items and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``[frozen]`` table of each change's configuration starts from the released final DEF, which
+the change copies as it starts, and keeps ports, pins, pin order, outline, clock tree and
+placement. The netlist and logic are not kept, because CONFIG and the new ID join the D pins of
+``ack_rdata`` and ``ack_err`` through new cells. The table lists no exception. No released cell
+is replaced, resized or moved, and the frozen check does not compare filler cells, so the fillers
+inserted again around the new cells need none. An exception must match a change, and one on
+``FILLER_*`` fails the check.
+
+Every limit of the build applies unchanged, because each change's locked limits are a copy of its
+build's. The change adds these goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Goal
+     - Block
+     - Derivative
+   * - kept items changed
+     - none
+     - none
+     - not run yet
+   * - ``cells_added``
+     - at most 100
+     - 10
+     - not run yet
+   * - ``cells_removed``
+     - no goal
+     - 0
+     - not run yet
+   * - ``cells_resized``
+     - recorded
+     - 0
+     - not run yet
+   * - ``cells_moved``
+     - 0
+     - 0
+     - not run yet
+   * - ``nets_rerouted``
+     - recorded
+     - 27
+     - not run yet
+   * - whole sign-off run
+     - ``SIGNOFF PASS``
+     - not run yet
+     - not run yet
+
+The block's figures come from a ``signoff run --only lock,frozen`` of its change.
+
+Verification
+~~~~~~~~~~~~
+
+``make config-signoff`` rebuilds the released build, makes the change, runs the own checks on it
+and then the whole sign-off run of the change's configuration. The own checks are those of a
+build, less the placement and floorplan checks and the early sign-off, because the change has no
+placement of its own. The extent proof, its self-test and the power report are added, and the scan
+shift simulation runs on the changed netlist, whose chains are the released ones. The whole
+sign-off run holds the patched testbench, coverage and mutants, the final netlist's equivalence
+with the resynthesized netlist and with the patched RTL, and every limit of the build.
+
+CI runs each change's resynthesis, its proof and the patched bench beside its build's layout, and
+the change, the proof of its final netlist, the extent proof and the lock check after the build's
+routing. CI's run time with the change, against the 30-minute aim: not run yet.
