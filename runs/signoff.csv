@@ -17,6 +17,24 @@ merapi_ofr,setup_slack_ns,0.004804
 merapi_ofr,synth_cells,76878
 merapi_ofr,timed_endpoints,96009
 merapi_ofr,wire_length_um,1.68715e+06
+merapi_ofr_eco,bench_power_from_ns,29798
+merapi_ofr_eco,bench_power_to_ns,59517
+merapi_ofr_eco,bench_straddle_cycles,40118
+merapi_ofr_eco,bench_tile_cycles,40123
+merapi_ofr_eco,bench_window_edges_cycles,40118
+merapi_ofr_eco,cell_area_um2,16300.4
+merapi_ofr_eco,core_area_um2,81684.7
+merapi_ofr_eco,die_area_um2,81684.7
+merapi_ofr_eco,excepted_endpoints,4258
+merapi_ofr_eco,exceptions,12
+merapi_ofr_eco,hold_slack_ns,0.009108
+merapi_ofr_eco,max_delays_ns,10.7407
+merapi_ofr_eco,period_ns,0.7407
+merapi_ofr_eco,power_mw,163.972
+merapi_ofr_eco,setup_slack_ns,0.004804
+merapi_ofr_eco,synth_cells,76765
+merapi_ofr_eco,timed_endpoints,96009
+merapi_ofr_eco,wire_length_um,1.68719e+06
 merapi_ofr_x4,bench_power_from_ns,17156
 merapi_ofr_x4,bench_power_to_ns,34234
 merapi_ofr_x4,bench_straddle_cycles,23051
