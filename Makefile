@@ -67,7 +67,7 @@ SIGNOFF_CHECKS := function model equiv equiv-final check-place early check-floor
 ifneq ($(RELEASE_BLOCK),)
 SIGNOFF_CHECKS := function model equiv extent extent-selftest equiv-final check-route clock-report \
   clock-report-selftest scan-sim lane-latency hold-report hold-report-selftest own-checks power-report
-SIGNOFF_ARGS := SCAN_DEF=$(FINAL_DEF) ROUTE_DRC=$(REPORTS)/5_5_config_drc.rpt
+SIGNOFF_ARGS := SCAN_DEF=$(FINAL_DEF) ROUTE_DRC=$(REPORTS)/5_5_config_drc.rpt LAYOUT_RUN=$(BLOCK)
 endif
 # whole sign-off runs of several builds on one machine take turns
 SIGNOFF_LOCK ?= /tmp/merapi_ofr_signoff.lock

@@ -112,3 +112,20 @@ power-report:
 	wait
 	python3 scripts/power/table.py $(POWER) --corners $(POWER_CORNERS) --run $(LAYOUT_RUN) > $(POWER)/power.rst; \
 	  status=$$?; cat $(POWER)/power.rst; exit $$status
+
+# A register change's abstract keeps the released one's pins: the released build's views must be made
+# first (make views, make x4-views). The self-test moves one pin.
+RELEASE_VIEWS = $(CURDIR)/$(RELEASE_ROOT)/flow/views
+.PHONY: views-pins views-pins-selftest
+views-pins:
+	@test -s $(RELEASE_VIEWS)/$(VIEW_CELL).lef || { echo "views: no released abstract $(RELEASE_VIEWS)/$(VIEW_CELL).lef"; exit 1; }
+	python3 scripts/views/same_pins.py $(VIEWS)/$(VIEW_CELL).lef $(RELEASE_VIEWS)/$(VIEW_CELL).lef
+
+views-pins-selftest:
+	mkdir -p $(VIEWS)/selftest
+	sed '/^  PIN s_flow_tvalid$$/,/^  END s_flow_tvalid$$/s/RECT .*/RECT  0 10.000 0.084 10.024 ;/' \
+	  $(VIEWS)/$(VIEW_CELL).lef > $(VIEWS)/selftest/moved_pin_release.lef
+	! python3 scripts/views/same_pins.py $(VIEWS)/selftest/moved_pin_release.lef $(RELEASE_VIEWS)/$(VIEW_CELL).lef \
+	  > $(VIEWS)/selftest/same_pins.log
+	grep -q '^FAIL pin s_flow_tvalid differs' $(VIEWS)/selftest/same_pins.log
+	@echo "views pins self-test: the moved pin failed"
