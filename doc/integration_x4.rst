@@ -1230,7 +1230,9 @@ partial load 41.5 % of the sustained power, against the specification's 15 % and
 Against the two-lane block (1.09, 14.95 and 35.44 mW at the typical corner) the sustained load
 takes 1.55 times the power for 1.74 times the pixel rate. By their model the SRAMs come to 2.4 mW
 at idle, 30.1 mW at the partial load and 71.5 mW at the sustained load, the same as at two lanes
-to 0.1 mW; their one typical view was not examined for why, and these SRAM figures are estimates.
+to 0.1 mW, because their Liberty charges internal power for each clock edge and every SRAM is
+clocked through the whole tile at both lane counts (power record, section SRAM power of the two
+builds). These SRAM figures are estimates.
 Sign-off's power check of ``x4-17`` gave 183.2 mW in all, 129.5 mW of it in the macros.
 
 .. power table end

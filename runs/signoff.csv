@@ -53,3 +53,21 @@ merapi_ofr_x4,setup_slack_ns,0.003713
 merapi_ofr_x4,synth_cells,105720
 merapi_ofr_x4,timed_endpoints,116155
 merapi_ofr_x4,wire_length_um,1.79085e+06
+merapi_ofr_x4_eco,bench_power_from_ns,17156
+merapi_ofr_x4_eco,bench_power_to_ns,34234
+merapi_ofr_x4_eco,bench_straddle_cycles,23051
+merapi_ofr_x4_eco,bench_tile_cycles,23056
+merapi_ofr_x4_eco,bench_window_edges_cycles,23051
+merapi_ofr_x4_eco,cell_area_um2,21073.5
+merapi_ofr_x4_eco,core_area_um2,90187.1
+merapi_ofr_x4_eco,die_area_um2,90187.1
+merapi_ofr_x4_eco,excepted_endpoints,4504
+merapi_ofr_x4_eco,exceptions,12
+merapi_ofr_x4_eco,hold_slack_ns,0.006414
+merapi_ofr_x4_eco,max_delays_ns,10.7407
+merapi_ofr_x4_eco,period_ns,0.7407
+merapi_ofr_x4_eco,power_mw,183.198
+merapi_ofr_x4_eco,setup_slack_ns,0.003713
+merapi_ofr_x4_eco,synth_cells,105795
+merapi_ofr_x4_eco,timed_endpoints,116155
+merapi_ofr_x4_eco,wire_length_um,1.791e+06
