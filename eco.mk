@@ -13,7 +13,7 @@ CONFIG_START := $(CURDIR)/$(BUILD_ROOT)/start
 
 ifneq ($(RELEASE_BLOCK),)
 
-.PHONY: sources release-layout register-change ci-beside ci-after
+.PHONY: sources release-layout register-change ci-beside ci-after change-picture
 
 sources: $(CONFIG_STAMP)
 
@@ -46,6 +46,14 @@ register-change: $(NETLIST)
 	  CONFIG_REPORT=$(CURDIR)/$(BUILD_ROOT)/config_compare.txt
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) stage-def STAGE=5_route
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish
+
+# picture of the new cells among the released ones, for the record
+CHANGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef
+change-picture:
+	@test -n "$(LAYOUT_RUN)" || { echo "change picture: name the run of the layout, LAYOUT_RUN=..."; exit 1; }
+	python3 scripts/views/change_picture.py $(RESULTS)/6_final.def $(BUILD)/change.svg \
+	  $(foreach lef,$(CHANGE_LEFS),--lef '$(lef)') --title "CONFIG register change, run $(LAYOUT_RUN),"
+	convert $(BUILD)/change.svg -colors 64 $(BUILD)/change.png
 
 # CI: the resynthesis, its proof and the patched bench beside the build's layout, then the change on the
 # build's routed database and the proof of its netlist

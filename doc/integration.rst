@@ -1458,8 +1458,8 @@ found no change to the ports, pins, pin order, outline, clock tree or placement,
 pins, clocks and scan chains given here hold for release 2.1 too. By the change's own timing the
 clock arrival at a ``clk`` register moved by 1.06 ps at the most. The hand-off views of release
 2.1 are written from the change's database by ``make config-views``, under the same cell name,
-``merapi_ofr``, and with the same pins in the layout. That the abstract gives every pin as release
-2.0's does is to be checked.
+``merapi_ofr``. ``make config-views-pins`` found the abstract's 833 pins equal to release 2.0's, in
+the same order, and the outline the same (282.744 by 288.9 um).
 
 .. list-table::
    :header-rows: 1
@@ -1485,13 +1485,15 @@ clock arrival at a ``clk`` register moved by 1.06 ps at the most. The hand-off v
      - +10.14 ps
    * - LEF pins against release 2.0's
      -
-     - to be checked
+     - equal, 833 pins
    * - whole sign-off run
      - ``SIGNOFF PASS``
      - not run yet
 
-The other figures of these notes, the timing models' included, are those of the release 2.0
-layout until the release 2.1 run has been made.
+The power tables of these notes hold for release 2.1 to the 0.01 mW that they give: the power
+report of the change (``make config-power-report``) gave the same figures at each load and corner.
+The timing models of release 2.1 differ from its routed block by 1.0 ps at the most, as release
+2.0's did.
 
 Known limitations
 -----------------

@@ -28,7 +28,8 @@ once its top cell is named back. The checked views stay in ``as_built/``.
 
 The views of release 2.1 are written in the same way from the change's database by
 ``make x4-config-views``, under the same cell name, ``merapi_ofr_x4``, and with the same pins in
-the layout. That the abstract gives every pin as release 2.0's does is to be checked.
+the layout, and ``make x4-config-views-pins`` found the abstract's 833 pins equal to release 2.0's,
+in the same order.
 
 .. list-table::
    :header-rows: 1
@@ -1282,16 +1283,18 @@ released cell. By the change's own timing the clock arrival at a ``clk`` registe
      - +7.46 ps
    * - frozen check (ports, pins, pin order, outline, clock tree, placement)
      -
-     - not run yet
+     - no change; 11 cells added, 26 nets rerouted
    * - LEF pins against release 2.0's
      -
-     - to be checked
+     - equal, 833 pins
    * - whole sign-off run
      - ``SIGNOFF PASS``
      - not run yet
 
-The other figures of these notes, the timing models' included, are those of ``x4-17`` until the
-release 2.1 run has been made.
+The power tables of these notes hold for release 2.1 to the 0.01 mW that they give: the power
+report of the change (``make x4-config-power-report``) gave the same figures at each load and
+corner. The timing models of release 2.1 differ from its routed block by 6.5 ps at the most, on the
+safe side, as release 2.0's did.
 
 Known limitations
 -----------------

@@ -963,33 +963,33 @@ build's. The change adds these goals.
    * - kept items changed
      - none
      - none
-     - not run yet
+     - none
    * - ``cells_added``
      - at most 100
      - 10
-     - not run yet
+     - 11
    * - ``cells_removed``
      - no goal
      - 0
-     - not run yet
+     - 0
    * - ``cells_resized``
      - recorded
      - 0
-     - not run yet
+     - 0
    * - ``cells_moved``
      - 0
      - 0
-     - not run yet
+     - 0
    * - ``nets_rerouted``
      - recorded
      - 27
-     - not run yet
+     - 26
    * - whole sign-off run
      - ``SIGNOFF PASS``
      - not run yet
      - not run yet
 
-The block's figures come from a ``signoff run --only lock,frozen`` of its change.
+Both builds' figures come from a ``signoff run --only lock,frozen`` of their change.
 
 Verification
 ~~~~~~~~~~~~
