@@ -1,0 +1,215 @@
+CONFIG register change
+======================
+
+Release 2.1 adds the read-only register CONFIG at 0x014, which reads the lane count, and raises ID to
+0x4F465202, on the released routed database of each build. The patch ``eco/config_register.patch``
+changes the capture of ``ack_rdata`` and ``ack_err`` in a copy of ``rtl/ofr_regs.sv`` and the register
+map and tests of a copy of ``tb/merapi_ofr_tb.sv``. The released RTL, testbench, constraints and flow
+are unchanged.
+
+Resynthesis and extent
+----------------------
+
+The patched copy was synthesized with the release's settings in 29 s at two lanes and 38 s at four.
+``make config-equiv`` proved each netlist equal to the patched RTL (EQUIVALENT). ``make
+config-extent`` compared the released synthesized netlist with the patched one, register by
+register. The points that differ are exactly those that the patch changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Point
+     - Two lanes
+     - Four lanes
+   * - ``u_regs.ack_err``, next state
+     - differs
+     - differs
+   * - ``u_regs.ack_rdata[0]``, next state
+     - differs
+     - differs
+   * - ``u_regs.ack_rdata[1]``, next state
+     - differs
+     - differs
+   * - ``u_regs.ack_rdata[2]``, next state
+     - equal
+     - differs
+   * - every other point
+     - equal (48,200 points)
+     - equal (58,254 points)
+
+The equivalence checker left 11,099 points undecided at four lanes once it had found the
+differences, so a second job cut the D pins of the listed registers to new inputs in both netlists
+and proved the rest equal (EQUIVALENT at both builds). The self-test failed as intended, on the
+other build's lane count and with ``ack_err`` left uncut.
+
+Change on the routed database
+-----------------------------
+
+``make config-register-change`` opens the released ``6_final.odb`` and adds the address decode of
+words 0 and 5 from the outputs of the bridge's ``req_addr`` and ``req_write`` registers, and one gate
+at the D pin of each changed register, which takes the released term and the new one. No released
+cell is removed, resized or moved. The new cells were placed at the mean of the cells they connect
+and legalized with every other instance locked, at most 4.6 um from that mean. The changed nets
+lost their wires and were routed again by the incremental global route and the detailed router,
+which left no violation. The detailed router also detoured three neighbouring nets of the two-lane
+block (``_019711_``, ``_035863_`` and ``net17222``), so sign-off counts 27 nets rerouted there, 24 of
+them the change's. Each run took about 70 s on eight or seven threads, with the finishing stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cells added
+     - Two lanes (``merapi_ofr_eco``)
+     - Four lanes (``merapi_ofr_x4_eco``)
+   * - address decode
+     - ``AND4x1``, ``AND5x1``, ``NOR2x1``, ``NAND2x1``, ``AND4x1``, ``INVx1``, ``AND3x1``
+     - the same
+   * - at ``ack_err``
+     - ``AND2x2`` with not CONFIG
+     - the same
+   * - at ``ack_rdata[0]``
+     - ``AND2x2`` with not a read of ID
+     - the same
+   * - at ``ack_rdata[1]``
+     - ``OR3x1`` with a read of ID or of CONFIG
+     - ``OR2x2`` with a read of ID
+   * - at ``ack_rdata[2]``
+     -
+     - ``OR2x2`` with a read of CONFIG
+   * - total
+     - 10
+     - 11
+
+The script compares every endpoint's slack and every ``clk`` register's clock arrival with the
+released layout, in the same session, on wires extracted exactly and with both modes loaded
+(``build/config/config_compare.txt``). The changed registers' D setup slack fell by 24 to 56 ps and
+stays above 150 ps, and the shadow and read registers behind the address lost up to 16 ps, since the
+address registers drive the new decode too. Neither build needed a repair.
+
+::
+
+    two lanes
+    worst setup slack   released     3.87   changed     3.95
+    worst hold  slack   released    10.14   changed    10.14
+    endpoints 48256, of which 3655 slacks moved by 0.5 ps or more
+    clk register clock pins 21720, largest arrival change 1.06 ps u_regs.ack_rdata[0]$_DFF_P_/CLK
+    repair: none, the change left no miss
+    released instances moved 0, resized 0
+
+    four lanes
+    worst setup slack   released     4.58   changed     4.74
+    worst hold  slack   released     7.59   changed     7.46
+    endpoints 58389, of which 3294 slacks moved by 0.5 ps or more
+    clk register clock pins 26746, largest arrival change 0.26 ps u_flow_in.skid_data[9]$_DFF_P_/CLK
+    repair: none, the change left no miss
+    released instances moved 0, resized 0
+
+Sign-off of the two-lane change
+-------------------------------
+
+Run ``release-2.1-two-lane``: ``make config-signoff`` from a clean clone of commit ``2cbf84a``, with
+``build/`` and ``HOME`` empty, ended after 5,175 s (1 h 26 min) with exit status 0. It rebuilt the
+released build with ``make synth layout`` (final DEF MD5 ``a4e3b31b1e62149a714063cfc70541a0``,
+release 2.0's), resynthesized the patched copy, made the change (final DEF MD5
+``ebfc06a2f0f6e6d5c9cfde9a3f0cf36a``, the same as the working build's, whose comparison report it
+also gave line for line), ran every own check and then the whole ``signoff run`` at eight jobs
+(2,088 s), which gave ``SIGNOFF PASS`` with 30 checks, the frozen check among them. The figures had
+been recorded beforehand on the working build of the same change (``--only
+bench,size,placement,routing,power,slack,exceptions,constrained --record``). Excerpt:
+``runs/signoff_release_2_1.txt``.
+
+::
+
+    PASS  frozen       6 of 6 items passed, 390 s
+    PASS  slack        36 of 36 items passed, 457 s
+    PASS  mutants      2 of 2 items passed, 2088 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS merapi_ofr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Frozen check and goals of the run:
+
+::
+
+    frozen ports pass 0 changes
+    frozen pins pass 0 changes
+    frozen pin_order pass 0 changes
+    frozen outline pass 0 changes
+    frozen clock_tree pass 0 changes
+    frozen placement pass 0 changes
+    goals cells_added pass 10 (at most 100)
+    goals cells_moved pass 0 (at most 0)
+    note cells_resized = 0, with no bound
+    note nets_rerouted = 27, with no bound
+
+Own checks of the run, all passed: ``function`` (bench 16 of 16, coverage, mutants), ``model``
+(103 of 103), ``equiv`` (the resynthesized netlist against the patched RTL), ``extent`` and its
+self-test, ``equiv-final`` (both jobs), ``check-route`` (no router violation, setup +3.8 ps and
+hold +10.1 ps on the flow's extraction), ``clock-report`` at three corners and its self-test,
+``scan-sim`` (32 chains, 0 mismatches, on the changed netlist), ``lane-latency`` (16 cycles against
+16), ``hold-report`` (10,767 of 102,556 cells, 10.5 %) and its self-test, the own checks on the
+layout, and ``power-report``.
+
+.. list-table:: Two-lane block, release 2.0 against release 2.1 (sign-off and own checks of
+   ``release-2.0-two-lane`` and ``release-2.1-two-lane``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - setup at the slow, typical and fast corners
+     - +4.8, +96.9, +147.6 ps
+     - +4.8, +96.9, +147.6 ps
+   * - hold at the slow, typical and fast corners, both modes
+     - +9.1 ps at the fast corner; the release record gives no other corner
+     - +9.3, +9.3, +9.1 ps
+   * - port registers against the mean clock arrival, slow corner
+     - 33.3 ps, 0 of 1,022 over 37
+     - 33.3 ps, 0 of 1,022 over 37
+   * - clock-pin slew at the typical corner
+     - 23.2 ps
+     - 23.2 ps
+   * - placed cells
+     - 102,527
+     - 102,537
+   * - cells added, moved, removed, resized
+     -
+     - 10, 0, 0, 0
+   * - nets rerouted
+     -
+     - 27
+   * - synthesized cells (sign-off's count of the reference netlist)
+     - 76,878
+     - 76,765, the resynthesized patched RTL
+   * - standard-cell power, idle, partial and sustained, typical corner
+     - 1.09, 14.95, 35.44 mW
+     - 1.09, 14.95, 35.44 mW
+   * - the same at the slow corner
+     - 2.04, 13.19, 29.64 mW
+     - 2.04, 13.19, 29.64 mW
+   * - the same at the fast corner
+     - 1.28, 19.20, 45.69 mW
+     - 1.28, 19.20, 45.69 mW
+   * - sign-off power, sustained load
+     - 163.97 mW
+     - 163.97 mW
+   * - static drop, VDD and VSS
+     - 0.78 %, 0.92 %
+     - 0.78 %, 0.92 %
+   * - utilization of the L outline
+     - 61.9 %
+     - 61.9 %
+   * - hold buffers
+     - 10,767 (10.5 %)
+     - 10,767 (10.5 %)
+   * - mutants caught
+     - 29 of 30, 18 of 20 in control
+     - 29 of 30, 18 of 20 in control (survivors 21, 98, 103)
+
+The synthesized cell count is that of the reference netlist, which synthesis builds anew from the
+patched RTL. It is 113 cells below the released one, although the layout gained only 10, because
+the resynthesis takes other choices across the whole design. The layout keeps the released netlist
+with the change's cells added.
