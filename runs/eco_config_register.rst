@@ -213,3 +213,120 @@ The synthesized cell count is that of the reference netlist, which synthesis bui
 patched RTL. It is 113 cells below the released one, although the layout gained only 10, because
 the resynthesis takes other choices across the whole design. The layout keeps the released netlist
 with the change's cells added.
+
+Sign-off of the four-lane change
+--------------------------------
+
+Run ``release-2.1-x4``: ``make x4-config-signoff`` from a clean clone of commit ``ba8d64e``, with
+``build/`` and ``HOME`` empty, ended after 5,741 s (1 h 36 min) with exit status 0. It rebuilt the
+derivative with ``make x4-synth x4-layout`` (final DEF MD5 ``2f391af468a078ab5933ce35047586b4``,
+layout ``x4-17``, release 2.0's), made the change (final DEF MD5
+``a7584628a45f78622d33309e9036a784``, the same as the working build's, with the same comparison
+report), ran every own check and then the whole ``signoff run`` at eight jobs (2,339 s), which gave
+``SIGNOFF PASS`` with 30 checks. It started while the two-lane run was under way, and its whole
+sign-off run waited for the two-lane one to end (``SIGNOFF_LOCK``). Excerpt:
+``runs/x4/signoff_release_2_1.txt``.
+
+::
+
+    PASS  frozen       6 of 6 items passed, 384 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS merapi_ofr_x4_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    goals cells_added 11 (at most 100)
+    goals cells_moved 0 (at most 0)
+    note cells_resized = 0, with no bound
+    note nets_rerouted = 26, with no bound
+
+Own checks of the run, all passed: ``function`` (bench 16 of 16, coverage, mutants), ``model``,
+``equiv``, ``extent`` and its self-test, ``equiv-final`` (both jobs), ``check-route`` (no router
+violation, setup +3.6 ps and hold +7.5 ps on the flow's extraction), ``clock-report`` at three
+corners and its self-test, ``scan-sim`` (32 chains, 0 mismatches), ``lane-latency`` (14 cycles
+against 16), ``hold-report`` (13,425 of 136,083 cells, 9.9 %) and its self-test, the own checks
+on the layout, and ``power-report``.
+
+.. list-table:: Four-lane derivative, release 2.0 against release 2.1 (sign-off and own checks of
+   ``release-2.0-x4`` and ``release-2.1-x4``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - setup at the slow, typical and fast corners
+     - +3.7, +117.7, +164.1 ps
+     - +3.7, +117.7, +163.9 ps
+   * - hold at the slow, typical and fast corners, both modes
+     - +12.9, +8.5, +6.4 ps
+     - +12.9, +8.5, +6.4 ps
+   * - port registers against the mean clock arrival, slow, typical and fast corners
+     - 26.6, 22.5, 20.6 ps; 0 of 1,024 over 37
+     - 26.6, 22.5, 20.6 ps; 0 of 1,024 over 37
+   * - clock-pin slew at the typical corner
+     - 37.4 ps
+     - 37.4 ps
+   * - placed cells (sign-off's count)
+     - 136,053
+     - 136,064
+   * - cells added, moved, removed, resized
+     -
+     - 11, 0, 0, 0
+   * - nets rerouted
+     -
+     - 26
+   * - synthesized cells (sign-off's count of the reference netlist)
+     - 105,720
+     - 105,795, the resynthesized patched RTL
+   * - standard-cell power, idle, partial and sustained, typical corner
+     - 1.09, 22.75, 54.80 mW
+     - 1.09, 22.75, 54.80 mW
+   * - the same at the slow corner
+     - 2.56, 19.98, 45.78 mW
+     - 2.56, 19.98, 45.78 mW
+   * - the same at the fast corner
+     - 1.23, 29.26, 70.75 mW
+     - 1.23, 29.26, 70.75 mW
+   * - sign-off power, sustained load
+     - 183.2 mW
+     - 183.2 mW
+   * - static drop, VDD and VSS
+     - 1.00 %, 0.93 %
+     - 1.00 %, 0.93 %
+   * - utilization of the L outline
+     - 62.1 %
+     - 62.1 %
+   * - hold buffers
+     - 13,425 (9.9 %)
+     - 13,425 (9.9 %)
+   * - mutants caught
+     - 29 of 30, 17 of 20 in control
+     - 29 of 30, 17 of 20 in control (survivors 24, 98, 104, 107)
+
+The release 2.0 column of the derivative's slacks at each corner comes from the report of the
+sign-off run that recorded the figures of layout ``x4-17``, which the release run rebuilt byte for
+byte; the release record gives the slow corner's setup and the fast corner's hold alone.
+
+Hand-off
+--------
+
+``make config-views`` and ``make x4-config-views`` wrote each build's views from the change's
+database, under the cell names ``merapi_ofr`` and ``merapi_ofr_x4``: GDS, abstract LEF, Liberty at
+the slow and fast corners, netlist, SPEF and the SDC of both modes. They were written on the working
+builds, whose change DEFs equal those of the release runs byte for byte. Each abstract passed its
+check against the layout, and ``views-pins`` found its 833 pins equal to release 2.0's abstract
+pin for pin, in the same order, with the same outline; its self-test failed on a moved pin, as
+intended. The timing models differ from the routed blocks by 1.0 ps (two lanes) and 6.5 ps (four
+lanes, on the safe side) at the most, as in release 2.0.
+
+Not run, or open
+----------------
+
+- The frozen check compares no filler cell, so the exceptions that the plan foresaw for the
+  filler cells that made room would fail it as matching no change. The table lists none, and the
+  cells-added goal counts no filler cell.
+- The whole sign-off runs read the figures recorded on the working builds. Those records were made
+  with ``--only`` on the groups that give figures, and the whole runs matched them.
+- The placement and floorplan checks and ``signoff --early`` are not run on a change, which has no
+  placement of its own; the released build that the target rebuilds has them, as its own target
+  ``make signoff`` runs them.
+- The mutants that survive are those of release 2.0, in code that the change does not touch.
