@@ -1488,7 +1488,7 @@ the same order, and the outline the same (282.744 by 288.9 um).
      - equal, 833 pins
    * - whole sign-off run
      - ``SIGNOFF PASS``
-     - not run yet
+     - ``SIGNOFF PASS``, run ``release-2.1-two-lane``
 
 The power tables of these notes hold for release 2.1 to the 0.01 mW that they give: the power
 report of the change (``make config-power-report``) gave the same figures at each load and corner.

@@ -1289,7 +1289,7 @@ released cell. By the change's own timing the clock arrival at a ``clk`` registe
      - equal, 833 pins
    * - whole sign-off run
      - ``SIGNOFF PASS``
-     - not run yet
+     - ``SIGNOFF PASS``, run ``release-2.1-x4``
 
 The power tables of these notes hold for release 2.1 to the 0.01 mW that they give: the power
 report of the change (``make x4-config-power-report``) gave the same figures at each load and

@@ -986,8 +986,8 @@ build's. The change adds these goals.
      - 26
    * - whole sign-off run
      - ``SIGNOFF PASS``
-     - not run yet
-     - not run yet
+     - ``SIGNOFF PASS``, run ``release-2.1-two-lane``
+     - ``SIGNOFF PASS``, run ``release-2.1-x4``
 
 Both builds' figures come from a ``signoff run --only lock,frozen`` of their change.
 
