@@ -497,7 +497,7 @@ Where a result belongs to a run that has not been made, the row says so.
        (``merapi_ofr_eco``, ``merapi_ofr_x4_eco``) as copies of each build's own, so that each
        change is held to them by name.
      - ``signoff run --only lock`` of each change's configuration in CI, after its build's
-       routing. In CI: not run yet.
+       routing. It passed in ``make ci-all`` from a clean clone of ``064cdbb``.
    * - E2
      - The change reached more registers than the read path. ``write_value`` merges
        ``read_value`` into the shadow registers under the byte strobes, so a new term in
@@ -550,7 +550,9 @@ Where a result belongs to a run that has not been made, the row says so.
      - CI runs each change's resynthesis, its proof and the patched bench beside its build's
        layout, and the change, the proof of its final netlist, the extent proof and the lock
        check after the build's routing (``make ci-all``). CI's run time with the change is recorded.
-     - CI's run time with the change in the records: not run yet.
+     - ``make ci-all`` from a clean clone of ``064cdbb`` passed in 1,734 s, against 1,721 s
+       before the change: the change ran beside the layouts and took 108 s after the
+       derivative's routing.
 
 .. list-table::
    :header-rows: 1

@@ -1255,7 +1255,7 @@ PSLVERR and read data 0, so software must identify the release by ID and then re
 count from CONFIG.
 
 The change is made on the release 2.0 layout, which is ``x4-17``. It adds 11 cells named
-``u_config_*`` and routes 26 nets again by its own count, and it removes, resizes and moves no
+``u_config_*`` and routes 26 nets again (frozen check), and it removes, resizes and moves no
 released cell. By the change's own timing the clock arrival at a ``clk`` register moved by
 0.26 ps at the most.
 

@@ -330,3 +330,14 @@ Not run, or open
   placement of its own; the released build that the target rebuilds has them, as its own target
   ``make signoff`` runs them.
 - The mutants that survive are those of release 2.0, in code that the change does not touch.
+
+CI with the change
+------------------
+
+``make ci-all`` from a clean clone of ``064cdbb``, with ``HOME`` empty, passed in 1,734 s on this
+machine, against the 30-minute aim. The two-lane block's ``make ci`` took 1,236 s and its change was
+done at 1,332 s; the derivative's took 1,625 s and its change was done at 1,733 s. The resynthesis,
+its proof and the patched bench ran beside the layouts, so the change added 108 s after the
+derivative's routing: the change itself, the proof of its final netlist, the extent proof and the
+lock check. Before the change, CI passed in 1,721 s at the landing of ``526b4ea``. The run did not
+go through ``.ci/run``, whose package installation it left out.

@@ -81,3 +81,4 @@ config-two-lane,93344cb,CONFIG register change on the released final database,+3
 config-x4,93344cb,CONFIG register change on the released final database,+4.74 (own),,+7.46 (own),,0,,136083 cells,11 cells added and none moved; 26 nets routed again; no repair; largest clk arrival change 0.26 ps
 release-2.1-two-lane,2cbf84a,GDS and full sign-off of the change,+4.8 (sign-off),,+9.1 (sign-off fast),14540 (global route of the release build),0,16300,102537 cells,make config-signoff from a clean clone; released DEF byte-identical to release 2.0; change DEF equal to config-two-lane; SIGNOFF PASS with 30 checks including frozen; every own check passed; 5175 s
 release-2.1-x4,ba8d64e,GDS and full sign-off of the change,+3.7 (sign-off),,+6.4 (sign-off fast),281 (global route of the release build),0,21074,136064 cells,make x4-config-signoff from a clean clone; released DEF byte-identical to x4-17; change DEF equal to config-x4; SIGNOFF PASS with 30 checks including frozen; every own check passed; whole sign-off run waited for the two-lane one; 5741 s
+ci-2.1,064cdbb,CI (make ci-all) with the register change,,,,,,,,clean clone with HOME empty; 4 of 4 passed in 1734 s; two lanes 1236 s and its change at 1332 s; four lanes 1625 s and its change at 1733 s
