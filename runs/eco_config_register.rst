@@ -318,6 +318,26 @@ pin for pin, in the same order, with the same outline; its self-test failed on a
 intended. The timing models differ from the routed blocks by 1.0 ps (two lanes) and 6.5 ps (four
 lanes, on the safe side) at the most, as in release 2.0.
 
+SHA-256 of the release 2.1 views, as ``views-files`` wrote them:
+
+::
+
+    two lanes (cell merapi_ofr)
+    e81900c705e70af7c609b2943f0248242685b566d1ebcfaaf24f25fed553c429  merapi_ofr.gds
+    6e4817cef49b25df6695b8c08ca56f2bacdbce14219768c3ae73edf892b6144a  merapi_ofr.lef
+    bd3dfdb9f8d1a3f5327d0096ecda652c5d241cd81bfa7e4bfac69a291e6e4b0c  merapi_ofr.v
+    221c8639f451bc5994e59a144313cf4a9af560370f50b02508867846ccae1e4c  merapi_ofr.spef
+    bbd885ff74c8660ffc06d71f14ea8956b2b5d12d59a0c4bf36516ec635ccb80c  merapi_ofr_slow.lib
+    ef7592de881a0a97fbb14892291859c41a7f137904c6e1e7dd34e39764915883  merapi_ofr_fast.lib
+
+    four lanes (cell merapi_ofr_x4)
+    638af5eddcd3fac62f75de53dc8bf13e772459d09cd364a040b47b8b9f4d0c24  merapi_ofr_x4.gds
+    54cd2b28d8ee1db55afcbd52d775d51ba158417ebb7be08ab943963631a101b2  merapi_ofr_x4.lef
+    813a33c68a36fda03b7f98219b1377ff9fb0f25122554477586e3d022b437adc  merapi_ofr_x4.v
+    cce46859c94e9a1dc054ac43436e6edcb287d0223285cbc6e8c27ec83a35032c  merapi_ofr_x4.spef
+    f950e748e7d54083453694fa08e299e7716ef44146e1bbfd6c73d8fea52b3272  merapi_ofr_x4_slow.lib
+    66600b61e07d8f0f51a0a0a5e4d0a8370a6f5becb13e79ffc433e65a7cbbd719  merapi_ofr_x4_fast.lib
+
 Not run, or open
 ----------------
 
