@@ -1,4 +1,6 @@
-module ofr_regs (
+module ofr_regs
+  import ofr_pkg::*;
+(
   input  logic         clk,
   input  logic         core_rst_n,
   input  logic         test_en,
@@ -28,6 +30,7 @@ module ofr_regs (
   localparam logic [11:0] OFFSET_STATUS = 12'h008;
   localparam logic [11:0] OFFSET_ERR_COUNT = 12'h00C;
   localparam logic [11:0] OFFSET_TILE_COUNT = 12'h010;
+  localparam logic [11:0] OFFSET_CONFIG = 12'h014;
   localparam logic [11:0] OFFSET_SOR = 12'h020;
   localparam logic [11:0] OFFSET_ALPHA = 12'h024;
   localparam logic [11:0] OFFSET_BETA = 12'h028;
@@ -36,7 +39,7 @@ module ofr_regs (
   localparam logic [11:0] OFFSET_GRAD_TABLE = 12'h050;
 
   // reset values
-  localparam logic [31:0] ID_VALUE = 32'h4F46_5201;
+  localparam logic [31:0] ID_VALUE = 32'h4F46_5202;
   localparam logic [3:0] RESET_K = 4'h8;
   localparam logic [7:0] RESET_ALPHA = 8'h03;
   localparam logic [23:0] RESET_BETA = 24'h00_0080;
@@ -53,6 +56,7 @@ module ofr_regs (
   logic         hit_status;
   logic         hit_err_count;
   logic         hit_tile_count;
+  logic         hit_config;
   logic         hit_sor;
   logic         hit_alpha;
   logic         hit_beta;
@@ -109,6 +113,7 @@ module ofr_regs (
   assign hit_status = req_addr == OFFSET_STATUS[11:2];
   assign hit_err_count = req_addr == OFFSET_ERR_COUNT[11:2];
   assign hit_tile_count = req_addr == OFFSET_TILE_COUNT[11:2];
+  assign hit_config = req_addr == OFFSET_CONFIG[11:2];
   assign hit_sor = req_addr == OFFSET_SOR[11:2];
   assign hit_alpha = req_addr == OFFSET_ALPHA[11:2];
   assign hit_beta = req_addr == OFFSET_BETA[11:2];
@@ -122,8 +127,8 @@ module ofr_regs (
     assign hit_grad[j] = req_addr == OFFSET_GRAD_TABLE[11:2] + 10'(j);
   end
 
-  assign mapped = hit_id | hit_ctrl | hit_status | hit_err_count | hit_tile_count | hit_sor
-                | hit_alpha | hit_beta | hit_edge_thr | (|hit_cost) | (|hit_grad);
+  assign mapped = hit_id | hit_ctrl | hit_status | hit_err_count | hit_tile_count | hit_config
+                | hit_sor | hit_alpha | hit_beta | hit_edge_thr | (|hit_cost) | (|hit_grad);
 
   // read data
   always_comb begin
@@ -138,6 +143,9 @@ module ofr_regs (
       read_value[15:0] = err_count;
     if (hit_tile_count)
       read_value = tile_count;
+    // CONFIG: the lane count of the build, read-only
+    if (hit_config)
+      read_value[3:0] = 4'(LANES);
     if (hit_sor)
       read_value[3:0] = shadow_k;
     if (hit_alpha)
