@@ -5,7 +5,6 @@ include scan.mk
 include checks.mk
 include channel.mk
 include handoff.mk
-include eco.mk
 
 PLACED_DEF = $(RESULTS)/3_place.def
 
@@ -18,39 +17,19 @@ CORNERS := slow typical fast
 # the landing test
 ci: tools function model synth equiv place check-place early check-floorplan cts route eco equiv-final check-route
 
-ifeq ($(RELEASE_BLOCK),)
 layout: place cts route eco
-else
-# a register change: the released layout first, then the change on its final database (eco.mk)
-layout:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) release-layout
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) register-change
-endif
 
-# both builds side by side, each in its own folder and on its own threads, with a log each. Each build's
-# register change is resynthesized, proved and simulated beside the build's layout, and made on the
-# routed database once the layout has passed.
+# both builds side by side, each in its own folder and on its own threads, with a log each
 CI_BLOCKS := merapi_ofr merapi_ofr_x4
 .PHONY: ci-all
 ci-all:
 	@mkdir -p build
 	@for block in $(CI_BLOCKS); do \
 	  ( start=$$(date +%s); \
-	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BLOCK=$${block}_eco ci-beside \
-	      > build/ci_$${block}_eco.log 2>&1 & beside=$$!; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BLOCK=$$block ci > build/ci_$$block.log 2>&1; \
-	    echo "$$? $$(( $$(date +%s) - start ))" > build/ci_$$block.status; \
-	    wait $$beside; beside_status=$$?; \
-	    read status seconds < build/ci_$$block.status; \
-	    if [ "$$beside_status" -eq 0 ] && [ "$$status" -eq 0 ]; then \
-	      $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BLOCK=$${block}_eco ci-after \
-	        >> build/ci_$${block}_eco.log 2>&1; beside_status=$$?; \
-	    elif [ "$$beside_status" -eq 0 ]; then \
-	      echo "register change not made: the build's layout failed" >> build/ci_$${block}_eco.log; beside_status=1; \
-	    fi; \
-	    echo "$$beside_status $$(( $$(date +%s) - start ))" > build/ci_$${block}_eco.status ) & \
+	    echo "$$? $$(( $$(date +%s) - start ))" > build/ci_$$block.status ) & \
 	done; wait
-	@passed=0; failed=0; for block in $(foreach block,$(CI_BLOCKS),$(block) $(block)_eco); do \
+	@passed=0; failed=0; for block in $(CI_BLOCKS); do \
 	  echo "== $$block"; cat build/ci_$$block.log; \
 	  read status seconds < build/ci_$$block.status; \
 	  if [ "$$status" -eq 0 ]; then passed=$$((passed + 1)); verdict=pass; else failed=$$((failed + 1)); verdict=FAIL; fi; \
@@ -62,20 +41,13 @@ ci-all:
 # every check runs, the own checks on the routed layout, and the target fails at the end if any failed
 SIGNOFF_CHECKS := function model equiv equiv-final check-place early check-floorplan check-route clock-report clock-report-selftest scan-sim \
   lane-latency hold-report hold-report-selftest own-checks
-# A register change has no placement of its own, and its scan chains are the released ones, simulated on
-# its final netlist. Its extent is proved against the released netlist, and power gets its report.
-ifneq ($(RELEASE_BLOCK),)
-SIGNOFF_CHECKS := function model equiv extent extent-selftest equiv-final check-route clock-report \
-  clock-report-selftest scan-sim lane-latency hold-report hold-report-selftest own-checks power-report
-SIGNOFF_ARGS := SCAN_DEF=$(FINAL_DEF) ROUTE_DRC=$(REPORTS)/5_5_config_drc.rpt LAYOUT_RUN=$(BLOCK)
-endif
 # whole sign-off runs of several builds on one machine take turns
 SIGNOFF_LOCK ?= /tmp/merapi_ofr_signoff.lock
 SIGNOFF_JOBS ?= 8
 signoff: synth layout
 	status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(FINAL_SPEF) $(SIGNOFF_ARGS) \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(FINAL_SPEF) \
 	    || { echo "$$check failed"; status=1; }; \
 	done; \
 	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \

@@ -39,6 +39,7 @@ ifneq ($(VIEW_CELL),$(TOP))
 	cd $(VIEWS) && mv $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(addprefix $(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
 	  $(TOP).func.sdc $(TOP).shift.sdc as_built/
 endif
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-pins
 	cd $(VIEWS) && sha256sum $(VIEW_CELL).gds $(VIEW_CELL).lef $(VIEW_CELL).v $(VIEW_CELL).spef \
 	  $(addprefix $(VIEW_CELL)_,$(addsuffix .lib,$(VIEW_CORNERS))) $(VIEW_CELL).func.sdc $(VIEW_CELL).shift.sdc > $(VIEW_CELL).sha256
 	ls -l $(VIEWS)
@@ -113,19 +114,17 @@ power-report:
 	python3 scripts/power/table.py $(POWER) --corners $(POWER_CORNERS) --run $(LAYOUT_RUN) > $(POWER)/power.rst; \
 	  status=$$?; cat $(POWER)/power.rst; exit $$status
 
-# A register change's abstract keeps the released one's pins: the released build's views must be made
-# first (make views, make x4-views). The self-test moves one pin.
-RELEASE_VIEWS = $(CURDIR)/$(RELEASE_ROOT)/flow/views
+# The abstract keeps release 2.1's pins, size and pin order, whose reference scripts/views/pin_reference.py
+# wrote from that release's LEF. The self-test moves one pin.
+PIN_REFERENCE = runs/pins/$(VIEW_CELL).lef
 .PHONY: views-pins views-pins-selftest
 views-pins:
-	@test -s $(RELEASE_VIEWS)/$(VIEW_CELL).lef || { echo "views: no released abstract $(RELEASE_VIEWS)/$(VIEW_CELL).lef"; exit 1; }
-	python3 scripts/views/same_pins.py $(VIEWS)/$(VIEW_CELL).lef $(RELEASE_VIEWS)/$(VIEW_CELL).lef
+	python3 scripts/views/same_pins.py $(VIEWS)/$(VIEW_CELL).lef $(PIN_REFERENCE)
 
 views-pins-selftest:
 	mkdir -p $(VIEWS)/selftest
 	sed '/^  PIN s_flow_tvalid$$/,/^  END s_flow_tvalid$$/s/RECT .*/RECT  0 10.000 0.084 10.024 ;/' \
-	  $(VIEWS)/$(VIEW_CELL).lef > $(VIEWS)/selftest/moved_pin_release.lef
-	! python3 scripts/views/same_pins.py $(VIEWS)/selftest/moved_pin_release.lef $(RELEASE_VIEWS)/$(VIEW_CELL).lef \
-	  > $(VIEWS)/selftest/same_pins.log
+	  $(VIEWS)/$(VIEW_CELL).lef > $(VIEWS)/selftest/moved_pin.lef
+	! python3 scripts/views/same_pins.py $(VIEWS)/selftest/moved_pin.lef $(PIN_REFERENCE) > $(VIEWS)/selftest/same_pins.log
 	grep -q '^FAIL pin s_flow_tvalid differs' $(VIEWS)/selftest/same_pins.log
 	@echo "views pins self-test: the moved pin failed"
