@@ -15,7 +15,7 @@ CORNERS := slow typical fast
 .PHONY: ci function model check-place early check-floorplan check-route clock-report clock-report-selftest layout signoff layout-picture lane-latency
 
 # the landing test
-ci: tools function model synth equiv place check-place early check-floorplan cts route eco equiv-final check-route
+ci: tools function model unit-benches synth equiv place check-place early check-floorplan cts route eco equiv-final check-route
 
 layout: place cts route eco
 

@@ -101,3 +101,27 @@ own-checks-selftest: own-simulator
 	sed -n '/^parasitics /,$$p' $(OWN)/selftest/power.log
 	grep -q '^FAIL idle standard-cell power 100.0 % of sustained' $(OWN)/selftest/power.log
 	@echo "own checks selftest: every bad input failed"
+
+# unit testbenches, each with its self-test where it has one
+# The lane, outlier and stream units do not read LANES, so only the two-lane build runs them.
+UNIT := $(CURDIR)/$(BUILD_ROOT)/unit
+UNIT_JOBS ?= 4
+UNIT_BENCHES := apb core $(if $(filter merapi_ofr,$(BLOCK)),lane outlier streams)
+UNIT_GOALS_apb := test selftest PACKAGE=$(BLOCK_PACKAGE)
+UNIT_GOALS_core := run random faults LANES=$(BLOCK_LANES) THREADS=1
+UNIT_GOALS_lane := test
+UNIT_GOALS_outlier := run bad-reference
+UNIT_GOALS_streams := test selftest
+
+.PHONY: unit-benches $(addprefix unit-,$(UNIT_BENCHES))
+unit-benches:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(UNIT_JOBS) -O $(addprefix unit-,$(UNIT_BENCHES))
+
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	@mkdir -p $(UNIT)/$*
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -C tb/unit/$* $(UNIT_GOALS_$*) BUILD=$(UNIT)/$* > $(UNIT)/$*.log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ]; then echo "unit bench $*: pass in $$seconds s"; \
+	  else tail -5 $(UNIT)/$*.log; echo "FAIL unit bench $*, exit $$status after $$seconds s, see $(UNIT)/$*.log"; fi; \
+	  exit $$status

@@ -284,7 +284,7 @@ Registers
 Registers are 32 bits wide and word aligned. A write honours ``apb_pstrb``. A write to ID,
 ERR_COUNT, TILE_COUNT or CONFIG completes without PSLVERR and changes nothing. An access to an
 offset that is not listed completes with PSLVERR, has no effect and reads 0. Bits outside a field
-read 0. The table gives the registers of release 2.1.
+read 0. The table gives the registers of release 2.1 and later.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,7 @@ read 0. The table gives the registers of release 2.1.
      - RO
      - 0x2 or 0x4
      - 3:0 LANES, the number of relaxation lanes: 2 in ``merapi_ofr``, 4 in ``merapi_ofr_x4``.
-       From release 2.1.
+       From release 2.1 on.
    * - 0x020
      - SOR
      - RW
@@ -360,9 +360,9 @@ read 0. The table gives the registers of release 2.1.
 
 A release 2.0 block reads ID as 0x4F465201 and has no CONFIG, so it answers an access to 0x014
 with PSLVERR and read data 0, as any offset that is not listed. An access that begins within
-eight ``pclk`` cycles of the end of a core reset can get the same answer from a release 2.1 block
-(see APB transfers). Software must therefore identify the release by ID, and read CONFIG only
-from a block whose ID is 0x4F465202.
+eight ``pclk`` cycles of the end of a core reset can get the same answer from a block of release
+2.1 or later (see APB transfers). Software must therefore identify the release by ID, and read
+CONFIG only from a block whose ID is 0x4F465202.
 
 SOR to GRAD_TABLE1 form the shadow set, which APB writes and reads. The core computes with an
 active set that is not readable. Writing 1 to CTRL.COMMIT sets COMMIT_PENDING. In the cycle in
@@ -451,14 +451,13 @@ Four-lane derivative
 
 The four-lane derivative (``merapi_ofr_x4``) has the ports, clocks, resets and their minimum
 lengths, port budgets, tile format, stream behaviour, registers and concurrent-request outcomes
-given here. Apart from the value of CONFIG from release 2.1, only the time that the core takes
-for a tile differs. Both inputs therefore hold ``tready`` low for a shorter time between the end
-of a load and the tile's last output beat, while the load and the drain run at the rates stated
-above. The bound on a tile is given in the design specification, section Four-lane derivative.
+given here. Apart from the value of CONFIG, only the time that the core takes for a tile
+differs. Both inputs therefore hold ``tready`` low for a shorter time between the end of a load
+and the tile's last output beat, while the load and the drain run at the rates stated above. The bound on a tile is given in the design specification, section Four-lane derivative.
 
 Up to release 2.0 the ID register reads 0x4F465201 in both builds and no register shows the lane
-count, so software cannot tell the two apart. From release 2.1 both read ID as 0x4F465202, and
-CONFIG.LANES reads 2 in the block and 4 in the derivative. The derivative has the same 32 scan
+count, so software cannot tell the two apart. From release 2.1 on, both read ID as 0x4F465202,
+and CONFIG.LANES reads 2 in the block and 4 in the derivative. The derivative has the same 32 scan
 chains, but it has more flops, so its chains are longer. Its outline, pin positions, power and
 timing views come from its own layout, not from the release 1.2 layout that the integration notes
 describe.

@@ -296,3 +296,112 @@ and ``ofr_grad_in`` and of the phase case in ``ofr_seq``, and the framing-error 
 seek phase in ``ofr_seq``. An ingress unit reports a framing error only while a load is open,
 and the sequencer is then in the load phase until the cycle after the abort, so no input
 reaches that branch.
+
+Revision B
+----------
+
+Revision B makes CONFIG and ID 0x4F465202 ordinary registers of ``ofr_regs``. Its coverage and
+mutant checks were run on commit ``001e54e``, which is ``a684b20`` with that change and the top
+testbench of release 2.1. The benches, ``design.json``, ``design_x4.json`` and both sign-off
+configurations are those of the commit. Each check ran on its own with sign-off 1.6d, on 4
+threads and with its own output folder, the two builds side by side:
+
+.. code-block:: sh
+
+   signoff run signoff/merapi_ofr.toml --only coverage -j 4 --out DIR
+   signoff run signoff/merapi_ofr.toml --only mutants -j 4 --out DIR
+   signoff run signoff/merapi_ofr_x4.toml --only coverage -j 4 --out DIR
+   signoff run signoff/merapi_ofr_x4.toml --only mutants -j 4 --out DIR
+
+Every run ended ``SIGNOFF PARTIAL`` with its check passed. The times in the table are the
+checks' own, taken while other jobs loaded the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Figure
+     - Limit
+     - Two lanes
+     - Four lanes
+   * - lines covered
+     - 90 %
+     - 99.55 % (1,777 of 1,785)
+     - 99.55 % (1,777 of 1,785)
+   * - branches covered
+     - 90 %
+     - 99.16 % (474 of 478)
+     - 98.54 % (471 of 478)
+   * - lines and branches, top testbench alone
+     -
+     - 99.6 % and 99.2 %
+     - 99.6 % and 98.5 %
+   * - mutants caught, all modules
+     - 26 of 30
+     - 29 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 14 of 20
+     - 18 of 20
+     - 17 of 20
+   * - mutants caught by the top testbench alone, which binds at a release
+     - 85 % and 70 %
+     - 93.3 % and 80.0 %
+     - 86.7 % and 70.0 %
+   * - survivors
+     -
+     - 21, 98, 103
+     - 24, 98, 104, 107
+   * - time of the check, coverage and mutants
+     -
+     - 95 s and 460 s
+     - 125 s and 616 s
+
+The change adds two lines and two branches, the CONFIG term of the read data, and the top
+testbench reaches all of them. The uncovered points are those of release 2.0 (Uncovered points,
+and for four lanes the three ``else`` arms of the edge-pass selects in ``ofr_gather``). At
+two lanes the mutant check drew the 50 mutants of the two-lane register change of release 2.1,
+one for one. At both lane counts the survivors are those of release 2.0, under the same numbers.
+The check proved none of the survivors equivalent. Mutant 107 is caught at two lanes by the gating
+testbench's ``reset_gates`` run.
+
+No survivor can be caught by a test that keeps to the interface description, so no bench was
+added for them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mutant
+     - Answer
+   * - 21, 24
+     - Equivalent. The bottom-right tap is taken from the backward read data even where its
+       weight is zero. With ``fraction_x`` at 0 the bottom row is exactly 8 times the
+       bottom-left tap, with ``fraction_y`` at 0 the sample is exactly 8 times the top row, and
+       outside the window the data weight is 0 whatever the taps hold (Survivors, mutant 21).
+   * - 103, 104
+     - Equivalent. The read phase steps 0, 3, 2, 1, only phase 0 issues a read, and the phase
+       is cleared at every check start, so reads still come every fourth cycle from the start.
+   * - 98
+     - Not equivalent, but it changes only timing that the interface leaves free. The hold after
+       a head drop or an abort lasts one cycle instead of two. After a drop the dropped stream
+       already shows no head in that cycle. After an abort in which both streams hold a first
+       beat the next load begins one cycle earlier, and the interface description (Framing
+       errors) leaves that number of cycles unspecified, so a test that fixed it would reject a
+       correct design.
+   * - 107 (four lanes)
+     - Only a core reset shorter than the minimum of the interface description (Resets) shows
+       it. Without its reset the start pipeline of the gather is cleared by shifting, because
+       every gate is open in reset and the schedule's start is low. An 8-cycle reset gives the
+       gather clock 8 edges, which clear the 7 bits of the pipeline at four lanes but not the 9
+       at two. The edge count was measured for release 2.0 (Function checks at four lanes,
+       Mutant survivors), and ``ofr_gather`` has not changed since. The gating testbench's
+       ``reset_gates`` run applies 8-cycle resets at a 2 ns ``clk``, in idle and in the
+       relaxation, and passes with the mutant at four lanes.
+
+At a release only the top testbench counts. At four lanes it catches 26 of 30 mutants and 14 of
+20 in control logic, which is exactly the bar, so one more survivor in a later draw would fail
+the release run of the derivative.
+
+No mutant was applied by hand to the revision-B RTL. The answers for 98 and 107 rest on the
+check's runs and on the runs with those faults applied by hand for earlier releases.

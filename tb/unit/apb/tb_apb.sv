@@ -19,21 +19,22 @@ module tb_apb;
   localparam logic [11:0] OFFSET_STATUS = 12'h008;
   localparam logic [11:0] OFFSET_ERR_COUNT = 12'h00C;
   localparam logic [11:0] OFFSET_TILE_COUNT = 12'h010;
+  localparam logic [11:0] OFFSET_CONFIG = 12'h014;
   localparam logic [11:0] OFFSET_SOR = 12'h020;
   localparam logic [11:0] OFFSET_ALPHA = 12'h024;
   localparam logic [11:0] OFFSET_BETA = 12'h028;
   localparam logic [11:0] OFFSET_EDGE_THR = 12'h02C;
   localparam logic [11:0] OFFSET_COST_TABLE = 12'h040;
   localparam logic [11:0] OFFSET_GRAD_TABLE = 12'h050;
-  localparam logic [31:0] ID_VALUE = 32'h4F46_5201;
+  localparam logic [31:0] ID_VALUE = 32'h4F46_5202;
   localparam int SHADOW_WORDS = 10;
 
-  logic [11:0] map_offsets [15] = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h020, 12'h024,
-                                    12'h028, 12'h02C, 12'h040, 12'h044, 12'h048, 12'h04C, 12'h050,
-                                    12'h054};
+  logic [11:0] map_offsets [16] = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h020,
+                                    12'h024, 12'h028, 12'h02C, 12'h040, 12'h044, 12'h048, 12'h04C,
+                                    12'h050, 12'h054};
   logic [11:0] shadow_offsets [SHADOW_WORDS] = '{12'h020, 12'h024, 12'h028, 12'h02C, 12'h040,
                                                  12'h044, 12'h048, 12'h04C, 12'h050, 12'h054};
-  logic [11:0] unmapped_offsets [9] = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h03C, 12'h058,
+  logic [11:0] unmapped_offsets [9] = '{12'h018, 12'h01C, 12'h030, 12'h034, 12'h03C, 12'h058,
                                         12'h100, 12'h800, 12'hFFC};
 
   logic         clk = 1'b0;
@@ -239,15 +240,15 @@ module tb_apb;
     active_reset_before = !core_rst_n;
   end
 
-  // register model
-  // +break_expectation expects a wrong ID, so that the testbench can be seen to fail
-  logic [31:0] id_expected = ID_VALUE;
+  // lane count of the build, given by the run and not taken from the package
+  int lanes = 0;
 
   initial begin
-    if ($test$plusargs("break_expectation"))
-      id_expected = ~ID_VALUE;
+    if (!$value$plusargs("lanes=%d", lanes) || lanes < 1 || lanes > 15)
+      fail("no lane count given (+lanes=N)");
   end
 
+  // register model
   logic [3:0] model_k;
   logic [7:0] model_alpha;
   logic [23:0] model_beta;
@@ -285,7 +286,7 @@ module tb_apb;
 
     word = {offset[11:2], 2'b00};
     return word inside {OFFSET_ID, OFFSET_CTRL, OFFSET_STATUS, OFFSET_ERR_COUNT,
-                        OFFSET_TILE_COUNT, OFFSET_SOR, OFFSET_ALPHA, OFFSET_BETA,
+                        OFFSET_TILE_COUNT, OFFSET_CONFIG, OFFSET_SOR, OFFSET_ALPHA, OFFSET_BETA,
                         OFFSET_EDGE_THR, 12'h040, 12'h044, 12'h048, 12'h04C, 12'h050, 12'h054};
   endfunction
 
@@ -294,11 +295,12 @@ module tb_apb;
 
     word = {offset[11:2], 2'b00};
     case (word)
-      OFFSET_ID: return id_expected;
+      OFFSET_ID: return ID_VALUE;
       OFFSET_CTRL: return {31'b0, model_pending};
       OFFSET_STATUS: return {29'b0, model_frame_error, model_pending, busy};
       OFFSET_ERR_COUNT: return {16'b0, model_err_count};
       OFFSET_TILE_COUNT: return model_tile_count;
+      OFFSET_CONFIG: return {28'b0, 4'(lanes)};
       OFFSET_SOR: return {28'b0, model_k};
       OFFSET_ALPHA: return {24'b0, model_alpha};
       OFFSET_BETA: return {8'b0, model_beta};
@@ -689,7 +691,7 @@ module tb_apb;
                     cfg_edge_thr, cfg_cost_table, cfg_grad_table}))
       fail("unknown output after reset");
     check_all();
-    $display("reset values checked");
+    $display("reset values checked, %0d lanes", lanes);
 
     // every shadow register with every strobe pattern
     foreach (shadow_offsets[i]) begin
@@ -708,6 +710,11 @@ module tb_apb;
     write_check(OFFSET_ID, 32'hFFFF_FFFF, 4'b1111);
     write_check(OFFSET_ERR_COUNT, 32'hFFFF_FFFF, 4'b1111);
     write_check(OFFSET_TILE_COUNT, 32'hFFFF_FFFF, 4'b1111);
+    for (int strb = 1; strb < 16; strb++) begin
+      write_check(OFFSET_CONFIG, $urandom, 4'(strb));
+      read_check(OFFSET_CONFIG);
+    end
+    write_check(OFFSET_CONFIG, ~{28'b0, 4'(lanes)}, 4'b1111);
     write_check(OFFSET_CTRL, 32'hFFFF_FFFE, 4'b1111);
     write_check(OFFSET_STATUS, 32'hFFFF_FFFB, 4'b1111);
     check_all();
