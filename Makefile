@@ -97,21 +97,19 @@ clock-report-selftest:
 	  grep -q 'clocked .* after its input registers' $(BUILD)/clock_selftest.log || { echo "clock report self-test: no SRAM miss reported"; exit 1; }; \
 	  echo "clock report self-test: pass (the report failed as it should)"
 
-# hold buffers of the routed netlist by class; the derivative's share of them may not pass the two-lane
-# block's, whose counts on the release 1.2 layout make hold-report wrote into runs/
-HOLD_REFERENCE := runs/hold_buffers_merapi_ofr.json
+# hold buffers of the routed netlist by class, and their share of the cells against the goal of revision B
+HOLD_LIMIT := 7
 .PHONY: hold-report hold-report-selftest
 hold-report:
-	python3 scripts/hold_buffers.py $(RESULTS)/6_final.v --name $(BLOCK) --json $(BUILD)/hold_buffers.json \
-	  $(if $(filter-out merapi_ofr,$(BLOCK)),--against $(HOLD_REFERENCE))
+	python3 scripts/hold_buffers.py $(RESULTS)/6_final.v --name $(BLOCK) --json $(BUILD)/hold_buffers.json --limit $(HOLD_LIMIT)
 
-# the comparison must fail against a block with half the hold buffers
+# the goal must fail for a block whose hold buffers are 8 % of its cells
 hold-report-selftest:
-	python3 -c 'import json,sys; f=json.load(open(sys.argv[1])); f["hold"]//=2; json.dump(f,open(sys.argv[2],"w"))' \
-	  $(BUILD)/hold_buffers.json $(BUILD)/hold_buffers_half.json
-	! python3 scripts/hold_buffers.py $(RESULTS)/6_final.v --against $(BUILD)/hold_buffers_half.json > $(BUILD)/hold_selftest.log
-	grep -q '^FAIL hold share' $(BUILD)/hold_selftest.log
-	@echo "hold report self-test: pass (the comparison failed as it should)"
+	python3 -c 'import json,sys; f=json.load(open(sys.argv[1])); f["hold"]=f["cells"]*8//100; json.dump(f,open(sys.argv[2],"w"))' \
+	  $(BUILD)/hold_buffers.json $(BUILD)/hold_buffers_over.json
+	! python3 scripts/hold_buffers.py $(BUILD)/hold_buffers_over.json --figures --limit $(HOLD_LIMIT) > $(BUILD)/hold_selftest.log
+	grep -q '^FAIL hold buffers 8.00 % of the cells' $(BUILD)/hold_selftest.log
+	@echo "hold report self-test: pass (8 % of the cells failed the goal as it should)"
 
 # picture of the routed design for the record
 layout-picture:

@@ -5,7 +5,8 @@ A string of hold buffers, with the plain buffers among them, is followed from it
 the pins it feeds. It counts for the scan
 inputs when it feeds a scan flop's SI, for the SRAM inputs when it feeds a macro, for the input ports when
 its first buffer hangs on a port, and for the other functional paths otherwise. With --against, the
-share of hold buffers among all cells is compared with another build's, and growing faster fails.
+share of hold buffers among all cells is compared with another build's, and growing faster fails. With
+--limit, a share above that many percent of the cells fails.
 """
 import argparse
 import collections
@@ -109,16 +110,29 @@ def main():
     parser.add_argument("--name", default="")
     parser.add_argument("--json", help="write the counts here")
     parser.add_argument("--against", help="counts of the build that the share may not outgrow")
+    parser.add_argument("--limit", type=float, help="largest share of hold buffers among the cells, in percent")
+    parser.add_argument("--figures", action="store_true", help="the first argument holds counts written by --json")
     args = parser.parse_args()
 
-    figures = classify(args.netlist)
-    figures["name"] = args.name
+    if args.figures:
+        figures = json.load(open(args.netlist))
+    else:
+        figures = classify(args.netlist)
+        figures["name"] = args.name
     print(f"hold buffers of {args.name or args.netlist}: {figures['hold']} of {figures['cells']} cells "
           f"({100.0 * figures['hold'] / figures['cells']:.1f} %)")
     for kind in CLASSES:
         print(f"  {kind:24}{figures['classes'].get(kind, 0):8}")
     if args.json:
         json.dump(figures, open(args.json, "w"), indent=1)
+    failed = False
+    if args.limit is not None:
+        share = 100.0 * figures["hold"] / figures["cells"]
+        if share > args.limit:
+            print(f"FAIL hold buffers {share:.2f} % of the cells, above {args.limit:g} %")
+            failed = True
+        else:
+            print(f"pass hold buffers {share:.2f} % of the cells, within {args.limit:g} %")
     if args.against:
         other = json.load(open(args.against))
         share = figures["hold"] / figures["cells"]
@@ -126,8 +140,11 @@ def main():
         line = (f"hold share {100 * share:.2f} % against {100 * other_share:.2f} % of {other.get('name') or other['netlist']}")
         if share > other_share:
             print(f"FAIL {line}: hold padding grows faster than the design")
-            sys.exit(1)
-        print(f"pass {line}")
+            failed = True
+        else:
+            print(f"pass {line}")
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
