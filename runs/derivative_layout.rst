@@ -357,8 +357,12 @@ The release layout ``x4-17``, which is ``x4-8`` with the port-clock ECO, has 1,4
 The scan inputs grow fastest. Nearly all their hold buffers stand where a chain passes from one
 clock leaf to another (on ``x4-2``, 3,398 of 3,597, against 1,184 of 1,327 at two lanes); why the
 derivative has more such steps that need padding was not traced. The largest group of
-the other functional paths is the SRAM read data into the gather's read registers, since every SRAM
-is clocked ahead of the registers that drive it.
+the other functional paths is the SRAM read data into the gather's read registers, 5,307 of the
+9,336 buffers on the release layout, and these buffers are needed at the slow corner only. The
+SRAMs' clock to output is 218 ps at every corner, since they have one typical view, while the
+advance of their clocks over the read registers grows with the tree's delay: about 71 ps at the fast
+corner and 141 ps at the slow one, to which the derates of the branches that the two do not share
+add. The split by group and corner is in the record Hold padding: split and recovery, section Split.
 
 Placement-stage setup
 ---------------------
