@@ -47,7 +47,13 @@ $(SYNTH_DIR)/units.rpt: $(RTL_SOURCES) constraints/func.sdc tools/units.tcl
 ORFS_DIR := $(BUILD)/orfs
 RESULTS := $(ORFS_DIR)/results/asap7/$(TOP)/base
 REPORTS := $(ORFS_DIR)/reports/asap7/$(TOP)/base
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+# laypnr prices area against period in every repair. At its default price the placement's repair stopped
+# with setup short and 24,174 um2 of the core free in release 2.1, as the ECO's did before it was given the
+# same price (ECO_AREA_PER_PERIOD).
+export PNR_AREA_PER_PERIOD := 10
+# The kit's delay cells (HB1xp67 to HB4xp67) are left free for hold repair, which barred with the other
+# small cells padded each path with two or three buffers.
+FLOW_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS='$(FLOW_DONT_USE)'
