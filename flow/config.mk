@@ -31,9 +31,10 @@ export POST_PDN_TCL = $(flow_dir)/pdn_trim.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TARGET_UTILIZATION = 0.62
-# Routed standard-cell and tap area over the synthesized cells with scan flops (release 1.1: 16,856 over
-# 13,802 um2).
-export CELL_AREA_GROWTH = 1.221
+# Routed standard-cell and tap area over the synthesized cells with scan flops. Revision B's layout with
+# the hold padding recovered and the spares (run rb-8) reached 16,113 over 13,875 um2, and left 61.2 % of
+# the L in use with release 2.1's outline.
+export CELL_AREA_GROWTH = 1.161
 # The specification's outline goal, in um2, caps the box that the growth asks for.
 export OUTLINE_LIMIT = 81700
 export NOTCH_WIDTH = 0.30
@@ -48,6 +49,15 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/pin_registers.tcl
 export OUT_STRIP_HEIGHT = 35
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
 export SCAN_CHAINS = 32
+# Scan steps go from a later clock leaf to an earlier one. Among leaves whose arrivals lie within this many ps
+# of the latest left, the next is the one that shares the deepest branch with the last.
+export SCAN_BRANCH_TOLERANCE = 10
+# Spare clusters go onto the legal placement, whose free sites are exact, before the timing repair and the
+# clock tree. 1,000 spare cells are about 1 % of the routed block (102,556 cells in release 2.1), and every
+# site must lie within 25 um of a whole cluster.
+export POST_DETAIL_PLACE_TCL = $(flow_dir)/spares.tcl
+export SPARE_CELLS = 1000
+export SPARE_REACH = 25
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 # Repairs on estimated wires keep this share of the slew and load limits in hand for routing.
@@ -65,8 +75,10 @@ export CLOCK_GATE_FANOUT = 48
 # slow corner against an aim of 45).
 export CTS_ARGS = -buf_list "BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R" -max_skew 30 -max_slew 30 -sink_clustering_size 16 -sink_clustering_max_diameter 20
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
-# SRAM clocks in ps ahead of their input registers at the fast corner, margin over the 45 of the plan
-export SRAM_CLOCK_EARLY = 70
+# SRAM clocks in ps ahead of their input registers at the fast corner, margin over the 45 of the plan. The lead
+# about doubles at the slow corner, where the SRAM read data into the gather needed 5,053 hold buffers in
+# release 2.1 with 70 ps here.
+export SRAM_CLOCK_EARLY = 50
 export SRAM_CLOCK_STEP = 12
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
 export PCLK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
@@ -77,7 +89,12 @@ export PORT_CLOCK_REACH = 60
 # clock slew, in ps at the slow corner as the flow estimates it, that a move may leave at a port register
 export PORT_CLOCK_SLEW = 50
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# The flow's fast-corner hold agreed with sign-off's to 1 ps on release 1.2 (+10.1 and +9.1 ps), so 5 ps is
+# kept, as for the derivative.
+export HOLD_SLACK_MARGIN = 5
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/route_layers.tcl
 
 # ECO on extracted wires
 # On route-13 sign-off read the slew of every pin over 0.2 ns at most 7 % above the flow's own extraction,

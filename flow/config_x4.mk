@@ -7,9 +7,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export CELL_AREA_GROWTH = 1.157
 # No outline goal stands before the first routed layout, so the cap only stops a runaway box.
 export OUTLINE_LIMIT = 100000
+# Release 2.1's width, which revision B keeps, since its layout fills 61.6 % of the L (run x1).
+export OUTLINE_WIDTH = 312.174
 
-# global routing
-export FASTROUTE_TCL = $(flow_dir)/fastroute_x4.tcl
+# placement
+# about 1 % of the routed derivative (136,083 cells in release 2.1)
+export SPARE_CELLS = 1360
 
 # clock tree and repairs
 # The flow's fast-corner hold agreed with sign-off's to 1 ps on x4-2 (+11.8 and +11.3 ps) and on release 1.2

@@ -40,6 +40,11 @@ if {$die_width > $limit_width} {
   set die_width $limit_width
 }
 
+if {[info exists ::env(OUTLINE_WIDTH)]} {
+  utl::report [format "outline: %.3f um wide by the growth, %s um kept" $die_width $::env(OUTLINE_WIDTH)]
+  set die_width $::env(OUTLINE_WIDTH)
+}
+
 utl::report [format "outline: cells %.0f um2 with scan, %.0f um2 grown, macros %.0f um2, box %.3f x %.3f um, L %.0f um2" \
   $cell_area [expr {$cell_area * $::env(CELL_AREA_GROWTH)}] $macro_area $die_width $die_height \
   [expr {$l_share * $die_width * $die_height}]]

@@ -212,6 +212,11 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+
+# Hold is left to the repair on global-route parasitics. Repaired here as well, on placement estimates, it
+# took 5,907 buffers in release 2.1, and global routing then added 4,667 for other endpoints while the first
+# set stayed. With setup alone asked of this repair, a layout ended with 6,398 hold buffers against 8,079
+# (runs rb-3 and rb-4).
+repair_timing_helper -setup
 detailed_placement
 source [file dirname [info script]]/port_nets.tcl

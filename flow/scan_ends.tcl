@@ -56,7 +56,8 @@ proc touch {net} {
   if {$net ne "NULL"} { dict set touched [$net getName] 1 }
 }
 
-# Takes out the repeaters that drive nothing or are driven by nothing, as the restitching does.
+# Takes out the repeaters that drive nothing or are driven by nothing, as the restitching does, spares
+# aside.
 proc sweep_repeaters {} {
   set block [ord::get_db_block]
   set removed 0
@@ -65,6 +66,7 @@ proc sweep_repeaters {} {
     set found 0
     foreach inst [$block getInsts] {
       if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+      if {[string match spare_* [$inst getName]]} continue
       set in_net [[$inst findITerm A] getNet]
       set out_net [[$inst findITerm Y] getNet]
       if {$out_net ne "NULL" && [$out_net getSigType] eq "CLOCK"} continue

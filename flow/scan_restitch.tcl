@@ -29,6 +29,36 @@ foreach latch $latches {
   odb::dbNet_destroy $net
 }
 
+# clock nets from the port down to a leaf, through buffers, inverters and clock gates
+proc branch {net} {
+  set path {}
+  while {$net ne "NULL"} {
+    lappend path [$net getName]
+    if {[llength [$net getBTerms]]} break
+    set term [driver $net]
+    if {$term eq "NULL"} break
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  lreverse $path
+}
+
+proc shared_depth {first second} {
+  set depth 0
+  foreach a $first b $second {
+    if {$a ne $b} break
+    incr depth
+  }
+  return $depth
+}
+
 proc leaf_order {chain} {
   set groups [dict create]
   for {set i 0} {$i < [llength $chain]} {incr i} {
@@ -40,13 +70,38 @@ proc leaf_order {chain} {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] {*}$unit
   }
   # Leaves follow each other from the latest clock arrival to the earliest, so that a scan path between
-  # leaves runs from a later clock to an earlier one and meets hold in shift without padding.
+  # leaves runs from a later clock to an earlier one and meets hold in shift without padding. Among the
+  # leaves that arrive within SCAN_BRANCH_TOLERANCE of the latest one left, the next is the one that
+  # shares the deepest branch with the last, since the derates of the branches that the two do not share
+  # eat into the skew that the order gains.
+  set block [ord::get_db_block]
+  set tolerance $::env(SCAN_BRANCH_TOLERANCE)
   set keyed {}
   dict for {leaf units} $groups {
     set first [lindex $units 0]
-    lappend keyed [list [get_property [get_pins "[$first getName]/CLK"] arrival_max_rise] $units]
+    lappend keyed [list [get_property [get_pins "[$first getName]/CLK"] arrival_max_rise] $leaf \
+      [branch [$block findNet $leaf]]]
   }
-  concat {*}[lmap entry [lsort -real -decreasing -index 0 $keyed] { lindex $entry 1 }]
+  set left [lsort -real -decreasing -index 0 $keyed]
+  set order {}
+  set last {}
+  while {[llength $left]} {
+    set latest [lindex $left 0 0]
+    set pick 0
+    set best -1
+    for {set i 0} {$i < [llength $left] && [lindex $left $i 0] >= $latest - $tolerance} {incr i} {
+      set depth [shared_depth $last [lindex $left $i 2]]
+      if {$depth > $best} {
+        set best $depth
+        set pick $i
+      }
+    }
+    set entry [lindex $left $pick]
+    set left [lreplace $left $pick $pick]
+    lappend order {*}[dict get $groups [lindex $entry 1]]
+    set last [lindex $entry 2]
+  }
+  return $order
 }
 
 # the ECO's copy of an earlier chain list no longer holds
@@ -89,6 +144,8 @@ while {$found} {
   set found 0
   foreach inst [$block getInsts] {
     if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+    # spare inverters drive nothing until a metal change uses them
+    if {[string match spare_* [$inst getName]]} continue
     set in_net [[$inst findITerm A] getNet]
     set out_net [[$inst findITerm Y] getNet]
     if {$out_net ne "NULL" && [$out_net getSigType] eq "CLOCK"} continue
