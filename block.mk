@@ -10,6 +10,8 @@ FLOW_CONFIG := flow/config.mk
 THREADS := 8
 VIEW_CELL := merapi_ofr
 INTEGRATION_DOC := doc/integration.rst
+# revision B re-derived the outline, so pins keep their order, layer and edge but not their place
+PIN_ARGS := --outline-changed
 else ifeq ($(BLOCK),merapi_ofr_x4)
 BUILD_ROOT := build/x4
 DESIGN_JSON := design_x4.json

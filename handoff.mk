@@ -115,16 +115,18 @@ power-report:
 	  status=$$?; cat $(POWER)/power.rst; exit $$status
 
 # The abstract keeps release 2.1's pins, size and pin order, whose reference scripts/views/pin_reference.py
-# wrote from that release's LEF. The self-test moves one pin.
+# wrote from that release's LEF. Where revision B re-derived the outline (PIN_ARGS in block.mk), each pin
+# keeps its order, layer and edge, and may move along the edge. The self-test moves one pin to another layer.
 PIN_REFERENCE = runs/pins/$(VIEW_CELL).lef
 .PHONY: views-pins views-pins-selftest
 views-pins:
-	python3 scripts/views/same_pins.py $(VIEWS)/$(VIEW_CELL).lef $(PIN_REFERENCE)
+	python3 scripts/views/same_pins.py $(VIEWS)/$(VIEW_CELL).lef $(PIN_REFERENCE) $(PIN_ARGS)
 
 views-pins-selftest:
 	mkdir -p $(VIEWS)/selftest
-	sed '/^  PIN s_flow_tvalid$$/,/^  END s_flow_tvalid$$/s/RECT .*/RECT  0 10.000 0.084 10.024 ;/' \
+	sed '/^  PIN s_flow_tvalid$$/,/^  END s_flow_tvalid$$/s/LAYER M4 ;/LAYER M6 ;/' \
 	  $(VIEWS)/$(VIEW_CELL).lef > $(VIEWS)/selftest/moved_pin.lef
-	! python3 scripts/views/same_pins.py $(VIEWS)/selftest/moved_pin.lef $(PIN_REFERENCE) > $(VIEWS)/selftest/same_pins.log
+	! python3 scripts/views/same_pins.py $(VIEWS)/selftest/moved_pin.lef $(PIN_REFERENCE) $(PIN_ARGS) \
+	  > $(VIEWS)/selftest/same_pins.log
 	grep -q '^FAIL pin s_flow_tvalid differs' $(VIEWS)/selftest/same_pins.log
 	@echo "views pins self-test: the moved pin failed"
