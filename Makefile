@@ -111,6 +111,15 @@ hold-report-selftest:
 	grep -q '^FAIL hold buffers 8.00 % of the cells' $(BUILD)/hold_selftest.log
 	@echo "hold report self-test: pass (8 % of the cells failed the goal as it should)"
 
+# the hold buffers of the routed layout split by the paths they pad, the corner that needs them and the clock
+# branches of the two registers, on the flow's own extraction, with the stages before for where each came in
+.PHONY: hold-split
+hold-split:
+	python3 scripts/hold_split.py $(RESULTS)/6_final.v --def $(FINAL_DEF) --spef-slow $(FINAL_SPEF) --spef-fast $(FINAL_SPEF) \
+	  --config $(FLOW_CONFIG) --name $(BLOCK) --stage placement=$(RESULTS)/3_place.def --stage "clock tree=$(RESULTS)/4_cts.def" \
+	  --work $(BUILD)/hold_split --json $(BUILD)/hold_split.json --summary $(BUILD)/hold_split.txt
+	@cat $(BUILD)/hold_split.txt
+
 # picture of the routed design for the record
 layout-picture:
 	QT_QPA_PLATFORM=offscreen PLACE_DEF=$(FINAL_DEF) PICTURE=$(BUILD)/layout_full.png \
