@@ -12,10 +12,10 @@ FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_SPEF = $(RESULTS)/6_final.spef
 CORNERS := slow typical fast
 
-.PHONY: ci function model check-place early check-floorplan check-route clock-report clock-report-selftest layout signoff layout-picture lane-latency
+.PHONY: ci function model check-place check-place-selftest early check-floorplan check-route clock-report clock-report-selftest layout signoff layout-picture lane-latency
 
 # the landing test
-ci: tools function model unit-benches synth equiv place check-place early check-floorplan cts route eco equiv-final check-route
+ci: tools function model unit-benches synth equiv place check-place check-place-selftest early check-floorplan cts route eco equiv-final check-route
 
 layout: place cts route eco
 
@@ -39,7 +39,7 @@ ci-all:
 
 # every result from a clean checkout, then the sign-off and the own checks
 # every check runs, the own checks on the routed layout, and the target fails at the end if any failed
-SIGNOFF_CHECKS := function model equiv equiv-final check-place early check-floorplan check-route clock-report clock-report-selftest scan-sim \
+SIGNOFF_CHECKS := function model equiv equiv-final check-place check-place-selftest early check-floorplan check-route clock-report clock-report-selftest scan-sim \
   lane-latency hold-report hold-report-selftest own-checks
 # whole sign-off runs of several builds on one machine take turns
 SIGNOFF_LOCK ?= /tmp/merapi_ofr_signoff.lock
@@ -63,6 +63,15 @@ check-place:
 	BLOCK=$(BLOCK) PLACED_DEF=$(PLACED_DEF) openroad -no_init -exit -threads $(THREADS) scripts/check_place.tcl > $(BUILD)/check_place.log 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL|open|slack|worst|  [^ ])' $(BUILD)/check_place.log; \
 	  tail -1 $(BUILD)/check_place.log; exit $$status
+
+# the reach check must fail on the placement with one spare cluster left out
+check-place-selftest:
+	BLOCK=$(BLOCK) PLACED_DEF=$(PLACED_DEF) SPARE_SELFTEST=1 openroad -no_init -exit -threads $(THREADS) scripts/check_place.tcl \
+	  > $(BUILD)/check_place_selftest.log 2>&1; status=$$?; \
+	  grep -E '^(self-test|FAIL)' $(BUILD)/check_place_selftest.log; \
+	  if [ $$status -eq 0 ]; then echo "placement check self-test: the placement without a cluster passed"; exit 1; fi; \
+	  grep -q '^FAIL spare reach' $(BUILD)/check_place_selftest.log || { echo "placement check self-test: no site reported out of reach"; exit 1; }; \
+	  echo "placement check self-test: pass (the reach check failed as it should)"
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/$(BLOCK).early -j $(THREADS)

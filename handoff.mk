@@ -1,4 +1,4 @@
-# hand-off views of the routed design, their checks, the pin table and the power reports
+# hand-off views of the routed design, their checks, the pin table, the spare list and the power reports
 # BUILD, RESULTS, TOP, FLOW_HOME and VIEWS come from tools/tools.mk, whose views target writes the timing
 # models and the abstract before it calls views-files, and OWN comes from checks.mk
 
@@ -18,7 +18,7 @@ POWER_ACTIVITY ?= $(OWN)/power
 POWER_CORNERS := typical slow fast
 POWER = $(BUILD)/power
 
-.PHONY: views-files views-check views-check-selftest views-rename-selftest views-timing pin-table power-report
+.PHONY: views-files views-check views-check-selftest views-rename-selftest views-timing pin-table power-report spare-list
 
 views-files:
 	@test -s $(RESULTS)/6_final.odb -a -s $(RESULTS)/6_final.def -a -s $(RESULTS)/6_final.gds || { echo "views: no final database in $(RESULTS)"; exit 1; }
@@ -39,10 +39,15 @@ ifneq ($(VIEW_CELL),$(TOP))
 	cd $(VIEWS) && mv $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(addprefix $(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
 	  $(TOP).func.sdc $(TOP).shift.sdc as_built/
 endif
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-pins
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-pins spare-list
 	cd $(VIEWS) && sha256sum $(VIEW_CELL).gds $(VIEW_CELL).lef $(VIEW_CELL).v $(VIEW_CELL).spef \
-	  $(addprefix $(VIEW_CELL)_,$(addsuffix .lib,$(VIEW_CORNERS))) $(VIEW_CELL).func.sdc $(VIEW_CELL).shift.sdc > $(VIEW_CELL).sha256
+	  $(addprefix $(VIEW_CELL)_,$(addsuffix .lib,$(VIEW_CORNERS))) $(VIEW_CELL).func.sdc $(VIEW_CELL).shift.sdc \
+	  $(VIEW_CELL)_spares.csv > $(VIEW_CELL).sha256
 	ls -l $(VIEWS)
+
+# spare cells of the routed layout for metal-only changes: instance, cell, place and cluster
+spare-list:
+	python3 scripts/views/spare_list.py $(RESULTS)/6_final.def -o $(VIEWS)/$(VIEW_CELL)_spares.csv
 
 # the abstract against the layout: outline, notch, pins and layers
 views-check:
