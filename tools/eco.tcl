@@ -5,6 +5,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
 
+# a build may change cells of the routed layout in place first (ECO_CELLS_TCL)
+if {[info exists ::env(ECO_CELLS_TCL)]} {
+  source $::env(ECO_CELLS_TCL)
+}
+
 # Port budgets count from the register nearest the mean clock arrival, which sign-off picks on extracted
 # wires. Read before extraction, the constraints took a register 50 ps late of the mean on route-13, and the
 # ECO read setup 57 ps worse than sign-off. So the wires are extracted first, exactly, as sign-off does.
@@ -56,7 +61,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 # final extraction, read -0.0 ps where these rounds read +0.3 and sign-off +1.1.
 # A build may give these rounds more (ECO_FINAL_ROUNDS, 2 unset).
 set final_rounds [expr {[info exists ::env(ECO_FINAL_ROUNDS)] ? $::env(ECO_FINAL_ROUNDS) : 2}]
-repair_routed_timing -rounds $final_rounds -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+# A build may ask these rounds to go on for any gain (ECO_ALL_GAINS), where they stop short of the target.
+set gains [expr {[info exists ::env(ECO_ALL_GAINS)] && $::env(ECO_ALL_GAINS) ? "-all_gains" : ""}]
+repair_routed_timing -rounds $final_rounds {*}$gains -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args $rules_args \
   -design_args "-slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)"
 
