@@ -36,6 +36,10 @@ set_false_path -from [all_clocks]
 set_false_path -from [all_inputs]
 set_false_path -to [all_outputs]
 set_mode func
+# a build may tighten constraints for the ECO's repair alone (ECO_SDC_TCL)
+if {[info exists ::env(ECO_SDC_TCL)]} {
+  source $::env(ECO_SDC_TCL)
+}
 
 # The repair prices area against period and stopped with the lanes 90 ps short while 21,000 um2 of the
 # core stood free (route-23), so area is priced lower here.
