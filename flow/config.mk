@@ -102,6 +102,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/route_layers.tcl
 # each limit in hand.
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 20
+# setup in ps that the ECO's repair keeps in hand on the scan ports (flow/scan_port_guard.tcl)
+export ECO_SDC_TCL = $(flow_dir)/scan_port_guard.tcl
+export SCAN_PORT_GUARD = 25
 # percent of area that 1 % of the period is worth in the ECO's repair
 export ECO_AREA_PER_PERIOD = 10
 # setup slack in ps that the ECO's last rounds, after the scan ends move, aim for

@@ -7,7 +7,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export CELL_AREA_GROWTH = 1.157
 # No outline goal stands before the first routed layout, so the cap only stops a runaway box.
 export OUTLINE_LIMIT = 100000
-# Release 2.1's width, which revision B keeps, since its layout fills 61.6 % of the L (run x1).
+# Release 2.1's width, which revision B keeps, since its layout fills 61.6 % of the L (run rb-8x4).
 export OUTLINE_WIDTH = 312.174
 
 # placement
@@ -33,3 +33,8 @@ export PORT_ECO_GAIN = 5
 # The clock pins moved above leave new clock wires, and the repair after them ended its two rounds 14.7 ps
 # short, the second undone (x4-15); up to four rounds are given.
 export ECO_FINAL_ROUNDS = 4
+# On rb-10x4 the rounds stopped with setup 0.1 ps short, as too little was to be won, so they go on for any
+# gain.
+export ECO_ALL_GAINS = 1
+# The coarse clock gates take the SLVT flavour on the routed layout (flow/coarse_gates.tcl).
+export ECO_CELLS_TCL = $(flow_dir)/coarse_gates.tcl
