@@ -578,3 +578,92 @@ Where a result belongs to a run that has not been made, the row says so.
        change's section (23,056) the release's.
      - The change's section names its runs.
      - Specification, section Lane-count register change.
+
+Review of revision B
+--------------------
+
+Revision B, as the specification's section Revision B describes it, was reviewed before its flow
+changes were made. The review read the requirements, the whole specification, the earlier
+findings, the README, the derivative's layout record, the power record, the register block and its
+patch, the constraints and the flow, and the macros' Liberty, and timed one two-flop netlist with
+the kit's libraries outside the project. The severities are the project's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - B1
+     - The recovery aimed at a group said to need no hold padding: the SRAM read data into the
+       gather's read registers, which leave the SRAM 218 ps after its clock at every corner (one
+       typical view). Moving those registers onto the SRAM's branch would also pad
+       ``history_entry[1]`` by 33 to 99 ps on 256 bits.
+     - high
+     - The move is dropped. The split of both release databases (record Hold padding: split and
+       recovery) found the group real and the largest, 5,053 of the 7,737 other-path buffers at
+       two lanes and 5,307 of 9,336 at four, needed at the slow corner only, where each SRAM's
+       clock lead over those registers about doubles (73 ps fast, 139 ps slow). The SRAMs are now
+       clocked 50 ps ahead of their input registers at the fast corner (70 before). The recovery
+       follows the split: delay cells for hold repair and hold repaired on global-route
+       parasitics alone.
+     - ``make hold-report`` in each build's sign-off, goal 7 %. Layout ``rb-10``: 5,340 hold
+       buffers, 5.5 % of the cells, against 10,767 and 10.5 % in release 2.1; by class in the
+       record's section Recovery. Release runs: see the run record Revision B.
+   * - B2
+     - Early read registers would pull the mean arrival of all ``clk`` sinks, from which sign-off
+       counts port-register skew and the input ports' hold, by 15 to 24 ps at two lanes, against
+       3.7 ps of port-skew margin.
+     - high
+     - The move is dropped. The SRAMs' later clock moves 19 of about 22,000 sinks by up to 20 ps,
+       under 0.02 ps of the mean. On the derivative the ECO gives the six coarse clock gates the
+       SLVT flavour, which moves every register below a gate, port registers included, by the same
+       small amount, so port-register skew from the mean is measured after the swap.
+     - Port skew in each build's sign-off (run record Revision B).
+   * - B3
+     - Spare flops with tied clock pins are unclocked registers, which sign-off's constraint check
+       and CI's early run reject: about 200 flops at two lanes and 270 at four.
+     - high
+     - Each spare flop's clock pin joins the output of the clock gate of the nearest gated ``clk``
+       flop before the tree is built; its data input is tied and it stays out of the chains. The
+       spares raise no structural item that sign-off reports; the own list of what they leave
+       (unloaded outputs, constant inputs, flops outside the chains) is in the specification's
+       section Revision B.
+     - ``make early`` in CI, and sign-off's constrained and structure checks: the early run passed
+       19 of 19 constrained items with 144 spare flops, and ``--only structure`` passed 7 of 7 on
+       the routed two-lane layout with the spares. ``make scan-sim`` passes with the spare flops
+       outside the 32 chains.
+   * - B4
+     - A lane-pipeline stage cannot fix the derivative's placement miss: both packages set nine
+       lane stages, and two lanes already measure the bound of 16 cycles.
+     - medium
+     - No stage was added, and no retiming was needed: with area priced lower in every repair the
+       derivative's placement met setup with ideal clocks (+17.3 ps on ``rb-10x4``), and its
+       pending row is closed.
+     - ``make x4-check-place`` and both builds' lane latency in sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Lesser case
+     - Fix
+     - Covered by
+   * - The APB unit bench expects ID 0x4F465201 and PSLVERR at 0x014, and its self-test looks
+       for the old ID.
+     - The bench expects ID 0x4F465202 and CONFIG reading the lane count of the package it is
+       built with; its self-test builds it with release 2.0's register file and must fail.
+     - ``make unit-benches`` in CI: 8 of 8 seeds at each lane count; the self-test fails on the
+       release 2.0 map with the ID and 0x014 mismatches.
+   * - The locked top testbench is the patched one, so the project fails the lock until the fold
+       lands with it.
+     - The RTL fold and the testbench landed in one commit.
+     - ``--only lock,design,bench`` passed at both lane counts on that commit (16 of 16).
+   * - A scan order by shared branch alone would drop the latest-first direction that cut the scan
+       padding from about 4,700 to 770 buffers in release 1.2.
+     - The latest-first order stays; among leaves that arrive within 10 ps of the latest left, the
+       next is the one sharing the deepest branch.
+     - Scan-input hold buffers: 1,327 in release 2.1, 274 on ``rb-10``.

@@ -1296,6 +1296,21 @@ report of the change (``make x4-config-power-report``) gave the same figures at 
 corner. The timing models of release 2.1 differ from its routed block by 6.5 ps at the most, on the
 safe side, as release 2.0's did.
 
+Spare cells
+-----------
+
+From revision B the block carries clusters of spare cells for metal-only changes, named
+``spare_N_ROLE``, where N is the cluster (specification, section Revision B). The hand-off views
+include ``merapi_ofr_x4_spares.csv``, written by ``make views`` from the final DEF, which lists every
+spare cell with its cell, placed corner and orientation in um, and cluster. A metal-only change
+takes the spares of the cluster nearest the logic that it changes, so that no new wire is longer
+than about 25 um. It disconnects each input that it uses from the cluster's tie net
+(``spare_N_low`` or ``spare_N_high``), connects it to the logic, and connects the spare's output.
+A spare flip-flop's clock pin already lies on a gated ``clk`` net, which the change may move to
+another clock gate's output. Inputs that the change does not use stay on their tie nets. Base
+layers, placement and every other cell stay as they are, and only the changed nets are routed
+again.
+
 Known limitations
 -----------------
 

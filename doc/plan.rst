@@ -326,8 +326,9 @@ Clocks
 ------
 
 ``clk`` has one tree. Each SRAM clock pin is taken from the tree ahead of the register leaves,
-aiming to clock the SRAM 70 ps before the registers that drive its inputs at the fast corner
-(about twice that at the slow corner). Hold at the SRAM inputs is then met mostly by skew, and
+aiming to clock the SRAM 50 ps before the registers that drive its inputs at the fast corner
+(about twice that at the slow corner, where the SRAM's read data must still meet hold at the
+gather's read registers; see Revision B). Hold at the SRAM inputs is then met mostly by skew, and
 the register-to-SRAM paths at the slow corner give up that much setup. An SRAM must never be
 clocked after its input registers. Where the tree offers no tap early enough within 100 um of
 the clock pin, the SRAM leads by less, and hold at its inputs is met by hold buffers, which the
@@ -347,7 +348,7 @@ The tree is built in these steps:
 3. Each SRAM clock pin is fed through a chain of buffers from the nearest leaf below the gate
    that drives it in the netlist, which is the gather's coarse gate. The chain climbs the tree
    no further than 100 um from the pin, because a longer stub would slow the registers on the
-   tapped net, and is timed to clock the SRAM 70 ps ahead of its input registers at the fast
+   tapped net, and is timed to clock the SRAM 50 ps ahead of its input registers at the fast
    corner where the tap allows it.
 4. The ``pclk`` tree is delayed at its root to the mean arrival of the ``clk`` registers. In
    shift both clocks come from one tester source, and paths between the domains must then
@@ -355,7 +356,10 @@ The tree is built in these steps:
 5. Each scan chain is walked again with its flops grouped by clock leaf, and the leaves in the
    order of their clock arrival, latest first. A scan path then joins flops of one leaf almost
    everywhere, and where it changes leaf it runs from a later clock to an earlier one, so skew
-   between leaves costs no hold padding in shift.
+   between leaves costs no hold padding in shift. Among the leaves that arrive within 10 ps of
+   the latest one left, the next is the one that shares the deepest branch with the last, since
+   the derates of the branches that two flops do not share eat into the skew that the order
+   gains.
 6. The stream budgets count from the mean clock arrival of the port registers: the registers
    next to the stream ports and the first and last flop of each scan chain, since ``scan_in``
    and ``scan_out`` are ports of ``clk`` in the functional mode too. The buffers below each gate
@@ -583,10 +587,12 @@ its height, which is kept free of rows, cells, pins and wires on every layer for
 engine's SRAM column. The L at 62 % utilization is the routed cell, tap and macro area
 divided by 0.62, with fill and decap cells left out. Taps, the clock tree, scan and repair add
 to the synthesized cells, so the floorplan script grows the synthesized area (scan flops at the
-size of their scan twins) by 1.221, the ratio of the routed standard-cell and tap area of
-release 1.1 to its synthesized area (16,856 over 13,802 um2). The L keeps 88 % of its bounding
-box, and the box is capped at the outline goal of 81,700 um2, which binds: with 27,900 um2 of
-SRAM the box is 282.744 x 288.900 um (81,685 um2) and the L 71,883 um2. The routed area then
+size of their scan twins) by the ratio of the routed standard-cell and tap area to the
+synthesized area. The L keeps 88 % of its bounding box, and the box is capped at the outline
+goal of 81,700 um2. Up to release 2.1 the ratio was release 1.1's, 1.221 (16,856 over
+13,802 um2), the cap bound, and the box was 282.744 x 288.900 um (81,685 um2). Revision B
+derives it again (see Revision B): 1.161 gives a box of 279.234 x 288.900 um (80,670 um2) and an
+L of 70,990 um2. The routed area then
 has to stay within 61.5 % to 62.5 % of the L, which the scan and port hold padding decides
 most (see Clocks). The height is set by the macro stacks, so the growth goes to the width. The aspect
 ratio and the regions are derived by the floorplan script from the macro columns. Macros that
@@ -760,6 +766,9 @@ no unrouted net.
 
 Lane-count register change
 --------------------------
+
+This section describes release 2.1, which its own commit (ba8d64e) builds. Revision B folds the
+register into the RTL and retires the change's patch, builds and targets.
 
 Release 2.1 adds the read-only register CONFIG at 0x014, whose bits 3:0 give the lane count, and
 raises ID to 0x4F465202 (interface description, section Registers). Up to release 2.0 both builds
@@ -1007,3 +1016,228 @@ CI runs each change's resynthesis, its proof and the patched bench beside its bu
 the change, the proof of its final netlist, the extent proof and the lock check after the build's
 routing. With the change, ``make ci-all`` from a clean clone passed in 1,734 s, within the
 30-minute aim.
+
+Revision B
+----------
+
+Revision B is the next base-layer release of both builds. It folds the lane-count register into
+the RTL, recovers the hold padding at its causes, places spare cells for metal-only changes, and
+signs both builds off again. Release 2.1's commit (ba8d64e) still builds release 2.1.
+
+RTL
+~~~
+
+CONFIG (0x014, read-only, bits 3:0 the lane count) and ID 0x4F465202 are ordinary registers of
+``ofr_regs``. CONFIG joins the mapped set and the read data, so a write to it completes without
+PSLVERR and changes nothing, as for ID. The top testbench is release 2.1's patched one, unchanged.
+No other RTL changes. With area priced lower in the repairs, the derivative's placement met setup
+with ideal clocks on the revision-B layouts (+17.3 ps on ``rb-10x4``, ``make x4-check-place``), so
+the lanes were not retimed.
+
+Hold padding
+~~~~~~~~~~~~
+
+Release 2.1 met hold with 10,767 hold buffers at two lanes (10.5 % of the cells) and 13,425 at
+four (9.9 %). The split of both release databases (record Hold padding: split and recovery)
+found these causes, largest first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cause
+     - Buffers, two / four lanes
+     - Fix
+   * - Padding added on placement and global-route estimates beyond what the extracted layout
+       needs
+     - 7,117 / 9,571
+     - Hold is repaired once, on global-route parasitics; the repair after the clock tree is asked
+       for setup alone. Hold repair takes the kit's delay cells (``HB1xp67`` to ``HB4xp67``),
+       which the flow barred with the other small cells. The margin is 5 ps at both lane counts.
+   * - SRAM read data into the gather's read registers, short at the slow corner, where each
+       SRAM's clock lead over those registers about doubles (73 ps fast, 139 ps slow)
+     - 5,053 / 5,307
+     - The SRAMs are clocked 50 ps ahead of their input registers at the fast corner, 5 ps over
+       the plan's 45 ps, in place of 70 ps.
+   * - Scan steps between leaves of different unit gates, whose flops share two to four tree
+       cells
+     - 928 / 1,169
+     - Within the latest-first order, the next leaf is the one that shares the deepest branch
+       (Clocks, step 5).
+   * - Registers under different unit gates, about 64 / 78 ps of skew
+     - 2,408 / 2,829
+     - Not changed, because balancing the gated branches moves clock arrivals.
+
+Only the SRAM change moves clock arrivals. The SRAM clock pins are 19 of about 22,000 ``clk``
+sinks, so 20 ps later at each moves the sinks' mean arrival, from which sign-off counts
+port-register skew and the input ports' hold, by under 0.02 ps, against a margin of 3.7 ps. The
+input ports' hold constraints stay as specified.
+
+Hold buffers must stay within 7 % of the cells in each build. ``make hold-report`` checks it on
+the routed netlist in ``make signoff``, and its self-test fails at 8 %.
+
+Spare cells
+~~~~~~~~~~~
+
+Both builds carry clusters of spare cells, so that a fault found after the base layers are made
+can be mended in metal alone. A typical fix adds a decode term and a register bit anywhere in the
+block, as the lane-count register change did (10 cells at two lanes, 11 at four). The decode
+term compares a few address or state bits with an existing select: two NAND2 gates and a NOR2
+gate form a four-input AND, and up to two inverters set the polarity of the bits compared. The
+register bit takes a flip-flop, a hold multiplexer for its load enable made of an AOI22 and an
+inverter, and an OAI22 that merges the bit into an existing read or result word. The flip-flop
+has only a QN output, so one more inverter restores the polarity. One fix therefore uses three
+to four inverters, two NAND2, one or two NOR2, the AOI22, the OAI22 and one flip-flop, and a
+cluster holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``INVx1_ASAP7_75t_R``
+     - 4
+     - tied low
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - tied high
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - tied low
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - tied low
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - tied high
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+     - D tied low, clock from a clock gate
+   * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - drive the inputs above
+
+The second flip-flop serves a second bit or a retiming stage of the same fix. A cluster is 14
+cells and 1.49 um2. Each gate input is tied to the level that does not decide the gate's output,
+so a fix that uses fewer inputs than a gate has changes only the wires it needs. The flip-flops
+have no scan input and no reset, and stay out of the scan chains. Each one's clock pin is joined,
+before the clock tree is built, to the output of the clock gate of the nearest gated ``clk``
+flop, so that the tree clocks it like its neighbours, because a flop with a tied clock is an
+unclocked register. A fix that needs another enable moves the clock pin to another gate's
+output. Spare gates and tie cells are dont_touch. The flip-flops stay free, since the tree
+builder must reconnect their clock pins. Every spare cell and net is named
+``spare_N_ROLE``, where N is the cluster.
+
+The amount is about 1 % of the routed cells: 1,000 spare cells for the block and 1,360 for the
+derivative. Every placement site must lie within 25 um of a whole cluster, where a site's
+distance to a cluster is the distance from the site's centre to the centre of the cluster's
+farthest cell. The clusters are placed by ``flow/spares.tcl`` after the detailed placement that
+follows global placement, because only a legal placement gives exact free sites, and before the
+placement's timing repair and the clock tree. They stand on a square grid over the rows of both
+limbs. The pitch is the widest at which the clusters come to the amount, and at most
+(25 - 2) x 1.414 = 32.5 um, since the corners of a square grid lie pitch / 1.414 from its points
+and a cluster spreads over up to 2 um around its centre. A grid point on a macro moves to the
+nearest row, and further clusters go wherever a stretch of sites is still out of reach. Each
+cell takes the free site nearest its cluster's centre, and is fixed there. ``make check-place``
+measures the reach on the placed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity (runs ``rb-10``, ``rb-10x4``)
+     - Block
+     - Derivative
+   * - clusters, on grid points and added for reach
+     - 72 (70, 2)
+     - 98 (93, 5)
+   * - grid pitch
+     - 32.5 um
+     - 28.3 um
+   * - spare cells
+     - 1,008
+     - 1,372
+
+Routing
+~~~~~~~
+
+Global routing counts on each layer the share of tracks that detailed routing filled in its
+fullest tiles without a violation (``scripts/route_capacity.py``, 99.9th percentile of 4.32 um
+tiles): adjustments of 0.40 on M2, 0.20 on M3, 0.25 on M4, 0.10 on M5 and 0.15 on M6 and M7,
+measured on the two-lane block's final layout of release 2.1 as on that of release 1.2. The
+stock cut of a quarter on every layer left 14,540 tracks of overflow at two lanes while detailed
+routing left no violation. Both builds set the adjustments for global routing alone
+(``flow/route_layers.tcl``), since the placer reads adjustments set at the floorplan and then
+spread the two-lane placement. Overflow must stay below 1,000 tracks in each build.
+
+Outline
+~~~~~~~
+
+The outlines are kept while the routed layout uses 61.5 % to 62.5 % of the L. The derivative's
+layout used 61.6 % of release 2.1's L (run ``rb-8x4``), so it keeps that width, 312.174 um
+(``OUTLINE_WIDTH``). The block's used 61.2 % (``rb-8``), because the hold padding it lost
+took about 500 um2, so its outline is derived again. That layout had 16,113 um2 of routed cells
+and taps over 13,875 um2 synthesized (with scan flops at their twins' size), a growth of 1.161.
+With 27,898 um2 of SRAM the L at 62 % is (13,875 x 1.161 + 27,898) / 0.62 = 70,990 um2. The
+height stays 288.900 um, set by the macro stacks, and the L keeps 88 % of the box, so the width
+is 70,990 / (0.88 x 288.900) = 279.234 um on the site grid, and the box 80,670 um2, within the
+outline goal of 81,700 um2. The pins keep release 2.1's order, layers and edges, and move along
+the south and north edges with the width.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Sign-off times the scan ports against the register nearest the sinks' mean clock arrival, as the
+ECO does, yet read 9 and 13 ps less setup than the ECO's last round on the path from a scan input
+to its chain head (``rb-10``, ``rb-12x4``). The ECO's repair therefore times the scan ports against
+a budget 25 ps tighter than the specified 40 % (``flow/scan_port_guard.tcl``), and sign-off reads
+the constraints as specified.
+
+A unit's coarse clock gate stands at the root of the tree, while the registers that drive its
+enable, among them the last stage of the core reset synchroniser, are clocked at leaves about
+500 ps later at the slow corner, so the enable's setup hangs on little more than that difference.
+On the derivative's layout u_gate_gather's enable missed by 0.9 ps after every repair round
+(``rb-10x4``). The ECO gives the derivative's six coarse gates the SLVT flavour, with the same
+footprint and pins, which asks about 23 ps less setup of the enable at the slow corner
+(``flow/coarse_gates.tcl``), and its last rounds go on for any gain. The gate passes the clock a
+little sooner, which moves every register below it, port registers included, by the same amount;
+the port skew of the release run is measured from the mean of all sinks after the swap. Clocking
+the reset synchroniser's last stage one net up the tree instead (``rb-11x4``) left the layout 35 ps
+short and was dropped.
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Goal
+     - Block
+     - Derivative
+   * - hold buffers
+     - at most 7 % of the cells
+     - at most 7 % of the cells
+   * - spare cells
+     - about 1 % of the cells
+     - about 1 % of the cells
+   * - placement sites farther than 25 um from a whole cluster
+     - none
+     - none
+   * - global-route overflow
+     - below 1,000 tracks
+     - below 1,000 tracks
+   * - routed cells, taps and macros over the L
+     - 61.5 % to 62.5 %
+     - 61.5 % to 62.5 %
+   * - die box
+     - 81,700 um2
+     - 91,400 um2
+   * - cycles a tile
+     - 40,400
+     - 25,000
+   * - cells
+     - 160,000
+     - 212,000

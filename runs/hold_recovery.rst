@@ -656,7 +656,129 @@ Not run or not checked
 - The needed counts assume equal delay for every buffer of a string; strings in series on one
   path (470 and 502 buffers of the other functional paths at four lanes, found by a walk of six
   cells either side) are each judged with the other in place.
-- None of the fixes has been tried on a layout.
+- The split's estimates of the savings were not checked fix by fix; the recovery below judged each
+  change on whole layouts.
 
 Recovery
 --------
+
+The flow changes were judged on whole layouts of the revision-B RTL, each from synthesis to the ECO
+(``make synth layout``), with ``make hold-report`` on the final netlist. Every figure below is the
+flow's own: setup at the end of the ECO on its exact extraction, and the last overflow of global
+routing. Layouts of this flow move by tens of picoseconds and by a thousand hold buffers between
+small changes, so a change was kept for its effect on the hold padding and on the placement, and
+the final layouts were judged by the own checks and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 16 12 10 10
+
+   * - Run
+     - Change over the run before
+     - Hold buffers
+     - Setup, ps
+     - Overflow
+     - Threads
+   * - ``rb-1``
+     - release 2.1's flow, margin 5 ps, per-layer adjustments set at the floorplan
+     - 10,188 (10.0 %)
+     - -135.3
+     - 146
+     - 6
+   * - ``rb-2``
+     - the repair after the clock tree asked for setup alone
+     - 10,001 (9.8 %)
+     - -19.2
+     -
+     - 6
+   * - ``rb-3``
+     - the kit's delay cells free for repair
+     - 6,398 (6.5 %)
+     - +4.8
+     - 119
+     - 5
+   * - ``rb-4``
+     - ``rb-3`` with hold repaired after the clock tree as before
+     - 8,079 (8.1 %)
+     - +4.5
+     -
+     - 5
+   * - ``rb-5``
+     - ``rb-3`` with the adjustments set for global routing alone
+     - 6,782 (6.9 %)
+     - -99.9
+     - 112
+     - 5
+   * - ``rb-7``
+     - delay cells for hold repair at global routing alone, barred elsewhere
+     - 9,318 inserted by global routing; stopped
+     -
+     -
+     - 8
+   * - ``rb-8``
+     - spare clusters, area priced at 10 % of a period percent in every repair, the shared-branch
+       rule in the scan order (5 ps)
+     - 5,520 (5.7 %)
+     - +8.3
+     - 149
+     - 8
+   * - ``rb-10``
+     - SRAMs clocked 50 ps ahead (70 before), branch rule within 10 ps, the outline derived again
+     - 5,340 (5.5 %)
+     - +2.2
+     - 86
+     - 8
+
+Two lanes, by class (``make hold-report``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Class
+     - Release 2.1
+     - ``rb-3``
+     - ``rb-8``
+     - ``rb-10``
+   * - input ports
+     - 1,292
+     - 205
+     - 531
+     - 520
+   * - scan inputs
+     - 1,327
+     - 599
+     - 394
+     - 274
+   * - SRAM inputs
+     - 411
+     - 346
+     - 468
+     - 449
+   * - other functional paths
+     - 7,737
+     - 5,248
+     - 4,127
+     - 4,097
+   * - all, share of the cells
+     - 10,767 (10.5 %)
+     - 6,398 (6.5 %)
+     - 5,520 (5.7 %)
+     - 5,340 (5.5 %)
+
+The delay cells gave most of the recovery. Barred with the platform's small cells, hold repair padded
+each short path with strings of buffers averaging 26 ps a buffer (two lanes, Split), where one delay
+cell (``HB1xp67`` to ``HB4xp67``) gives more. Asked for setup alone, the repair after the clock tree left hold to
+the repair on global-route parasitics, which does not keep padding that later estimates no longer
+need: ``rb-3`` ended 1,681 buffers below ``rb-4``. Clocking the SRAMs 50 ps ahead took the SRAM read
+data's padding at the slow corner down and left the SRAM inputs' about as they were. The branch rule
+took the scan padding from 394 to 274 buffers.
+
+The repair after the clock tree still inserts some hold buffers when asked for setup alone, where
+its own moves would break hold. Setting the delay cells free for hold repair alone (``rb-7``) left
+that repair with ``BUFx2`` and padded more than either, so the cells are free to every repair.
+
+Clock arrivals. Only the SRAM change moved clock arrivals: 19 SRAM clock pins, each up to 20 ps
+later, among about 22,000 ``clk`` sinks, so the mean arrival moves by under 0.02 ps, against 3.7 ps
+of port-skew margin. The input ports' hold constraints are as specified.
+

@@ -82,3 +82,21 @@ config-x4,93344cb,CONFIG register change on the released final database,+4.74 (o
 release-2.1-two-lane,2cbf84a,GDS and full sign-off of the change,+4.8 (sign-off),,+9.1 (sign-off fast),14540 (global route of the release build),0,16300,102537 cells,make config-signoff from a clean clone; released DEF byte-identical to release 2.0; change DEF equal to config-two-lane; SIGNOFF PASS with 30 checks including frozen; every own check passed; 5175 s
 release-2.1-x4,ba8d64e,GDS and full sign-off of the change,+3.7 (sign-off),,+6.4 (sign-off fast),281 (global route of the release build),0,21074,136064 cells,make x4-config-signoff from a clean clone; released DEF byte-identical to x4-17; change DEF equal to config-x4; SIGNOFF PASS with 30 checks including frozen; every own check passed; whole sign-off run waited for the two-lane one; 5741 s
 ci-2.1,064cdbb,CI (make ci-all) with the register change,,,,,,,,clean clone with HOME empty; 4 of 4 passed in 1734 s; two lanes 1236 s and its change at 1332 s; four lanes 1625 s and its change at 1733 s
+rb-1,working tree,revision B layout trial: release 2.1 flow with the hold margin 5 and the per-layer adjustments at the floorplan,-135.3 (ECO),,+5.2 (ECO),146,0,,101453 cells,two lanes at 6 threads; 10188 hold buffers (10.0 %)
+rb-1x4,working tree,revision B layout trial: release 2.1 flow on the folded RTL,-83.4 (ECO),,+5.3 (ECO),6800,0,,135857 cells,four lanes at 5 threads; 10847 hold buffers (8.0 %)
+rb-2,working tree,revision B layout trial: setup alone asked of the repair after the clock tree,-19.2 (ECO),,+5.3 (ECO),,0,,101625 cells,two lanes; 10001 hold buffers (9.8 %)
+rb-3,working tree,revision B layout trial: rb-2 with the kit's delay cells free,+4.8 (ECO),,+5.1 (ECO),119,0,,98176 cells,two lanes; 6398 hold buffers (6.5 %); placement check -14.8 ps
+rb-3x4,working tree,revision B layout trial: rb-3's flow at four lanes,-19.6 (ECO),,+5.3 (ECO),5916,,,130836 cells,four lanes at 5 threads; 5653 hold buffers (4.3 %)
+rb-4,working tree,revision B layout trial: rb-3 with hold repaired after the clock tree as before,+4.5 (ECO),,+5.5 (ECO),,,,99990 cells,two lanes; 8079 hold buffers (8.1 %)
+rb-5,working tree,revision B layout trial: rb-3 with the adjustments set for global routing alone,-99.9 (ECO),,+5.4 (ECO),112,,,97973 cells,two lanes; 6782 hold buffers (6.9 %); coarse gate enable from the core reset synchroniser missed
+rb-6,working tree,revision B layout trial: rb-5 at 8 threads,,,,,,,,stopped after the clock tree: identical to rb-5 up to there
+rb-7,working tree,revision B layout trial: delay cells for the hold repair at global routing alone,,,,,,,,stopped at global routing with 9318 hold buffers inserted
+rb-8,working tree,revision B layout trial: spare clusters; area priced at 10; scan branch rule 5 ps,+8.3 (ECO),,+6.1 (ECO),149,0,,97596 cells,two lanes at 8 threads; 5520 hold buffers (5.7 %); utilization 61.2 % of release 2.1's L
+rb-8x4,working tree,revision B layout trial: rb-8's flow with the derivative's adjustments at the floorplan,-94.6 (ECO),,+5.2 (ECO),4982,,,132207 cells,four lanes at 7 threads; 6461 hold buffers (4.9 %); utilization 61.6 %; placement check -1.5 ps
+rb-9x4,working tree,revision B layout trial: adjustments for global routing alone; SRAMs 50 ps ahead; branch rule 10 ps,+3.5 (ECO),,+5.5 (ECO),3755,,,130821 cells,four lanes; 4733 hold buffers (3.6 %); outline derived from the growth (312.768 um)
+rb-10,a3a922f,revision B layout: the two-lane outline derived again (279.234 um),+2.2 (ECO) +4.4 (own) -9.0 (sign-off),,+5.5 (ECO) +0.3 (sign-off),86,0,,97654 cells,two lanes at 8 threads; 5340 hold buffers (5.47 %); sign-off slack missed on scan_in[11] to its chain head
+rb-10x4,working tree,revision B layout: the derivative keeps release 2.1's width (312.174 um),-0.1 (ECO) -0.9 (own),,+8.2 (ECO),51,0,,133212 cells,four lanes at 7 threads; 8043 hold buffers (6.04 %); placement check +17.3 ps; coarse gate enable missed
+rb-11x4,working tree,revision B layout trial: the core reset synchroniser's last stage clocked one net up the tree,-34.8 (ECO),,+8.1 (ECO),,,,,stopped after the ECO
+rb-12x4,3698f1d,revision B layout: rb-10x4 with the coarse gates in SLVT and the ECO's last rounds for any gain,+6.0 (ECO) +5.8 (own) -13.0 (sign-off),,+8.2 (ECO) +8.2 (sign-off),51,0,,133112 cells,four lanes at 7 threads; 7943 hold buffers (5.97 %); utilization 61.7 %; sign-off slack missed on scan_in[12] to its chain head
+rb-13,a68363d,revision B working layout: rb-10 with 25 ps kept in hand on the scan ports in the ECO,+0.6 (ECO) +4.6 (own) +2.2 (sign-off),,+5.5 (ECO) +0.3 (sign-off),86,0,,97654 cells,two lanes at 8 threads; 5340 hold buffers (5.47 %); sign-off --only slack passed; the release run's layout
+rb-13x4,a68363d,revision B working layout: rb-12x4 with 25 ps kept in hand on the scan ports in the ECO,+6.1 (ECO) +6.1 (own) +6.4 (sign-off),,+8.2 (ECO) +8.2 (sign-off),51,0,,133117 cells,four lanes at 7 threads; 7947 hold buffers (5.97 %); sign-off --only slack passed; the release run's layout
