@@ -1,22 +1,22 @@
 name,figure,value
-merapi_ofr,bench_power_from_ns,29797
-merapi_ofr,bench_power_to_ns,59515
+merapi_ofr,bench_power_from_ns,29798
+merapi_ofr,bench_power_to_ns,59517
 merapi_ofr,bench_straddle_cycles,40118
-merapi_ofr,bench_tile_cycles,40122
+merapi_ofr,bench_tile_cycles,40123
 merapi_ofr,bench_window_edges_cycles,40118
-merapi_ofr,cell_area_um2,16299.5
-merapi_ofr,core_area_um2,81684.7
-merapi_ofr,die_area_um2,81684.7
-merapi_ofr,excepted_endpoints,4258
+merapi_ofr,cell_area_um2,15778.4
+merapi_ofr,core_area_um2,80670.7
+merapi_ofr,die_area_um2,80670.7
+merapi_ofr,excepted_endpoints,4286
 merapi_ofr,exceptions,12
-merapi_ofr,hold_slack_ns,0.009108
+merapi_ofr,hold_slack_ns,0.000291
 merapi_ofr,max_delays_ns,10.7407
 merapi_ofr,period_ns,0.7407
-merapi_ofr,power_mw,163.971
-merapi_ofr,setup_slack_ns,0.004804
-merapi_ofr,synth_cells,76878
-merapi_ofr,timed_endpoints,96009
-merapi_ofr,wire_length_um,1.68715e+06
+merapi_ofr,power_mw,161.756
+merapi_ofr,setup_slack_ns,0.00221
+merapi_ofr,synth_cells,76952
+merapi_ofr,timed_endpoints,96039
+merapi_ofr,wire_length_um,1.54616e+06
 merapi_ofr_eco,bench_power_from_ns,29798
 merapi_ofr_eco,bench_power_to_ns,59517
 merapi_ofr_eco,bench_straddle_cycles,40118
@@ -40,19 +40,19 @@ merapi_ofr_x4,bench_power_to_ns,34234
 merapi_ofr_x4,bench_straddle_cycles,23051
 merapi_ofr_x4,bench_tile_cycles,23056
 merapi_ofr_x4,bench_window_edges_cycles,23051
-merapi_ofr_x4,cell_area_um2,21072.5
+merapi_ofr_x4,cell_area_um2,20754.4
 merapi_ofr_x4,core_area_um2,90187.1
 merapi_ofr_x4,die_area_um2,90187.1
-merapi_ofr_x4,excepted_endpoints,4504
+merapi_ofr_x4,excepted_endpoints,4532
 merapi_ofr_x4,exceptions,12
-merapi_ofr_x4,hold_slack_ns,0.006416
+merapi_ofr_x4,hold_slack_ns,0.008201
 merapi_ofr_x4,max_delays_ns,10.7407
 merapi_ofr_x4,period_ns,0.7407
-merapi_ofr_x4,power_mw,183.198
-merapi_ofr_x4,setup_slack_ns,0.003713
-merapi_ofr_x4,synth_cells,105720
-merapi_ofr_x4,timed_endpoints,116155
-merapi_ofr_x4,wire_length_um,1.79085e+06
+merapi_ofr_x4,power_mw,181.235
+merapi_ofr_x4,setup_slack_ns,0.006369
+merapi_ofr_x4,synth_cells,106852
+merapi_ofr_x4,timed_endpoints,116183
+merapi_ofr_x4,wire_length_um,1.69624e+06
 merapi_ofr_x4_eco,bench_power_from_ns,17156
 merapi_ofr_x4_eco,bench_power_to_ns,34234
 merapi_ofr_x4_eco,bench_straddle_cycles,23051
