@@ -39,7 +39,7 @@ ifneq ($(VIEW_CELL),$(TOP))
 	cd $(VIEWS) && mv $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(addprefix $(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
 	  $(TOP).func.sdc $(TOP).shift.sdc as_built/
 endif
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-pins spare-list
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spare-list
 	cd $(VIEWS) && sha256sum $(VIEW_CELL).gds $(VIEW_CELL).lef $(VIEW_CELL).v $(VIEW_CELL).spef \
 	  $(addprefix $(VIEW_CELL)_,$(addsuffix .lib,$(VIEW_CORNERS))) $(VIEW_CELL).func.sdc $(VIEW_CELL).shift.sdc \
 	  $(VIEW_CELL)_spares.csv > $(VIEW_CELL).sha256
