@@ -110,6 +110,21 @@ export ECO_AREA_PER_PERIOD = 10
 # setup slack in ps that the ECO's last rounds, after the scan ends move, aim for
 export ECO_SETUP_MARGIN = 5
 
+# port registers on the routed layout
+# Sign-off holds port registers within 37 ps of the mean arrival of all sinks of clk. The release run
+# release-B1-two-lane read 39.6 ps at the slow corner, u_grad_in.pin_data[4] at 595.3 ps against a mean of
+# 555.7, with 22 of 1,021 port registers over (release 2.1: 33.3 ps), since the balancing after the tree
+# works on placement estimates and about the port registers' own mean. The ECO moves, on extracted wires,
+# the clock pin of each gate or register whose port registers stand more than 25 ps from the sinks' mean on
+# average, to a net of the same tree within 60 um that brings it at least 5 ps nearer, as at four lanes.
+# On rb-14 it moved two copies of the gradient pin gate and the ready register: 31.2 ps at sign-off.
+export PORT_CLOCK_ECO_TCL = $(flow_dir)/port_clock_eco.tcl
+export PORT_ECO_TOLERANCE = 25
+export PORT_ECO_REACH = 60
+export PORT_ECO_GAIN = 5
+# The repair after moved clock pins ended two rounds 14.7 ps short at four lanes (x4-15); up to four are given.
+export ECO_FINAL_ROUNDS = 4
+
 # Chain ends further than this many ps from the port registers' mean clock arrival change places, in the
 # ECO, with the nearest flop of their chain within SCAN_END_REACH um that is within as much of it.
 export SCAN_ENDS_TCL = $(flow_dir)/scan_ends.tcl

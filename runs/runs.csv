@@ -100,3 +100,7 @@ rb-11x4,working tree,revision B layout trial: the core reset synchroniser's last
 rb-12x4,3698f1d,revision B layout: rb-10x4 with the coarse gates in SLVT and the ECO's last rounds for any gain,+6.0 (ECO) +5.8 (own) -13.0 (sign-off),,+8.2 (ECO) +8.2 (sign-off),51,0,,133112 cells,four lanes at 7 threads; 7943 hold buffers (5.97 %); utilization 61.7 %; sign-off slack missed on scan_in[12] to its chain head
 rb-13,a68363d,revision B working layout: rb-10 with 25 ps kept in hand on the scan ports in the ECO,+0.6 (ECO) +4.6 (own) +2.2 (sign-off),,+5.5 (ECO) +0.3 (sign-off),86,0,,97654 cells,two lanes at 8 threads; 5340 hold buffers (5.47 %); sign-off --only slack passed; the release run's layout
 rb-13x4,a68363d,revision B working layout: rb-12x4 with 25 ps kept in hand on the scan ports in the ECO,+6.1 (ECO) +6.1 (own) +6.4 (sign-off),,+8.2 (ECO) +8.2 (sign-off),51,0,,133117 cells,four lanes at 7 threads; 7947 hold buffers (5.97 %); sign-off --only slack passed; the release run's layout
+release-B1-two-lane,f3f55ab,GDS and full sign-off,+0.6 (ECO) +4.6 (own) +2.2 (sign-off),,+5.5 (ECO) +0.3 (sign-off),86,0,,97654 cells,make signoff from a clean clone with build/ and HOME empty; layout equal to rb-13 (ECO and own checks read the same figures); SIGNOFF FAIL: clocks port_skew/func/SS/clk 39.6 ps against 37.0 (u_grad_in.pin_data[4]; 22 of 1021 port registers over); every other sign-off check and every own check passed; exit 2; 5096 s
+release-B1-x4,f3f55ab,GDS and full sign-off,+6.1 (ECO) +6.1 (own) +6.4 (sign-off),,+8.2 (ECO) +8.2 (sign-off),51,0,,133117 cells,make x4-signoff from a clean clone with build/ and HOME empty; layout equal to rb-13x4; SIGNOFF PASS with 29 checks; own check clock-report failed: g_grad[1] clocked 4.5 ps after its input registers at the fast corner; exit 2; 7952 s (its whole sign-off run waited for the two-lane one)
+rb-14,working tree,revision B layout: rb-13 with the port-register clock moves of the ECO (as at four lanes) and four final repair rounds,+1.3 (ECO) +0.6 (own) +3.9 (sign-off),,+5.5 (ECO) +0.3 (sign-off),86,0,,97658 cells,two lanes at 8 threads; 5340 hold buffers (5.47 %); sign-off --only slack and clocks passed: port skew 31.2 ps at the slow corner (u_grad_in.pin_data[112])
+rb-14x4,working tree,revision B layout trial: rb-13x4 with a far tap for an SRAM clock that no tree net within 100 um serves (g_grad[1] from clknet_2_1_0 206 um off through 4 buffers),-14.7 (ECO) -15.5 (own),,+6.2 (ECO),,0,,,four lanes at 7 threads; make x4-clock-report passed (g_grad[1] 84.3 ps ahead at the fast corner); the changed tree moved four port registers in the ECO and the input-port paths of u_flow_in and u_grad_in missed setup; not kept
