@@ -622,7 +622,10 @@ the kit's libraries outside the project. The severities are the project's.
        under 0.02 ps of the mean. On the derivative the ECO gives the six coarse clock gates the
        SLVT flavour, which moves every register below a gate, port registers included, by the same
        small amount, so port-register skew from the mean is measured after the swap.
-     - Port skew in each build's sign-off (run record Revision B).
+     - Port skew in each build's sign-off. The block's first release run failed it (39.6 ps
+       against 37, gate copies of the gradient ingress), which the ECO's port-register clock moves
+       closed (31.2 ps on ``rb-14``); the derivative read 25.6 ps. Release runs: run record
+       Revision B.
    * - B3
      - Spare flops with tied clock pins are unclocked registers, which sign-off's constraint check
        and CI's early run reject: about 200 flops at two lanes and 270 at four.
@@ -667,3 +670,17 @@ the kit's libraries outside the project. The severities are the project's.
      - The latest-first order stays; among leaves that arrive within 10 ps of the latest left, the
        next is the one sharing the deepest branch.
      - Scan-input hold buffers: 1,327 in release 2.1, 274 on ``rb-10``.
+   * - The block's first release run failed sign-off's port skew at the slow corner: 22 of 1,021
+       port registers more than 37 ps from the sinks' mean, up to 39.6 ps, behind copies of the
+       gradient ingress's pin gate.
+     - The block's ECO moves port registers' clock pins towards the sinks' mean on extracted
+       wires, as the derivative's does, with up to four repair rounds after the moves.
+     - Sign-off ``--only slack,clocks`` on ``rb-14``: 31.2 ps, setup +3.9 ps, hold +0.3 ps; the
+       release run ``release-3.0-two-lane``.
+   * - The derivative's ``g_grad[1]`` is clocked 4.5 ps after its input registers at the fast
+       corner, against the plan's rule that an SRAM is never clocked after them; no tree net
+       within 100 um of its clock pin is early enough.
+     - Open. A far tap with the chain's first buffer beside it (``rb-14x4``) put the SRAM 84 ps
+       ahead but left the input-port paths 15.5 ps short, and was not kept. Sign-off's hold at
+       the SRAM's inputs is met with hold buffers.
+     - ``make x4-clock-report`` fails, so ``make x4-signoff`` exits with status 2.

@@ -10,8 +10,9 @@ outline is an L, whose north-east notch holds the stereo engine's SRAM column.
 
 Revision B is laid out again from the RTL, so its outline, pins, placement and routing are its own.
 The outline, the pin table, the spare cells and the section Revision B give revision B's figures,
-from its routed layout ``rb-13``, which the release run of revision B rebuilt byte for byte (run
-record Revision B). Unless a table or paragraph names another source, the other figures here
+from its routed layout ``rb-13``. The release layout (run ``release-3.0-two-lane``) differs from it
+only in the ECO's clock-pin moves of three port-register items; its pin table and spare list are
+equal to these (run record Revision B). Unless a table or paragraph names another source, the other figures here
 still come from the routed layout of release 1.2, run ``route-32`` (flow of commit ``0b4a7f4``),
 and from the hand-off views that ``make views`` wrote from it; revision B's sign-off figures for
 the same items are in the run record Revision B. Release 2.1 changed the registers by a change

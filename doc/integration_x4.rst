@@ -15,7 +15,8 @@ placement and routing are its own. Its pins keep release 2.1's order, layers and
 the 833 moved along their edges, because the flow places the stream pins from each placement
 (``make x4-views-pins`` fails for that reason; see the run record Revision B). The pin table, the
 spare cells and the section Revision B give revision B's figures, from its routed layout
-``rb-13x4``, which its release run rebuilt byte for byte. Unless a table or paragraph names
+``rb-13x4``. Its release run ``release-3.0-x4`` rebuilt a layout that reads the same figures in
+the ECO, the own checks and sign-off, with the same pin table and spare list. Unless a table or paragraph names
 another source, the other figures here still come from the routed layout of run ``x4-17``
 (``make x4-layout`` with the flow of commit ``ab72c1e``; Four-lane derivative, synthesis to
 routed layout) and from the hand-off views written from it by ``make x4-views``; revision B's

@@ -1207,6 +1207,23 @@ the port skew of the release run is measured from the mean of all sinks after th
 the reset synchroniser's last stage one net up the tree instead (``rb-11x4``) left the layout 35 ps
 short and was dropped.
 
+The first release run of the block (``release-B1-two-lane``) failed sign-off on port skew alone:
+port registers stood up to 39.6 ps from the mean arrival of all ``clk`` sinks at the slow corner,
+against 37 ps, with 22 of 1,021 over, all behind copies of the gradient ingress's pin gate (release
+2.1: 33.3 ps). The balancing after the tree works on placement estimates and about the port
+registers' own mean. The block's ECO now moves, on extracted wires, the clock pins of the gates and
+registers that stand more than 25 ps from the sinks' mean on average to a net of the same tree
+within 60 um (``flow/port_clock_eco.tcl``), as the derivative's has since release 2.0, and gives
+the repair after the moves up to four rounds. On ``rb-14`` it moved two gate copies and the ready
+register, and sign-off read 31.2 ps.
+
+The derivative's first release run (``release-B1-x4``) passed sign-off, but ``make x4-clock-report``
+found ``g_grad[1]`` clocked 4.5 ps after its input registers at the fast corner. No tree net within
+100 um of its clock pin is early enough, so its chain hangs on a leaf. A tap 206 um off with the
+chain's first buffer beside it (``rb-14x4``) put the SRAM 84 ps ahead, but the changed tree moved
+four port registers in the ECO and left the input-port paths 15.5 ps short, and was not kept. The
+miss stays open; sign-off's hold at the SRAM's inputs is met with hold buffers.
+
 Goals
 ~~~~~
 

@@ -5,7 +5,8 @@ Merapi-OFR has had five releases, from 1.0 to 2.1. Each release is built by its 
 was judged by release runs of ``make signoff`` (and of ``make x4-signoff`` from release 2.0 on) from
 a clean clone with ``build/`` empty. The sign-off verdict, the own checks and the figures below come
 from those runs, whose records are named in each section. Runs are listed by name in ``runs/runs.csv``.
-Revision B, the base-layer release after 2.1, is described in the README.
+Revision B (release 3.0, commit ``31139c2``), the base-layer release after 2.1, has a record of
+its own, Revision B, and the README's targets.
 
 .. list-table::
    :header-rows: 1

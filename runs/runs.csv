@@ -104,3 +104,6 @@ release-B1-two-lane,f3f55ab,GDS and full sign-off,+0.6 (ECO) +4.6 (own) +2.2 (si
 release-B1-x4,f3f55ab,GDS and full sign-off,+6.1 (ECO) +6.1 (own) +6.4 (sign-off),,+8.2 (ECO) +8.2 (sign-off),51,0,,133117 cells,make x4-signoff from a clean clone with build/ and HOME empty; layout equal to rb-13x4; SIGNOFF PASS with 29 checks; own check clock-report failed: g_grad[1] clocked 4.5 ps after its input registers at the fast corner; exit 2; 7952 s (its whole sign-off run waited for the two-lane one)
 rb-14,working tree,revision B layout: rb-13 with the port-register clock moves of the ECO (as at four lanes) and four final repair rounds,+1.3 (ECO) +0.6 (own) +3.9 (sign-off),,+5.5 (ECO) +0.3 (sign-off),86,0,,97658 cells,two lanes at 8 threads; 5340 hold buffers (5.47 %); sign-off --only slack and clocks passed: port skew 31.2 ps at the slow corner (u_grad_in.pin_data[112])
 rb-14x4,working tree,revision B layout trial: rb-13x4 with a far tap for an SRAM clock that no tree net within 100 um serves (g_grad[1] from clknet_2_1_0 206 um off through 4 buffers),-14.7 (ECO) -15.5 (own),,+6.2 (ECO),,0,,,four lanes at 7 threads; make x4-clock-report passed (g_grad[1] 84.3 ps ahead at the fast corner); the changed tree moved four port registers in the ECO and the input-port paths of u_flow_in and u_grad_in missed setup; not kept
+release-3.0-two-lane,31139c2,GDS and full sign-off,+1.3 (ECO) +0.6 (own) +3.9 (sign-off),,+5.5 (ECO) +0.3 (sign-off fast shift),86,0,15779,97658 cells,make signoff from a clean clone with build/ and HOME empty; final DEF equal to rb-14 (MD5 13f01fbc); SIGNOFF PASS with 29 checks; every own check passed; port skew 31.2 ps; exit 0; 6053 s
+ci-3.0,31139c2,CI (make ci-all),,,,,,,,clean clone with HOME empty; 2 of 2 passed in 2715 s (two lanes 2173 s; four lanes 2715 s); run at nice 10 beside the whole sign-off run of release-3.0-two-lane; final DEFs equal to the release runs' by MD5
+release-3.0-x4,31139c2,GDS and full sign-off,+6.1 (ECO) +6.1 (own) +6.4 (sign-off),,+8.2 (ECO) +8.2 (sign-off),51,0,,133117 cells,make x4-signoff from a clean clone with build/ and HOME empty; final DEF equal to ci-3.0's (MD5 4ed6d5ad); SIGNOFF PASS with 29 checks; own check clock-report failed on g_grad[1] (4.5 ps after its input registers at the fast corner); every other own check passed; exit 2; 9026 s (its whole sign-off run waited for the two-lane one)
