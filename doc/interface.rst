@@ -247,8 +247,9 @@ cycle after ``tvalid`` is low. When both streams
 hold a first beat with the same tile number, the load begins and both streams deliver up to
 one beat a cycle. When the numbers differ, the stream holding the older number discards its
 first beat and seeks again, which is not a framing error. A number is older when the other
-number minus it, modulo 256, lies between 1 and 128. A stream whose tile is complete holds ``tready`` low until the other
-stream has completed too.
+number minus it, modulo 256, lies between 1 and 127. When the two numbers differ by 128, the
+flow stream's number is the older. A stream whose tile is complete holds ``tready`` low until
+the other stream has completed too.
 
 After the load the core computes the tile, and both inputs hold ``tready`` low up to and
 including the edge at which the tile's last output beat is taken at the pins
@@ -272,11 +273,13 @@ Each of the following ends the tile on that stream:
 - a beat whose tile number differs from the first beat's.
 
 The tile is then dropped without output, ``STATUS.FRAME_ERR`` is set, ``ERR_COUNT``
-increments, and both streams seek. The error is detected at the beat that ends the tile, so
-the other stream can be anywhere in the same tile or at its end. A stream may accept up to two
-more beats after the one in error before ``tready`` falls. They are discarded as beats of the
-seek, except a first beat, which is held. How many cycles pass before the next load begins is
-not specified, after an error or otherwise.
+increments, and both streams seek. Errors on both streams that end the same tile count once.
+The error is detected at the beat that ends the tile, so the other stream can be anywhere in
+the same tile or at its end. A stream may accept up to two more beats after the one in error
+before ``tready`` falls. They are discarded as beats of the seek, except a first beat, which is
+held. A first beat with ``tlast`` set is held and paired as usual. The load then begins, and the
+tile is dropped at that beat. How many cycles pass before a stream seeks again and before the
+next load begins is not specified, after an error or otherwise.
 
 Registers
 ---------
@@ -309,7 +312,8 @@ read 0. The table gives the registers of release 2.1 and later.
      - STATUS
      - RO, W1C
      - 0
-     - bit 0 BUSY (from the start of a load until the tile's last output beat is taken), bit 1
+     - bit 0 BUSY (from the start of a load until the tile's last output beat is taken, or
+       until the tile is dropped), bit 1
        COMMIT_PENDING, bit 2 FRAME_ERR (sticky, write 1 to clear)
    * - 0x00C
      - ERR_COUNT
@@ -377,9 +381,12 @@ APB transfers
 APB accesses cross to the core by a request and acknowledge handshake, so ``apb_pready``
 rises some cycles after the access phase begins. With both clocks at their nominal periods an
 access completes within 10 ``pclk`` cycles of its access phase: ``apb_pready`` is high at one
-of the first ten rising edges of ``pclk`` after the setup phase. Accesses are served one at a
-time in order. An access that begins more than eight ``pclk`` cycles after ``rst_n`` rises is
-served normally, and one that begins earlier may still complete with PSLVERR and no effect.
+of the first ten rising edges of ``pclk`` after the setup phase. Either clock may run slower
+than its nominal period, at any ratio to the other. The reset minimums stay in cycles of each
+clock, and the bound of 10 ``pclk`` cycles then does not hold. ``pclk`` may stop while no
+access is in progress. Accesses are served one at a time in order. An access that begins more
+than eight ``pclk`` cycles after ``rst_n`` rises is served normally, and one that begins earlier
+may still complete with PSLVERR and no effect.
 
 Resets
 ------
