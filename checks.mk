@@ -106,8 +106,9 @@ own-checks-selftest: own-simulator
 # The lane, outlier and stream units do not read LANES, so only the two-lane build runs them.
 UNIT := $(CURDIR)/$(BUILD_ROOT)/unit
 UNIT_JOBS ?= 4
-UNIT_BENCHES := apb core $(if $(filter merapi_ofr,$(BLOCK)),lane outlier streams)
+UNIT_BENCHES := apb core status $(if $(filter merapi_ofr,$(BLOCK)),lane outlier streams)
 UNIT_GOALS_apb := test selftest PACKAGE=$(BLOCK_PACKAGE)
+UNIT_GOALS_status := test selftest PACKAGE=$(BLOCK_PACKAGE)
 UNIT_GOALS_core := run random faults LANES=$(BLOCK_LANES) THREADS=1
 UNIT_GOALS_lane := test
 UNIT_GOALS_outlier := run bad-reference
