@@ -77,6 +77,7 @@ module ofr_regs
   logic         error_clear;
   logic         commit_pending;
   logic         frame_error;
+  logic         busy_status;
   logic         copy;
   logic [15:0]  err_count;
   logic [31:0]  tile_count;
@@ -138,7 +139,7 @@ module ofr_regs
     if (hit_ctrl)
       read_value[0] = commit_pending;
     if (hit_status)
-      read_value[2:0] = {frame_error, commit_pending, busy};
+      read_value[2:0] = {frame_error, commit_pending, busy_status};
     if (hit_err_count)
       read_value[15:0] = err_count;
     if (hit_tile_count)
@@ -225,12 +226,16 @@ module ofr_regs
 
   // commit and status flags
   // a set in the same cycle as its clear wins, so no request or error is lost
+  // The sequencer's pulses take effect here one edge after its busy flag moves, so BUSY is delayed by
+  // the same edge to change together with COMMIT_PENDING, FRAME_ERR and the counters.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       commit_pending <= 1'b0;
       frame_error <= 1'b0;
+      busy_status <= 1'b0;
       copy <= 1'b0;
     end else begin
+      busy_status <= busy;
       copy <= commit_apply & commit_pending;
       if (commit_write)
         commit_pending <= 1'b1;
