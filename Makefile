@@ -12,10 +12,10 @@ FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_SPEF = $(RESULTS)/6_final.spef
 CORNERS := slow typical fast
 
-.PHONY: ci function model check-place check-place-selftest early check-floorplan check-route clock-report clock-report-selftest layout signoff layout-picture lane-latency
+.PHONY: ci function model check-place check-place-selftest early check-floorplan check-route check-route-selftest clock-report clock-report-selftest layout signoff layout-picture lane-latency
 
 # the landing test
-ci: tools function model unit-benches synth equiv place check-place check-place-selftest early check-floorplan cts route eco equiv-final check-route
+ci: tools function model unit-benches synth equiv place check-place check-place-selftest early check-floorplan cts route eco equiv-final check-route check-route-selftest
 
 layout: place cts route eco
 
@@ -39,7 +39,7 @@ ci-all:
 
 # every result from a clean checkout, then the sign-off and the own checks
 # every check runs, the own checks on the routed layout, and the target fails at the end if any failed
-SIGNOFF_CHECKS := function model equiv equiv-final check-place check-place-selftest early check-floorplan check-route clock-report clock-report-selftest scan-sim \
+SIGNOFF_CHECKS := function model equiv equiv-final check-place check-place-selftest early check-floorplan check-route check-route-selftest clock-report clock-report-selftest scan-sim \
   lane-latency hold-report hold-report-selftest own-checks
 # whole sign-off runs of several builds on one machine take turns
 SIGNOFF_LOCK ?= /tmp/merapi_ofr_signoff.lock
@@ -82,12 +82,39 @@ check-floorplan:
 	  tail -1 $(BUILD)/check_floorplan.log; exit $$status
 
 # the router's violation report of the build's last routing
+# both modes side by side, each on half the build's threads
 ROUTE_DRC ?= $(REPORTS)/5_route_drc.rpt
+ROUTE_CHECK_THREADS := $(shell echo $$(( $(THREADS) / 2 )))
 check-route:
-	BLOCK=$(BLOCK) LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) ROUTE_DRC=$(ROUTE_DRC) \
-	  openroad -no_init -exit -threads $(THREADS) scripts/check_route.tcl > $(BUILD)/check_route.log 2>&1; \
-	  status=$$?; grep -E '^(pass|FAIL|open|slack|worst|  [^ ])' $(BUILD)/check_route.log; \
-	  tail -1 $(BUILD)/check_route.log; exit $$status
+	@for mode in func shift; do \
+	  ( BLOCK=$(BLOCK) MODE=$$mode LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) ROUTE_DRC=$(ROUTE_DRC) \
+	    openroad -no_init -exit -threads $(ROUTE_CHECK_THREADS) scripts/check_route.tcl > $(BUILD)/check_route_$$mode.log 2>&1; \
+	    echo $$? > $(BUILD)/check_route_$$mode.status ) & \
+	done; wait; \
+	status=0; for mode in func shift; do \
+	  grep -E '^(mode|pass|FAIL|open|slack|worst|router|  [^ ])' $(BUILD)/check_route_$$mode.log; tail -1 $(BUILD)/check_route_$$mode.log; \
+	  test "$$(cat $(BUILD)/check_route_$$mode.status)" = 0 || status=1; \
+	done; exit $$status
+
+# The routed check must fail on shift-mode slack, setup and hold, when signoff/pending lists only functional
+# rows. The bad input is the shift constraints with 9.5 ns of setup and 0.3 ns of hold uncertainty.
+check-route-selftest:
+	@mkdir -p $(BUILD)/check_route_selftest
+	sed -e 's/^set_clock_uncertainty -setup [0-9]* /set_clock_uncertainty -setup 9500 /' \
+	  -e 's/^set_clock_uncertainty -hold [0-9]* /set_clock_uncertainty -hold 300 /' constraints/shift.sdc \
+	  > $(BUILD)/check_route_selftest/shift.sdc
+	grep -q '^set_clock_uncertainty -setup 9500 ' $(BUILD)/check_route_selftest/shift.sdc
+	grep -q '^set_clock_uncertainty -hold 300 ' $(BUILD)/check_route_selftest/shift.sdc
+	printf '%s\n' '$(BLOCK):slack:setup/func/* self-test row' '$(BLOCK):slack:hold/func/* self-test row' \
+	  > $(BUILD)/check_route_selftest/pending
+	BLOCK=$(BLOCK) MODE=shift LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) ROUTE_DRC=$(ROUTE_DRC) \
+	  SDC=$(BUILD)/check_route_selftest/shift.sdc PENDING=$(BUILD)/check_route_selftest/pending \
+	  openroad -no_init -exit -threads $(THREADS) scripts/check_route.tcl > $(BUILD)/check_route_selftest.log 2>&1; status=$$?; \
+	  grep -E '^(slack|FAIL)' $(BUILD)/check_route_selftest.log; \
+	  if [ $$status -eq 0 ]; then echo "route check self-test: the bad shift constraints passed"; exit 1; fi; \
+	  grep -q '^FAIL setup slack -[0-9.]* ps in shift at slow, not listed' $(BUILD)/check_route_selftest.log || { echo "route check self-test: no shift setup miss reported"; exit 1; }; \
+	  grep -q '^FAIL hold slack -[0-9.]* ps in shift at fast, not listed' $(BUILD)/check_route_selftest.log || { echo "route check self-test: no shift hold miss reported"; exit 1; }; \
+	  echo "route check self-test: pass (shift setup and hold misses failed as they should)"
 
 # clock tree figures at each corner, from the routed design
 clock-report:

@@ -1,6 +1,8 @@
-# Times the routed DEF at both corners with the flow's extracted parasitics, and fails on a router DRC
-# violation, an open or unrouted net, or negative slack that signoff/pending does not list.
-# Run by openroad with LAYOUT_DEF, SPEF and ROUTE_DRC (the router's violation report).
+# Times the routed DEF in one mode at both corners with the flow's extracted parasitics, and fails on
+# negative slack that signoff/pending does not list for that mode. The functional mode also fails on a
+# router DRC violation or an open or unrouted net.
+# Run by openroad with BLOCK, MODE, LAYOUT_DEF, SPEF, ROUTE_DRC (the router's violation report) and,
+# for the self-test, SDC and PENDING in place of the mode's constraints and signoff/pending.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
@@ -27,21 +29,31 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
 
-# port budgets count from the mean clock arrival of the built tree
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-
 set failures {}
 proc fail {text} {
   lappend ::failures $text
   puts "FAIL $text"
 }
 set level $::env(BLOCK)
-set pending [read [set file [open signoff/pending]]]
+set mode $::env(MODE)
+if {$mode ni {func shift}} {
+  puts "FAIL no mode func or shift given"
+  exit 1
+}
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$mode.sdc"}]
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+set pending [read [set file [open $pending_file]]]
 close $file
 
+# port budgets count from the mean clock arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+puts "mode $mode from $sdc"
+
 # router violations: the report holds one 'violation type' line for each
-if {![file exists $::env(ROUTE_DRC)]} {
+if {$mode ne "func"} {
+  puts "router violations and wires are checked in the functional mode"
+} elseif {![file exists $::env(ROUTE_DRC)]} {
   fail "no router violation report at $::env(ROUTE_DRC)"
 } else {
   set report [read [set file [open $::env(ROUTE_DRC)]]]
@@ -57,19 +69,21 @@ if {![file exists $::env(ROUTE_DRC)]} {
 }
 
 # every signal net routed
-set unrouted {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
-  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
-}
-if {[llength $unrouted]} {
-  fail "[llength $unrouted] signal nets without wires, such as [lrange $unrouted 0 4]"
-} else {
-  puts "pass every signal net has wires"
+if {$mode eq "func"} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+  }
+  if {[llength $unrouted]} {
+    fail "[llength $unrouted] signal nets without wires, such as [lrange $unrouted 0 4]"
+  } else {
+    puts "pass every signal net has wires"
+  }
 }
 
-# slack, and where negative, a row in signoff/pending
+# slack, and where negative, a row in signoff/pending that names the mode
 proc worst {scene delay} {
   set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
   if {$path eq ""} { return 0.0 }
@@ -78,13 +92,13 @@ proc worst {scene delay} {
 foreach corner {slow fast} {
   set setup [worst $corner max]
   set hold [worst $corner min]
-  puts [format "slack at %s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+  puts [format "slack in %s at %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
   foreach kind {setup hold} value [list $setup $hold] {
     if {$value >= 0} continue
-    if {[regexp -line "^${level}:slack(:$kind/func/\\S*)?\\s" $pending]} {
-      puts "open $kind slack at $corner, listed in signoff/pending"
+    if {[regexp -line "^${level}:slack:$kind/$mode/\\S*\\s" $pending]} {
+      puts "open $kind slack in $mode at $corner, listed in signoff/pending"
     } else {
-      fail [format "%s slack %.1f ps at %s, not listed in signoff/pending" $kind $value $corner]
+      fail [format "%s slack %.1f ps in %s at %s, not listed in signoff/pending" $kind $value $mode $corner]
     }
   }
 }
@@ -96,13 +110,13 @@ foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint
   set unit [lindex [split $end ./] 0]
   if {![dict exists $worst $unit]} { dict set worst $unit [list [$path slack] $end] }
 }
-puts "worst setup by unit at slow:"
+puts "worst setup by unit in $mode at slow:"
 dict for {unit entry} $worst {
   puts [format "  %-24s %8.1f ps  %s" $unit [sta::time_sta_ui [lindex $entry 0]] [lindex $entry 1]]
 }
 
 if {[llength $failures]} {
-  puts "route check: [llength $failures] failed"
+  puts "route check $mode: [llength $failures] failed"
   exit 1
 }
-puts "route check: all passed"
+puts "route check $mode: all passed"
