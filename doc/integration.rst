@@ -9,13 +9,11 @@ limb. The core runs on ``clk`` at 1.35 GHz and the APB bridge on ``pclk`` at 200
 outline is an L, whose north-east notch holds the stereo engine's SRAM column.
 
 Revision B is laid out again from the RTL, so its outline, pins, placement and routing are its own.
-The outline, the pin table, the spare cells and the section Revision B give revision B's figures,
-from its routed layout ``rb-13``. The release layout (run ``release-3.0-two-lane``) differs from it
-only in the ECO's clock-pin moves of three port-register items; its pin table and spare list are
-equal to these (run record Revision B). Unless a table or paragraph names another source, the other figures here
+The outline, the pin table and the spare cells give the figures of release 3.1's routed layout (run
+``release-3.1-two-lane``). Unless a table or paragraph names another source, the other figures here
 still come from the routed layout of release 1.2, run ``route-32`` (flow of commit ``0b4a7f4``),
-and from the hand-off views that ``make views`` wrote from it; revision B's sign-off figures for
-the same items are in the run record Revision B. Release 2.1 changed the registers by a change
+and from the hand-off views that ``make views`` wrote from it; release 3.1's sign-off figures for
+the same items are in the run record Release 3.1. Release 2.1 changed the registers by a change
 on the release 1.2 layout, described under Release 2.1.
 
 Outline
@@ -33,18 +31,18 @@ same point.
      - To (um)
    * - bounding box
      - (0, 0)
-     - (279.234, 288.900)
+     - (279.180, 288.900)
    * - notch, kept free on every layer
-     - (195.480, 173.349)
-     - (279.234, 288.900)
+     - (195.426, 173.349)
+     - (279.180, 288.900)
    * - west limb, full height
      - (0, 0)
-     - (195.480, 288.900)
+     - (195.426, 288.900)
    * - south part, east of the limb
-     - (195.480, 0)
-     - (279.234, 173.349)
+     - (195.426, 0)
+     - (279.180, 173.349)
 
-The bounding box is 80,671 um2 and the notch 9,678 um2, so the L covers 70,993 um2. The notch
+The bounding box is 80,655 um2 and the notch 9,678 um2, so the L covers 70,977 um2. The notch
 takes 30.0 % of the width and 40.0 % of the height. Up to release 2.1 the box was 282.744 um wide
 (81,685 um2); revision B derives the width again from its own routed area (specification, section
 Revision B).
@@ -58,7 +56,7 @@ pins are described under the power grid.
 
 .. pin table begin
 
-Ports by edge, from the routed layout of run ``rb-13`` (written by
+Ports by edge, from the routed layout of run ``release-3.1-two-lane`` (written by
 ``scripts/views/pin_table.py``, ``make pin-table``). Positions are in um from the
 south-west corner, along the edge, and bits of a bus are spread over the range.
 
@@ -78,42 +76,42 @@ south-west corner, along the edge, and bits of a bus are spread over the range.
      - 128
      - 0.156
      - 45.516
-   * - ``s_flow_tready``
-     - west
-     - M4
-     - 1
-     - 0.780
-     - 0.780
    * - ``s_flow_tdata``
      - west
      - M4
      - 256
-     - 3.660
-     - 248.652
+     - 3.276
+     - 211.788
    * - ``s_flow_tvalid``
      - west
      - M4
      - 1
-     - 5.580
-     - 5.580
+     - 4.908
+     - 4.908
    * - ``s_flow_tuser``
      - west
      - M4
      - 9
-     - 5.676
+     - 5.388
      - 11.820
-   * - ``s_flow_tlast``
+   * - ``s_flow_tready``
      - west
      - M4
      - 1
-     - 10.668
-     - 10.668
+     - 5.580
+     - 5.580
    * - ``rst_n``
      - west
      - M4
      - 1
-     - 36.204
-     - 36.204
+     - 9.036
+     - 9.036
+   * - ``s_flow_tlast``
+     - west
+     - M4
+     - 1
+     - 9.132
+     - 9.132
    * - ``s_grad_tlast``
      - west
      - M4
@@ -142,8 +140,8 @@ south-west corner, along the edge, and bits of a bus are spread over the range.
      - west
      - M4
      - 1
-     - 57.324
-     - 57.324
+     - 65.292
+     - 65.292
    * - ``scan_in``
      - north
      - M5
@@ -238,32 +236,32 @@ south-west corner, along the edge, and bits of a bus are spread over the range.
      - south
      - M5
      - 9
-     - 107.148
-     - 152.844
+     - 106.380
+     - 160.428
    * - ``m_out_tdata``
      - south
      - M5
      - 256
-     - 118.476
+     - 113.484
      - 162.156
-   * - ``m_out_tvalid``
-     - south
-     - M5
-     - 1
-     - 137.100
-     - 137.100
    * - ``m_out_tready``
      - south
      - M5
      - 1
-     - 137.196
-     - 137.196
+     - 157.932
+     - 157.932
+   * - ``m_out_tvalid``
+     - south
+     - M5
+     - 1
+     - 158.412
+     - 158.412
    * - ``m_out_tlast``
      - south
      - M5
      - 1
-     - 139.596
-     - 139.596
+     - 158.508
+     - 158.508
 
 Every pin, by edge and position:
 
@@ -273,7 +271,6 @@ Every pin, by edge and position:
 
    west, 0.156, ``s_grad_tdata[0]``, M4
    west, 0.540, ``s_grad_tdata[1]``, M4
-   west, 0.780, ``s_flow_tready``, M4
    west, 0.876, ``s_grad_tdata[2]``, M4
    west, 1.260, ``s_grad_tdata[3]``, M4
    west, 1.596, ``s_grad_tdata[4]``, M4
@@ -281,105 +278,110 @@ Every pin, by edge and position:
    west, 2.316, ``s_grad_tdata[6]``, M4
    west, 2.700, ``s_grad_tdata[7]``, M4
    west, 3.036, ``s_grad_tdata[8]``, M4
+   west, 3.276, ``s_flow_tdata[184]``, M4
    west, 3.372, ``s_grad_tdata[9]``, M4
-   west, 3.660, ``s_flow_tdata[219]``, M4
    west, 3.756, ``s_grad_tdata[10]``, M4
    west, 4.092, ``s_grad_tdata[11]``, M4
    west, 4.476, ``s_grad_tdata[12]``, M4
+   west, 4.716, ``s_flow_tdata[219]``, M4
    west, 4.812, ``s_grad_tdata[13]``, M4
+   west, 4.908, ``s_flow_tvalid``, M4
+   west, 5.004, ``s_flow_tdata[91]``, M4
+   west, 5.100, ``s_flow_tdata[159]``, M4
    west, 5.196, ``s_grad_tdata[14]``, M4
+   west, 5.292, ``s_flow_tdata[90]``, M4
+   west, 5.388, ``s_flow_tuser[8]``, M4
+   west, 5.484, ``s_flow_tuser[0]``, M4
    west, 5.532, ``s_grad_tdata[15]``, M4
-   west, 5.580, ``s_flow_tvalid``, M4
-   west, 5.676, ``s_flow_tuser[0]``, M4
-   west, 5.772, ``s_flow_tuser[7]``, M4
-   west, 5.868, ``s_flow_tdata[24]``, M4
+   west, 5.580, ``s_flow_tready``, M4
+   west, 5.676, ``s_flow_tdata[24]``, M4
+   west, 5.772, ``s_flow_tuser[4]``, M4
+   west, 5.868, ``s_flow_tdata[93]``, M4
    west, 5.916, ``s_grad_tdata[16]``, M4
-   west, 6.060, ``s_flow_tdata[254]``, M4
-   west, 6.156, ``s_flow_tdata[127]``, M4
+   west, 6.060, ``s_flow_tdata[248]``, M4
+   west, 6.156, ``s_flow_tdata[63]``, M4
    west, 6.252, ``s_grad_tdata[17]``, M4
-   west, 6.348, ``s_flow_tdata[190]``, M4
-   west, 6.444, ``s_flow_tdata[222]``, M4
-   west, 6.540, ``s_flow_tdata[60]``, M4
+   west, 6.348, ``s_flow_tdata[29]``, M4
+   west, 6.444, ``s_flow_tdata[88]``, M4
+   west, 6.540, ``s_flow_tdata[125]``, M4
    west, 6.588, ``s_grad_tdata[18]``, M4
-   west, 6.636, ``s_flow_tuser[4]``, M4
-   west, 6.732, ``s_flow_tuser[6]``, M4
-   west, 6.828, ``s_flow_tdata[253]``, M4
-   west, 6.924, ``s_flow_tdata[56]``, M4
+   west, 6.636, ``s_flow_tdata[253]``, M4
+   west, 6.732, ``s_flow_tdata[120]``, M4
+   west, 6.828, ``s_flow_tdata[92]``, M4
+   west, 6.924, ``s_flow_tdata[57]``, M4
    west, 6.972, ``s_grad_tdata[19]``, M4
-   west, 7.116, ``s_flow_tdata[123]``, M4
-   west, 7.212, ``s_flow_tdata[57]``, M4
+   west, 7.116, ``s_flow_tdata[62]``, M4
+   west, 7.212, ``s_flow_tdata[28]``, M4
    west, 7.308, ``s_grad_tdata[20]``, M4
-   west, 7.404, ``s_flow_tuser[5]``, M4
-   west, 7.500, ``s_flow_tdata[249]``, M4
-   west, 7.596, ``s_flow_tdata[153]``, M4
+   west, 7.404, ``s_flow_tuser[6]``, M4
+   west, 7.500, ``s_flow_tdata[251]``, M4
+   west, 7.596, ``s_flow_tuser[1]``, M4
    west, 7.692, ``s_grad_tdata[21]``, M4
-   west, 7.788, ``s_flow_tdata[91]``, M4
-   west, 7.884, ``s_flow_tdata[154]``, M4
-   west, 7.980, ``s_flow_tdata[124]``, M4
+   west, 7.788, ``s_flow_tdata[152]``, M4
+   west, 7.884, ``s_flow_tdata[56]``, M4
+   west, 7.980, ``s_flow_tuser[3]``, M4
    west, 8.028, ``s_grad_tdata[22]``, M4
-   west, 8.076, ``s_flow_tdata[223]``, M4
-   west, 8.172, ``s_flow_tuser[2]``, M4
-   west, 8.268, ``s_flow_tuser[8]``, M4
-   west, 8.364, ``s_flow_tdata[185]``, M4
+   west, 8.076, ``s_flow_tdata[30]``, M4
+   west, 8.172, ``s_flow_tdata[190]``, M4
+   west, 8.268, ``s_flow_tdata[122]``, M4
+   west, 8.364, ``s_flow_tdata[157]``, M4
    west, 8.412, ``s_grad_tdata[23]``, M4
-   west, 8.460, ``s_flow_tdata[152]``, M4
-   west, 8.556, ``s_flow_tdata[120]``, M4
-   west, 8.652, ``s_flow_tdata[217]``, M4
+   west, 8.460, ``s_flow_tdata[126]``, M4
+   west, 8.556, ``s_flow_tuser[7]``, M4
+   west, 8.652, ``s_flow_tdata[26]``, M4
    west, 8.748, ``s_grad_tdata[24]``, M4
-   west, 8.844, ``s_flow_tdata[25]``, M4
-   west, 8.940, ``s_flow_tdata[186]``, M4
-   west, 9.036, ``s_flow_tdata[27]``, M4
+   west, 8.844, ``s_flow_tdata[185]``, M4
+   west, 8.940, ``s_flow_tdata[124]``, M4
+   west, 9.036, ``rst_n``, M4
    west, 9.084, ``s_grad_tdata[25]``, M4
-   west, 9.132, ``s_flow_tdata[221]``, M4
-   west, 9.228, ``s_flow_tdata[158]``, M4
-   west, 9.324, ``s_flow_tdata[184]``, M4
-   west, 9.420, ``s_flow_tdata[220]``, M4
+   west, 9.132, ``s_flow_tlast``, M4
+   west, 9.228, ``s_flow_tdata[221]``, M4
+   west, 9.324, ``s_flow_tdata[223]``, M4
+   west, 9.420, ``s_flow_tdata[252]``, M4
    west, 9.468, ``s_grad_tdata[26]``, M4
-   west, 9.516, ``s_flow_tdata[92]``, M4
-   west, 9.612, ``s_flow_tdata[0]``, M4
-   west, 9.708, ``s_flow_tdata[191]``, M4
+   west, 9.516, ``s_flow_tdata[154]``, M4
+   west, 9.612, ``s_flow_tdata[155]``, M4
+   west, 9.708, ``s_flow_tdata[31]``, M4
    west, 9.804, ``s_grad_tdata[27]``, M4
    west, 9.900, ``s_flow_tdata[187]``, M4
-   west, 9.996, ``s_flow_tdata[122]``, M4
-   west, 10.092, ``s_flow_tdata[252]``, M4
+   west, 9.996, ``s_flow_tdata[147]``, M4
+   west, 10.092, ``s_flow_tdata[222]``, M4
    west, 10.188, ``s_grad_tdata[28]``, M4
-   west, 10.284, ``s_flow_tuser[3]``, M4
-   west, 10.380, ``s_flow_tdata[121]``, M4
-   west, 10.476, ``s_flow_tdata[248]``, M4
+   west, 10.284, ``s_flow_tdata[127]``, M4
+   west, 10.380, ``s_flow_tdata[250]``, M4
+   west, 10.476, ``s_flow_tuser[2]``, M4
    west, 10.524, ``s_grad_tdata[29]``, M4
-   west, 10.572, ``s_flow_tdata[218]``, M4
-   west, 10.668, ``s_flow_tlast``, M4
-   west, 10.764, ``s_flow_tdata[216]``, M4
-   west, 10.860, ``s_flow_tdata[159]``, M4
+   west, 10.572, ``s_flow_tdata[89]``, M4
+   west, 10.668, ``s_flow_tdata[61]``, M4
+   west, 10.764, ``s_flow_tdata[255]``, M4
+   west, 10.860, ``s_flow_tdata[60]``, M4
    west, 10.908, ``s_grad_tdata[30]``, M4
-   west, 10.956, ``s_flow_tdata[89]``, M4
-   west, 11.052, ``s_flow_tdata[58]``, M4
-   west, 11.148, ``s_flow_tdata[88]``, M4
+   west, 10.956, ``s_flow_tdata[94]``, M4
+   west, 11.052, ``s_flow_tdata[188]``, M4
+   west, 11.148, ``s_flow_tdata[218]``, M4
    west, 11.244, ``s_grad_tdata[31]``, M4
-   west, 11.340, ``s_flow_tdata[188]``, M4
-   west, 11.436, ``s_flow_tdata[156]``, M4
-   west, 11.532, ``s_flow_tdata[31]``, M4
+   west, 11.340, ``s_flow_tdata[220]``, M4
+   west, 11.436, ``s_flow_tdata[186]``, M4
+   west, 11.532, ``s_flow_tdata[58]``, M4
    west, 11.628, ``s_grad_tdata[32]``, M4
-   west, 11.724, ``s_flow_tdata[63]``, M4
-   west, 11.820, ``s_flow_tuser[1]``, M4
-   west, 11.916, ``s_flow_tdata[255]``, M4
+   west, 11.724, ``s_flow_tdata[191]``, M4
+   west, 11.820, ``s_flow_tuser[5]``, M4
+   west, 11.916, ``s_flow_tdata[95]``, M4
    west, 11.964, ``s_grad_tdata[33]``, M4
-   west, 12.108, ``s_flow_tdata[26]``, M4
-   west, 12.204, ``s_flow_tdata[251]``, M4
+   west, 12.012, ``s_flow_tdata[153]``, M4
+   west, 12.108, ``s_flow_tdata[216]``, M4
+   west, 12.204, ``s_flow_tdata[121]``, M4
    west, 12.300, ``s_grad_tdata[34]``, M4
-   west, 12.396, ``s_flow_tdata[250]``, M4
-   west, 12.492, ``s_flow_tdata[28]``, M4
    west, 12.684, ``s_grad_tdata[35]``, M4
    west, 13.020, ``s_grad_tdata[36]``, M4
    west, 13.404, ``s_grad_tdata[37]``, M4
-   west, 13.452, ``s_flow_tdata[95]``, M4
    west, 13.740, ``s_grad_tdata[38]``, M4
-   west, 14.028, ``s_flow_tdata[59]``, M4
+   west, 13.836, ``s_flow_tdata[123]``, M4
    west, 14.124, ``s_grad_tdata[39]``, M4
    west, 14.460, ``s_grad_tdata[40]``, M4
    west, 14.844, ``s_grad_tdata[41]``, M4
+   west, 14.988, ``s_flow_tdata[156]``, M4
    west, 15.180, ``s_grad_tdata[42]``, M4
-   west, 15.276, ``s_flow_tdata[90]``, M4
    west, 15.516, ``s_grad_tdata[43]``, M4
    west, 15.900, ``s_grad_tdata[44]``, M4
    west, 16.236, ``s_grad_tdata[45]``, M4
@@ -388,10 +390,12 @@ Every pin, by edge and position:
    west, 17.340, ``s_grad_tdata[48]``, M4
    west, 17.676, ``s_grad_tdata[49]``, M4
    west, 18.060, ``s_grad_tdata[50]``, M4
+   west, 18.156, ``s_flow_tdata[189]``, M4
    west, 18.396, ``s_grad_tdata[51]``, M4
    west, 18.732, ``s_grad_tdata[52]``, M4
    west, 19.116, ``s_grad_tdata[53]``, M4
    west, 19.452, ``s_grad_tdata[54]``, M4
+   west, 19.692, ``s_flow_tdata[27]``, M4
    west, 19.836, ``s_grad_tdata[55]``, M4
    west, 20.172, ``s_grad_tdata[56]``, M4
    west, 20.556, ``s_grad_tdata[57]``, M4
@@ -438,7 +442,6 @@ Every pin, by edge and position:
    west, 35.196, ``s_grad_tdata[98]``, M4
    west, 35.532, ``s_grad_tdata[99]``, M4
    west, 35.916, ``s_grad_tdata[100]``, M4
-   west, 36.204, ``rst_n``, M4
    west, 36.252, ``s_grad_tdata[101]``, M4
    west, 36.588, ``s_grad_tdata[102]``, M4
    west, 36.972, ``s_grad_tdata[103]``, M4
@@ -467,7 +470,6 @@ Every pin, by edge and position:
    west, 45.180, ``s_grad_tdata[126]``, M4
    west, 45.516, ``s_grad_tdata[127]``, M4
    west, 45.900, ``s_grad_tlast``, M4
-   west, 45.996, ``s_flow_tdata[93]``, M4
    west, 46.236, ``s_grad_tready``, M4
    west, 46.620, ``s_grad_tuser[0]``, M4
    west, 46.956, ``s_grad_tuser[1]``, M4
@@ -479,208 +481,204 @@ Every pin, by edge and position:
    west, 49.116, ``s_grad_tuser[7]``, M4
    west, 49.452, ``s_grad_tuser[8]``, M4
    west, 49.836, ``s_grad_tvalid``, M4
-   west, 57.324, ``clk``, M4
-   west, 66.156, ``s_flow_tdata[100]``, M4
-   west, 69.612, ``s_flow_tdata[166]``, M4
-   west, 79.692, ``s_flow_tdata[160]``, M4
-   west, 82.476, ``s_flow_tdata[104]``, M4
-   west, 82.572, ``s_flow_tdata[164]``, M4
-   west, 82.668, ``s_flow_tdata[94]``, M4
-   west, 82.764, ``s_flow_tdata[34]``, M4
-   west, 82.860, ``s_flow_tdata[44]``, M4
-   west, 82.956, ``s_flow_tdata[172]``, M4
-   west, 83.052, ``s_flow_tdata[8]``, M4
-   west, 83.148, ``s_flow_tdata[196]``, M4
-   west, 83.244, ``s_flow_tdata[29]``, M4
-   west, 83.340, ``s_flow_tdata[36]``, M4
-   west, 83.436, ``s_flow_tdata[194]``, M4
-   west, 83.532, ``s_flow_tdata[4]``, M4
-   west, 83.628, ``s_flow_tdata[178]``, M4
-   west, 83.724, ``s_flow_tdata[128]``, M4
-   west, 83.820, ``s_flow_tdata[99]``, M4
+   west, 65.292, ``clk``, M4
+   west, 79.404, ``s_flow_tdata[209]``, M4
+   west, 81.612, ``s_flow_tdata[158]``, M4
+   west, 82.284, ``s_flow_tdata[164]``, M4
+   west, 82.380, ``s_flow_tdata[129]``, M4
+   west, 82.476, ``s_flow_tdata[132]``, M4
+   west, 82.572, ``s_flow_tdata[131]``, M4
+   west, 82.668, ``s_flow_tdata[173]``, M4
+   west, 82.764, ``s_flow_tdata[193]``, M4
+   west, 82.860, ``s_flow_tdata[73]``, M4
+   west, 82.956, ``s_flow_tdata[4]``, M4
+   west, 83.052, ``s_flow_tdata[87]``, M4
+   west, 83.148, ``s_flow_tdata[10]``, M4
+   west, 83.244, ``s_flow_tdata[23]``, M4
+   west, 83.340, ``s_flow_tdata[109]``, M4
+   west, 83.436, ``s_flow_tdata[106]``, M4
+   west, 83.532, ``s_flow_tdata[195]``, M4
+   west, 83.628, ``s_flow_tdata[241]``, M4
+   west, 83.724, ``s_flow_tdata[77]``, M4
+   west, 83.820, ``s_flow_tdata[1]``, M4
    west, 83.916, ``s_flow_tdata[68]``, M4
-   west, 84.012, ``s_flow_tdata[131]``, M4
-   west, 84.108, ``s_flow_tdata[21]``, M4
-   west, 84.204, ``s_flow_tdata[204]``, M4
-   west, 84.300, ``s_flow_tdata[115]``, M4
-   west, 84.396, ``s_flow_tdata[236]``, M4
-   west, 84.492, ``s_flow_tdata[51]``, M4
-   west, 84.588, ``s_flow_tdata[132]``, M4
-   west, 84.684, ``s_flow_tdata[12]``, M4
-   west, 84.780, ``s_flow_tdata[162]``, M4
-   west, 84.876, ``s_flow_tdata[125]``, M4
-   west, 84.972, ``s_flow_tdata[201]``, M4
-   west, 85.068, ``s_flow_tdata[151]``, M4
-   west, 85.164, ``s_flow_tdata[140]``, M4
-   west, 85.260, ``s_flow_tdata[61]``, M4
-   west, 85.356, ``s_flow_tdata[76]``, M4
-   west, 85.452, ``s_flow_tdata[136]``, M4
-   west, 85.548, ``s_flow_tdata[108]``, M4
-   west, 85.836, ``s_flow_tdata[30]``, M4
-   west, 85.932, ``s_flow_tdata[80]``, M4
-   west, 86.220, ``s_flow_tdata[242]``, M4
-   west, 86.604, ``s_flow_tdata[189]``, M4
-   west, 88.524, ``s_flow_tdata[213]``, M4
-   west, 89.196, ``s_flow_tdata[119]``, M4
-   west, 93.324, ``s_flow_tdata[141]``, M4
-   west, 102.540, ``s_flow_tdata[11]``, M4
-   west, 138.060, ``s_flow_tdata[19]``, M4
-   west, 158.604, ``s_flow_tdata[169]``, M4
-   west, 158.988, ``s_flow_tdata[17]``, M4
-   west, 162.252, ``s_flow_tdata[113]``, M4
-   west, 163.404, ``s_flow_tdata[111]``, M4
-   west, 163.500, ``s_flow_tdata[84]``, M4
-   west, 163.596, ``s_flow_tdata[239]``, M4
-   west, 163.692, ``s_flow_tdata[174]``, M4
-   west, 163.788, ``s_flow_tdata[232]``, M4
-   west, 163.884, ``s_flow_tdata[205]``, M4
-   west, 163.980, ``s_flow_tdata[142]``, M4
-   west, 164.076, ``s_flow_tdata[83]``, M4
-   west, 164.172, ``s_flow_tdata[163]``, M4
-   west, 164.268, ``s_flow_tdata[168]``, M4
-   west, 164.364, ``s_flow_tdata[1]``, M4
-   west, 164.460, ``s_flow_tdata[14]``, M4
-   west, 164.556, ``s_flow_tdata[143]``, M4
-   west, 164.652, ``s_flow_tdata[39]``, M4
-   west, 164.748, ``s_flow_tdata[110]``, M4
-   west, 164.844, ``s_flow_tdata[207]``, M4
-   west, 164.940, ``s_flow_tdata[180]``, M4
-   west, 165.036, ``s_flow_tdata[9]``, M4
-   west, 165.132, ``s_flow_tdata[77]``, M4
-   west, 165.228, ``s_flow_tdata[199]``, M4
-   west, 165.324, ``s_flow_tdata[202]``, M4
-   west, 165.420, ``s_flow_tdata[170]``, M4
-   west, 165.516, ``s_flow_tdata[150]``, M4
-   west, 165.612, ``s_flow_tdata[105]``, M4
-   west, 165.708, ``s_flow_tdata[137]``, M4
-   west, 165.804, ``s_flow_tdata[116]``, M4
-   west, 165.900, ``s_flow_tdata[244]``, M4
-   west, 165.996, ``s_flow_tdata[6]``, M4
-   west, 166.092, ``s_flow_tdata[109]``, M4
-   west, 166.188, ``s_flow_tdata[233]``, M4
-   west, 166.284, ``s_flow_tdata[224]``, M4
-   west, 166.380, ``s_flow_tdata[10]``, M4
-   west, 166.476, ``s_flow_tdata[157]``, M4
-   west, 166.572, ``s_flow_tdata[32]``, M4
-   west, 166.668, ``s_flow_tdata[177]``, M4
-   west, 166.764, ``s_flow_tdata[42]``, M4
-   west, 166.860, ``s_flow_tdata[167]``, M4
-   west, 166.956, ``s_flow_tdata[161]``, M4
-   west, 167.052, ``s_flow_tdata[198]``, M4
-   west, 167.148, ``s_flow_tdata[134]``, M4
-   west, 167.244, ``s_flow_tdata[87]``, M4
-   west, 167.340, ``s_flow_tdata[98]``, M4
-   west, 167.436, ``s_flow_tdata[38]``, M4
-   west, 167.532, ``s_flow_tdata[66]``, M4
-   west, 167.628, ``s_flow_tdata[147]``, M4
-   west, 167.724, ``s_flow_tdata[133]``, M4
-   west, 167.820, ``s_flow_tdata[37]``, M4
-   west, 167.916, ``s_flow_tdata[228]``, M4
-   west, 168.012, ``s_flow_tdata[179]``, M4
-   west, 168.108, ``s_flow_tdata[3]``, M4
-   west, 168.204, ``s_flow_tdata[215]``, M4
-   west, 168.300, ``s_flow_tdata[149]``, M4
-   west, 168.396, ``s_flow_tdata[181]``, M4
-   west, 168.492, ``s_flow_tdata[193]``, M4
-   west, 168.588, ``s_flow_tdata[210]``, M4
-   west, 168.684, ``s_flow_tdata[200]``, M4
-   west, 168.780, ``s_flow_tdata[135]``, M4
-   west, 168.876, ``s_flow_tdata[41]``, M4
-   west, 168.972, ``s_flow_tdata[54]``, M4
-   west, 169.068, ``s_flow_tdata[245]``, M4
-   west, 169.164, ``s_flow_tdata[243]``, M4
-   west, 169.260, ``s_flow_tdata[2]``, M4
-   west, 169.356, ``s_flow_tdata[230]``, M4
-   west, 169.452, ``s_flow_tdata[206]``, M4
-   west, 169.548, ``s_flow_tdata[96]``, M4
-   west, 169.644, ``s_flow_tdata[240]``, M4
-   west, 169.740, ``s_flow_tdata[235]``, M4
-   west, 169.836, ``s_flow_tdata[46]``, M4
-   west, 169.932, ``s_flow_tdata[97]``, M4
-   west, 170.028, ``s_flow_tdata[69]``, M4
-   west, 170.124, ``s_flow_tdata[118]``, M4
-   west, 170.220, ``s_flow_tdata[197]``, M4
-   west, 170.316, ``s_flow_tdata[20]``, M4
-   west, 170.412, ``s_flow_tdata[138]``, M4
-   west, 170.508, ``s_flow_tdata[49]``, M4
-   west, 170.604, ``s_flow_tdata[231]``, M4
-   west, 170.700, ``s_flow_tdata[53]``, M4
-   west, 170.796, ``s_flow_tdata[241]``, M4
-   west, 170.892, ``s_flow_tdata[47]``, M4
-   west, 170.988, ``s_flow_tdata[175]``, M4
-   west, 171.084, ``s_flow_tdata[238]``, M4
-   west, 171.180, ``s_flow_tdata[50]``, M4
-   west, 171.276, ``s_flow_tdata[214]``, M4
-   west, 171.372, ``s_flow_tdata[129]``, M4
-   west, 171.468, ``s_flow_tdata[70]``, M4
-   west, 171.564, ``s_flow_tdata[155]``, M4
-   west, 171.660, ``s_flow_tdata[165]``, M4
-   west, 171.756, ``s_flow_tdata[74]``, M4
-   west, 171.852, ``s_flow_tdata[101]``, M4
-   west, 171.948, ``s_flow_tdata[237]``, M4
-   west, 172.044, ``s_flow_tdata[22]``, M4
-   west, 172.140, ``s_flow_tdata[106]``, M4
-   west, 172.236, ``s_flow_tdata[227]``, M4
-   west, 172.332, ``s_flow_tdata[55]``, M4
-   west, 172.428, ``s_flow_tdata[75]``, M4
-   west, 172.524, ``s_flow_tdata[182]``, M4
-   west, 172.716, ``s_flow_tdata[85]``, M4
-   west, 172.908, ``s_flow_tdata[226]``, M4
-   west, 173.100, ``s_flow_tdata[23]``, M4
-   west, 173.676, ``s_flow_tdata[13]``, M4
-   west, 173.868, ``s_flow_tdata[139]``, M4
-   west, 174.636, ``s_flow_tdata[209]``, M4
-   west, 175.788, ``s_flow_tdata[126]``, M4
-   west, 177.228, ``s_flow_tdata[130]``, M4
-   west, 177.516, ``s_flow_tdata[117]``, M4
-   west, 178.284, ``s_flow_tdata[45]``, M4
-   west, 178.380, ``s_flow_tdata[64]``, M4
-   west, 178.476, ``s_flow_tdata[48]``, M4
-   west, 178.764, ``s_flow_tdata[171]``, M4
-   west, 178.860, ``s_flow_tdata[146]``, M4
-   west, 180.396, ``s_flow_tdata[62]``, M4
-   west, 180.492, ``s_flow_tdata[65]``, M4
-   west, 180.780, ``s_flow_tdata[144]``, M4
-   west, 182.124, ``s_flow_tdata[192]``, M4
-   west, 182.220, ``s_flow_tdata[35]``, M4
-   west, 183.372, ``s_flow_tdata[211]``, M4
-   west, 183.468, ``s_flow_tdata[33]``, M4
-   west, 185.004, ``s_flow_tdata[173]``, M4
-   west, 186.636, ``s_flow_tdata[79]``, M4
-   west, 189.708, ``s_flow_tdata[195]``, M4
-   west, 190.380, ``s_flow_tdata[212]``, M4
-   west, 192.300, ``s_flow_tdata[81]``, M4
-   west, 192.492, ``s_flow_tdata[234]``, M4
-   west, 195.180, ``s_flow_tdata[203]``, M4
-   west, 201.612, ``s_flow_tdata[145]``, M4
-   west, 203.052, ``s_flow_tdata[82]``, M4
-   west, 203.148, ``s_flow_tdata[107]``, M4
-   west, 203.436, ``s_flow_tdata[72]``, M4
-   west, 204.396, ``s_flow_tdata[176]``, M4
-   west, 206.028, ``s_flow_tdata[102]``, M4
-   west, 206.124, ``s_flow_tdata[15]``, M4
-   west, 206.220, ``s_flow_tdata[112]``, M4
-   west, 206.316, ``s_flow_tdata[40]``, M4
-   west, 206.412, ``s_flow_tdata[52]``, M4
-   west, 207.564, ``s_flow_tdata[247]``, M4
-   west, 208.812, ``s_flow_tdata[43]``, M4
-   west, 208.908, ``s_flow_tdata[67]``, M4
-   west, 210.156, ``s_flow_tdata[86]``, M4
-   west, 210.348, ``s_flow_tdata[16]``, M4
-   west, 210.732, ``s_flow_tdata[78]``, M4
-   west, 211.020, ``s_flow_tdata[114]``, M4
-   west, 211.884, ``s_flow_tdata[5]``, M4
-   west, 211.980, ``s_flow_tdata[71]``, M4
-   west, 213.708, ``s_flow_tdata[246]``, M4
-   west, 214.572, ``s_flow_tdata[148]``, M4
-   west, 215.820, ``s_flow_tdata[103]``, M4
-   west, 217.740, ``s_flow_tdata[18]``, M4
-   west, 221.388, ``s_flow_tdata[208]``, M4
-   west, 221.580, ``s_flow_tdata[225]``, M4
-   west, 222.732, ``s_flow_tdata[73]``, M4
-   west, 235.692, ``s_flow_tdata[229]``, M4
-   west, 237.900, ``s_flow_tdata[183]``, M4
-   west, 248.652, ``s_flow_tdata[7]``, M4
+   west, 84.012, ``s_flow_tdata[55]``, M4
+   west, 84.108, ``s_flow_tdata[151]``, M4
+   west, 84.204, ``s_flow_tdata[116]``, M4
+   west, 84.300, ``s_flow_tdata[228]``, M4
+   west, 84.396, ``s_flow_tdata[80]``, M4
+   west, 84.492, ``s_flow_tdata[141]``, M4
+   west, 84.588, ``s_flow_tdata[148]``, M4
+   west, 84.684, ``s_flow_tdata[100]``, M4
+   west, 84.780, ``s_flow_tdata[235]``, M4
+   west, 84.876, ``s_flow_tdata[84]``, M4
+   west, 84.972, ``s_flow_tdata[65]``, M4
+   west, 85.068, ``s_flow_tdata[237]``, M4
+   west, 85.164, ``s_flow_tdata[13]``, M4
+   west, 85.260, ``s_flow_tdata[33]``, M4
+   west, 85.356, ``s_flow_tdata[49]``, M4
+   west, 85.452, ``s_flow_tdata[247]``, M4
+   west, 85.548, ``s_flow_tdata[119]``, M4
+   west, 85.644, ``s_flow_tdata[45]``, M4
+   west, 85.740, ``s_flow_tdata[35]``, M4
+   west, 85.836, ``s_flow_tdata[42]``, M4
+   west, 85.932, ``s_flow_tdata[205]``, M4
+   west, 86.028, ``s_flow_tdata[176]``, M4
+   west, 86.124, ``s_flow_tdata[144]``, M4
+   west, 86.220, ``s_flow_tdata[196]``, M4
+   west, 86.316, ``s_flow_tdata[97]``, M4
+   west, 86.604, ``s_flow_tdata[183]``, M4
+   west, 86.700, ``s_flow_tdata[234]``, M4
+   west, 87.756, ``s_flow_tdata[212]``, M4
+   west, 89.196, ``s_flow_tdata[238]``, M4
+   west, 91.212, ``s_flow_tdata[180]``, M4
+   west, 157.740, ``s_flow_tdata[145]``, M4
+   west, 158.124, ``s_flow_tdata[137]``, M4
+   west, 158.892, ``s_flow_tdata[74]``, M4
+   west, 160.044, ``s_flow_tdata[167]``, M4
+   west, 162.156, ``s_flow_tdata[52]``, M4
+   west, 162.348, ``s_flow_tdata[59]``, M4
+   west, 162.444, ``s_flow_tdata[254]``, M4
+   west, 162.540, ``s_flow_tdata[210]``, M4
+   west, 162.636, ``s_flow_tdata[226]``, M4
+   west, 162.732, ``s_flow_tdata[44]``, M4
+   west, 162.828, ``s_flow_tdata[244]``, M4
+   west, 162.924, ``s_flow_tdata[240]``, M4
+   west, 163.020, ``s_flow_tdata[22]``, M4
+   west, 163.116, ``s_flow_tdata[3]``, M4
+   west, 163.212, ``s_flow_tdata[197]``, M4
+   west, 163.308, ``s_flow_tdata[70]``, M4
+   west, 163.404, ``s_flow_tdata[48]``, M4
+   west, 163.500, ``s_flow_tdata[207]``, M4
+   west, 163.596, ``s_flow_tdata[113]``, M4
+   west, 163.692, ``s_flow_tdata[182]``, M4
+   west, 163.788, ``s_flow_tdata[17]``, M4
+   west, 163.884, ``s_flow_tdata[239]``, M4
+   west, 163.980, ``s_flow_tdata[162]``, M4
+   west, 164.076, ``s_flow_tdata[194]``, M4
+   west, 164.172, ``s_flow_tdata[213]``, M4
+   west, 164.268, ``s_flow_tdata[242]``, M4
+   west, 164.364, ``s_flow_tdata[39]``, M4
+   west, 164.460, ``s_flow_tdata[199]``, M4
+   west, 164.556, ``s_flow_tdata[104]``, M4
+   west, 164.652, ``s_flow_tdata[230]``, M4
+   west, 164.748, ``s_flow_tdata[165]``, M4
+   west, 164.844, ``s_flow_tdata[99]``, M4
+   west, 164.940, ``s_flow_tdata[53]``, M4
+   west, 165.036, ``s_flow_tdata[170]``, M4
+   west, 165.132, ``s_flow_tdata[98]``, M4
+   west, 165.228, ``s_flow_tdata[138]``, M4
+   west, 165.324, ``s_flow_tdata[146]``, M4
+   west, 165.420, ``s_flow_tdata[20]``, M4
+   west, 165.516, ``s_flow_tdata[140]``, M4
+   west, 165.612, ``s_flow_tdata[50]``, M4
+   west, 165.708, ``s_flow_tdata[130]``, M4
+   west, 165.804, ``s_flow_tdata[66]``, M4
+   west, 165.900, ``s_flow_tdata[83]``, M4
+   west, 165.996, ``s_flow_tdata[64]``, M4
+   west, 166.092, ``s_flow_tdata[46]``, M4
+   west, 166.188, ``s_flow_tdata[16]``, M4
+   west, 166.284, ``s_flow_tdata[149]``, M4
+   west, 166.380, ``s_flow_tdata[0]``, M4
+   west, 166.476, ``s_flow_tdata[198]``, M4
+   west, 166.572, ``s_flow_tdata[117]``, M4
+   west, 166.668, ``s_flow_tdata[181]``, M4
+   west, 166.764, ``s_flow_tdata[11]``, M4
+   west, 166.860, ``s_flow_tdata[108]``, M4
+   west, 166.956, ``s_flow_tdata[41]``, M4
+   west, 167.052, ``s_flow_tdata[47]``, M4
+   west, 167.148, ``s_flow_tdata[233]``, M4
+   west, 167.244, ``s_flow_tdata[236]``, M4
+   west, 167.340, ``s_flow_tdata[38]``, M4
+   west, 167.436, ``s_flow_tdata[202]``, M4
+   west, 167.532, ``s_flow_tdata[114]``, M4
+   west, 167.628, ``s_flow_tdata[19]``, M4
+   west, 167.724, ``s_flow_tdata[14]``, M4
+   west, 167.820, ``s_flow_tdata[75]``, M4
+   west, 167.916, ``s_flow_tdata[134]``, M4
+   west, 168.012, ``s_flow_tdata[174]``, M4
+   west, 168.108, ``s_flow_tdata[201]``, M4
+   west, 168.204, ``s_flow_tdata[245]``, M4
+   west, 168.300, ``s_flow_tdata[243]``, M4
+   west, 168.396, ``s_flow_tdata[40]``, M4
+   west, 168.492, ``s_flow_tdata[81]``, M4
+   west, 168.588, ``s_flow_tdata[211]``, M4
+   west, 168.684, ``s_flow_tdata[96]``, M4
+   west, 168.780, ``s_flow_tdata[8]``, M4
+   west, 168.876, ``s_flow_tdata[32]``, M4
+   west, 168.972, ``s_flow_tdata[224]``, M4
+   west, 169.068, ``s_flow_tdata[36]``, M4
+   west, 169.164, ``s_flow_tdata[86]``, M4
+   west, 169.260, ``s_flow_tdata[54]``, M4
+   west, 169.356, ``s_flow_tdata[82]``, M4
+   west, 169.452, ``s_flow_tdata[85]``, M4
+   west, 169.548, ``s_flow_tdata[200]``, M4
+   west, 169.644, ``s_flow_tdata[232]``, M4
+   west, 169.740, ``s_flow_tdata[169]``, M4
+   west, 169.836, ``s_flow_tdata[206]``, M4
+   west, 169.932, ``s_flow_tdata[177]``, M4
+   west, 170.028, ``s_flow_tdata[103]``, M4
+   west, 170.124, ``s_flow_tdata[9]``, M4
+   west, 170.220, ``s_flow_tdata[2]``, M4
+   west, 170.316, ``s_flow_tdata[101]``, M4
+   west, 170.412, ``s_flow_tdata[231]``, M4
+   west, 170.508, ``s_flow_tdata[34]``, M4
+   west, 170.604, ``s_flow_tdata[133]``, M4
+   west, 170.700, ``s_flow_tdata[143]``, M4
+   west, 170.796, ``s_flow_tdata[18]``, M4
+   west, 170.892, ``s_flow_tdata[168]``, M4
+   west, 170.988, ``s_flow_tdata[111]``, M4
+   west, 171.084, ``s_flow_tdata[37]``, M4
+   west, 171.180, ``s_flow_tdata[160]``, M4
+   west, 171.276, ``s_flow_tdata[21]``, M4
+   west, 171.372, ``s_flow_tdata[136]``, M4
+   west, 171.468, ``s_flow_tdata[105]``, M4
+   west, 171.564, ``s_flow_tdata[150]``, M4
+   west, 171.660, ``s_flow_tdata[110]``, M4
+   west, 171.756, ``s_flow_tdata[178]``, M4
+   west, 171.852, ``s_flow_tdata[43]``, M4
+   west, 171.948, ``s_flow_tdata[25]``, M4
+   west, 172.044, ``s_flow_tdata[51]``, M4
+   west, 172.140, ``s_flow_tdata[5]``, M4
+   west, 172.236, ``s_flow_tdata[175]``, M4
+   west, 172.332, ``s_flow_tdata[229]``, M4
+   west, 172.428, ``s_flow_tdata[112]``, M4
+   west, 172.524, ``s_flow_tdata[15]``, M4
+   west, 172.620, ``s_flow_tdata[227]``, M4
+   west, 172.716, ``s_flow_tdata[179]``, M4
+   west, 172.812, ``s_flow_tdata[203]``, M4
+   west, 172.908, ``s_flow_tdata[69]``, M4
+   west, 173.004, ``s_flow_tdata[79]``, M4
+   west, 173.100, ``s_flow_tdata[7]``, M4
+   west, 173.196, ``s_flow_tdata[76]``, M4
+   west, 173.292, ``s_flow_tdata[204]``, M4
+   west, 173.388, ``s_flow_tdata[142]``, M4
+   west, 173.484, ``s_flow_tdata[139]``, M4
+   west, 173.580, ``s_flow_tdata[102]``, M4
+   west, 173.676, ``s_flow_tdata[135]``, M4
+   west, 173.772, ``s_flow_tdata[115]``, M4
+   west, 173.868, ``s_flow_tdata[78]``, M4
+   west, 173.964, ``s_flow_tdata[71]``, M4
+   west, 174.060, ``s_flow_tdata[72]``, M4
+   west, 174.156, ``s_flow_tdata[12]``, M4
+   west, 174.252, ``s_flow_tdata[215]``, M4
+   west, 174.348, ``s_flow_tdata[161]``, M4
+   west, 174.444, ``s_flow_tdata[118]``, M4
+   west, 174.924, ``s_flow_tdata[163]``, M4
+   west, 175.020, ``s_flow_tdata[6]``, M4
+   west, 176.076, ``s_flow_tdata[192]``, M4
+   west, 176.172, ``s_flow_tdata[107]``, M4
+   west, 177.324, ``s_flow_tdata[246]``, M4
+   west, 177.900, ``s_flow_tdata[67]``, M4
+   west, 179.340, ``s_flow_tdata[214]``, M4
+   west, 180.108, ``s_flow_tdata[225]``, M4
+   west, 182.220, ``s_flow_tdata[171]``, M4
+   west, 185.100, ``s_flow_tdata[166]``, M4
+   west, 199.308, ``s_flow_tdata[172]``, M4
+   west, 200.268, ``s_flow_tdata[128]``, M4
+   west, 201.612, ``s_flow_tdata[208]``, M4
+   west, 210.540, ``s_flow_tdata[217]``, M4
+   west, 211.788, ``s_flow_tdata[249]``, M4
    north, 14.028, ``scan_in[0]``, M5
    north, 14.124, ``scan_out[0]``, M5
    north, 14.220, ``scan_out[10]``, M5
@@ -717,11 +715,11 @@ Every pin, by edge and position:
    north, 17.484, ``apb_penable``, M5
    north, 17.580, ``apb_paddr[1]``, M5
    north, 17.676, ``apb_paddr[0]``, M5
-   north, 33.708, ``scan_in[1]``, M5
-   north, 34.284, ``scan_in[2]``, M5
+   north, 33.324, ``scan_in[2]``, M5
+   north, 33.420, ``scan_in[1]``, M5
    north, 40.908, ``scan_en``, M5
-   north, 43.980, ``scan_in[3]``, M5
-   north, 51.948, ``scan_in[4]``, M5
+   north, 47.916, ``scan_in[3]``, M5
+   north, 50.604, ``scan_in[4]``, M5
    north, 60.588, ``test_mode``, M5
    north, 60.684, ``scan_in[9]``, M5
    north, 60.780, ``scan_in[8]``, M5
@@ -834,274 +832,274 @@ Every pin, by edge and position:
    north, 71.340, ``apb_paddr[2]``, M5
    north, 71.436, ``apb_paddr[11]``, M5
    north, 71.532, ``apb_paddr[10]``, M5
-   south, 107.148, ``m_out_tuser[8]``, M5
-   south, 107.244, ``m_out_tuser[5]``, M5
-   south, 107.340, ``m_out_tuser[3]``, M5
-   south, 107.436, ``m_out_tuser[2]``, M5
-   south, 107.532, ``m_out_tuser[6]``, M5
-   south, 107.628, ``m_out_tuser[1]``, M5
-   south, 107.724, ``m_out_tuser[4]``, M5
-   south, 108.108, ``m_out_tuser[7]``, M5
-   south, 118.476, ``m_out_tdata[240]``, M5
-   south, 119.724, ``m_out_tdata[117]``, M5
-   south, 120.012, ``m_out_tdata[112]``, M5
-   south, 120.108, ``m_out_tdata[116]``, M5
-   south, 120.396, ``m_out_tdata[114]``, M5
-   south, 120.972, ``m_out_tdata[100]``, M5
-   south, 121.356, ``m_out_tdata[96]``, M5
-   south, 121.932, ``m_out_tdata[242]``, M5
-   south, 122.028, ``m_out_tdata[111]``, M5
-   south, 122.220, ``m_out_tdata[110]``, M5
-   south, 122.988, ``m_out_tdata[84]``, M5
-   south, 123.084, ``m_out_tdata[64]``, M5
-   south, 123.180, ``m_out_tdata[85]``, M5
-   south, 123.276, ``m_out_tdata[82]``, M5
-   south, 123.372, ``m_out_tdata[68]``, M5
-   south, 124.140, ``m_out_tdata[78]``, M5
-   south, 124.236, ``m_out_tdata[79]``, M5
-   south, 124.332, ``m_out_tdata[93]``, M5
-   south, 124.908, ``m_out_tdata[80]``, M5
-   south, 125.100, ``m_out_tdata[102]``, M5
-   south, 125.196, ``m_out_tdata[94]``, M5
-   south, 125.292, ``m_out_tdata[65]``, M5
-   south, 126.060, ``m_out_tdata[70]``, M5
-   south, 126.252, ``m_out_tdata[245]``, M5
-   south, 126.348, ``m_out_tdata[210]``, M5
-   south, 126.444, ``m_out_tdata[239]``, M5
-   south, 126.540, ``m_out_tdata[225]``, M5
-   south, 126.636, ``m_out_tdata[230]``, M5
-   south, 126.732, ``m_out_tdata[213]``, M5
-   south, 127.404, ``m_out_tdata[97]``, M5
-   south, 127.500, ``m_out_tdata[207]``, M5
-   south, 127.692, ``m_out_tdata[208]``, M5
-   south, 127.788, ``m_out_tdata[198]``, M5
-   south, 127.980, ``m_out_tdata[204]``, M5
-   south, 128.076, ``m_out_tdata[193]``, M5
-   south, 128.172, ``m_out_tdata[229]``, M5
-   south, 128.268, ``m_out_tdata[236]``, M5
-   south, 128.844, ``m_out_tdata[238]``, M5
-   south, 128.940, ``m_out_tdata[98]``, M5
-   south, 129.132, ``m_out_tdata[206]``, M5
-   south, 129.516, ``m_out_tdata[83]``, M5
-   south, 129.612, ``m_out_tdata[183]``, M5
-   south, 129.708, ``m_out_tdata[20]``, M5
-   south, 130.092, ``m_out_tdata[17]``, M5
-   south, 130.188, ``m_out_tdata[23]``, M5
-   south, 130.284, ``m_out_tdata[197]``, M5
-   south, 130.380, ``m_out_tdata[52]``, M5
-   south, 130.476, ``m_out_tdata[66]``, M5
-   south, 130.668, ``m_out_tdata[49]``, M5
-   south, 130.764, ``m_out_tdata[55]``, M5
-   south, 131.244, ``m_out_tdata[115]``, M5
-   south, 131.340, ``m_out_tdata[38]``, M5
-   south, 131.436, ``m_out_tdata[212]``, M5
-   south, 131.532, ``m_out_tdata[241]``, M5
-   south, 131.724, ``m_out_tdata[16]``, M5
-   south, 132.012, ``m_out_tdata[67]``, M5
-   south, 132.108, ``m_out_tdata[209]``, M5
-   south, 132.204, ``m_out_tdata[33]``, M5
-   south, 132.588, ``m_out_tdata[6]``, M5
-   south, 132.684, ``m_out_tdata[35]``, M5
-   south, 132.876, ``m_out_tdata[228]``, M5
-   south, 132.972, ``m_out_tdata[244]``, M5
-   south, 133.164, ``m_out_tdata[192]``, M5
-   south, 133.356, ``m_out_tdata[227]``, M5
-   south, 133.452, ``m_out_tdata[108]``, M5
-   south, 133.644, ``m_out_tdata[243]``, M5
-   south, 134.220, ``m_out_tdata[177]``, M5
-   south, 134.316, ``m_out_tdata[151]``, M5
-   south, 134.412, ``m_out_tdata[176]``, M5
-   south, 134.508, ``m_out_tdata[166]``, M5
-   south, 134.604, ``m_out_tdata[99]``, M5
-   south, 134.700, ``m_out_tdata[211]``, M5
-   south, 134.988, ``m_out_tdata[226]``, M5
-   south, 135.084, ``m_out_tdata[196]``, M5
-   south, 135.468, ``m_out_tdata[195]``, M5
-   south, 135.564, ``m_out_tdata[1]``, M5
-   south, 135.660, ``m_out_tdata[224]``, M5
-   south, 135.756, ``m_out_tdata[48]``, M5
-   south, 136.140, ``m_out_tdata[180]``, M5
-   south, 136.236, ``m_out_tdata[43]``, M5
-   south, 136.428, ``m_out_tdata[145]``, M5
-   south, 136.524, ``m_out_tdata[144]``, M5
-   south, 136.620, ``m_out_tdata[194]``, M5
-   south, 136.716, ``m_out_tdata[215]``, M5
-   south, 136.812, ``m_out_tdata[134]``, M5
-   south, 137.100, ``m_out_tvalid``, M5
-   south, 137.196, ``m_out_tready``, M5
-   south, 137.292, ``m_out_tdata[131]``, M5
-   south, 137.388, ``m_out_tdata[163]``, M5
-   south, 137.484, ``m_out_tdata[113]``, M5
-   south, 137.580, ``m_out_tdata[11]``, M5
-   south, 137.676, ``m_out_tdata[87]``, M5
-   south, 137.772, ``m_out_tdata[101]``, M5
-   south, 137.868, ``m_out_tdata[247]``, M5
-   south, 138.444, ``m_out_tdata[76]``, M5
-   south, 138.540, ``m_out_tdata[81]``, M5
-   south, 138.636, ``m_out_tdata[19]``, M5
-   south, 138.732, ``m_out_tdata[3]``, M5
-   south, 138.828, ``m_out_tdata[119]``, M5
-   south, 138.924, ``m_out_tdata[13]``, M5
-   south, 139.116, ``m_out_tdata[162]``, M5
-   south, 139.308, ``m_out_tdata[175]``, M5
-   south, 139.596, ``m_out_tlast``, M5
-   south, 139.692, ``m_out_tdata[148]``, M5
-   south, 139.788, ``m_out_tdata[69]``, M5
-   south, 139.884, ``m_out_tdata[143]``, M5
-   south, 139.980, ``m_out_tdata[51]``, M5
-   south, 140.076, ``m_out_tdata[232]``, M5
-   south, 140.172, ``m_out_tdata[54]``, M5
-   south, 140.460, ``m_out_tdata[22]``, M5
-   south, 140.556, ``m_out_tdata[161]``, M5
-   south, 140.844, ``m_out_tdata[77]``, M5
-   south, 140.940, ``m_out_tdata[130]``, M5
-   south, 141.036, ``m_out_tdata[129]``, M5
-   south, 141.132, ``m_out_tdata[200]``, M5
-   south, 141.612, ``m_out_tdata[150]``, M5
-   south, 141.708, ``m_out_tdata[182]``, M5
-   south, 141.804, ``m_out_tdata[10]``, M5
-   south, 141.900, ``m_out_tdata[2]``, M5
-   south, 141.996, ``m_out_tdata[109]``, M5
-   south, 142.284, ``m_out_tdata[5]``, M5
-   south, 142.572, ``m_out_tdata[42]``, M5
-   south, 142.668, ``m_out_tdata[37]``, M5
-   south, 142.764, ``m_out_tdata[86]``, M5
-   south, 142.860, ``m_out_tdata[14]``, M5
-   south, 142.956, ``m_out_tdata[9]``, M5
-   south, 143.148, ``m_out_tdata[47]``, M5
-   south, 143.340, ``m_out_tdata[104]``, M5
-   south, 143.436, ``m_out_tdata[118]``, M5
-   south, 143.532, ``m_out_tdata[15]``, M5
-   south, 143.916, ``m_out_tdata[62]``, M5
-   south, 144.012, ``m_out_tdata[34]``, M5
-   south, 144.108, ``m_out_tdata[105]``, M5
-   south, 144.204, ``m_out_tdata[168]``, M5
-   south, 144.300, ``m_out_tdata[167]``, M5
-   south, 144.396, ``m_out_tdata[136]``, M5
-   south, 144.492, ``m_out_tdata[73]``, M5
-   south, 144.876, ``m_out_tdata[46]``, M5
-   south, 145.068, ``m_out_tdata[45]``, M5
-   south, 145.164, ``m_out_tdata[72]``, M5
-   south, 145.260, ``m_out_tdata[201]``, M5
-   south, 145.356, ``m_out_tdata[214]``, M5
-   south, 145.548, ``m_out_tdata[41]``, M5
-   south, 145.644, ``m_out_tdata[32]``, M5
-   south, 145.740, ``m_out_tdata[174]``, M5
-   south, 145.836, ``m_out_tdata[21]``, M5
-   south, 145.932, ``m_out_tdata[135]``, M5
-   south, 146.316, ``m_out_tdata[142]``, M5
-   south, 146.412, ``m_out_tdata[164]``, M5
-   south, 146.700, ``m_out_tdata[246]``, M5
-   south, 146.796, ``m_out_tdata[132]``, M5
-   south, 146.892, ``m_out_tdata[40]``, M5
-   south, 146.988, ``m_out_tdata[4]``, M5
-   south, 147.084, ``m_out_tdata[233]``, M5
-   south, 147.660, ``m_out_tdata[138]``, M5
-   south, 147.756, ``m_out_tdata[58]``, M5
-   south, 147.852, ``m_out_tdata[203]``, M5
-   south, 147.948, ``m_out_tdata[137]``, M5
-   south, 148.044, ``m_out_tdata[235]``, M5
-   south, 148.140, ``m_out_tdata[92]``, M5
-   south, 148.236, ``m_out_tdata[128]``, M5
-   south, 148.428, ``m_out_tdata[36]``, M5
-   south, 148.716, ``m_out_tdata[237]``, M5
-   south, 148.908, ``m_out_tdata[146]``, M5
-   south, 149.004, ``m_out_tdata[8]``, M5
-   south, 149.388, ``m_out_tdata[27]``, M5
-   south, 149.484, ``m_out_tdata[219]``, M5
-   south, 149.580, ``m_out_tdata[178]``, M5
-   south, 149.676, ``m_out_tdata[202]``, M5
-   south, 149.772, ``m_out_tdata[39]``, M5
-   south, 149.868, ``m_out_tdata[50]``, M5
-   south, 149.964, ``m_out_tdata[63]``, M5
-   south, 150.444, ``m_out_tdata[74]``, M5
-   south, 150.636, ``m_out_tdata[149]``, M5
-   south, 150.732, ``m_out_tdata[7]``, M5
-   south, 150.828, ``m_out_tdata[18]``, M5
-   south, 151.020, ``m_out_tdata[26]``, M5
-   south, 151.116, ``m_out_tdata[169]``, M5
-   south, 151.212, ``m_out_tdata[25]``, M5
-   south, 151.308, ``m_out_tdata[223]``, M5
-   south, 151.692, ``m_out_tdata[44]``, M5
-   south, 151.788, ``m_out_tdata[160]``, M5
-   south, 151.884, ``m_out_tdata[12]``, M5
-   south, 151.980, ``m_out_tdata[218]``, M5
-   south, 152.076, ``m_out_tdata[0]``, M5
-   south, 152.364, ``m_out_tdata[24]``, M5
-   south, 152.460, ``m_out_tdata[71]``, M5
-   south, 152.556, ``m_out_tdata[28]``, M5
-   south, 152.652, ``m_out_tdata[29]``, M5
-   south, 152.748, ``m_out_tdata[221]``, M5
-   south, 152.844, ``m_out_tuser[0]``, M5
-   south, 152.940, ``m_out_tdata[205]``, M5
-   south, 153.132, ``m_out_tdata[251]``, M5
-   south, 153.324, ``m_out_tdata[56]``, M5
-   south, 153.804, ``m_out_tdata[60]``, M5
-   south, 153.900, ``m_out_tdata[103]``, M5
-   south, 153.996, ``m_out_tdata[75]``, M5
-   south, 154.092, ``m_out_tdata[254]``, M5
-   south, 154.188, ``m_out_tdata[140]``, M5
-   south, 154.284, ``m_out_tdata[199]``, M5
-   south, 154.476, ``m_out_tdata[57]``, M5
-   south, 154.668, ``m_out_tdata[133]``, M5
-   south, 154.764, ``m_out_tdata[248]``, M5
-   south, 154.860, ``m_out_tdata[217]``, M5
-   south, 154.956, ``m_out_tdata[147]``, M5
-   south, 155.052, ``m_out_tdata[106]``, M5
-   south, 155.244, ``m_out_tdata[107]``, M5
-   south, 155.436, ``m_out_tdata[53]``, M5
-   south, 155.532, ``m_out_tdata[252]``, M5
-   south, 155.628, ``m_out_tdata[165]``, M5
-   south, 155.724, ``m_out_tdata[141]``, M5
-   south, 155.820, ``m_out_tdata[95]``, M5
-   south, 155.916, ``m_out_tdata[59]``, M5
-   south, 156.012, ``m_out_tdata[191]``, M5
-   south, 156.108, ``m_out_tdata[91]``, M5
-   south, 156.204, ``m_out_tdata[90]``, M5
-   south, 156.300, ``m_out_tdata[253]``, M5
-   south, 156.396, ``m_out_tdata[179]``, M5
-   south, 156.492, ``m_out_tdata[31]``, M5
-   south, 156.588, ``m_out_tdata[30]``, M5
-   south, 156.684, ``m_out_tdata[173]``, M5
-   south, 157.068, ``m_out_tdata[189]``, M5
-   south, 157.164, ``m_out_tdata[89]``, M5
-   south, 157.260, ``m_out_tdata[139]``, M5
-   south, 157.356, ``m_out_tdata[222]``, M5
-   south, 157.452, ``m_out_tdata[249]``, M5
-   south, 157.548, ``m_out_tdata[250]``, M5
-   south, 157.644, ``m_out_tdata[255]``, M5
-   south, 157.740, ``m_out_tdata[61]``, M5
-   south, 157.836, ``m_out_tdata[88]``, M5
-   south, 157.932, ``m_out_tdata[231]``, M5
-   south, 158.028, ``m_out_tdata[220]``, M5
-   south, 158.124, ``m_out_tdata[216]``, M5
-   south, 158.220, ``m_out_tdata[234]``, M5
+   south, 106.380, ``m_out_tuser[3]``, M5
+   south, 106.476, ``m_out_tuser[5]``, M5
+   south, 106.572, ``m_out_tuser[1]``, M5
+   south, 106.668, ``m_out_tuser[4]``, M5
+   south, 106.764, ``m_out_tuser[6]``, M5
+   south, 106.860, ``m_out_tuser[7]``, M5
+   south, 106.956, ``m_out_tuser[2]``, M5
+   south, 113.484, ``m_out_tdata[107]``, M5
+   south, 113.868, ``m_out_tdata[109]``, M5
+   south, 114.444, ``m_out_tdata[119]``, M5
+   south, 114.540, ``m_out_tdata[115]``, M5
+   south, 115.692, ``m_out_tdata[75]``, M5
+   south, 115.788, ``m_out_tdata[83]``, M5
+   south, 115.884, ``m_out_tdata[87]``, M5
+   south, 116.364, ``m_out_tdata[77]``, M5
+   south, 116.652, ``m_out_tuser[8]``, M5
+   south, 116.748, ``m_out_tdata[243]``, M5
+   south, 116.940, ``m_out_tdata[247]``, M5
+   south, 117.036, ``m_out_tdata[118]``, M5
+   south, 117.708, ``m_out_tdata[69]``, M5
+   south, 117.804, ``m_out_tdata[86]``, M5
+   south, 118.476, ``m_out_tdata[211]``, M5
+   south, 118.572, ``m_out_tdata[237]``, M5
+   south, 118.668, ``m_out_tdata[215]``, M5
+   south, 118.956, ``m_out_tdata[235]``, M5
+   south, 119.244, ``m_out_tdata[246]``, M5
+   south, 119.532, ``m_out_tdata[96]``, M5
+   south, 119.628, ``m_out_tdata[236]``, M5
+   south, 119.724, ``m_out_tdata[230]``, M5
+   south, 120.396, ``m_out_tdata[229]``, M5
+   south, 120.492, ``m_out_tdata[214]``, M5
+   south, 120.588, ``m_out_tdata[117]``, M5
+   south, 121.068, ``m_out_tdata[64]``, M5
+   south, 121.356, ``m_out_tdata[102]``, M5
+   south, 121.452, ``m_out_tdata[113]``, M5
+   south, 121.740, ``m_out_tdata[85]``, M5
+   south, 122.412, ``m_out_tdata[213]``, M5
+   south, 122.508, ``m_out_tdata[198]``, M5
+   south, 122.604, ``m_out_tdata[203]``, M5
+   south, 122.700, ``m_out_tdata[204]``, M5
+   south, 122.796, ``m_out_tdata[205]``, M5
+   south, 123.084, ``m_out_tdata[197]``, M5
+   south, 123.564, ``m_out_tdata[245]``, M5
+   south, 123.660, ``m_out_tdata[111]``, M5
+   south, 123.948, ``m_out_tdata[99]``, M5
+   south, 124.236, ``m_out_tdata[101]``, M5
+   south, 124.716, ``m_out_tdata[103]``, M5
+   south, 124.812, ``m_out_tdata[228]``, M5
+   south, 124.908, ``m_out_tdata[207]``, M5
+   south, 125.004, ``m_out_tdata[241]``, M5
+   south, 125.484, ``m_out_tdata[199]``, M5
+   south, 125.772, ``m_out_tdata[224]``, M5
+   south, 125.964, ``m_out_tdata[231]``, M5
+   south, 126.156, ``m_out_tdata[209]``, M5
+   south, 126.252, ``m_out_tdata[192]``, M5
+   south, 126.828, ``m_out_tdata[208]``, M5
+   south, 126.924, ``m_out_tdata[239]``, M5
+   south, 127.020, ``m_out_tdata[76]``, M5
+   south, 127.404, ``m_out_tdata[226]``, M5
+   south, 127.596, ``m_out_tdata[240]``, M5
+   south, 127.692, ``m_out_tdata[196]``, M5
+   south, 128.172, ``m_out_tdata[81]``, M5
+   south, 128.268, ``m_out_tdata[70]``, M5
+   south, 128.364, ``m_out_tdata[71]``, M5
+   south, 128.460, ``m_out_tdata[67]``, M5
+   south, 129.036, ``m_out_tdata[194]``, M5
+   south, 129.132, ``m_out_tdata[112]``, M5
+   south, 129.228, ``m_out_tdata[108]``, M5
+   south, 129.324, ``m_out_tdata[80]``, M5
+   south, 129.612, ``m_out_tdata[227]``, M5
+   south, 130.188, ``m_out_tdata[195]``, M5
+   south, 130.284, ``m_out_tdata[110]``, M5
+   south, 130.380, ``m_out_tdata[68]``, M5
+   south, 130.476, ``m_out_tdata[78]``, M5
+   south, 131.148, ``m_out_tdata[79]``, M5
+   south, 131.244, ``m_out_tdata[100]``, M5
+   south, 131.340, ``m_out_tdata[66]``, M5
+   south, 131.436, ``m_out_tdata[181]``, M5
+   south, 132.012, ``m_out_tdata[116]``, M5
+   south, 132.108, ``m_out_tdata[98]``, M5
+   south, 132.204, ``m_out_tdata[114]``, M5
+   south, 132.684, ``m_out_tdata[84]``, M5
+   south, 132.780, ``m_out_tdata[82]``, M5
+   south, 132.972, ``m_out_tdata[206]``, M5
+   south, 133.356, ``m_out_tdata[73]``, M5
+   south, 133.548, ``m_out_tdata[72]``, M5
+   south, 133.836, ``m_out_tdata[238]``, M5
+   south, 133.932, ``m_out_tdata[242]``, M5
+   south, 134.028, ``m_out_tdata[244]``, M5
+   south, 134.412, ``m_out_tdata[105]``, M5
+   south, 134.796, ``m_out_tdata[210]``, M5
+   south, 134.892, ``m_out_tdata[212]``, M5
+   south, 135.468, ``m_out_tdata[149]``, M5
+   south, 135.564, ``m_out_tdata[200]``, M5
+   south, 135.660, ``m_out_tdata[132]``, M5
+   south, 135.756, ``m_out_tdata[147]``, M5
+   south, 136.044, ``m_out_tdata[145]``, M5
+   south, 136.428, ``m_out_tdata[131]``, M5
+   south, 136.524, ``m_out_tdata[232]``, M5
+   south, 137.100, ``m_out_tdata[49]``, M5
+   south, 137.196, ``m_out_tdata[35]``, M5
+   south, 137.292, ``m_out_tdata[32]``, M5
+   south, 137.388, ``m_out_tdata[179]``, M5
+   south, 137.484, ``m_out_tdata[141]``, M5
+   south, 137.580, ``m_out_tdata[173]``, M5
+   south, 138.156, ``m_out_tdata[40]``, M5
+   south, 138.348, ``m_out_tdata[180]``, M5
+   south, 138.444, ``m_out_tdata[17]``, M5
+   south, 138.540, ``m_out_tdata[3]``, M5
+   south, 138.636, ``m_out_tdata[38]``, M5
+   south, 138.732, ``m_out_tdata[174]``, M5
+   south, 139.308, ``m_out_tdata[6]``, M5
+   south, 139.404, ``m_out_tdata[136]``, M5
+   south, 139.500, ``m_out_tdata[53]``, M5
+   south, 139.596, ``m_out_tdata[164]``, M5
+   south, 139.692, ``m_out_tdata[8]``, M5
+   south, 139.884, ``m_out_tdata[20]``, M5
+   south, 139.980, ``m_out_tdata[128]``, M5
+   south, 140.172, ``m_out_tdata[160]``, M5
+   south, 140.460, ``m_out_tdata[0]``, M5
+   south, 140.556, ``m_out_tdata[143]``, M5
+   south, 140.844, ``m_out_tdata[21]``, M5
+   south, 140.940, ``m_out_tdata[36]``, M5
+   south, 141.036, ``m_out_tdata[47]``, M5
+   south, 141.516, ``m_out_tdata[163]``, M5
+   south, 141.612, ``m_out_tdata[13]``, M5
+   south, 141.708, ``m_out_tdata[177]``, M5
+   south, 141.804, ``m_out_tdata[61]``, M5
+   south, 141.996, ``m_out_tdata[201]``, M5
+   south, 142.092, ``m_out_tdata[233]``, M5
+   south, 142.188, ``m_out_tdata[168]``, M5
+   south, 142.476, ``m_out_tdata[45]``, M5
+   south, 142.668, ``m_out_tdata[4]``, M5
+   south, 142.764, ``m_out_tdata[134]``, M5
+   south, 142.860, ``m_out_tdata[15]``, M5
+   south, 142.956, ``m_out_tdata[88]``, M5
+   south, 143.052, ``m_out_tdata[255]``, M5
+   south, 143.244, ``m_out_tdata[166]``, M5
+   south, 143.436, ``m_out_tdata[51]``, M5
+   south, 143.724, ``m_out_tdata[52]``, M5
+   south, 143.820, ``m_out_tdata[41]``, M5
+   south, 143.916, ``m_out_tdata[89]``, M5
+   south, 144.108, ``m_out_tdata[104]``, M5
+   south, 144.492, ``m_out_tdata[142]``, M5
+   south, 144.588, ``m_out_tdata[183]``, M5
+   south, 144.684, ``m_out_tdata[9]``, M5
+   south, 144.876, ``m_out_tdata[165]``, M5
+   south, 144.972, ``m_out_tdata[135]``, M5
+   south, 145.068, ``m_out_tdata[60]``, M5
+   south, 145.260, ``m_out_tdata[133]``, M5
+   south, 145.356, ``m_out_tdata[19]``, M5
+   south, 145.740, ``m_out_tdata[175]``, M5
+   south, 145.836, ``m_out_tdata[146]``, M5
+   south, 145.932, ``m_out_tdata[63]``, M5
+   south, 146.316, ``m_out_tdata[178]``, M5
+   south, 146.412, ``m_out_tdata[106]``, M5
+   south, 146.508, ``m_out_tdata[97]``, M5
+   south, 146.700, ``m_out_tdata[62]``, M5
+   south, 146.892, ``m_out_tdata[65]``, M5
+   south, 146.988, ``m_out_tdata[7]``, M5
+   south, 147.276, ``m_out_tdata[137]``, M5
+   south, 147.372, ``m_out_tdata[74]``, M5
+   south, 147.564, ``m_out_tdata[169]``, M5
+   south, 147.660, ``m_out_tdata[92]``, M5
+   south, 147.756, ``m_out_tdata[48]``, M5
+   south, 147.948, ``m_out_tdata[12]``, M5
+   south, 148.140, ``m_out_tdata[93]``, M5
+   south, 148.332, ``m_out_tdata[44]``, M5
+   south, 148.428, ``m_out_tdata[225]``, M5
+   south, 148.620, ``m_out_tdata[39]``, M5
+   south, 149.004, ``m_out_tdata[91]``, M5
+   south, 149.100, ``m_out_tdata[5]``, M5
+   south, 149.196, ``m_out_tdata[151]``, M5
+   south, 149.292, ``m_out_tdata[167]``, M5
+   south, 149.388, ``m_out_tdata[95]``, M5
+   south, 149.484, ``m_out_tdata[37]``, M5
+   south, 149.580, ``m_out_tdata[90]``, M5
+   south, 149.676, ``m_out_tdata[94]``, M5
+   south, 149.772, ``m_out_tdata[144]``, M5
+   south, 149.868, ``m_out_tdata[182]``, M5
+   south, 149.964, ``m_out_tdata[193]``, M5
+   south, 150.444, ``m_out_tdata[18]``, M5
+   south, 150.540, ``m_out_tdata[29]``, M5
+   south, 150.636, ``m_out_tdata[50]``, M5
+   south, 150.924, ``m_out_tdata[26]``, M5
+   south, 151.020, ``m_out_tdata[150]``, M5
+   south, 151.116, ``m_out_tdata[16]``, M5
+   south, 151.212, ``m_out_tdata[46]``, M5
+   south, 151.308, ``m_out_tdata[28]``, M5
+   south, 151.692, ``m_out_tdata[58]``, M5
+   south, 151.788, ``m_out_tdata[140]``, M5
+   south, 151.884, ``m_out_tdata[55]``, M5
+   south, 151.980, ``m_out_tdata[27]``, M5
+   south, 152.172, ``m_out_tdata[14]``, M5
+   south, 152.364, ``m_out_tdata[22]``, M5
+   south, 152.460, ``m_out_tdata[31]``, M5
+   south, 152.652, ``m_out_tdata[202]``, M5
+   south, 152.748, ``m_out_tdata[172]``, M5
+   south, 152.940, ``m_out_tdata[234]``, M5
+   south, 153.036, ``m_out_tdata[56]``, M5
+   south, 153.132, ``m_out_tdata[23]``, M5
+   south, 153.228, ``m_out_tdata[24]``, M5
+   south, 153.420, ``m_out_tdata[54]``, M5
+   south, 153.708, ``m_out_tdata[162]``, M5
+   south, 153.804, ``m_out_tdata[30]``, M5
+   south, 153.996, ``m_out_tdata[25]``, M5
+   south, 154.092, ``m_out_tdata[34]``, M5
+   south, 154.188, ``m_out_tdata[129]``, M5
+   south, 154.284, ``m_out_tdata[57]``, M5
+   south, 154.380, ``m_out_tdata[148]``, M5
+   south, 154.476, ``m_out_tdata[161]``, M5
+   south, 154.860, ``m_out_tdata[59]``, M5
+   south, 154.956, ``m_out_tdata[2]``, M5
+   south, 155.052, ``m_out_tdata[158]``, M5
+   south, 155.148, ``m_out_tdata[10]``, M5
+   south, 155.244, ``m_out_tdata[153]``, M5
+   south, 155.340, ``m_out_tdata[1]``, M5
+   south, 155.436, ``m_out_tdata[11]``, M5
+   south, 155.532, ``m_out_tdata[152]``, M5
+   south, 155.628, ``m_out_tdata[217]``, M5
+   south, 155.724, ``m_out_tdata[222]``, M5
+   south, 155.916, ``m_out_tdata[154]``, M5
+   south, 156.012, ``m_out_tdata[138]``, M5
+   south, 156.204, ``m_out_tdata[130]``, M5
+   south, 156.300, ``m_out_tdata[221]``, M5
+   south, 156.492, ``m_out_tdata[33]``, M5
+   south, 156.588, ``m_out_tdata[157]``, M5
+   south, 156.684, ``m_out_tdata[155]``, M5
+   south, 157.068, ``m_out_tdata[156]``, M5
+   south, 157.164, ``m_out_tdata[218]``, M5
+   south, 157.260, ``m_out_tdata[159]``, M5
+   south, 157.356, ``m_out_tdata[42]``, M5
+   south, 157.452, ``m_out_tdata[43]``, M5
+   south, 157.548, ``m_out_tdata[170]``, M5
+   south, 157.644, ``m_out_tdata[216]``, M5
+   south, 157.740, ``m_out_tdata[249]``, M5
+   south, 157.932, ``m_out_tready``, M5
+   south, 158.028, ``m_out_tdata[223]``, M5
+   south, 158.124, ``m_out_tdata[220]``, M5
+   south, 158.220, ``m_out_tdata[219]``, M5
    south, 158.316, ``m_out_tdata[171]``, M5
-   south, 158.412, ``m_out_tdata[125]``, M5
-   south, 158.508, ``m_out_tdata[185]``, M5
-   south, 158.988, ``m_out_tdata[181]``, M5
-   south, 159.180, ``m_out_tdata[172]``, M5
-   south, 159.372, ``m_out_tdata[184]``, M5
-   south, 159.468, ``m_out_tdata[123]``, M5
-   south, 159.564, ``m_out_tdata[170]``, M5
-   south, 159.660, ``m_out_tdata[120]``, M5
-   south, 159.756, ``m_out_tdata[190]``, M5
-   south, 159.852, ``m_out_tdata[186]``, M5
-   south, 159.948, ``m_out_tdata[124]``, M5
-   south, 160.044, ``m_out_tdata[187]``, M5
-   south, 160.140, ``m_out_tdata[121]``, M5
-   south, 160.236, ``m_out_tdata[122]``, M5
-   south, 160.332, ``m_out_tdata[126]``, M5
-   south, 160.428, ``m_out_tdata[127]``, M5
+   south, 158.412, ``m_out_tvalid``, M5
+   south, 158.508, ``m_out_tlast``, M5
+   south, 158.604, ``m_out_tdata[176]``, M5
+   south, 158.700, ``m_out_tdata[254]``, M5
+   south, 159.276, ``m_out_tdata[139]``, M5
+   south, 159.564, ``m_out_tdata[191]``, M5
+   south, 159.948, ``m_out_tdata[253]``, M5
+   south, 160.044, ``m_out_tdata[248]``, M5
+   south, 160.140, ``m_out_tdata[250]``, M5
+   south, 160.236, ``m_out_tdata[251]``, M5
+   south, 160.332, ``m_out_tdata[252]``, M5
+   south, 160.428, ``m_out_tuser[0]``, M5
    south, 160.524, ``m_out_tdata[188]``, M5
-   south, 160.620, ``m_out_tdata[159]``, M5
-   south, 161.484, ``m_out_tdata[156]``, M5
-   south, 161.676, ``m_out_tdata[158]``, M5
-   south, 161.772, ``m_out_tdata[154]``, M5
-   south, 161.868, ``m_out_tdata[157]``, M5
-   south, 161.964, ``m_out_tdata[155]``, M5
-   south, 162.060, ``m_out_tdata[153]``, M5
-   south, 162.156, ``m_out_tdata[152]``, M5
+   south, 160.716, ``m_out_tdata[189]``, M5
+   south, 160.812, ``m_out_tdata[185]``, M5
+   south, 161.100, ``m_out_tdata[190]``, M5
+   south, 161.196, ``m_out_tdata[187]``, M5
+   south, 161.292, ``m_out_tdata[186]``, M5
+   south, 161.388, ``m_out_tdata[184]``, M5
+   south, 161.484, ``m_out_tdata[127]``, M5
+   south, 161.580, ``m_out_tdata[126]``, M5
+   south, 161.676, ``m_out_tdata[125]``, M5
+   south, 161.772, ``m_out_tdata[124]``, M5
+   south, 161.868, ``m_out_tdata[123]``, M5
+   south, 161.964, ``m_out_tdata[122]``, M5
+   south, 162.060, ``m_out_tdata[121]``, M5
+   south, 162.156, ``m_out_tdata[120]``, M5
 
 .. pin table end
 

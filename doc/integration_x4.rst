@@ -11,17 +11,15 @@ throughput and, from release 2.1, the lane count that CONFIG reads. The RTL's to
 one chip.
 
 Revision B is laid out again from the RTL on release 2.1's outline (312.174 x 288.900 um), so its
-placement and routing are its own. Its pins keep release 2.1's order, layers and edges, but 536 of
-the 833 moved along their edges, because the flow places the stream pins from each placement
-(``make x4-views-pins`` fails for that reason; see the run record Revision B). The pin table, the
-spare cells and the section Revision B give revision B's figures, from its routed layout
-``rb-13x4``. Its release run ``release-3.0-x4`` rebuilt a layout that reads the same figures in
-the ECO, the own checks and sign-off, with the same pin table and spare list. Unless a table or paragraph names
-another source, the other figures here still come from the routed layout of run ``x4-17``
-(``make x4-layout`` with the flow of commit ``ab72c1e``; Four-lane derivative, synthesis to
-routed layout) and from the hand-off views written from it by ``make x4-views``; revision B's
-sign-off figures for the same items are in the run record Revision B. Release 2.1 changed the
-registers by a change on that layout, described under Release 2.1.
+placement and routing are its own. Its pins keep release 2.1's order, layers and edges, but 540 of
+the 833 moved along their edges in release 3.1, because the flow places the stream pins from each
+placement (``make x4-views-pins`` fails for that reason, and ``signoff/pending`` lists it). The pin
+table and the spare cells give the figures of release 3.1's routed layout (run ``release-3.1-x4``).
+Unless a table or paragraph names another source, the other figures here still come from the
+routed layout of run ``x4-17`` (``make x4-layout`` with the flow of commit ``ab72c1e``; Four-lane
+derivative, synthesis to routed layout) and from the hand-off views written from it by
+``make x4-views``; release 3.1's sign-off figures for the same items are in the run record Release
+3.1. Release 2.1 changed the registers by a change on that layout, described under Release 2.1.
 
 Views
 -----
@@ -98,7 +96,7 @@ on the north and south edges.
 
 .. pin table begin
 
-Ports by edge, from the routed layout of run ``rb-13x4`` (written by
+Ports by edge, from the routed layout of run ``release-3.1-x4`` (written by
 ``scripts/views/pin_table.py``, ``make pin-table``). Positions are in um from the
 south-west corner, along the edge, and bits of a bus are spread over the range.
 
@@ -118,42 +116,42 @@ south-west corner, along the edge, and bits of a bus are spread over the range.
      - 128
      - 0.156
      - 45.516
-   * - ``s_flow_tuser``
-     - west
-     - M4
-     - 9
-     - 4.044
-     - 12.204
-   * - ``s_flow_tlast``
-     - west
-     - M4
-     - 1
-     - 4.716
-     - 4.716
    * - ``s_flow_tdata``
      - west
      - M4
      - 256
-     - 5.004
-     - 281.292
+     - 0.780
+     - 208.236
    * - ``s_flow_tready``
      - west
      - M4
      - 1
-     - 9.228
-     - 9.228
+     - 2.412
+     - 2.412
+   * - ``s_flow_tuser``
+     - west
+     - M4
+     - 9
+     - 4.140
+     - 11.820
+   * - ``s_flow_tlast``
+     - west
+     - M4
+     - 1
+     - 9.516
+     - 9.516
    * - ``s_flow_tvalid``
      - west
      - M4
      - 1
-     - 12.588
-     - 12.588
+     - 11.532
+     - 11.532
    * - ``rst_n``
      - west
      - M4
      - 1
-     - 36.684
-     - 36.684
+     - 42.732
+     - 42.732
    * - ``s_grad_tlast``
      - west
      - M4
@@ -182,8 +180,8 @@ south-west corner, along the edge, and bits of a bus are spread over the range.
      - west
      - M4
      - 1
-     - 84.780
-     - 84.780
+     - 145.068
+     - 145.068
    * - ``scan_in``
      - north
      - M5
@@ -278,32 +276,32 @@ south-west corner, along the edge, and bits of a bus are spread over the range.
      - south
      - M5
      - 9
-     - 113.100
-     - 149.964
+     - 106.284
+     - 183.084
    * - ``m_out_tdata``
      - south
      - M5
      - 256
-     - 126.924
-     - 177.612
+     - 121.836
+     - 185.196
    * - ``m_out_tready``
      - south
      - M5
      - 1
-     - 142.764
-     - 142.764
+     - 177.612
+     - 177.612
    * - ``m_out_tvalid``
      - south
      - M5
      - 1
-     - 144.108
-     - 144.108
+     - 178.764
+     - 178.764
    * - ``m_out_tlast``
      - south
      - M5
      - 1
-     - 144.300
-     - 144.300
+     - 179.628
+     - 179.628
 
 Every pin, by edge and position:
 
@@ -313,125 +311,126 @@ Every pin, by edge and position:
 
    west, 0.156, ``s_grad_tdata[0]``, M4
    west, 0.540, ``s_grad_tdata[1]``, M4
+   west, 0.780, ``s_flow_tdata[218]``, M4
    west, 0.876, ``s_grad_tdata[2]``, M4
+   west, 0.972, ``s_flow_tdata[92]``, M4
+   west, 1.068, ``s_flow_tdata[155]``, M4
    west, 1.260, ``s_grad_tdata[3]``, M4
+   west, 1.548, ``s_flow_tdata[185]``, M4
    west, 1.596, ``s_grad_tdata[4]``, M4
    west, 1.980, ``s_grad_tdata[5]``, M4
+   west, 2.220, ``s_flow_tdata[254]``, M4
    west, 2.316, ``s_grad_tdata[6]``, M4
+   west, 2.412, ``s_flow_tready``, M4
+   west, 2.508, ``s_flow_tdata[216]``, M4
+   west, 2.604, ``s_flow_tdata[124]``, M4
    west, 2.700, ``s_grad_tdata[7]``, M4
+   west, 2.892, ``s_flow_tdata[31]``, M4
    west, 3.036, ``s_grad_tdata[8]``, M4
+   west, 3.180, ``s_flow_tdata[186]``, M4
    west, 3.372, ``s_grad_tdata[9]``, M4
    west, 3.756, ``s_grad_tdata[10]``, M4
-   west, 4.044, ``s_flow_tuser[3]``, M4
    west, 4.092, ``s_grad_tdata[11]``, M4
    west, 4.140, ``s_flow_tuser[2]``, M4
-   west, 4.236, ``s_flow_tuser[4]``, M4
-   west, 4.332, ``s_flow_tuser[1]``, M4
-   west, 4.428, ``s_flow_tuser[7]``, M4
+   west, 4.332, ``s_flow_tdata[62]``, M4
    west, 4.476, ``s_grad_tdata[12]``, M4
-   west, 4.524, ``s_flow_tuser[5]``, M4
-   west, 4.620, ``s_flow_tuser[8]``, M4
-   west, 4.716, ``s_flow_tlast``, M4
+   west, 4.620, ``s_flow_tuser[1]``, M4
+   west, 4.716, ``s_flow_tdata[251]``, M4
    west, 4.812, ``s_grad_tdata[13]``, M4
-   west, 4.908, ``s_flow_tuser[6]``, M4
-   west, 5.004, ``s_flow_tdata[27]``, M4
-   west, 5.100, ``s_flow_tdata[60]``, M4
+   west, 4.908, ``s_flow_tdata[26]``, M4
+   west, 5.004, ``s_flow_tdata[91]``, M4
    west, 5.196, ``s_grad_tdata[14]``, M4
-   west, 5.292, ``s_flow_tdata[152]``, M4
-   west, 5.388, ``s_flow_tdata[61]``, M4
-   west, 5.484, ``s_flow_tdata[255]``, M4
+   west, 5.484, ``s_flow_tuser[8]``, M4
    west, 5.532, ``s_grad_tdata[15]``, M4
-   west, 5.580, ``s_flow_tdata[24]``, M4
-   west, 5.676, ``s_flow_tdata[93]``, M4
-   west, 5.772, ``s_flow_tdata[31]``, M4
-   west, 5.868, ``s_flow_tdata[124]``, M4
+   west, 5.580, ``s_flow_tuser[6]``, M4
+   west, 5.676, ``s_flow_tdata[120]``, M4
+   west, 5.772, ``s_flow_tdata[217]``, M4
+   west, 5.868, ``s_flow_tuser[7]``, M4
    west, 5.916, ``s_grad_tdata[16]``, M4
-   west, 6.060, ``s_flow_tdata[92]``, M4
-   west, 6.156, ``s_flow_tdata[190]``, M4
+   west, 6.060, ``s_flow_tuser[3]``, M4
+   west, 6.156, ``s_flow_tdata[152]``, M4
    west, 6.252, ``s_grad_tdata[17]``, M4
-   west, 6.348, ``s_flow_tdata[28]``, M4
-   west, 6.444, ``s_flow_tdata[251]``, M4
-   west, 6.540, ``s_flow_tdata[253]``, M4
+   west, 6.348, ``s_flow_tuser[4]``, M4
+   west, 6.444, ``s_flow_tdata[191]``, M4
    west, 6.588, ``s_grad_tdata[18]``, M4
-   west, 6.636, ``s_flow_tdata[126]``, M4
-   west, 6.732, ``s_flow_tdata[127]``, M4
-   west, 6.828, ``s_flow_tdata[188]``, M4
-   west, 6.924, ``s_flow_tdata[220]``, M4
+   west, 6.732, ``s_flow_tdata[61]``, M4
+   west, 6.828, ``s_flow_tdata[250]``, M4
+   west, 6.924, ``s_flow_tdata[60]``, M4
    west, 6.972, ``s_grad_tdata[19]``, M4
-   west, 7.116, ``s_flow_tdata[25]``, M4
-   west, 7.212, ``s_flow_tdata[155]``, M4
+   west, 7.116, ``s_flow_tdata[89]``, M4
+   west, 7.212, ``s_flow_tdata[58]``, M4
    west, 7.308, ``s_grad_tdata[20]``, M4
-   west, 7.404, ``s_flow_tdata[186]``, M4
-   west, 7.500, ``s_flow_tdata[222]``, M4
-   west, 7.596, ``s_flow_tdata[252]``, M4
+   west, 7.404, ``s_flow_tdata[28]``, M4
    west, 7.692, ``s_grad_tdata[21]``, M4
-   west, 7.788, ``s_flow_tdata[154]``, M4
-   west, 7.884, ``s_flow_tdata[153]``, M4
-   west, 7.980, ``s_flow_tdata[187]``, M4
+   west, 7.788, ``s_flow_tdata[219]``, M4
+   west, 7.980, ``s_flow_tdata[189]``, M4
    west, 8.028, ``s_grad_tdata[22]``, M4
-   west, 8.076, ``s_flow_tdata[122]``, M4
-   west, 8.172, ``s_flow_tdata[56]``, M4
-   west, 8.268, ``s_flow_tdata[57]``, M4
-   west, 8.364, ``s_flow_tdata[94]``, M4
+   west, 8.076, ``s_flow_tdata[154]``, M4
+   west, 8.268, ``s_flow_tdata[29]``, M4
+   west, 8.364, ``s_flow_tdata[27]``, M4
    west, 8.412, ``s_grad_tdata[23]``, M4
-   west, 8.460, ``s_flow_tdata[62]``, M4
-   west, 8.556, ``s_flow_tdata[223]``, M4
-   west, 8.652, ``s_flow_tdata[120]``, M4
+   west, 8.556, ``s_flow_tdata[187]``, M4
+   west, 8.652, ``s_flow_tdata[255]``, M4
    west, 8.748, ``s_grad_tdata[24]``, M4
-   west, 8.844, ``s_flow_tdata[59]``, M4
-   west, 8.940, ``s_flow_tdata[91]``, M4
-   west, 9.036, ``s_flow_tdata[29]``, M4
+   west, 8.844, ``s_flow_tuser[5]``, M4
+   west, 8.940, ``s_flow_tdata[126]``, M4
    west, 9.084, ``s_grad_tdata[25]``, M4
-   west, 9.132, ``s_flow_tdata[217]``, M4
-   west, 9.228, ``s_flow_tready``, M4
-   west, 9.324, ``s_flow_tdata[254]``, M4
-   west, 9.420, ``s_flow_tdata[58]``, M4
+   west, 9.132, ``s_flow_tdata[121]``, M4
+   west, 9.228, ``s_flow_tdata[125]``, M4
+   west, 9.324, ``s_flow_tdata[127]``, M4
+   west, 9.420, ``s_flow_tdata[94]``, M4
    west, 9.468, ``s_grad_tdata[26]``, M4
-   west, 9.516, ``s_flow_tdata[189]``, M4
-   west, 9.612, ``s_flow_tdata[121]``, M4
-   west, 9.708, ``s_flow_tdata[123]``, M4
+   west, 9.516, ``s_flow_tlast``, M4
+   west, 9.612, ``s_flow_tdata[59]``, M4
+   west, 9.708, ``s_flow_tdata[57]``, M4
    west, 9.804, ``s_grad_tdata[27]``, M4
-   west, 9.900, ``s_flow_tdata[221]``, M4
-   west, 9.996, ``s_flow_tdata[125]``, M4
-   west, 10.092, ``s_flow_tdata[26]``, M4
+   west, 9.900, ``s_flow_tdata[90]``, M4
+   west, 9.996, ``s_flow_tdata[63]``, M4
+   west, 10.092, ``s_flow_tdata[249]``, M4
    west, 10.188, ``s_grad_tdata[28]``, M4
-   west, 10.284, ``s_flow_tdata[89]``, M4
-   west, 10.380, ``s_flow_tdata[248]``, M4
-   west, 10.476, ``s_flow_tdata[157]``, M4
+   west, 10.476, ``s_flow_tdata[123]``, M4
    west, 10.524, ``s_grad_tdata[29]``, M4
-   west, 10.572, ``s_flow_tdata[90]``, M4
-   west, 10.668, ``s_flow_tdata[172]``, M4
-   west, 10.764, ``s_flow_tdata[88]``, M4
-   west, 10.860, ``s_flow_tdata[63]``, M4
+   west, 10.668, ``s_flow_tdata[158]``, M4
+   west, 10.764, ``s_flow_tdata[32]``, M4
+   west, 10.860, ``s_flow_tdata[153]``, M4
    west, 10.908, ``s_grad_tdata[30]``, M4
-   west, 10.956, ``s_flow_tdata[95]``, M4
-   west, 11.052, ``s_flow_tdata[159]``, M4
-   west, 11.148, ``s_flow_tdata[249]``, M4
+   west, 10.956, ``s_flow_tdata[253]``, M4
+   west, 11.052, ``s_flow_tdata[96]``, M4
    west, 11.244, ``s_grad_tdata[31]``, M4
-   west, 11.340, ``s_flow_tdata[184]``, M4
-   west, 11.436, ``s_flow_tdata[191]``, M4
-   west, 11.532, ``s_flow_tdata[185]``, M4
+   west, 11.340, ``s_flow_tdata[223]``, M4
+   west, 11.436, ``s_flow_tdata[159]``, M4
+   west, 11.532, ``s_flow_tvalid``, M4
    west, 11.628, ``s_grad_tdata[32]``, M4
-   west, 11.724, ``s_flow_tdata[135]``, M4
-   west, 11.820, ``s_flow_tdata[30]``, M4
-   west, 11.916, ``s_flow_tdata[156]``, M4
+   west, 11.724, ``s_flow_tdata[184]``, M4
+   west, 11.820, ``s_flow_tuser[0]``, M4
+   west, 11.916, ``s_flow_tdata[221]``, M4
    west, 11.964, ``s_grad_tdata[33]``, M4
-   west, 12.012, ``s_flow_tdata[158]``, M4
-   west, 12.108, ``s_flow_tdata[216]``, M4
-   west, 12.204, ``s_flow_tuser[0]``, M4
+   west, 12.012, ``s_flow_tdata[248]``, M4
+   west, 12.108, ``s_flow_tdata[222]``, M4
    west, 12.300, ``s_grad_tdata[34]``, M4
-   west, 12.588, ``s_flow_tvalid``, M4
+   west, 12.588, ``s_flow_tdata[88]``, M4
    west, 12.684, ``s_grad_tdata[35]``, M4
+   west, 12.876, ``s_flow_tdata[25]``, M4
    west, 13.020, ``s_grad_tdata[36]``, M4
+   west, 13.164, ``s_flow_tdata[190]``, M4
+   west, 13.356, ``s_flow_tdata[188]``, M4
    west, 13.404, ``s_grad_tdata[37]``, M4
+   west, 13.644, ``s_flow_tdata[30]``, M4
    west, 13.740, ``s_grad_tdata[38]``, M4
+   west, 13.836, ``s_flow_tdata[95]``, M4
    west, 14.124, ``s_grad_tdata[39]``, M4
+   west, 14.220, ``s_flow_tdata[56]``, M4
    west, 14.460, ``s_grad_tdata[40]``, M4
+   west, 14.604, ``s_flow_tdata[156]``, M4
    west, 14.844, ``s_grad_tdata[41]``, M4
+   west, 14.988, ``s_flow_tdata[93]``, M4
    west, 15.180, ``s_grad_tdata[42]``, M4
    west, 15.516, ``s_grad_tdata[43]``, M4
+   west, 15.756, ``s_flow_tdata[157]``, M4
    west, 15.900, ``s_grad_tdata[44]``, M4
    west, 16.236, ``s_grad_tdata[45]``, M4
+   west, 16.332, ``s_flow_tdata[122]``, M4
+   west, 16.524, ``s_flow_tdata[24]``, M4
    west, 16.620, ``s_grad_tdata[46]``, M4
    west, 16.956, ``s_grad_tdata[47]``, M4
    west, 17.340, ``s_grad_tdata[48]``, M4
@@ -489,7 +488,6 @@ Every pin, by edge and position:
    west, 35.916, ``s_grad_tdata[100]``, M4
    west, 36.252, ``s_grad_tdata[101]``, M4
    west, 36.588, ``s_grad_tdata[102]``, M4
-   west, 36.684, ``rst_n``, M4
    west, 36.972, ``s_grad_tdata[103]``, M4
    west, 37.308, ``s_grad_tdata[104]``, M4
    west, 37.692, ``s_grad_tdata[105]``, M4
@@ -507,6 +505,7 @@ Every pin, by edge and position:
    west, 41.964, ``s_grad_tdata[117]``, M4
    west, 42.300, ``s_grad_tdata[118]``, M4
    west, 42.684, ``s_grad_tdata[119]``, M4
+   west, 42.732, ``rst_n``, M4
    west, 43.020, ``s_grad_tdata[120]``, M4
    west, 43.404, ``s_grad_tdata[121]``, M4
    west, 43.740, ``s_grad_tdata[122]``, M4
@@ -527,208 +526,207 @@ Every pin, by edge and position:
    west, 49.116, ``s_grad_tuser[7]``, M4
    west, 49.452, ``s_grad_tuser[8]``, M4
    west, 49.836, ``s_grad_tvalid``, M4
-   west, 71.244, ``s_flow_tdata[174]``, M4
-   west, 82.188, ``s_flow_tdata[97]``, M4
-   west, 82.764, ``s_flow_tdata[225]``, M4
-   west, 82.956, ``s_flow_tdata[3]``, M4
-   west, 83.340, ``s_flow_tdata[136]``, M4
-   west, 83.628, ``s_flow_tdata[99]``, M4
-   west, 83.724, ``s_flow_tdata[219]``, M4
-   west, 83.820, ``s_flow_tdata[65]``, M4
-   west, 83.916, ``s_flow_tdata[203]``, M4
-   west, 84.012, ``s_flow_tdata[33]``, M4
-   west, 84.108, ``s_flow_tdata[69]``, M4
-   west, 84.204, ``s_flow_tdata[161]``, M4
-   west, 84.300, ``s_flow_tdata[134]``, M4
-   west, 84.396, ``s_flow_tdata[165]``, M4
-   west, 84.492, ``s_flow_tdata[201]``, M4
-   west, 84.588, ``s_flow_tdata[129]``, M4
-   west, 84.684, ``s_flow_tdata[235]``, M4
-   west, 84.780, ``clk``, M4
-   west, 84.876, ``s_flow_tdata[1]``, M4
-   west, 85.068, ``s_flow_tdata[250]``, M4
-   west, 85.164, ``s_flow_tdata[197]``, M4
-   west, 85.260, ``s_flow_tdata[198]``, M4
-   west, 101.580, ``s_flow_tdata[78]``, M4
-   west, 102.156, ``s_flow_tdata[227]``, M4
-   west, 108.972, ``s_flow_tdata[5]``, M4
-   west, 147.660, ``s_flow_tdata[117]``, M4
-   west, 149.388, ``s_flow_tdata[210]``, M4
-   west, 150.348, ``s_flow_tdata[98]``, M4
-   west, 151.116, ``s_flow_tdata[107]``, M4
-   west, 161.100, ``s_flow_tdata[2]``, M4
-   west, 161.676, ``s_flow_tdata[239]``, M4
-   west, 163.980, ``s_flow_tdata[181]``, M4
-   west, 164.268, ``s_flow_tdata[166]``, M4
-   west, 164.364, ``s_flow_tdata[110]``, M4
-   west, 165.036, ``s_flow_tdata[147]``, M4
-   west, 165.996, ``s_flow_tdata[231]``, M4
-   west, 167.148, ``s_flow_tdata[84]``, M4
-   west, 167.244, ``s_flow_tdata[76]``, M4
-   west, 167.436, ``s_flow_tdata[115]``, M4
-   west, 167.532, ``s_flow_tdata[102]``, M4
-   west, 167.628, ``s_flow_tdata[240]``, M4
-   west, 167.724, ``s_flow_tdata[23]``, M4
-   west, 168.588, ``s_flow_tdata[215]``, M4
-   west, 168.684, ``s_flow_tdata[237]``, M4
-   west, 168.876, ``s_flow_tdata[96]``, M4
-   west, 169.068, ``s_flow_tdata[44]``, M4
-   west, 169.260, ``s_flow_tdata[162]``, M4
-   west, 169.356, ``s_flow_tdata[104]``, M4
-   west, 169.548, ``s_flow_tdata[48]``, M4
-   west, 169.740, ``s_flow_tdata[119]``, M4
-   west, 169.836, ``s_flow_tdata[42]``, M4
-   west, 169.932, ``s_flow_tdata[38]``, M4
-   west, 170.028, ``s_flow_tdata[108]``, M4
-   west, 170.124, ``s_flow_tdata[130]``, M4
-   west, 170.220, ``s_flow_tdata[232]``, M4
-   west, 170.316, ``s_flow_tdata[168]``, M4
-   west, 170.412, ``s_flow_tdata[77]``, M4
-   west, 170.508, ``s_flow_tdata[238]``, M4
-   west, 170.604, ``s_flow_tdata[79]``, M4
-   west, 170.700, ``s_flow_tdata[205]``, M4
-   west, 170.796, ``s_flow_tdata[138]``, M4
-   west, 170.892, ``s_flow_tdata[141]``, M4
-   west, 170.988, ``s_flow_tdata[146]``, M4
-   west, 171.084, ``s_flow_tdata[148]``, M4
-   west, 171.180, ``s_flow_tdata[116]``, M4
-   west, 171.276, ``s_flow_tdata[113]``, M4
-   west, 171.852, ``s_flow_tdata[192]``, M4
-   west, 171.948, ``s_flow_tdata[16]``, M4
-   west, 172.044, ``s_flow_tdata[169]``, M4
-   west, 172.140, ``s_flow_tdata[171]``, M4
-   west, 172.236, ``s_flow_tdata[229]``, M4
-   west, 172.428, ``s_flow_tdata[55]``, M4
-   west, 172.620, ``s_flow_tdata[163]``, M4
-   west, 172.716, ``s_flow_tdata[245]``, M4
-   west, 173.004, ``s_flow_tdata[73]``, M4
-   west, 173.292, ``s_flow_tdata[111]``, M4
-   west, 173.388, ``s_flow_tdata[6]``, M4
-   west, 173.484, ``s_flow_tdata[195]``, M4
-   west, 173.868, ``s_flow_tdata[140]``, M4
-   west, 173.964, ``s_flow_tdata[47]``, M4
-   west, 174.540, ``s_flow_tdata[233]``, M4
-   west, 174.636, ``s_flow_tdata[133]``, M4
-   west, 174.828, ``s_flow_tdata[132]``, M4
-   west, 175.308, ``s_flow_tdata[199]``, M4
-   west, 175.788, ``s_flow_tdata[183]``, M4
-   west, 177.900, ``s_flow_tdata[207]``, M4
-   west, 178.284, ``s_flow_tdata[72]``, M4
-   west, 178.476, ``s_flow_tdata[214]``, M4
-   west, 178.572, ``s_flow_tdata[131]``, M4
-   west, 179.244, ``s_flow_tdata[176]``, M4
-   west, 179.436, ``s_flow_tdata[211]``, M4
-   west, 179.532, ``s_flow_tdata[244]``, M4
-   west, 179.820, ``s_flow_tdata[101]``, M4
-   west, 180.012, ``s_flow_tdata[234]``, M4
-   west, 180.300, ``s_flow_tdata[49]``, M4
-   west, 181.548, ``s_flow_tdata[12]``, M4
-   west, 181.836, ``s_flow_tdata[36]``, M4
-   west, 182.316, ``s_flow_tdata[21]``, M4
-   west, 184.236, ``s_flow_tdata[100]``, M4
-   west, 185.004, ``s_flow_tdata[200]``, M4
-   west, 187.212, ``s_flow_tdata[4]``, M4
-   west, 187.788, ``s_flow_tdata[17]``, M4
-   west, 188.940, ``s_flow_tdata[41]``, M4
-   west, 189.132, ``s_flow_tdata[242]``, M4
-   west, 189.516, ``s_flow_tdata[15]``, M4
-   west, 189.900, ``s_flow_tdata[208]``, M4
-   west, 191.436, ``s_flow_tdata[20]``, M4
-   west, 191.916, ``s_flow_tdata[82]``, M4
-   west, 192.300, ``s_flow_tdata[67]``, M4
-   west, 193.740, ``s_flow_tdata[170]``, M4
-   west, 194.316, ``s_flow_tdata[226]``, M4
-   west, 196.428, ``s_flow_tdata[34]``, M4
-   west, 196.524, ``s_flow_tdata[46]``, M4
-   west, 199.020, ``s_flow_tdata[149]``, M4
-   west, 200.844, ``s_flow_tdata[160]``, M4
-   west, 201.516, ``s_flow_tdata[209]``, M4
-   west, 202.668, ``s_flow_tdata[212]``, M4
-   west, 204.012, ``s_flow_tdata[53]``, M4
-   west, 206.316, ``s_flow_tdata[35]``, M4
-   west, 208.044, ``s_flow_tdata[85]``, M4
-   west, 208.620, ``s_flow_tdata[202]``, M4
-   west, 208.908, ``s_flow_tdata[7]``, M4
-   west, 209.580, ``s_flow_tdata[142]``, M4
-   west, 209.676, ``s_flow_tdata[87]``, M4
-   west, 209.964, ``s_flow_tdata[118]``, M4
-   west, 211.212, ``s_flow_tdata[109]``, M4
-   west, 211.404, ``s_flow_tdata[177]``, M4
-   west, 211.500, ``s_flow_tdata[86]``, M4
-   west, 212.268, ``s_flow_tdata[83]``, M4
-   west, 212.940, ``s_flow_tdata[43]``, M4
-   west, 213.324, ``s_flow_tdata[112]``, M4
-   west, 214.956, ``s_flow_tdata[182]``, M4
-   west, 215.148, ``s_flow_tdata[196]``, M4
-   west, 215.340, ``s_flow_tdata[236]``, M4
-   west, 215.436, ``s_flow_tdata[243]``, M4
-   west, 215.532, ``s_flow_tdata[71]``, M4
-   west, 216.108, ``s_flow_tdata[218]``, M4
-   west, 216.204, ``s_flow_tdata[74]``, M4
-   west, 217.836, ``s_flow_tdata[139]``, M4
-   west, 218.316, ``s_flow_tdata[175]``, M4
-   west, 218.988, ``s_flow_tdata[64]``, M4
-   west, 221.004, ``s_flow_tdata[0]``, M4
-   west, 223.692, ``s_flow_tdata[66]``, M4
-   west, 224.172, ``s_flow_tdata[70]``, M4
-   west, 224.652, ``s_flow_tdata[22]``, M4
-   west, 225.036, ``s_flow_tdata[37]``, M4
-   west, 225.708, ``s_flow_tdata[13]``, M4
-   west, 226.284, ``s_flow_tdata[11]``, M4
-   west, 226.572, ``s_flow_tdata[246]``, M4
-   west, 227.148, ``s_flow_tdata[145]``, M4
-   west, 228.780, ``s_flow_tdata[10]``, M4
-   west, 232.044, ``s_flow_tdata[105]``, M4
-   west, 233.388, ``s_flow_tdata[193]``, M4
-   west, 233.964, ``s_flow_tdata[68]``, M4
-   west, 237.516, ``s_flow_tdata[224]``, M4
-   west, 239.820, ``s_flow_tdata[206]``, M4
-   west, 241.740, ``s_flow_tdata[164]``, M4
-   west, 242.700, ``s_flow_tdata[167]``, M4
-   west, 243.084, ``s_flow_tdata[179]``, M4
-   west, 245.196, ``s_flow_tdata[18]``, M4
-   west, 247.116, ``s_flow_tdata[75]``, M4
-   west, 247.692, ``s_flow_tdata[241]``, M4
-   west, 250.188, ``s_flow_tdata[106]``, M4
-   west, 250.668, ``s_flow_tdata[230]``, M4
-   west, 251.724, ``s_flow_tdata[178]``, M4
-   west, 253.452, ``s_flow_tdata[40]``, M4
-   west, 255.564, ``s_flow_tdata[151]``, M4
-   west, 257.868, ``s_flow_tdata[103]``, M4
-   west, 259.596, ``s_flow_tdata[54]``, M4
-   west, 259.980, ``s_flow_tdata[144]``, M4
-   west, 262.380, ``s_flow_tdata[204]``, M4
-   west, 264.876, ``s_flow_tdata[19]``, M4
-   west, 268.428, ``s_flow_tdata[39]``, M4
-   west, 269.004, ``s_flow_tdata[180]``, M4
-   west, 269.484, ``s_flow_tdata[150]``, M4
-   west, 270.156, ``s_flow_tdata[80]``, M4
-   west, 270.540, ``s_flow_tdata[228]``, M4
-   west, 270.828, ``s_flow_tdata[45]``, M4
-   west, 272.268, ``s_flow_tdata[213]``, M4
-   west, 273.900, ``s_flow_tdata[32]``, M4
-   west, 275.244, ``s_flow_tdata[14]``, M4
-   west, 275.724, ``s_flow_tdata[8]``, M4
-   west, 276.396, ``s_flow_tdata[247]``, M4
-   west, 277.068, ``s_flow_tdata[9]``, M4
-   west, 278.316, ``s_flow_tdata[51]``, M4
-   west, 278.892, ``s_flow_tdata[128]``, M4
-   west, 278.988, ``s_flow_tdata[143]``, M4
-   west, 279.180, ``s_flow_tdata[173]``, M4
-   west, 279.276, ``s_flow_tdata[81]``, M4
-   west, 280.524, ``s_flow_tdata[194]``, M4
-   west, 280.716, ``s_flow_tdata[52]``, M4
-   west, 281.004, ``s_flow_tdata[137]``, M4
-   west, 281.196, ``s_flow_tdata[114]``, M4
-   west, 281.292, ``s_flow_tdata[50]``, M4
+   west, 83.436, ``s_flow_tdata[136]``, M4
+   west, 83.820, ``s_flow_tdata[50]``, M4
+   west, 83.916, ``s_flow_tdata[22]``, M4
+   west, 84.012, ``s_flow_tdata[208]``, M4
+   west, 84.204, ``s_flow_tdata[237]``, M4
+   west, 84.588, ``s_flow_tdata[182]``, M4
+   west, 84.684, ``s_flow_tdata[78]``, M4
+   west, 84.780, ``s_flow_tdata[214]``, M4
+   west, 84.876, ``s_flow_tdata[102]``, M4
+   west, 84.972, ``s_flow_tdata[131]``, M4
+   west, 86.028, ``s_flow_tdata[220]``, M4
+   west, 87.276, ``s_flow_tdata[150]``, M4
+   west, 88.524, ``s_flow_tdata[180]``, M4
+   west, 145.068, ``clk``, M4
+   west, 152.268, ``s_flow_tdata[133]``, M4
+   west, 153.420, ``s_flow_tdata[242]``, M4
+   west, 154.380, ``s_flow_tdata[198]``, M4
+   west, 154.956, ``s_flow_tdata[66]``, M4
+   west, 158.412, ``s_flow_tdata[167]``, M4
+   west, 160.428, ``s_flow_tdata[209]``, M4
+   west, 161.964, ``s_flow_tdata[68]``, M4
+   west, 162.060, ``s_flow_tdata[9]``, M4
+   west, 162.156, ``s_flow_tdata[206]``, M4
+   west, 162.252, ``s_flow_tdata[224]``, M4
+   west, 162.348, ``s_flow_tdata[74]``, M4
+   west, 162.444, ``s_flow_tdata[170]``, M4
+   west, 162.540, ``s_flow_tdata[246]``, M4
+   west, 162.636, ``s_flow_tdata[215]``, M4
+   west, 162.732, ``s_flow_tdata[64]``, M4
+   west, 162.828, ``s_flow_tdata[139]``, M4
+   west, 162.924, ``s_flow_tdata[145]``, M4
+   west, 163.020, ``s_flow_tdata[41]``, M4
+   west, 163.116, ``s_flow_tdata[245]``, M4
+   west, 163.212, ``s_flow_tdata[165]``, M4
+   west, 163.308, ``s_flow_tdata[3]``, M4
+   west, 163.404, ``s_flow_tdata[205]``, M4
+   west, 163.500, ``s_flow_tdata[103]``, M4
+   west, 163.596, ``s_flow_tdata[137]``, M4
+   west, 163.692, ``s_flow_tdata[98]``, M4
+   west, 163.788, ``s_flow_tdata[80]``, M4
+   west, 163.884, ``s_flow_tdata[134]``, M4
+   west, 163.980, ``s_flow_tdata[161]``, M4
+   west, 164.076, ``s_flow_tdata[172]``, M4
+   west, 164.172, ``s_flow_tdata[75]``, M4
+   west, 164.268, ``s_flow_tdata[108]``, M4
+   west, 164.364, ``s_flow_tdata[174]``, M4
+   west, 164.460, ``s_flow_tdata[109]``, M4
+   west, 164.556, ``s_flow_tdata[1]``, M4
+   west, 164.652, ``s_flow_tdata[235]``, M4
+   west, 164.748, ``s_flow_tdata[76]``, M4
+   west, 164.844, ``s_flow_tdata[5]``, M4
+   west, 164.940, ``s_flow_tdata[138]``, M4
+   west, 165.036, ``s_flow_tdata[112]``, M4
+   west, 165.132, ``s_flow_tdata[199]``, M4
+   west, 165.228, ``s_flow_tdata[171]``, M4
+   west, 165.324, ``s_flow_tdata[47]``, M4
+   west, 165.420, ``s_flow_tdata[194]``, M4
+   west, 165.516, ``s_flow_tdata[114]``, M4
+   west, 165.612, ``s_flow_tdata[43]``, M4
+   west, 165.708, ``s_flow_tdata[52]``, M4
+   west, 165.804, ``s_flow_tdata[166]``, M4
+   west, 165.900, ``s_flow_tdata[48]``, M4
+   west, 165.996, ``s_flow_tdata[55]``, M4
+   west, 166.092, ``s_flow_tdata[144]``, M4
+   west, 166.188, ``s_flow_tdata[111]``, M4
+   west, 166.284, ``s_flow_tdata[15]``, M4
+   west, 166.380, ``s_flow_tdata[240]``, M4
+   west, 166.476, ``s_flow_tdata[210]``, M4
+   west, 166.572, ``s_flow_tdata[212]``, M4
+   west, 166.668, ``s_flow_tdata[51]``, M4
+   west, 166.764, ``s_flow_tdata[0]``, M4
+   west, 166.860, ``s_flow_tdata[203]``, M4
+   west, 166.956, ``s_flow_tdata[207]``, M4
+   west, 167.052, ``s_flow_tdata[140]``, M4
+   west, 167.148, ``s_flow_tdata[228]``, M4
+   west, 167.244, ``s_flow_tdata[116]``, M4
+   west, 167.340, ``s_flow_tdata[81]``, M4
+   west, 167.436, ``s_flow_tdata[229]``, M4
+   west, 167.532, ``s_flow_tdata[97]``, M4
+   west, 167.628, ``s_flow_tdata[65]``, M4
+   west, 167.724, ``s_flow_tdata[40]``, M4
+   west, 167.820, ``s_flow_tdata[35]``, M4
+   west, 167.916, ``s_flow_tdata[82]``, M4
+   west, 168.012, ``s_flow_tdata[162]``, M4
+   west, 168.108, ``s_flow_tdata[49]``, M4
+   west, 168.204, ``s_flow_tdata[86]``, M4
+   west, 168.300, ``s_flow_tdata[106]``, M4
+   west, 168.396, ``s_flow_tdata[241]``, M4
+   west, 168.492, ``s_flow_tdata[247]``, M4
+   west, 168.588, ``s_flow_tdata[44]``, M4
+   west, 168.684, ``s_flow_tdata[79]``, M4
+   west, 168.780, ``s_flow_tdata[4]``, M4
+   west, 168.876, ``s_flow_tdata[168]``, M4
+   west, 168.972, ``s_flow_tdata[7]``, M4
+   west, 169.068, ``s_flow_tdata[148]``, M4
+   west, 169.164, ``s_flow_tdata[175]``, M4
+   west, 169.260, ``s_flow_tdata[99]``, M4
+   west, 169.356, ``s_flow_tdata[230]``, M4
+   west, 169.452, ``s_flow_tdata[39]``, M4
+   west, 169.548, ``s_flow_tdata[42]``, M4
+   west, 169.644, ``s_flow_tdata[77]``, M4
+   west, 169.740, ``s_flow_tdata[232]``, M4
+   west, 169.836, ``s_flow_tdata[244]``, M4
+   west, 169.932, ``s_flow_tdata[46]``, M4
+   west, 170.028, ``s_flow_tdata[200]``, M4
+   west, 170.124, ``s_flow_tdata[225]``, M4
+   west, 170.220, ``s_flow_tdata[135]``, M4
+   west, 170.316, ``s_flow_tdata[164]``, M4
+   west, 170.412, ``s_flow_tdata[20]``, M4
+   west, 170.508, ``s_flow_tdata[12]``, M4
+   west, 170.604, ``s_flow_tdata[173]``, M4
+   west, 170.700, ``s_flow_tdata[87]``, M4
+   west, 170.796, ``s_flow_tdata[69]``, M4
+   west, 170.892, ``s_flow_tdata[72]``, M4
+   west, 170.988, ``s_flow_tdata[83]``, M4
+   west, 171.084, ``s_flow_tdata[6]``, M4
+   west, 171.180, ``s_flow_tdata[213]``, M4
+   west, 171.276, ``s_flow_tdata[107]``, M4
+   west, 171.372, ``s_flow_tdata[183]``, M4
+   west, 171.468, ``s_flow_tdata[130]``, M4
+   west, 171.564, ``s_flow_tdata[54]``, M4
+   west, 171.660, ``s_flow_tdata[11]``, M4
+   west, 171.756, ``s_flow_tdata[243]``, M4
+   west, 171.852, ``s_flow_tdata[234]``, M4
+   west, 171.948, ``s_flow_tdata[33]``, M4
+   west, 172.044, ``s_flow_tdata[8]``, M4
+   west, 172.140, ``s_flow_tdata[196]``, M4
+   west, 172.236, ``s_flow_tdata[239]``, M4
+   west, 172.332, ``s_flow_tdata[177]``, M4
+   west, 172.428, ``s_flow_tdata[149]``, M4
+   west, 172.524, ``s_flow_tdata[14]``, M4
+   west, 172.620, ``s_flow_tdata[73]``, M4
+   west, 172.716, ``s_flow_tdata[143]``, M4
+   west, 172.812, ``s_flow_tdata[105]``, M4
+   west, 172.908, ``s_flow_tdata[129]``, M4
+   west, 173.004, ``s_flow_tdata[85]``, M4
+   west, 173.100, ``s_flow_tdata[151]``, M4
+   west, 173.196, ``s_flow_tdata[146]``, M4
+   west, 173.292, ``s_flow_tdata[238]``, M4
+   west, 173.388, ``s_flow_tdata[84]``, M4
+   west, 173.484, ``s_flow_tdata[38]``, M4
+   west, 173.580, ``s_flow_tdata[70]``, M4
+   west, 173.676, ``s_flow_tdata[147]``, M4
+   west, 173.772, ``s_flow_tdata[37]``, M4
+   west, 173.868, ``s_flow_tdata[252]``, M4
+   west, 173.964, ``s_flow_tdata[163]``, M4
+   west, 174.060, ``s_flow_tdata[71]``, M4
+   west, 174.156, ``s_flow_tdata[201]``, M4
+   west, 174.252, ``s_flow_tdata[193]``, M4
+   west, 174.348, ``s_flow_tdata[115]``, M4
+   west, 174.444, ``s_flow_tdata[34]``, M4
+   west, 174.540, ``s_flow_tdata[181]``, M4
+   west, 174.636, ``s_flow_tdata[101]``, M4
+   west, 174.732, ``s_flow_tdata[100]``, M4
+   west, 174.828, ``s_flow_tdata[141]``, M4
+   west, 174.924, ``s_flow_tdata[227]``, M4
+   west, 175.020, ``s_flow_tdata[192]``, M4
+   west, 175.116, ``s_flow_tdata[211]``, M4
+   west, 175.212, ``s_flow_tdata[36]``, M4
+   west, 175.308, ``s_flow_tdata[17]``, M4
+   west, 175.404, ``s_flow_tdata[231]``, M4
+   west, 175.500, ``s_flow_tdata[18]``, M4
+   west, 175.596, ``s_flow_tdata[45]``, M4
+   west, 175.692, ``s_flow_tdata[13]``, M4
+   west, 175.788, ``s_flow_tdata[226]``, M4
+   west, 175.884, ``s_flow_tdata[113]``, M4
+   west, 175.980, ``s_flow_tdata[195]``, M4
+   west, 176.076, ``s_flow_tdata[23]``, M4
+   west, 176.172, ``s_flow_tdata[53]``, M4
+   west, 176.268, ``s_flow_tdata[21]``, M4
+   west, 176.364, ``s_flow_tdata[16]``, M4
+   west, 178.764, ``s_flow_tdata[119]``, M4
+   west, 179.340, ``s_flow_tdata[104]``, M4
+   west, 180.588, ``s_flow_tdata[67]``, M4
+   west, 180.684, ``s_flow_tdata[132]``, M4
+   west, 180.876, ``s_flow_tdata[233]``, M4
+   west, 182.220, ``s_flow_tdata[10]``, M4
+   west, 184.428, ``s_flow_tdata[110]``, M4
+   west, 185.484, ``s_flow_tdata[169]``, M4
+   west, 188.748, ``s_flow_tdata[197]``, M4
+   west, 193.356, ``s_flow_tdata[202]``, M4
+   west, 195.084, ``s_flow_tdata[179]``, M4
+   west, 197.964, ``s_flow_tdata[178]``, M4
+   west, 198.156, ``s_flow_tdata[204]``, M4
+   west, 199.788, ``s_flow_tdata[176]``, M4
+   west, 202.380, ``s_flow_tdata[118]``, M4
+   west, 203.244, ``s_flow_tdata[128]``, M4
+   west, 204.012, ``s_flow_tdata[160]``, M4
+   west, 205.356, ``s_flow_tdata[2]``, M4
+   west, 205.548, ``s_flow_tdata[19]``, M4
+   west, 206.316, ``s_flow_tdata[142]``, M4
+   west, 207.756, ``s_flow_tdata[117]``, M4
+   west, 208.236, ``s_flow_tdata[236]``, M4
    north, 14.028, ``scan_in[0]``, M5
    north, 14.124, ``apb_penable``, M5
    north, 14.220, ``apb_paddr[1]``, M5
    north, 14.316, ``apb_paddr[0]``, M5
-   north, 35.148, ``scan_in[1]``, M5
+   north, 37.068, ``scan_in[1]``, M5
    north, 40.908, ``scan_en``, M5
-   north, 44.172, ``scan_in[2]``, M5
-   north, 49.836, ``scan_in[3]``, M5
+   north, 43.308, ``scan_in[2]``, M5
+   north, 45.420, ``scan_in[3]``, M5
    north, 57.132, ``test_mode``, M5
    north, 57.228, ``scan_out[9]``, M5
    north, 57.324, ``scan_out[8]``, M5
@@ -874,274 +872,274 @@ Every pin, by edge and position:
    north, 71.340, ``apb_paddr[2]``, M5
    north, 71.436, ``apb_paddr[11]``, M5
    north, 71.532, ``apb_paddr[10]``, M5
-   south, 113.100, ``m_out_tuser[8]``, M5
-   south, 113.196, ``m_out_tuser[3]``, M5
-   south, 113.292, ``m_out_tuser[6]``, M5
-   south, 113.388, ``m_out_tuser[2]``, M5
-   south, 113.484, ``m_out_tuser[4]``, M5
-   south, 113.868, ``m_out_tuser[1]``, M5
-   south, 114.828, ``m_out_tuser[7]``, M5
-   south, 115.692, ``m_out_tuser[5]``, M5
-   south, 126.924, ``m_out_tdata[175]``, M5
-   south, 127.020, ``m_out_tdata[165]``, M5
-   south, 127.788, ``m_out_tdata[167]``, M5
-   south, 127.884, ``m_out_tdata[151]``, M5
-   south, 127.980, ``m_out_tdata[162]``, M5
-   south, 129.036, ``m_out_tdata[177]``, M5
-   south, 129.420, ``m_out_tdata[174]``, M5
-   south, 129.516, ``m_out_tdata[130]``, M5
-   south, 129.612, ``m_out_tdata[135]``, M5
-   south, 130.092, ``m_out_tdata[145]``, M5
-   south, 130.380, ``m_out_tdata[168]``, M5
-   south, 130.668, ``m_out_tdata[169]``, M5
-   south, 130.764, ``m_out_tdata[137]``, M5
-   south, 131.628, ``m_out_tdata[164]``, M5
-   south, 131.724, ``m_out_tdata[170]``, M5
-   south, 132.204, ``m_out_tdata[142]``, M5
-   south, 132.300, ``m_out_tdata[161]``, M5
-   south, 132.492, ``m_out_tdata[139]``, M5
-   south, 132.588, ``m_out_tdata[129]``, M5
-   south, 132.780, ``m_out_tdata[143]``, M5
-   south, 132.972, ``m_out_tdata[171]``, M5
-   south, 133.452, ``m_out_tdata[141]``, M5
-   south, 133.548, ``m_out_tdata[166]``, M5
-   south, 133.836, ``m_out_tdata[136]``, M5
-   south, 133.932, ``m_out_tdata[128]``, M5
-   south, 134.412, ``m_out_tdata[179]``, M5
-   south, 134.604, ``m_out_tdata[134]``, M5
-   south, 134.700, ``m_out_tdata[176]``, M5
-   south, 134.988, ``m_out_tdata[147]``, M5
-   south, 135.468, ``m_out_tdata[132]``, M5
-   south, 135.564, ``m_out_tdata[163]``, M5
-   south, 135.660, ``m_out_tdata[133]``, M5
-   south, 135.756, ``m_out_tdata[138]``, M5
-   south, 136.332, ``m_out_tdata[131]``, M5
-   south, 136.428, ``m_out_tdata[148]``, M5
-   south, 136.716, ``m_out_tdata[178]``, M5
-   south, 136.812, ``m_out_tdata[172]``, M5
-   south, 136.908, ``m_out_tdata[144]``, M5
-   south, 137.004, ``m_out_tdata[140]``, M5
-   south, 137.772, ``m_out_tdata[146]``, M5
-   south, 138.060, ``m_out_tdata[173]``, M5
-   south, 138.444, ``m_out_tdata[160]``, M5
-   south, 138.540, ``m_out_tdata[44]``, M5
-   south, 138.636, ``m_out_tdata[45]``, M5
-   south, 139.308, ``m_out_tdata[46]``, M5
-   south, 139.692, ``m_out_tdata[49]``, M5
-   south, 139.788, ``m_out_tdata[149]``, M5
-   south, 140.268, ``m_out_tdata[241]``, M5
-   south, 140.364, ``m_out_tdata[13]``, M5
-   south, 140.460, ``m_out_tdata[16]``, M5
-   south, 140.556, ``m_out_tdata[243]``, M5
-   south, 141.132, ``m_out_tdata[38]``, M5
-   south, 141.228, ``m_out_tdata[12]``, M5
-   south, 141.612, ``m_out_tdata[181]``, M5
-   south, 141.708, ``m_out_tdata[182]``, M5
-   south, 141.804, ``m_out_tdata[240]``, M5
-   south, 142.092, ``m_out_tdata[36]``, M5
-   south, 142.188, ``m_out_tdata[14]``, M5
-   south, 142.476, ``m_out_tdata[47]``, M5
-   south, 142.764, ``m_out_tready``, M5
-   south, 143.052, ``m_out_tdata[201]``, M5
-   south, 143.340, ``m_out_tdata[180]``, M5
-   south, 143.436, ``m_out_tdata[18]``, M5
-   south, 143.532, ``m_out_tdata[208]``, M5
-   south, 143.820, ``m_out_tdata[183]``, M5
-   south, 143.916, ``m_out_tdata[206]``, M5
-   south, 144.012, ``m_out_tdata[244]``, M5
-   south, 144.108, ``m_out_tvalid``, M5
-   south, 144.204, ``m_out_tdata[209]``, M5
-   south, 144.300, ``m_out_tlast``, M5
-   south, 144.972, ``m_out_tdata[207]``, M5
-   south, 145.068, ``m_out_tdata[203]``, M5
-   south, 145.164, ``m_out_tdata[204]``, M5
-   south, 145.260, ``m_out_tdata[150]``, M5
-   south, 145.740, ``m_out_tdata[15]``, M5
-   south, 145.836, ``m_out_tdata[17]``, M5
-   south, 145.932, ``m_out_tdata[242]``, M5
-   south, 146.316, ``m_out_tdata[195]``, M5
-   south, 146.412, ``m_out_tdata[197]``, M5
-   south, 146.988, ``m_out_tdata[198]``, M5
-   south, 147.180, ``m_out_tdata[2]``, M5
-   south, 147.276, ``m_out_tdata[6]``, M5
-   south, 147.660, ``m_out_tdata[212]``, M5
-   south, 147.756, ``m_out_tdata[236]``, M5
-   south, 147.852, ``m_out_tdata[193]``, M5
-   south, 147.948, ``m_out_tdata[200]``, M5
-   south, 148.044, ``m_out_tdata[235]``, M5
-   south, 148.140, ``m_out_tdata[238]``, M5
-   south, 148.236, ``m_out_tdata[233]``, M5
-   south, 148.524, ``m_out_tdata[120]``, M5
-   south, 148.620, ``m_out_tdata[127]``, M5
-   south, 148.716, ``m_out_tdata[230]``, M5
-   south, 148.812, ``m_out_tdata[125]``, M5
-   south, 149.292, ``m_out_tdata[202]``, M5
-   south, 149.580, ``m_out_tdata[234]``, M5
-   south, 149.676, ``m_out_tdata[34]``, M5
-   south, 149.772, ``m_out_tdata[211]``, M5
-   south, 149.964, ``m_out_tuser[0]``, M5
-   south, 150.060, ``m_out_tdata[50]``, M5
-   south, 150.156, ``m_out_tdata[4]``, M5
-   south, 150.348, ``m_out_tdata[199]``, M5
-   south, 150.444, ``m_out_tdata[210]``, M5
-   south, 150.540, ``m_out_tdata[239]``, M5
-   south, 150.636, ``m_out_tdata[194]``, M5
-   south, 150.828, ``m_out_tdata[229]``, M5
-   south, 150.924, ``m_out_tdata[225]``, M5
-   south, 151.116, ``m_out_tdata[124]``, M5
-   south, 151.308, ``m_out_tdata[228]``, M5
-   south, 151.692, ``m_out_tdata[122]``, M5
-   south, 151.788, ``m_out_tdata[126]``, M5
-   south, 151.884, ``m_out_tdata[123]``, M5
-   south, 151.980, ``m_out_tdata[121]``, M5
-   south, 152.076, ``m_out_tdata[252]``, M5
-   south, 152.172, ``m_out_tdata[213]``, M5
-   south, 152.460, ``m_out_tdata[205]``, M5
-   south, 152.556, ``m_out_tdata[255]``, M5
-   south, 152.748, ``m_out_tdata[192]``, M5
-   south, 152.844, ``m_out_tdata[48]``, M5
-   south, 153.036, ``m_out_tdata[226]``, M5
-   south, 153.132, ``m_out_tdata[237]``, M5
-   south, 153.420, ``m_out_tdata[37]``, M5
-   south, 153.612, ``m_out_tdata[184]``, M5
-   south, 153.708, ``m_out_tdata[227]``, M5
-   south, 153.804, ``m_out_tdata[231]``, M5
-   south, 154.092, ``m_out_tdata[3]``, M5
-   south, 154.380, ``m_out_tdata[185]``, M5
-   south, 154.476, ``m_out_tdata[5]``, M5
-   south, 154.764, ``m_out_tdata[1]``, M5
-   south, 154.860, ``m_out_tdata[19]``, M5
-   south, 155.052, ``m_out_tdata[0]``, M5
-   south, 155.148, ``m_out_tdata[188]``, M5
-   south, 155.436, ``m_out_tdata[245]``, M5
-   south, 155.724, ``m_out_tdata[189]``, M5
-   south, 155.820, ``m_out_tdata[196]``, M5
-   south, 155.916, ``m_out_tdata[10]``, M5
-   south, 156.204, ``m_out_tdata[80]``, M5
-   south, 156.300, ``m_out_tdata[248]``, M5
-   south, 156.396, ``m_out_tdata[116]``, M5
-   south, 156.492, ``m_out_tdata[77]``, M5
-   south, 156.588, ``m_out_tdata[113]``, M5
-   south, 156.684, ``m_out_tdata[109]``, M5
-   south, 157.068, ``m_out_tdata[51]``, M5
-   south, 157.164, ``m_out_tdata[117]``, M5
-   south, 157.260, ``m_out_tdata[112]``, M5
-   south, 157.356, ``m_out_tdata[33]``, M5
-   south, 157.452, ``m_out_tdata[249]``, M5
-   south, 157.740, ``m_out_tdata[246]``, M5
-   south, 157.836, ``m_out_tdata[84]``, M5
-   south, 157.932, ``m_out_tdata[82]``, M5
-   south, 158.028, ``m_out_tdata[253]``, M5
-   south, 158.124, ``m_out_tdata[35]``, M5
-   south, 158.220, ``m_out_tdata[85]``, M5
-   south, 158.316, ``m_out_tdata[250]``, M5
-   south, 158.412, ``m_out_tdata[79]``, M5
-   south, 158.508, ``m_out_tdata[9]``, M5
-   south, 158.700, ``m_out_tdata[247]``, M5
-   south, 158.796, ``m_out_tdata[111]``, M5
-   south, 158.988, ``m_out_tdata[254]``, M5
-   south, 159.084, ``m_out_tdata[7]``, M5
-   south, 159.180, ``m_out_tdata[214]``, M5
-   south, 159.276, ``m_out_tdata[251]``, M5
-   south, 159.372, ``m_out_tdata[81]``, M5
-   south, 159.468, ``m_out_tdata[187]``, M5
-   south, 159.564, ``m_out_tdata[115]``, M5
-   south, 159.852, ``m_out_tdata[224]``, M5
-   south, 160.140, ``m_out_tdata[69]``, M5
-   south, 160.236, ``m_out_tdata[191]``, M5
-   south, 160.332, ``m_out_tdata[190]``, M5
-   south, 160.428, ``m_out_tdata[186]``, M5
-   south, 160.524, ``m_out_tdata[58]``, M5
-   south, 160.812, ``m_out_tdata[41]``, M5
-   south, 161.100, ``m_out_tdata[215]``, M5
-   south, 161.196, ``m_out_tdata[232]``, M5
-   south, 161.292, ``m_out_tdata[102]``, M5
-   south, 161.388, ``m_out_tdata[114]``, M5
-   south, 161.484, ``m_out_tdata[70]``, M5
-   south, 161.868, ``m_out_tdata[78]``, M5
-   south, 161.964, ``m_out_tdata[57]``, M5
-   south, 162.156, ``m_out_tdata[83]``, M5
-   south, 162.444, ``m_out_tdata[108]``, M5
-   south, 162.540, ``m_out_tdata[101]``, M5
-   south, 162.636, ``m_out_tdata[29]``, M5
-   south, 162.828, ``m_out_tdata[66]``, M5
-   south, 162.924, ``m_out_tdata[110]``, M5
-   south, 163.116, ``m_out_tdata[26]``, M5
-   south, 163.308, ``m_out_tdata[97]``, M5
-   south, 163.404, ``m_out_tdata[53]``, M5
-   south, 163.500, ``m_out_tdata[98]``, M5
-   south, 163.692, ``m_out_tdata[30]``, M5
-   south, 163.788, ``m_out_tdata[42]``, M5
-   south, 164.076, ``m_out_tdata[21]``, M5
-   south, 164.172, ``m_out_tdata[56]``, M5
-   south, 164.268, ``m_out_tdata[31]``, M5
-   south, 164.364, ``m_out_tdata[59]``, M5
-   south, 164.844, ``m_out_tdata[119]``, M5
-   south, 164.940, ``m_out_tdata[103]``, M5
-   south, 165.036, ``m_out_tdata[107]``, M5
-   south, 165.132, ``m_out_tdata[67]``, M5
-   south, 165.228, ``m_out_tdata[20]``, M5
-   south, 165.324, ``m_out_tdata[76]``, M5
-   south, 165.420, ``m_out_tdata[11]``, M5
-   south, 165.516, ``m_out_tdata[106]``, M5
-   south, 165.708, ``m_out_tdata[104]``, M5
-   south, 165.804, ``m_out_tdata[87]``, M5
-   south, 165.996, ``m_out_tdata[96]``, M5
-   south, 166.188, ``m_out_tdata[72]``, M5
-   south, 166.380, ``m_out_tdata[74]``, M5
-   south, 166.764, ``m_out_tdata[22]``, M5
-   south, 166.860, ``m_out_tdata[23]``, M5
-   south, 166.956, ``m_out_tdata[153]``, M5
-   south, 167.052, ``m_out_tdata[8]``, M5
-   south, 167.148, ``m_out_tdata[68]``, M5
-   south, 167.244, ``m_out_tdata[99]``, M5
-   south, 167.340, ``m_out_tdata[64]``, M5
-   south, 167.916, ``m_out_tdata[156]``, M5
-   south, 168.012, ``m_out_tdata[71]``, M5
-   south, 168.108, ``m_out_tdata[52]``, M5
-   south, 168.204, ``m_out_tdata[86]``, M5
-   south, 168.300, ``m_out_tdata[100]``, M5
-   south, 168.396, ``m_out_tdata[105]``, M5
-   south, 168.492, ``m_out_tdata[159]``, M5
-   south, 168.588, ``m_out_tdata[118]``, M5
-   south, 168.684, ``m_out_tdata[75]``, M5
-   south, 168.876, ``m_out_tdata[73]``, M5
-   south, 168.972, ``m_out_tdata[65]``, M5
-   south, 169.068, ``m_out_tdata[158]``, M5
-   south, 169.260, ``m_out_tdata[24]``, M5
-   south, 169.836, ``m_out_tdata[25]``, M5
-   south, 169.932, ``m_out_tdata[154]``, M5
-   south, 170.028, ``m_out_tdata[155]``, M5
-   south, 170.124, ``m_out_tdata[27]``, M5
-   south, 170.220, ``m_out_tdata[157]``, M5
-   south, 170.316, ``m_out_tdata[28]``, M5
-   south, 170.412, ``m_out_tdata[152]``, M5
-   south, 170.796, ``m_out_tdata[54]``, M5
-   south, 170.892, ``m_out_tdata[55]``, M5
-   south, 171.372, ``m_out_tdata[217]``, M5
-   south, 171.852, ``m_out_tdata[43]``, M5
-   south, 171.948, ``m_out_tdata[40]``, M5
-   south, 172.044, ``m_out_tdata[32]``, M5
-   south, 172.140, ``m_out_tdata[221]``, M5
-   south, 172.236, ``m_out_tdata[39]``, M5
-   south, 172.524, ``m_out_tdata[216]``, M5
-   south, 172.908, ``m_out_tdata[222]``, M5
-   south, 173.292, ``m_out_tdata[218]``, M5
-   south, 173.388, ``m_out_tdata[220]``, M5
-   south, 173.484, ``m_out_tdata[219]``, M5
-   south, 173.580, ``m_out_tdata[223]``, M5
-   south, 174.060, ``m_out_tdata[61]``, M5
-   south, 174.252, ``m_out_tdata[63]``, M5
-   south, 174.540, ``m_out_tdata[90]``, M5
-   south, 175.212, ``m_out_tdata[91]``, M5
-   south, 175.308, ``m_out_tdata[93]``, M5
-   south, 175.884, ``m_out_tdata[62]``, M5
-   south, 176.076, ``m_out_tdata[95]``, M5
-   south, 176.172, ``m_out_tdata[92]``, M5
-   south, 176.268, ``m_out_tdata[94]``, M5
-   south, 177.420, ``m_out_tdata[88]``, M5
-   south, 177.516, ``m_out_tdata[89]``, M5
-   south, 177.612, ``m_out_tdata[60]``, M5
+   south, 106.284, ``m_out_tuser[4]``, M5
+   south, 106.380, ``m_out_tuser[6]``, M5
+   south, 106.476, ``m_out_tuser[1]``, M5
+   south, 106.572, ``m_out_tuser[2]``, M5
+   south, 106.668, ``m_out_tuser[8]``, M5
+   south, 106.764, ``m_out_tuser[7]``, M5
+   south, 106.860, ``m_out_tuser[5]``, M5
+   south, 108.972, ``m_out_tuser[3]``, M5
+   south, 121.836, ``m_out_tdata[129]``, M5
+   south, 121.932, ``m_out_tdata[139]``, M5
+   south, 122.604, ``m_out_tdata[141]``, M5
+   south, 123.180, ``m_out_tdata[142]``, M5
+   south, 123.372, ``m_out_tdata[132]``, M5
+   south, 123.756, ``m_out_tdata[146]``, M5
+   south, 124.812, ``m_out_tdata[178]``, M5
+   south, 124.908, ``m_out_tdata[171]``, M5
+   south, 125.004, ``m_out_tdata[173]``, M5
+   south, 125.100, ``m_out_tdata[164]``, M5
+   south, 125.196, ``m_out_tdata[150]``, M5
+   south, 125.676, ``m_out_tdata[151]``, M5
+   south, 125.772, ``m_out_tdata[160]``, M5
+   south, 125.868, ``m_out_tdata[162]``, M5
+   south, 126.060, ``m_out_tdata[165]``, M5
+   south, 126.636, ``m_out_tdata[137]``, M5
+   south, 126.732, ``m_out_tdata[140]``, M5
+   south, 126.924, ``m_out_tdata[128]``, M5
+   south, 127.212, ``m_out_tdata[174]``, M5
+   south, 127.308, ``m_out_tdata[133]``, M5
+   south, 127.596, ``m_out_tdata[177]``, M5
+   south, 127.980, ``m_out_tdata[145]``, M5
+   south, 128.172, ``m_out_tdata[172]``, M5
+   south, 128.268, ``m_out_tdata[161]``, M5
+   south, 128.556, ``m_out_tdata[168]``, M5
+   south, 128.940, ``m_out_tdata[175]``, M5
+   south, 129.324, ``m_out_tdata[131]``, M5
+   south, 129.420, ``m_out_tdata[182]``, M5
+   south, 129.516, ``m_out_tdata[183]``, M5
+   south, 129.612, ``m_out_tdata[180]``, M5
+   south, 129.708, ``m_out_tdata[166]``, M5
+   south, 130.092, ``m_out_tdata[134]``, M5
+   south, 130.380, ``m_out_tdata[136]``, M5
+   south, 130.476, ``m_out_tdata[143]``, M5
+   south, 130.572, ``m_out_tdata[130]``, M5
+   south, 130.668, ``m_out_tdata[135]``, M5
+   south, 130.860, ``m_out_tdata[163]``, M5
+   south, 131.244, ``m_out_tdata[206]``, M5
+   south, 131.628, ``m_out_tdata[138]``, M5
+   south, 131.724, ``m_out_tdata[147]``, M5
+   south, 131.916, ``m_out_tdata[179]``, M5
+   south, 132.012, ``m_out_tdata[170]``, M5
+   south, 132.396, ``m_out_tdata[167]``, M5
+   south, 132.780, ``m_out_tdata[169]``, M5
+   south, 133.260, ``m_out_tdata[242]``, M5
+   south, 133.356, ``m_out_tdata[238]``, M5
+   south, 133.452, ``m_out_tdata[245]``, M5
+   south, 133.548, ``m_out_tdata[214]``, M5
+   south, 133.644, ``m_out_tdata[227]``, M5
+   south, 134.124, ``m_out_tdata[195]``, M5
+   south, 134.220, ``m_out_tdata[226]``, M5
+   south, 134.508, ``m_out_tdata[213]``, M5
+   south, 134.604, ``m_out_tdata[148]``, M5
+   south, 134.700, ``m_out_tdata[210]``, M5
+   south, 135.084, ``m_out_tdata[194]``, M5
+   south, 135.468, ``m_out_tdata[247]``, M5
+   south, 135.564, ``m_out_tdata[234]``, M5
+   south, 135.948, ``m_out_tdata[176]``, M5
+   south, 136.332, ``m_out_tdata[246]``, M5
+   south, 136.428, ``m_out_tdata[215]``, M5
+   south, 136.716, ``m_out_tdata[211]``, M5
+   south, 137.004, ``m_out_tdata[202]``, M5
+   south, 137.100, ``m_out_tdata[144]``, M5
+   south, 137.580, ``m_out_tdata[231]``, M5
+   south, 137.676, ``m_out_tdata[243]``, M5
+   south, 138.060, ``m_out_tdata[225]``, M5
+   south, 138.348, ``m_out_tdata[224]``, M5
+   south, 138.444, ``m_out_tdata[193]``, M5
+   south, 138.828, ``m_out_tdata[199]``, M5
+   south, 139.020, ``m_out_tdata[212]``, M5
+   south, 139.404, ``m_out_tdata[192]``, M5
+   south, 139.884, ``m_out_tdata[208]``, M5
+   south, 139.980, ``m_out_tdata[244]``, M5
+   south, 140.172, ``m_out_tdata[204]``, M5
+   south, 140.268, ``m_out_tdata[205]``, M5
+   south, 140.556, ``m_out_tdata[237]``, M5
+   south, 141.036, ``m_out_tdata[196]``, M5
+   south, 141.132, ``m_out_tdata[197]``, M5
+   south, 141.228, ``m_out_tdata[240]``, M5
+   south, 141.804, ``m_out_tdata[228]``, M5
+   south, 142.188, ``m_out_tdata[201]``, M5
+   south, 142.764, ``m_out_tdata[229]``, M5
+   south, 142.956, ``m_out_tdata[235]``, M5
+   south, 143.148, ``m_out_tdata[236]``, M5
+   south, 143.436, ``m_out_tdata[203]``, M5
+   south, 144.300, ``m_out_tdata[207]``, M5
+   south, 144.396, ``m_out_tdata[239]``, M5
+   south, 144.492, ``m_out_tdata[233]``, M5
+   south, 145.260, ``m_out_tdata[241]``, M5
+   south, 145.740, ``m_out_tdata[209]``, M5
+   south, 146.412, ``m_out_tdata[68]``, M5
+   south, 146.508, ``m_out_tdata[71]``, M5
+   south, 146.604, ``m_out_tdata[64]``, M5
+   south, 147.180, ``m_out_tdata[198]``, M5
+   south, 147.756, ``m_out_tdata[69]``, M5
+   south, 147.852, ``m_out_tdata[67]``, M5
+   south, 148.716, ``m_out_tdata[75]``, M5
+   south, 148.812, ``m_out_tdata[66]``, M5
+   south, 149.388, ``m_out_tdata[181]``, M5
+   south, 149.868, ``m_out_tdata[72]``, M5
+   south, 150.252, ``m_out_tdata[80]``, M5
+   south, 150.348, ``m_out_tdata[78]``, M5
+   south, 150.444, ``m_out_tdata[86]``, M5
+   south, 150.732, ``m_out_tdata[149]``, M5
+   south, 151.116, ``m_out_tdata[107]``, M5
+   south, 151.212, ``m_out_tdata[83]``, M5
+   south, 151.308, ``m_out_tdata[101]``, M5
+   south, 151.692, ``m_out_tdata[76]``, M5
+   south, 152.172, ``m_out_tdata[70]``, M5
+   south, 152.268, ``m_out_tdata[100]``, M5
+   south, 152.364, ``m_out_tdata[104]``, M5
+   south, 152.940, ``m_out_tdata[74]``, M5
+   south, 153.036, ``m_out_tdata[232]``, M5
+   south, 153.228, ``m_out_tdata[96]``, M5
+   south, 153.708, ``m_out_tdata[98]``, M5
+   south, 153.996, ``m_out_tdata[115]``, M5
+   south, 154.092, ``m_out_tdata[99]``, M5
+   south, 154.188, ``m_out_tdata[103]``, M5
+   south, 154.476, ``m_out_tdata[106]``, M5
+   south, 154.764, ``m_out_tdata[77]``, M5
+   south, 154.956, ``m_out_tdata[102]``, M5
+   south, 155.244, ``m_out_tdata[97]``, M5
+   south, 155.532, ``m_out_tdata[109]``, M5
+   south, 155.916, ``m_out_tdata[65]``, M5
+   south, 156.108, ``m_out_tdata[105]``, M5
+   south, 156.396, ``m_out_tdata[111]``, M5
+   south, 156.492, ``m_out_tdata[73]``, M5
+   south, 156.684, ``m_out_tdata[200]``, M5
+   south, 157.164, ``m_out_tdata[79]``, M5
+   south, 157.356, ``m_out_tdata[230]``, M5
+   south, 157.548, ``m_out_tdata[62]``, M5
+   south, 157.644, ``m_out_tdata[119]``, M5
+   south, 158.220, ``m_out_tdata[218]``, M5
+   south, 158.316, ``m_out_tdata[81]``, M5
+   south, 158.412, ``m_out_tdata[108]``, M5
+   south, 158.508, ``m_out_tdata[113]``, M5
+   south, 159.372, ``m_out_tdata[41]``, M5
+   south, 159.468, ``m_out_tdata[43]``, M5
+   south, 159.564, ``m_out_tdata[44]``, M5
+   south, 159.660, ``m_out_tdata[38]``, M5
+   south, 159.948, ``m_out_tdata[46]``, M5
+   south, 160.044, ``m_out_tdata[219]``, M5
+   south, 160.140, ``m_out_tdata[45]``, M5
+   south, 160.428, ``m_out_tdata[36]``, M5
+   south, 160.812, ``m_out_tdata[110]``, M5
+   south, 160.908, ``m_out_tdata[112]``, M5
+   south, 161.004, ``m_out_tdata[87]``, M5
+   south, 161.100, ``m_out_tdata[118]``, M5
+   south, 161.868, ``m_out_tdata[0]``, M5
+   south, 161.964, ``m_out_tdata[4]``, M5
+   south, 162.060, ``m_out_tdata[9]``, M5
+   south, 162.156, ``m_out_tdata[11]``, M5
+   south, 162.444, ``m_out_tdata[188]``, M5
+   south, 162.540, ``m_out_tdata[3]``, M5
+   south, 162.828, ``m_out_tdata[14]``, M5
+   south, 162.924, ``m_out_tdata[186]``, M5
+   south, 163.020, ``m_out_tdata[13]``, M5
+   south, 163.308, ``m_out_tdata[32]``, M5
+   south, 163.596, ``m_out_tdata[35]``, M5
+   south, 163.788, ``m_out_tdata[116]``, M5
+   south, 163.884, ``m_out_tdata[1]``, M5
+   south, 163.980, ``m_out_tdata[55]``, M5
+   south, 164.268, ``m_out_tdata[37]``, M5
+   south, 164.652, ``m_out_tdata[33]``, M5
+   south, 164.748, ``m_out_tdata[121]``, M5
+   south, 164.844, ``m_out_tdata[5]``, M5
+   south, 165.324, ``m_out_tdata[23]``, M5
+   south, 165.420, ``m_out_tdata[39]``, M5
+   south, 165.900, ``m_out_tdata[7]``, M5
+   south, 166.092, ``m_out_tdata[42]``, M5
+   south, 166.284, ``m_out_tdata[120]``, M5
+   south, 166.380, ``m_out_tdata[122]``, M5
+   south, 166.572, ``m_out_tdata[85]``, M5
+   south, 166.668, ``m_out_tdata[114]``, M5
+   south, 166.764, ``m_out_tdata[8]``, M5
+   south, 166.860, ``m_out_tdata[12]``, M5
+   south, 167.052, ``m_out_tdata[6]``, M5
+   south, 167.436, ``m_out_tdata[10]``, M5
+   south, 167.532, ``m_out_tdata[117]``, M5
+   south, 167.916, ``m_out_tdata[216]``, M5
+   south, 168.108, ``m_out_tdata[47]``, M5
+   south, 168.300, ``m_out_tdata[49]``, M5
+   south, 168.396, ``m_out_tdata[34]``, M5
+   south, 168.588, ``m_out_tdata[84]``, M5
+   south, 168.684, ``m_out_tdata[217]``, M5
+   south, 168.876, ``m_out_tdata[222]``, M5
+   south, 168.972, ``m_out_tdata[15]``, M5
+   south, 169.836, ``m_out_tdata[2]``, M5
+   south, 170.124, ``m_out_tdata[220]``, M5
+   south, 170.220, ``m_out_tdata[16]``, M5
+   south, 170.604, ``m_out_tdata[48]``, M5
+   south, 170.988, ``m_out_tdata[221]``, M5
+   south, 171.180, ``m_out_tdata[223]``, M5
+   south, 171.372, ``m_out_tdata[20]``, M5
+   south, 171.468, ``m_out_tdata[22]``, M5
+   south, 171.660, ``m_out_tdata[18]``, M5
+   south, 172.236, ``m_out_tdata[40]``, M5
+   south, 172.524, ``m_out_tdata[91]``, M5
+   south, 172.620, ``m_out_tdata[93]``, M5
+   south, 172.716, ``m_out_tdata[82]``, M5
+   south, 172.812, ``m_out_tdata[17]``, M5
+   south, 172.908, ``m_out_tdata[95]``, M5
+   south, 173.292, ``m_out_tdata[50]``, M5
+   south, 173.964, ``m_out_tdata[51]``, M5
+   south, 174.060, ``m_out_tdata[94]``, M5
+   south, 174.156, ``m_out_tdata[90]``, M5
+   south, 174.252, ``m_out_tdata[92]``, M5
+   south, 174.540, ``m_out_tdata[19]``, M5
+   south, 174.636, ``m_out_tdata[52]``, M5
+   south, 175.308, ``m_out_tdata[54]``, M5
+   south, 175.596, ``m_out_tdata[29]``, M5
+   south, 175.788, ``m_out_tdata[26]``, M5
+   south, 175.884, ``m_out_tdata[53]``, M5
+   south, 175.980, ``m_out_tdata[24]``, M5
+   south, 176.172, ``m_out_tdata[21]``, M5
+   south, 176.364, ``m_out_tdata[124]``, M5
+   south, 176.940, ``m_out_tdata[25]``, M5
+   south, 177.036, ``m_out_tdata[27]``, M5
+   south, 177.132, ``m_out_tdata[28]``, M5
+   south, 177.612, ``m_out_tready``, M5
+   south, 177.708, ``m_out_tdata[125]``, M5
+   south, 177.804, ``m_out_tdata[126]``, M5
+   south, 177.900, ``m_out_tdata[123]``, M5
+   south, 177.996, ``m_out_tdata[127]``, M5
+   south, 178.764, ``m_out_tvalid``, M5
+   south, 179.148, ``m_out_tdata[88]``, M5
+   south, 179.244, ``m_out_tdata[60]``, M5
+   south, 179.340, ``m_out_tdata[89]``, M5
+   south, 179.436, ``m_out_tdata[61]``, M5
+   south, 179.532, ``m_out_tdata[63]``, M5
+   south, 179.628, ``m_out_tlast``, M5
+   south, 179.916, ``m_out_tdata[191]``, M5
+   south, 180.876, ``m_out_tdata[184]``, M5
+   south, 180.972, ``m_out_tdata[185]``, M5
+   south, 181.068, ``m_out_tdata[189]``, M5
+   south, 181.164, ``m_out_tdata[190]``, M5
+   south, 181.260, ``m_out_tdata[187]``, M5
+   south, 183.084, ``m_out_tuser[0]``, M5
+   south, 183.180, ``m_out_tdata[156]``, M5
+   south, 183.276, ``m_out_tdata[155]``, M5
+   south, 183.372, ``m_out_tdata[153]``, M5
+   south, 183.468, ``m_out_tdata[152]``, M5
+   south, 183.564, ``m_out_tdata[154]``, M5
+   south, 183.660, ``m_out_tdata[159]``, M5
+   south, 183.756, ``m_out_tdata[158]``, M5
+   south, 183.852, ``m_out_tdata[157]``, M5
+   south, 183.948, ``m_out_tdata[253]``, M5
+   south, 184.044, ``m_out_tdata[252]``, M5
+   south, 184.140, ``m_out_tdata[248]``, M5
+   south, 184.236, ``m_out_tdata[31]``, M5
+   south, 184.332, ``m_out_tdata[255]``, M5
+   south, 184.428, ``m_out_tdata[250]``, M5
+   south, 184.524, ``m_out_tdata[251]``, M5
+   south, 184.620, ``m_out_tdata[249]``, M5
+   south, 184.716, ``m_out_tdata[254]``, M5
+   south, 184.812, ``m_out_tdata[30]``, M5
+   south, 184.908, ``m_out_tdata[58]``, M5
+   south, 185.004, ``m_out_tdata[59]``, M5
+   south, 185.100, ``m_out_tdata[56]``, M5
+   south, 185.196, ``m_out_tdata[57]``, M5
 
 .. pin table end
 

@@ -591,8 +591,8 @@ size of their scan twins) by the ratio of the routed standard-cell and tap area 
 synthesized area. The L keeps 88 % of its bounding box, and the box is capped at the outline
 goal of 81,700 um2. Up to release 2.1 the ratio was release 1.1's, 1.221 (16,856 over
 13,802 um2), the cap bound, and the box was 282.744 x 288.900 um (81,685 um2). Revision B
-derives it again (see Revision B): 1.161 gives a box of 279.234 x 288.900 um (80,670 um2) and an
-L of 70,990 um2. The routed area then
+derives it again (see Revision B): in release 3.1, 1.161 gives a box of 279.180 x 288.900 um
+(80,655 um2) and an L of 70,977 um2. The routed area then
 has to stay within 61.5 % to 62.5 % of the L, which the scan and port hold padding decides
 most (see Clocks). The height is set by the macro stacks, so the growth goes to the width. The aspect
 ratio and the regions are derived by the floorplan script from the macro columns. Macros that
@@ -1183,7 +1183,8 @@ and taps over 13,875 um2 synthesized (with scan flops at their twins' size), a g
 With 27,898 um2 of SRAM the L at 62 % is (13,875 x 1.161 + 27,898) / 0.62 = 70,990 um2. The
 height stays 288.900 um, set by the macro stacks, and the L keeps 88 % of the box, so the width
 is 70,990 / (0.88 x 288.900) = 279.234 um on the site grid, and the box 80,670 um2, within the
-outline goal of 81,700 um2. The pins keep release 2.1's order, layers and edges, and move along
+outline goal of 81,700 um2. Release 3.1's RTL synthesizes to 13,866 um2, which gives an L of
+70,977 um2, a width of 279.180 um and a box of 80,655 um2. The pins keep release 2.1's order, layers and edges, and move along
 the south and north edges with the width.
 
 Timing closure
