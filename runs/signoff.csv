@@ -7,7 +7,7 @@ merapi_ofr,bench_window_edges_cycles,40118
 merapi_ofr,cell_area_um2,15778.4
 merapi_ofr,core_area_um2,80670.7
 merapi_ofr,die_area_um2,80670.7
-merapi_ofr,excepted_endpoints,4286
+merapi_ofr,excepted_endpoints,4288
 merapi_ofr,exceptions,12
 merapi_ofr,hold_slack_ns,0.000291
 merapi_ofr,max_delays_ns,10.7407
@@ -43,7 +43,7 @@ merapi_ofr_x4,bench_window_edges_cycles,23051
 merapi_ofr_x4,cell_area_um2,20754.4
 merapi_ofr_x4,core_area_um2,90187.1
 merapi_ofr_x4,die_area_um2,90187.1
-merapi_ofr_x4,excepted_endpoints,4532
+merapi_ofr_x4,excepted_endpoints,4554
 merapi_ofr_x4,exceptions,12
 merapi_ofr_x4,hold_slack_ns,0.008201
 merapi_ofr_x4,max_delays_ns,10.7407
