@@ -680,7 +680,19 @@ the kit's libraries outside the project. The severities are the project's.
    * - The derivative's ``g_grad[1]`` is clocked 4.5 ps after its input registers at the fast
        corner, against the plan's rule that an SRAM is never clocked after them; no tree net
        within 100 um of its clock pin is early enough.
-     - Open. A far tap with the chain's first buffer beside it (``rb-14x4``) put the SRAM 84 ps
-       ahead but left the input-port paths 15.5 ps short, and was not kept. Sign-off's hold at
-       the SRAM's inputs is met with hold buffers.
-     - ``make x4-clock-report`` fails, so ``make x4-signoff`` exits with status 2.
+     - No change to the SRAM clock chains. Release 3.1's layout feeds ``g_grad[1]`` from a leaf
+       whose arrival leaves it ahead; a far tap (``rb-14x4``) had put it 84 ps ahead but left the
+       input-port paths 15.5 ps short.
+     - ``make x4-clock-report`` on release 3.1: ``g_grad[1]`` 47.8 ps ahead at the fast corner,
+       every SRAM ahead (``g_work[0]`` by 7.2 ps the least).
+   * - The four-lane ECO reads output budgets 60 to 75 ps short of sign-off, and its last rounds
+       took back their repairs while chasing ``s_flow_tready`` at -9.3 ps (sign-off +54.2 ps),
+       which left four registers 2.8 ps short at sign-off.
+     - The four-lane ECO times the ``clk`` outputs 40 ps looser (``ECO_OUTPUT_RELIEF``).
+     - Release 3.1 at four lanes: sign-off setup +0.3 ps, outputs +44 ps or more in the routed
+       check.
+   * - The derivative's port registers stand up to 37.7 ps from the sinks' mean at the slow corner
+       on release 3.1, against 37, all behind one copy of the gradient ingress's pin gate.
+     - Open, in ``signoff/pending``. A reach of 100 um for the ECO's clock-pin moves (``r31-5x4``)
+       read 38.5 ps and was not kept.
+     - Sign-off ``clocks`` on release 3.1's four-lane layout.

@@ -107,3 +107,11 @@ rb-14x4,working tree,revision B layout trial: rb-13x4 with a far tap for an SRAM
 release-3.0-two-lane,31139c2,GDS and full sign-off,+1.3 (ECO) +0.6 (own) +3.9 (sign-off),,+5.5 (ECO) +0.3 (sign-off fast shift),86,0,15779,97658 cells,make signoff from a clean clone with build/ and HOME empty; final DEF equal to rb-14 (MD5 13f01fbc); SIGNOFF PASS with 29 checks; every own check passed; port skew 31.2 ps; exit 0; 6053 s
 ci-3.0,31139c2,CI (make ci-all),,,,,,,,clean clone with HOME empty; 2 of 2 passed in 2715 s (two lanes 2173 s; four lanes 2715 s); run at nice 10 beside the whole sign-off run of release-3.0-two-lane; final DEFs equal to the release runs' by MD5
 release-3.0-x4,31139c2,GDS and full sign-off,+6.1 (ECO) +6.1 (own) +6.4 (sign-off),,+8.2 (ECO) +8.2 (sign-off),51,0,,133117 cells,make x4-signoff from a clean clone with build/ and HOME empty; final DEF equal to ci-3.0's (MD5 4ed6d5ad); SIGNOFF PASS with 29 checks; own check clock-report failed on g_grad[1] (4.5 ps after its input registers at the fast corner); every other own check passed; exit 2; 9026 s (its whole sign-off run waited for the two-lane one)
+r31-1,working tree,release 3.1 layout: the RTL of f909f4d (busy_status),,,,471,0,,,two lanes at 8 threads; own route check setup +4.3 ps hold +5.5 ps (functional slow) and shift hold +10.2 ps (fast); sign-off --only slack and clocks passed: setup +9.6 ps and hold +4.7 ps (shift fast) and port skew 32.9 ps; final DEF equal to release-3.1-two-lane's
+r31-1x4,working tree,release 3.1 layout trial: the RTL of f909f4d at four lanes,-10.8 (ECO) -1.7 (own) -2.8 (sign-off),,+8.6 (ECO),,0,,,four lanes at 7 threads; g_grad[1] 47.8 ps ahead at the fast corner; the ECO's last rounds read s_flow_tready at -9.3 ps where sign-off read +54.2 ps and took back their repairs; sign-off setup failed on four endpoints; not kept
+r31-2x4,working tree,release 3.1 ECO trial: the ECO's last rounds in a session of their own,-9.3 (ECO) -3.1 (own),,+8.6 (ECO),,0,,,same phantom on s_flow_tready; not kept
+r31-3x4,working tree,release 3.1 ECO trial: output setup left out of the ECO's last rounds,+5.4 (ECO) -52.2 (own),,+8.4 (ECO),,0,,,registers met but scan_out[21] -52.2 ps and scan_out[8] -44.0 ps in the own route check; not kept
+r31-4x4,working tree,release 3.1 layout: the ECO times the clk outputs 40 ps looser (ECO_OUTPUT_RELIEF),+4.2 (ECO) +4.2 (own) +0.3 (sign-off),,+7.6 (ECO) +7.6 (sign-off),98,0,,,four lanes at 7 threads; outputs +44 ps or more in the own route check; sign-off --only slack passed and clocks failed: port skew 37.7 ps at the slow corner (u_grad_in.pin_data[96]) with 18 of 1024 over; final DEF equal to release-3.1-x4's
+r31-5x4,working tree,release 3.1 ECO trial: port-register clock moves within 100 um in place of 60 (PORT_ECO_REACH),+4.4 (own) +6.5 (sign-off),,+7.6 (own) +6.5 (sign-off),,0,,,the ECO foresaw port registers within 35.0 ps of the mean; sign-off --only slack passed and clocks failed: port skew 38.5 ps at the slow corner (u_grad_in.pin_data[96]) with 34 of 1024 over; not kept
+release-3.1-two-lane,34db699,GDS and full sign-off,+4.3 (own) +9.6 (sign-off),,+5.5 (own) +4.7 (sign-off fast shift),471,0,15711,96813 cells,make signoff from a clean clone with build/ and HOME empty; final DEF equal to r31-1 (MD5 5bf9763f); every own check passed; SIGNOFF FAIL on record alone (excepted endpoints 4288 against 4286 recorded) with 28 checks passed; port skew 32.9 ps; 3847 hold buffers (3.97 %); exit 2; 7846 s
+release-3.1-x4,34db699,GDS and full sign-off,+4.2 (own) +0.3 (sign-off),,+7.6 (own) +7.6 (sign-off fast),98,0,20780,133682 cells,make x4-signoff from a clean clone with build/ and HOME empty; final DEF equal to r31-4x4 (MD5 f1ef1d28); every own check passed (g_grad[1] 47.8 ps ahead); SIGNOFF FAIL on clocks (port skew 37.7 ps at the slow corner with 18 of 1024 over) and record (excepted endpoints 4554 against 4532) with 27 checks passed; 7195 hold buffers (5.38 %); exit 2; 11564 s (its whole sign-off run waited for the two-lane one)
