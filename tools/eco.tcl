@@ -61,6 +61,17 @@ if {[info exists ::env(PORT_CLOCK_ECO_TCL)]} {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# The moves are foreseen on placement estimates. A build may give them more passes (PORT_ECO_PASSES, 1 unset),
+# each on the wires just routed and extracted, until a pass moves nothing.
+set port_passes [expr {[info exists ::env(PORT_ECO_PASSES)] ? $::env(PORT_ECO_PASSES) : 1}]
+for {set pass 2} {[info exists ::env(PORT_CLOCK_ECO_TCL)] && $moved > 0 && $pass <= $port_passes} {incr pass} {
+  utl::report "port clocks: pass $pass on extracted wires"
+  extract_parasitics -for_timing {*}$rules_args
+  global_route -start_incremental
+  source $::env(PORT_CLOCK_ECO_TCL)
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$pass.rpt -verbose 1
+}
 # These rounds aim ECO_SETUP_MARGIN ps over zero: on route-31 the own route check, which times the flow's
 # final extraction, read -0.0 ps where these rounds read +0.3 and sign-off +1.1.
 # A build may give these rounds more (ECO_FINAL_ROUNDS, 2 unset).
