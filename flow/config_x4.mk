@@ -30,6 +30,19 @@ export PORT_CLOCK_ECO_TCL = $(flow_dir)/port_clock_eco.tcl
 export PORT_ECO_TOLERANCE = 25
 export PORT_ECO_REACH = 60
 export PORT_ECO_GAIN = 5
+# The moves are foreseen on placement estimates, and on release 3.1's layout one of them was 16 ps out: the
+# gradient ingress's pin-gate copy u_icg_copy494, foreseen at +24.0 ps after its move, stood at +39.8 ps on
+# the routed wires in the ECO's timing, as its parent net took two more gates after it, and sign-off read
+# its registers 37.7 ps after the mean. Up to two more passes move again on the wires routed and extracted.
+export PORT_ECO_PASSES = 3
+# A port register clocked early of the mean loses that much of its input budget. With the passes above,
+# sign-off read s_flow_tuser[0] to u_flow_in.ready_q at -0.8 ps where the flow's extraction read +0.6 ps,
+# and the flow's extraction had read that path 3.9 ps better than sign-off on release 3.1. So items whose
+# inputs have less than 10 ps of setup in the ECO are clocked later (flow/port_clock_eco.tcl). No net of its
+# tree within reach clocks u_flow_in.ready_q later than its own leaf, so a register alone may take a buffer
+# before its clock pin.
+export PORT_ECO_SETUP = 10
+export PORT_ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 # The clock pins moved above leave new clock wires, and the repair after them ended its two rounds 14.7 ps
 # short, the second undone (x4-15); up to four rounds are given.
 export ECO_FINAL_ROUNDS = 4

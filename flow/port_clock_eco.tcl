@@ -86,6 +86,29 @@ set extracted [dict create]
 foreach inst $registers {
   dict set extracted [$inst getName] [eco_arrival [$inst findITerm CLK]]
 }
+
+# Setup slack in ps of a register's data inputs (side in) or its outputs (side out), on the extracted wires;
+# pins that no path reaches count as 1e6.
+proc eco_slack {inst side} {
+  set worst 1e6
+  foreach term [$inst getITerms] {
+    set mterm [$term getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "CLK"} continue
+    if {$side eq "in" && ![$term isInputSignal] || $side eq "out" && ![$term isOutputSignal]} continue
+    set slack [get_property [eco_pin $term] slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+set setup_margin [expr {[info exists ::env(PORT_ECO_SETUP)] ? $::env(PORT_ECO_SETUP) : ""}]
+set in_slack [dict create]
+set out_slack [dict create]
+if {$setup_margin ne ""} {
+  foreach inst $registers {
+    dict set in_slack [$inst getName] [eco_slack $inst in]
+    dict set out_slack [$inst getName] [eco_slack $inst out]
+  }
+}
 estimate_parasitics -placement
 proc estimated_arrivals {registers} {
   set result [dict create]
@@ -129,6 +152,10 @@ foreach item $items {
 
 set touched [dict create]
 set moved 0
+# items moved towards the mean, over every pass
+if {![info exists ::port_eco_mean_moved]} {
+  set ::port_eco_mean_moved [dict create]
+}
 foreach entry [lsort -real -decreasing -index 0 $order] {
   lassign [lindex $entry 1] term members
   set offsets [offsets $registers]
@@ -189,10 +216,121 @@ foreach entry [lsort -real -decreasing -index 0 $order] {
   }
   dict set touched [$current getName] 1
   dict set touched [$best getName] 1
+  dict set ::port_eco_mean_moved [[$term getInst] getName] 1
   incr moved
   utl::report [format "port clocks: %s with %d port registers at %+.1f ps moved from %s to %s, now foreseen at %+.1f ps, the worst port register at %.1f ps" \
     [[$term getInst] getName] [llength $members] $offset [$current getName] [$best getName] $best_offset $best_worst]
 }
+# A port register clocked early of the mean gives its input paths that much less time: on the four-lane
+# layout of the second pass (run r32-1x4) sign-off read s_flow_tuser[0] to u_flow_in.ready_q at -0.8 ps with
+# that register early of the mean, where the flow's extraction read +0.6 ps. So an item whose registers'
+# inputs have less than PORT_ECO_SETUP ps of setup, while it stands early of the mean, is clocked later by
+# about what its inputs need: as far as its outputs' setup above that margin allows, and no further than
+# half the tolerance past the mean, so that the moves towards the mean above never take it back. Its clock
+# pin moves to a later net of its tree nearby, or, for a register alone, a buffer of PORT_ECO_DELAY_CELL
+# goes before its clock pin. Items that the moves above took towards the mean, in this pass or an earlier
+# one, keep their place: their inputs' setup is read before the repair rounds that follow a move.
+proc eco_undo_buffer {term net buffer} {
+  set inserted [$term getNet]
+  $term disconnect
+  $term connect $net
+  foreach pin [$buffer getITerms] {
+    if {[$pin getNet] ne "NULL"} { $pin disconnect }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $inserted
+}
+if {$setup_margin ne ""} {
+  set inserted 0
+  foreach item $items {
+    lassign $item term members
+    if {![llength $members] || [dict exists $::port_eco_mean_moved [[$term getInst] getName]]} continue
+    set offsets [offsets $registers]
+    set offset [members_offset $offsets $members]
+    set in_worst [tcl::mathfunc::min {*}[lmap inst $members { dict get $in_slack [$inst getName] }]]
+    set out_worst [tcl::mathfunc::min {*}[lmap inst $members { dict get $out_slack [$inst getName] }]]
+    set need [expr {$setup_margin - $in_worst}]
+    set cap [expr {min($out_worst - $setup_margin, $eco_tolerance / 2.0 - $offset)}]
+    if {$offset >= 0 || $need <= 0 || $cap < $eco_gain} continue
+    set worst [worst_of $offsets]
+    set current [$term getNet]
+    set driver [driver_term $current]
+    if {$driver eq "NULL"} continue
+    set pin_arrival [eco_arrival $term]
+    set below [expr {$pin_arrival - [eco_arrival $driver]}]
+    lassign [[$term getInst] getLocation] pin_x pin_y
+    lassign [free_tree [eco_tree_top $current]] parent leaves
+    set ranked {}
+    foreach name [dict keys $parent] {
+      if {$name eq [$current getName]} continue
+      set net [$block findNet $name]
+      set candidate [driver_term $net]
+      if {$candidate eq "NULL" || ![is_tree_cell [$candidate getInst]]} continue
+      lassign [[$candidate getInst] getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $eco_reach} continue
+      set shift [expr {[eco_arrival $candidate] + $below - $pin_arrival}]
+      if {$shift < $eco_gain || $shift > $cap} continue
+      lappend ranked [list [expr {abs($shift - $need)}] $net]
+    }
+    set best $current
+    set best_offset $offset
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 4] {
+      set net [lindex $candidate 1]
+      $term disconnect
+      $term connect $net
+      estimate_parasitics -placement
+      set trial [offsets $registers]
+      set trial_offset [members_offset $trial $members]
+      set slew [tcl::mathfunc::max [members_slew $members] [get_property [eco_pin $term] slew_max_rise]]
+      set gain [expr {$trial_offset - $offset}]
+      if {$gain < $eco_gain || $gain > $cap || [worst_of $trial] > $worst + 0.1 || $slew > $eco_slew} continue
+      if {$best eq $current || abs($gain - $need) < abs($best_offset - $offset - $need)} {
+        set best $net
+        set best_offset $trial_offset
+      }
+    }
+    $term disconnect
+    $term connect $best
+    estimate_parasitics -placement
+    set how "moved from [$current getName] to [$best getName]"
+    if {$best eq $current && [llength $members] == 1 && [$term getInst] eq [lindex $members 0]
+        && [info exists ::env(PORT_ECO_DELAY_CELL)]} {
+      set buffer [insert_buffer -buffer_cell [get_lib_cells $::env(PORT_ECO_DELAY_CELL)] -load_pins [list [eco_pin $term]] \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name port_delay -net_name port_delay]
+      set buffer [$block findInst [get_full_name $buffer]]
+      estimate_parasitics -placement
+      set trial [offsets $registers]
+      set trial_offset [members_offset $trial $members]
+      set slew [tcl::mathfunc::max [members_slew $members] [get_property [eco_pin $term] slew_max_rise]]
+      set gain [expr {$trial_offset - $offset}]
+      if {$gain < $eco_gain || $gain > $cap || [worst_of $trial] > $worst + 0.1 || $slew > $eco_slew} {
+        eco_undo_buffer $term $current $buffer
+        estimate_parasitics -placement
+      } else {
+        set best [$term getNet]
+        set best_offset $trial_offset
+        set how "given [[$buffer getMaster] getName] [$buffer getName] before its clock pin"
+        incr inserted
+      }
+    }
+    if {$best eq $current} {
+      utl::report [format "port clocks: %s with %d port registers at %+.1f ps, inputs' setup %.1f ps, nothing nearby clocks it %.1f to %.1f ps later" \
+        [[$term getInst] getName] [llength $members] $offset $in_worst $eco_gain $cap]
+      continue
+    }
+    dict set touched [$current getName] 1
+    dict set touched [$best getName] 1
+    incr moved
+    utl::report [format "port clocks: %s with %d port registers at %+.1f ps, inputs' setup %.1f ps and outputs' %.1f ps, %s, now foreseen at %+.1f ps" \
+      [[$term getInst] getName] [llength $members] $offset $in_worst $out_worst $how $best_offset]
+  }
+  # the new buffers stand where their registers are until they are placed legally
+  if {$inserted} {
+    detailed_placement
+  }
+}
+
 set offsets [offsets $registers]
 utl::report [format "port clocks: port registers foreseen from %+.1f to %+.1f ps about the sinks' mean" \
   [tcl::mathfunc::min {*}[dict values $offsets]] [tcl::mathfunc::max {*}[dict values $offsets]]]
