@@ -14,12 +14,14 @@ Revision B is laid out again from the RTL on release 2.1's outline (312.174 x 28
 placement and routing are its own. Its pins keep release 2.1's order, layers and edges, but 540 of
 the 833 moved along their edges in release 3.1, because the flow places the stream pins from each
 placement (``make x4-views-pins`` fails for that reason, and ``signoff/pending`` lists it). The pin
-table and the spare cells give the figures of release 3.1's routed layout (run ``release-3.1-x4``).
+table and the spare cells give the figures of release 3.2's routed layout (run ``release-3.2-x4``),
+whose pins and spare cells equal release 3.1's, since release 3.2 changed only the ECO on the
+routed layout.
 Unless a table or paragraph names another source, the other figures here still come from the
 routed layout of run ``x4-17`` (``make x4-layout`` with the flow of commit ``ab72c1e``; Four-lane
 derivative, synthesis to routed layout) and from the hand-off views written from it by
-``make x4-views``; release 3.1's sign-off figures for the same items are in the run record Release
-3.1. Release 2.1 changed the registers by a change on that layout, described under Release 2.1.
+``make x4-views``; release 3.2's sign-off figures for the same items are in the run record Release
+3.2. Release 2.1 changed the registers by a change on that layout, described under Release 2.1.
 
 Views
 -----
@@ -96,7 +98,7 @@ on the north and south edges.
 
 .. pin table begin
 
-Ports by edge, from the routed layout of run ``release-3.1-x4`` (written by
+Ports by edge, from the routed layout of run ``release-3.2-x4`` (written by
 ``scripts/views/pin_table.py``, ``make pin-table``). Positions are in um from the
 south-west corner, along the edge, and bits of a bus are spread over the range.
 

@@ -1218,6 +1218,14 @@ within 60 um (``flow/port_clock_eco.tcl``), as the derivative's has since releas
 the repair after the moves up to four rounds. On ``rb-14`` it moved two gate copies and the ready
 register, and sign-off read 31.2 ps.
 
+Release 3.1's four-lane layout failed port skew at 37.7 ps: one move, foreseen on placement estimates
+at +24 ps from the mean, stood at +40 ps on the routed wires once two later moves loaded its parent
+net. Since release 3.2 the derivative's ECO moves in up to three passes, each on the wires routed and
+extracted after the one before. Its input paths into port registers clocked early of the mean are
+tight as well (sign-off read -0.8 ps on ``s_flow_tuser[0]`` to ``u_flow_in.ready_q`` with the passes
+alone), so a port register early of the mean whose inputs have under 10 ps of setup in the ECO is
+clocked later, to no more than half the tolerance past the mean (record Release 3.2).
+
 The derivative's first release run (``release-B1-x4``) passed sign-off, but ``make x4-clock-report``
 found ``g_grad[1]`` clocked 4.5 ps after its input registers at the fast corner. No tree net within
 100 um of its clock pin is early enough, so its chain hangs on a leaf. A tap 206 um off with the

@@ -115,3 +115,9 @@ r31-4x4,working tree,release 3.1 layout: the ECO times the clk outputs 40 ps loo
 r31-5x4,working tree,release 3.1 ECO trial: port-register clock moves within 100 um in place of 60 (PORT_ECO_REACH),+4.4 (own) +6.5 (sign-off),,+7.6 (own) +6.5 (sign-off),,0,,,the ECO foresaw port registers within 35.0 ps of the mean; sign-off --only slack passed and clocks failed: port skew 38.5 ps at the slow corner (u_grad_in.pin_data[96]) with 34 of 1024 over; not kept
 release-3.1-two-lane,34db699,GDS and full sign-off,+4.3 (own) +9.6 (sign-off),,+5.5 (own) +4.7 (sign-off fast shift),471,0,15711,96813 cells,make signoff from a clean clone with build/ and HOME empty; final DEF equal to r31-1 (MD5 5bf9763f); every own check passed; SIGNOFF FAIL on record alone (excepted endpoints 4288 against 4286 recorded) with 28 checks passed; port skew 32.9 ps; 3847 hold buffers (3.97 %); exit 2; 7846 s
 release-3.1-x4,34db699,GDS and full sign-off,+4.2 (own) +0.3 (sign-off),,+7.6 (own) +7.6 (sign-off fast),98,0,20780,133682 cells,make x4-signoff from a clean clone with build/ and HOME empty; final DEF equal to r31-4x4 (MD5 f1ef1d28); every own check passed (g_grad[1] 47.8 ps ahead); SIGNOFF FAIL on clocks (port skew 37.7 ps at the slow corner with 18 of 1024 over) and record (excepted endpoints 4554 against 4532) with 27 checks passed; 7195 hold buffers (5.38 %); exit 2; 11564 s (its whole sign-off run waited for the two-lane one)
+r32-1x4,working tree,release 3.2 ECO trial: port-register clock moves in up to three passes on routed wires (PORT_ECO_PASSES),+0.6 (own) -0.8 (sign-off),,+7.9 (own) +2.7 (sign-off fast),,0,,,pass 2 moved u_icg_copy494 (read +39.2 ps) and u_icg_copy495; signoff --only slack and clocks: setup -0.8 ps on s_flow_tuser[0] to u_flow_in.ready_q; port skew 33.4 ps at the slow corner with 0 of 1024 over; not kept
+r32-2x4,working tree,release 3.2 ECO trial: passes and port registers early of the mean with short input setup moved to later nets within 1 ps of the need,,,,,,,,u_flow_in.ready_q found no net; the rule moved u_icg_copy493 back 33 ps after the moves towards the mean and pass 3 moved it again; stopped in its finishing stages; not kept
+r32-3x4,working tree,release 3.2 ECO trial: passes and port registers early of the mean with under 10 ps of input setup clocked later within half the tolerance past the mean (release configuration),+7.1 (ECO),,+7.6 (ECO),,,,,ready_q and two gradient-ingress registers clocked 17 to 19 ps later; worst port register +39.3 ps in the ECO's scale (flow extraction); kept as the release configuration
+r32-4x4,working tree,release 3.2 ECO trial: registers of a gate further than 32 ps from the mean moved below their gate,,,,,,,,split u_icg_copy494's registers by 33 ps before pass 2 moved the gate; stopped during the ECO; not kept
+release-3.2-two-lane-1b4d1fe,1b4d1fe,GDS and full sign-off,+9.6 (sign-off),,+4.7 (sign-off fast shift),471,0,15711,96813 cells,make signoff from a clean clone with build/ and HOME empty; final DEF equal to release 3.1's (MD5 5bf9763f); every own check passed; SIGNOFF PASS with 29 checks passed; exit 0; 7242 s
+release-3.2-two-lane,bbbae1b,GDS and full sign-off,+4.3 (own) +9.6 (sign-off),,+5.5 (own) +4.7 (sign-off fast shift),471,0,15711,96813 cells,make signoff from a clean clone with build/ and HOME empty; final DEF equal to release 3.1's (MD5 5bf9763f); every own check passed; SIGNOFF PASS with 29 checks passed; port skew 32.9 ps; 3847 hold buffers (3.97 %); exit 0; 7368 s

@@ -1,0 +1,108 @@
+Release 3.2
+===========
+
+Release 3.2 lays out the four-lane derivative again with a changed ECO step for the port registers'
+clocks; the RTL, the constraints and the two-lane flow are those of release 3.1. Its release commit
+is ``bbbae1b``. Release 3.1 (``34db699``, record Release 3.1) is the baseline of every comparison
+below. Run names ``r32-1x4`` to ``r32-4x4`` are ECO-only runs on the working four-lane build, each
+from release 3.1's routed database before the ECO (``5_route_pre_eco.odb``, equal by MD5 to the
+release run's).
+
+Port skew on release 3.1's four-lane layout
+-------------------------------------------
+
+Sign-off read 37.7 ps at the slow corner against 37 (5 % of the period), on the 34 registers behind
+the gradient ingress's pin-gate copy ``u_grad_in.u_pin_gate.u_icg_copy494``. The ECO had moved that
+gate's clock pin from ``clknet_leaf_2__030467_`` to ``clknet_leaf_1__030467_`` and foreseen its
+registers at +24.0 ps from the mean of all ``clk`` sinks. Two later moves of the same pass put the
+gates ``u_icg`` and ``u_icg_copy493`` on ``clknet_3_0__f__030467_``, the net that drives leaf 1, and
+added two wires of about 25 um to it. Timed again on the routed layout, in a session of the slow
+corner with the functional constraints, the gate's registers stood at +39.8 ps on average (+39.1 to
++40.5 ps). The ECO foresees each move on placement estimates (``estimate_parasitics -placement``)
+and adds the change to the extracted arrival; that estimate was 16 ps short here.
+
+The ECO's timing and sign-off's differ in two ways:
+
+- Scale: the ECO reads the late, derated arrival at each clock pin. On release 3.1's layout the
+  mean of all sinks read 573.6 ps that way against sign-off's 532.3 ps, and ``pin_data[96]`` 614.1 ps
+  against 570.0 ps, so offsets from the mean read about 8 % larger in the ECO.
+- Extraction: the flow's parasitics (the router's extraction, ``6_final.spef``) and sign-off's
+  (``parasitics/SS.spef`` of the sign-off run) differ. On ``clknet_leaf_1__030467_`` the flow reads
+  9.01 fF and 1,018 ohm, sign-off 8.52 fF and 1,042 ohm. The port-register offsets read with the two
+  files on the same layout differ by up to 6 ps (``u_flow_in.pin_data[95]`` +26.4 against +32.6 ps;
+  ``u_out.slot0_data_q[62]`` +38.3 against +36.3 ps). ``scripts/check_route.tcl`` run on release
+  3.1's layout with sign-off's SPEF in place of the flow's read functional setup +0.3 ps at the slow
+  corner, sign-off's figure, where the flow's SPEF gives +4.2 ps.
+
+These readings come from timing sessions run by hand on the release run's files and are not part of
+the flow.
+
+Change
+------
+
+``tools/eco.tcl`` takes ``PORT_ECO_PASSES`` (1 unset). After the first pass of clock-pin moves and
+its detailed route, each further pass extracts the routed wires, moves again, and routes the touched
+nets, until a pass moves nothing. The derivative sets three passes.
+
+``flow/port_clock_eco.tcl`` takes ``PORT_ECO_SETUP`` and ``PORT_ECO_DELAY_CELL``. A port register, or
+a gate of port registers, that stands early of the mean while its registers' data inputs have less
+than ``PORT_ECO_SETUP`` ps of setup in the ECO's timing is clocked later by about what they lack: as
+far as its outputs' setup above the same margin allows and no more than half the tolerance past the
+mean. Its clock pin moves to a later net of its tree within the reach, or, for a register alone, a
+buffer of ``PORT_ECO_DELAY_CELL`` goes before its clock pin and is placed legally. Items that the
+moves towards the mean took in any pass keep their place. The derivative sets 10 ps and
+``BUFx2_ASAP7_75t_R``. The two-lane build sets none of the three: its ECO at ``a6e60ff``, run again
+from release 3.1's database, gave a final DEF equal by MD5 to release 3.1's (``5bf9763f``).
+
+ECO trials
+----------
+
+ECO figures are the ECO's own last timing (flow extraction, its output budgets 40 ps looser).
+
+``r32-1x4``, passes only
+  Pass 2 read ``u_icg_copy494`` at +39.2 ps and moved it to ``clknet_3_0__f__030467_`` (foreseen
+  +4.7 ps), and ``u_icg_copy495`` from +34.7 ps to the same net (+2.8 ps); pass 3 moved nothing.
+  ECO: setup +2.4 ps, hold +7.9 ps. ``make x4-check-route``: functional setup +0.6 ps at the slow
+  corner (``u_flow_in.ready_q``), hold +7.9 ps at the fast corner; shift setup +1013.0 ps, hold
+  +10.9 ps. ``signoff run --only slack,clocks``: setup -0.8 ps, one endpoint
+  (``s_flow_tuser[0]`` to ``u_flow_in.ready_q``); hold +2.7 ps (functional, fast corner,
+  ``s_flow_tdata[30]`` to ``u_flow_in.pin_data[30]``); port skew 33.4 ps at the slow corner
+  (``u_flow_in.pin_data[95]`` at 565.6 ps, mean 532.2 ps), 0 of 1,024 over. ``clocks`` failed only
+  because ``signoff/pending`` still listed the port skew. Not kept.
+``r32-2x4``, passes and a first setup rule
+  The rule took only later nets whose shift lay within 1 ps of the need. ``u_flow_in.ready_q``
+  (inputs' setup +4.0 ps, 7.3 ps early) found none. In pass 2 the rule took ``u_icg_copy493``, which
+  the moves towards the mean had taken 35 ps earlier in pass 1, 33 ps later again, since its inputs
+  read -31.4 ps before the repair rounds; pass 3 moved it back. Stopped in its finishing stages; not
+  kept.
+``r32-3x4``, the release configuration
+  Pass 1 made the moves of release 3.1 and then clocked three registers later:
+  ``u_flow_in.ready_q`` from -7.3 ps to ``clknet_leaf_21__030314_`` (foreseen +11.6 ps),
+  ``u_grad_in.received_full`` from -5.7 ps to ``clknet_leaf_17__030467_`` (+10.5 ps) and
+  ``u_grad_in.received_last`` from -6.7 ps to ``clknet_leaf_18__030467_`` (+11.7 ps). For
+  ``flow_in_enable`` (inputs +5.0 ps) neither a later net nor a buffer fell within 5 to 13.1 ps, and
+  no buffer stayed in the layout. Pass 2 moved ``u_icg_copy494`` from +42.3 ps (foreseen +7.8 ps)
+  and ``u_icg_copy495`` from +35.4 ps (+3.5 ps); pass 3 moved nothing. ECO: setup +7.1 ps, hold
+  +7.6 ps. The routed layout timed as above with the flow's SPEF put the worst port register,
+  ``u_out.slot0_data_q[62]``, at +39.3 ps in the ECO's scale.
+``r32-4x4``, a rule for single registers below a gate
+  Registers of a gate further than 32 ps from the mean were to move to another net below the same
+  gate. In pass 1, before pass 2 moved ``u_icg_copy494``, it split that gate's registers by moving
+  two of them 33 ps earlier. Stopped during the ECO; not kept.
+
+Release runs
+------------
+
+Each run is ``make signoff`` or ``make x4-signoff`` from a clean clone with ``build/`` and ``HOME``
+empty. The whole sign-off runs took turns on one machine.
+
+``release-3.2-two-lane`` (``bbbae1b``, 7,368 s)
+  Every own check passed, and sign-off gave SIGNOFF PASS with 29 checks passed and frozen, antenna,
+  rebuilt, levels and faults not applicable. The final DEF equals release 3.1's by MD5
+  (``5bf9763f``), and so do the figures: setup +9.6 ps (functional, slow), hold +4.7 ps (shift,
+  fast), port skew 32.9 ps (``u_flow_in.pin_data[122]``), clock-pin slew 33.3 ps, coverage 99.55 %
+  of lines and 99.16 % of branches, mutants 29 of 30 and 18 of 20. An earlier run of ``1b4d1fe``,
+  release 3.1's records, also gave SIGNOFF PASS (7,242 s) with the same DEF. Excerpt:
+  ``runs/signoff_release_3_2.txt``.
+
+@X4@
