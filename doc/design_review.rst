@@ -692,7 +692,14 @@ the kit's libraries outside the project. The severities are the project's.
      - Release 3.1 at four lanes: sign-off setup +0.3 ps, outputs +44 ps or more in the routed
        check.
    * - The derivative's port registers stand up to 37.7 ps from the sinks' mean at the slow corner
-       on release 3.1, against 37, all behind one copy of the gradient ingress's pin gate.
-     - Open, in ``signoff/pending``. A reach of 100 um for the ECO's clock-pin moves (``r31-5x4``)
-       read 38.5 ps and was not kept.
-     - Sign-off ``clocks`` on release 3.1's four-lane layout.
+       on release 3.1, against 37, all behind one copy of the gradient ingress's pin gate, whose
+       move the ECO had foreseen on placement estimates 16 ps short.
+     - The four-lane ECO moves clock pins in up to three passes, each on the routed and extracted
+       wires (``PORT_ECO_PASSES``). A reach of 100 um (``r31-5x4``, 38.5 ps) was not kept.
+     - Sign-off ``clocks`` of release 3.2 at four lanes: 33.9 ps, 0 of 1,024 over.
+   * - With those passes sign-off read setup -0.8 ps on ``s_flow_tuser[0]`` to
+       ``u_flow_in.ready_q``, a port register clocked early of the mean, where the flow's
+       extraction read +0.6 ps (``r32-1x4``).
+     - Port registers early of the mean with under 10 ps of input setup in the ECO are clocked
+       later, within their outputs' setup and half the tolerance past the mean (``PORT_ECO_SETUP``).
+     - Sign-off ``slack`` of release 3.2 at four lanes: setup +6.9 ps, ``ready_q`` +7.4 ps.

@@ -105,4 +105,47 @@ empty. The whole sign-off runs took turns on one machine.
   release 3.1's records, also gave SIGNOFF PASS (7,242 s) with the same DEF. Excerpt:
   ``runs/signoff_release_3_2.txt``.
 
-@X4@
+``release-3.2-x4`` (``bbbae1b``, 10,779 s, its whole sign-off run waiting for the two-lane one)
+  Every own check passed, and sign-off gave SIGNOFF PASS with 29 checks passed and the same five
+  not applicable. The final DEF equals ``r32-3x4``'s by MD5 (``dc0210e0``). Excerpt:
+  ``runs/x4/signoff_release_3_2.txt``.
+
+Four-lane figures against release 3.1, sign-off unless marked own (``make x4-check-route`` and
+``make x4-clock-report``, flow extraction):
+
+======================================================= ===================== =====================
+Figure                                                  Release 3.1           Release 3.2
+======================================================= ===================== =====================
+setup, functional, slow corner                          +0.3 ps               +6.9 ps
+worst setup path                                        ``s_flow_tuser[0]``   ``s_flow_tdata[94]``
+                                                        to ``ready_q``        to ``pin_data[94]``
+hold, fast corner, both modes                           +7.6 ps               +7.6 ps
+setup, shift mode, slow corner                          +1021.8 ps            +1019.5 ps
+port skew, slow corner                                  37.7 ps, 18 over      33.9 ps, 0 over
+worst port register                                     ``u_grad_in``         ``u_out``
+                                                        ``.pin_data[96]``     ``.slot0_data_q[62]``
+port skew, typical and fast corners                     29.0 and 25.3 ps      29.2 and 25.5 ps
+clock-pin slew, typical corner                          45.9 ps               45.9 ps
+own routed setup, functional, slow corner               +4.2 ps               +5.3 ps
+own routed hold, functional, fast corner                +7.6 ps               +7.6 ps
+SRAM lead, least (``g_work[0]``), own                   7.2 ps                7.2 ps
+hold buffers                                            7,195 (5.38 %)        7,194 (5.38 %)
+standard-cell area                                      20,780 um2            20,778 um2
+======================================================= ===================== =====================
+
+``u_flow_in.ready_q`` reads +7.4 ps of setup at sign-off, against +0.3 ps on release 3.1 and
+-0.8 ps on ``r32-1x4``.
+
+What failed or was not run
+--------------------------
+
+- ``r32-1x4`` failed sign-off setup by 0.8 ps, and ``clocks`` failed on the stale pending row; the
+  row was taken out before the release runs (``bbbae1b``).
+- ``r32-2x4`` and ``r32-4x4`` were stopped before sign-off; their rules were dropped.
+- The buffer before a clock pin (``PORT_ECO_DELAY_CELL``) was tried for ``flow_in_enable`` in each
+  pass of ``r32-3x4`` and of the release run and taken back each time; no layout has one, so
+  that path of the step has not been seen to finish with a buffer in place.
+- The hand-off views (``make x4-views``), the power report and ``make x4-views-pins`` were not run
+  on the release 3.2 layout. The pin table and the spare list were written from the release run's
+  DEF and equal release 3.1's.
+- No CI run of ``bbbae1b`` was timed here.

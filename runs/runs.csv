@@ -121,3 +121,4 @@ r32-3x4,working tree,release 3.2 ECO trial: passes and port registers early of t
 r32-4x4,working tree,release 3.2 ECO trial: registers of a gate further than 32 ps from the mean moved below their gate,,,,,,,,split u_icg_copy494's registers by 33 ps before pass 2 moved the gate; stopped during the ECO; not kept
 release-3.2-two-lane-1b4d1fe,1b4d1fe,GDS and full sign-off,+9.6 (sign-off),,+4.7 (sign-off fast shift),471,0,15711,96813 cells,make signoff from a clean clone with build/ and HOME empty; final DEF equal to release 3.1's (MD5 5bf9763f); every own check passed; SIGNOFF PASS with 29 checks passed; exit 0; 7242 s
 release-3.2-two-lane,bbbae1b,GDS and full sign-off,+4.3 (own) +9.6 (sign-off),,+5.5 (own) +4.7 (sign-off fast shift),471,0,15711,96813 cells,make signoff from a clean clone with build/ and HOME empty; final DEF equal to release 3.1's (MD5 5bf9763f); every own check passed; SIGNOFF PASS with 29 checks passed; port skew 32.9 ps; 3847 hold buffers (3.97 %); exit 0; 7368 s
+release-3.2-x4,bbbae1b,GDS and full sign-off,+5.3 (own) +6.9 (sign-off),,+7.6 (own) +7.6 (sign-off fast),98,0,20778,133681 cells,make x4-signoff from a clean clone with build/ and HOME empty; final DEF equal to r32-3x4 (MD5 dc0210e0); every own check passed (g_grad[1] 47.8 ps ahead); SIGNOFF PASS with 29 checks passed; port skew 33.9 ps at the slow corner (u_out.slot0_data_q[62]); 7194 hold buffers (5.38 %); exit 0; 10779 s (its whole sign-off run waited for the two-lane one)
