@@ -145,7 +145,8 @@ What failed or was not run
 - The buffer before a clock pin (``PORT_ECO_DELAY_CELL``) was tried for ``flow_in_enable`` in each
   pass of ``r32-3x4`` and of the release run and taken back each time; no layout has one, so
   that path of the step has not been seen to finish with a buffer in place.
-- The hand-off views (``make x4-views``), the power report and ``make x4-views-pins`` were not run
-  on the release 3.2 layout. The pin table and the spare list were written from the release run's
-  DEF and equal release 3.1's.
+- ``make x4-views`` ran in the release run's clone after its sign-off (436 s): the abstract matched
+  the layout (833 of 833 pins), the timing models came within 7.7 ps of the block, and the spare
+  list equals release 3.1's, as does the pin table written from the same DEF. The power report and
+  ``make x4-views-pins`` were not run on the release 3.2 layout.
 - No CI run of ``bbbae1b`` was timed here.
