@@ -40,7 +40,7 @@ ci-all:
 # every result from a clean checkout, then the sign-off and the own checks
 # every check runs, the own checks on the routed layout, and the target fails at the end if any failed
 SIGNOFF_CHECKS := function model equiv equiv-final check-place check-place-selftest early check-floorplan check-route check-route-selftest clock-report clock-report-selftest scan-sim \
-  lane-latency hold-report hold-report-selftest own-checks
+  scan-sim-selftest lane-latency hold-report hold-report-selftest own-checks
 # whole sign-off runs of several builds on one machine take turns
 SIGNOFF_LOCK ?= /tmp/merapi_ofr_signoff.lock
 SIGNOFF_JOBS ?= 8
@@ -48,7 +48,7 @@ signoff: synth layout
 	status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(FINAL_SPEF) \
-	    || { echo "$$check failed"; status=1; }; \
+	    SCAN_NETLIST=$(RESULTS)/6_final.v || { echo "$$check failed"; status=1; }; \
 	done; \
 	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
