@@ -9,12 +9,13 @@ limb. The core runs on ``clk`` at 1.35 GHz and the APB bridge on ``pclk`` at 200
 outline is an L, whose north-east notch holds the stereo engine's SRAM column.
 
 Revision B is laid out again from the RTL, so its outline, pins, placement and routing are its own.
-The outline, the pin table and the spare cells give the figures of release 3.1's routed layout (run
-``release-3.1-two-lane``). Unless a table or paragraph names another source, the other figures here
-still come from the routed layout of release 1.2, run ``route-32`` (flow of commit ``0b4a7f4``),
-and from the hand-off views that ``make views`` wrote from it; release 3.1's sign-off figures for
-the same items are in the run record Release 3.1. Release 2.1 changed the registers by a change
-on the release 1.2 layout, described under Release 2.1.
+The outline, the pin table, the spare cells, the scan chains and the power table give the figures of
+release 3.1's routed layout (run ``release-3.1-two-lane``), which release 3.2 keeps. Unless a table
+or paragraph names another source, the other figures here still come from the routed layout of
+release 1.2, run ``route-32`` (flow of commit ``0b4a7f4``), and from the hand-off views that
+``make views`` wrote from it; release 3.1's sign-off figures for the same items are in the run
+record Release 3.1. Release 2.1 changed the registers by a change on the release 1.2 layout,
+described under Release 2.1.
 
 Outline
 -------
@@ -1244,61 +1245,62 @@ In test mode each synchronised reset is replaced by its pin.
 Scan
 ----
 
-The block has 32 scan chains of 680 or 681 flops, 21,790 in all, with ``scan_in[i]`` and
-``scan_out[i]`` on the north edge of the west limb. Chains 30 and 31 hold 680 flops and the
-others 681. Chains 9 and 10 pass through the ``pclk`` flops, with a lockup latch at each change
-of clock, four in all. The scan flops have an inverting output, so a chain inverts the shifted
-data where it holds an odd number of inversions. Chains 9, 24, 25, 29, 30 and 31 hold an even
-number and do not invert, and the other 26 chains invert. These figures come from the chain
-trace of the routed netlist of ``route-32`` (``scripts/scan/trace_chains.py`` on ``6_final.v``),
-whose chain table lists every element of every chain. On ``release-1.1`` the ``pclk`` flops were
-on chains 5 and 6 and only chains 30 and 31 did not invert. Each chain holds the same flops as
-in the placed netlist of ``route-32``, whose trace still gives an odd number of inversions on
-chains 9, 24, 25 and 29, so these four changed after placement. A tester program must therefore
-take the parities of the routed netlist.
+The block has 32 scan chains, 21,791 flops in all, with ``scan_in[i]`` and ``scan_out[i]`` on the
+north edge of the west limb. Chain 31 holds 680 flops and the others 681. Chains 5 and 10 pass
+through the ``pclk`` flops, with a lockup latch at each change of clock, four in all. The scan flops
+have an inverting output, so a chain inverts the shifted data where it holds an odd number of
+inversions. Chains 0, 2, 4, 16, 24 and 31 hold an even number and do not invert, and the other 26
+chains invert. These figures come from the chain trace of the routed netlist of
+``release-3.2-two-lane``, whose layout equals release 3.1's (``scripts/scan/trace_chains.py`` on
+``6_final.v``), and its chain table lists every element of every chain. The scan shift simulation
+(``make scan-sim`` with ``SCAN_NETLIST`` set to ``6_final.v``) passed on all 32 chains of that
+netlist with these lengths and parities. A tester program must take the parities of the routed
+netlist, because chains 0, 2, 4, 16 and 24 invert in the placed netlist.
 
-The four chains lose one inversion in the ECO, where chain ends far from the port registers' mean
-clock arrival change places with a flop of their chain, and at no other stage: the traces of
+These five chains lose one inversion in the ECO, where chain ends far from the port registers'
+mean clock arrival change places with a flop of their chain, and at no other stage: the traces of
 netlists written from the placed, clock-tree and routed databases before the ECO give them their
 placed parity (``scripts/scan/parity_diff.py`` on each pair). Up to the ECO every scan input is
 joined straight to the ``QN`` net of the flop before it, and the repairs keep the polarity at each
 load, but they hang the way to ``scan_out`` behind inverters that also feed logic. At a chain's
 tail the ECO moves onto the new last flop only the repeaters that serve ``scan_out`` alone. The
-inverters ahead of them stay on the old last flop and leave the chain, and on these four chains
-they are odd in number. The function is unchanged, since those inverters still drive their logic.
+inverter ahead of them stays on the old last flop and leaves the chain. The function is unchanged,
+since that inverter still drives its logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 30 34 28
+   :widths: 8 34 38 20
 
    * - Chain
      - Old last flop
      - New last flop
-     - Inverters left behind
-   * - 9
-     - ``u_grad_in.done``
-     - ``u_gather.anch_bank[0].data_q[11]``
-     - ``_094221_``
+     - Inverter left behind
+   * - 0
+     - ``u_grad_in.ready_q``
+     - ``u_grad_in.pin_data[105]``
+     - ``rebuffer3459``
+   * - 2
+     - ``u_flow_in.head_tile[6]``
+     - ``u_grad_in.skid_user[1]``
+     - ``_095173_``
+   * - 4
+     - ``u_flow_in.skid_valid``
+     - ``u_gather.back_bank[3].read_q[30]``
+     - ``rebuffer17897``
+   * - 16
+     - ``u_seq.hold_q[0]``
+     - ``u_gather.anch_bank[1].data_q[27]``
+     - ``rebuffer20583``
    * - 24
-     - ``u_gather.anch_we_q[1]``
-     - ``u_out.read_q[1]``
-     - ``rebuffer2452``
-   * - 25
-     - ``g_lane[1].u_lane.s1_nbr[68]``
-     - ``u_gather.south_role_q[2][7]``
-     - ``rebuffer10348``
-   * - 29
-     - ``u_grad_in.last_beat``
-     - ``u_gather.grad_bank[0].read_q[23]``
-     - ``rebuffer16796``, ``rebuffer16806``, ``remap17214``, ``rebuffer16805``, ``rebuffer16799``
+     - ``u_gather.sor_cycle_q[0][1][0]``
+     - ``u_out.g_entry[1].data[91]``
+     - ``rebuffer16049``
 
-The other 22 moved tails left no inverter behind, and a move at a chain's head keeps the parity.
-Both equivalence proofs take the scan outputs off, and the scan shift simulation reads its
-parities from the netlist it simulates, so no check compares the routed parities with the placed
-ones. The derivative's chains change in the same way (Four-lane derivative, synthesis to routed
-layout, section Scan chain parity). The scan shift simulation (``make scan-sim`` with
-``SCAN_NETLIST`` set to ``6_final.v``) passed on all 32 chains of the routed netlist of
-``route-32`` with these lengths and parities, and it passed on the placed netlist with its own.
+The other 17 tails that the ECO moved kept their chain's parity, and a move at a chain's head keeps
+the parity. Both equivalence proofs take the scan outputs off, and the scan shift simulation reads
+its parities from the netlist it simulates, so no check compares the routed parities with the
+placed ones. The derivative's chains change in the same way (Four-lane derivative, synthesis to
+routed layout, section Scan chain parity).
 
 .. list-table::
    :header-rows: 1
@@ -1349,13 +1351,12 @@ limb and the south part.
    * - remainder for the chip grid to the M7 straps
      - 2.1 % of the supply (3 % less the 0.92 % on VSS), since the drops of the two levels add
 
-Standard-cell power of the routed layout, from its parasitics and the gate-level activity of
-the three bench loads (power report of ``route-32``, ``make power-report LAYOUT_RUN=release-1.2``),
-is given below in mW. At the typical corner idle takes 3.1 % and the partial load 42.2 % of the
-sustained power, against the specification's 15 % and 52 %. By their model
-the SRAMs come to 2.4 mW at idle, 30.1 mW at the partial load and 71.5 mW at the sustained
-load, and the grid's assumption puts them at 57 mW. The model figures rest on the macros' one
-typical view at every corner, so both SRAM figures are estimates.
+Standard-cell power of release 3.1's routed layout, which release 3.2 keeps, is given below in mW
+(run ``release-3.1-two-lane``, ``make power-report`` with the activity that ``make check-power``
+recorded on the same layout). It comes from the layout's parasitics and the gate-level activity of
+the three bench loads. At the typical corner idle takes 2.7 % and the partial load 42.0 % of the
+sustained power, against the specification's 15 % and 52 %. At the slow corner, where leakage
+weighs more, the shares are 6.2 % and 44.1 %, and at the fast corner 2.5 % and 41.8 %.
 
 .. list-table::
    :header-rows: 1
@@ -1366,17 +1367,23 @@ typical view at every corner, so both SRAM figures are estimates.
      - Slow
      - Fast
    * - idle
-     - 1.09
-     - 2.04
-     - 1.28
+     - 0.95
+     - 1.79
+     - 1.11
    * - partial, 40 % of the tile rate
-     - 14.95
-     - 13.19
-     - 19.20
+     - 14.57
+     - 12.73
+     - 18.72
    * - sustained
-     - 35.44
-     - 29.64
-     - 45.69
+     - 34.69
+     - 28.87
+     - 44.73
+
+By their model the SRAMs come to 2.4 mW at idle, 30.1 mW at the partial load and 71.5 mW at the
+sustained load, and the grid's assumption puts them at 57 mW. The model figures rest on the macros'
+one typical view at every corner, so both SRAM figures are estimates. Sign-off's power check of
+``release-3.2-two-lane`` gave 163.1 mW in all over the bench run ``workload`` at the typical corner,
+129.1 mW of it in the macros.
 
 Layers and keep-outs
 --------------------
@@ -1490,8 +1497,8 @@ the same order, and the outline the same (282.744 by 288.9 um).
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``, run ``release-2.1-two-lane``
 
-The power tables of these notes hold for release 2.1 to the 0.01 mW that they give: the power
-report of the change (``make config-power-report``) gave the same figures at each load and corner.
+The power report of the change (``make config-power-report``) gave release 2.0's figures at each
+load and corner to 0.01 mW.
 The timing models of release 2.1 differ from its routed block by 1.0 ps at the most, as release
 2.0's did.
 
@@ -1518,8 +1525,8 @@ The release run ``release-1.2`` (``make signoff`` of commit ``d1d66d0`` from a c
 
 The pending list of the sign-off configuration is empty. On ``route-32``, whose files the release
 run rebuilt, the sign-off checks size, placement, routing, power, slack, constrained, exceptions,
-clocks, electrical and gatesim passed, and so did every own check. Sign-off's power check gave
-163.97 mW. The figures nearest their limits are these:
+clocks, electrical and gatesim passed, and so did every own check. The figures nearest their
+limits are these:
 
 - Setup is met by 4.8 ps at the slow corner (``scan_in[8]`` into a chain head), and hold by
   9.1 ps at the fast corner in both modes.

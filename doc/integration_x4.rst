@@ -14,14 +14,14 @@ Revision B is laid out again from the RTL on release 2.1's outline (312.174 x 28
 placement and routing are its own. Its pins keep release 2.1's order, layers and edges, but 540 of
 the 833 moved along their edges in release 3.1, because the flow places the stream pins from each
 placement (``make x4-views-pins`` fails for that reason, and ``signoff/pending`` lists it). The pin
-table and the spare cells give the figures of release 3.2's routed layout (run ``release-3.2-x4``),
-whose pins and spare cells equal release 3.1's, since release 3.2 changed only the ECO on the
-routed layout.
-Unless a table or paragraph names another source, the other figures here still come from the
-routed layout of run ``x4-17`` (``make x4-layout`` with the flow of commit ``ab72c1e``; Four-lane
-derivative, synthesis to routed layout) and from the hand-off views written from it by
-``make x4-views``; release 3.2's sign-off figures for the same items are in the run record Release
-3.2. Release 2.1 changed the registers by a change on that layout, described under Release 2.1.
+table, the spare cells, the scan chains and the power section give the figures of release 3.2's
+routed layout (run ``release-3.2-x4``), whose pins and spare cells equal release 3.1's, since
+release 3.2 changed only the ECO on the routed layout. Unless a table or paragraph names another
+source, the other figures here still come from the routed layout of run ``x4-17``
+(``make x4-layout`` with the flow of commit ``ab72c1e``; Four-lane derivative, synthesis to routed
+layout) and from the hand-off views written from it by ``make x4-views``; release 3.2's sign-off
+figures for the same items are in the run record Release 3.2. Release 2.1 changed the registers by a
+change on that layout, described under Release 2.1.
 
 Views
 -----
@@ -84,7 +84,7 @@ abstract check of ``make x4-views``.
      - (218.538, 0)
      - (312.174, 173.349)
 
-The bounding box is 90,187 um2, 8,502 um2 more than the two-lane block's, with the same height.
+The bounding box is 90,187 um2, 9,532 um2 more than the two-lane block's, with the same height.
 The notch takes 30.0 % of the width and 40.0 % of the height (10,820 um2), so the L covers
 79,367 um2. The pins stay on the same sides as at two lanes: the stream inputs, ``clk`` and
 ``rst_n`` on the west edge, the output stream on the south edge, APB and test pins on the north
@@ -1186,14 +1186,38 @@ slow corner. Clock-pin slew reaches 36.8 ps at the typical corner, against 60 ps
 Scan
 ----
 
-The derivative has 32 scan chains of 838 flops each, 26,816 in all, with ``scan_in[i]`` and
-``scan_out[i]`` at the same pins as at two lanes. Chains 4 and 8 pass through the ``pclk`` flops,
-with two lockup latches each. Chains 11 and 29 hold an odd number of inversions and invert the
-shifted data; the other 30 do not. These figures come from the chain trace of the routed netlist
-of ``x4-17`` (``scripts/scan/trace_chains.py`` on ``6_final.v``). The placed netlist inverts on no
-chain: the two chains change in the ECO, at a moved chain tail, for the cause given in the
-two-lane notes (Integration, section Scan). A tester program must take the parities of the
-routed netlist. Test mode, shift mode and the pins' roles are those of the two-lane block.
+The derivative has 32 scan chains, 26,817 flops in all, with ``scan_in[i]`` and ``scan_out[i]`` at
+the same pins as at two lanes. Chain 0 holds 839 flops and the others 838. Chains 10, 12 and 15
+pass through the ``pclk`` flops, with two lockup latches each. Chains 0, 4, 8 and 29 hold an odd
+number of inversions and invert the shifted data, and the other 28 do not. These figures come from
+the chain trace of the routed netlist of ``release-3.2-x4`` (``scripts/scan/trace_chains.py`` on
+``6_final.v``), and the scan shift simulation (``make x4-scan-sim`` with ``SCAN_NETLIST`` set to
+``6_final.v``) passed on all 32 chains of that netlist. In the placed netlist only chain 0
+inverts. Chains 4, 8 and 29 change in the ECO, where each moved chain tail below leaves one inverter
+behind, for the cause given in the two-lane notes (Integration, section Scan). The other 24 tails
+that the ECO moved kept their chain's parity. A tester program must take the parities of the routed
+netlist. Test mode, shift mode and the pins' roles are those of the two-lane block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 38 20
+
+   * - Chain
+     - Old last flop
+     - New last flop
+     - Inverter left behind
+   * - 4
+     - ``u_outlier.pixel_active``
+     - ``u_gather.anch_bank[2].data_q[90]``
+     - ``_141979_``
+   * - 8
+     - ``u_outlier.cost_index_1[1]``
+     - ``u_gather.anch_bank[0].data_q[5]``
+     - ``_131507_``
+   * - 29
+     - ``g_lane[2].u_lane.s2_wd[3]``
+     - ``g_lane[2].u_lane.s2_wd[6]``
+     - ``rebuffer25182``
 
 Power grid
 ----------
@@ -1209,10 +1233,13 @@ Power
 
 .. power table begin
 
-Standard-cell power of the routed layout, from its parasitics and the gate-level activity of the
-three bench loads on the routed netlist (``make x4-check-power`` and
-``make x4-power-report LAYOUT_RUN=x4-17``), in mW. At the typical corner idle takes 2.0 % and the
-partial load 41.5 % of the sustained power, against the specification's 15 % and 52 %.
+Standard-cell power of release 3.2's routed layout (run ``release-3.2-x4``, final DEF MD5
+``dc0210e0``), from its parasitics and the gate-level activity of the three bench loads on the
+routed netlist (``make x4-power-report LAYOUT_RUN=release-3.2-x4`` with the activity that
+``make x4-check-power`` recorded on the same layout), in mW. At the typical corner idle takes
+2.2 % and the partial load 41.7 % of the sustained power, against the specification's 15 % and
+52 %. At the slow corner, where leakage weighs more, the shares are 5.4 % and 43.6 %, and at the
+fast corner 2.0 % and 41.5 %.
 
 .. list-table::
    :header-rows: 1
@@ -1223,25 +1250,26 @@ partial load 41.5 % of the sustained power, against the specification's 15 % and
      - Slow
      - Fast
    * - idle
-     - 1.09
-     - 2.56
-     - 1.23
+     - 1.15
+     - 2.36
+     - 1.33
    * - partial, 40 % of the tile rate
-     - 22.75
-     - 19.98
-     - 29.26
+     - 21.79
+     - 18.90
+     - 28.02
    * - sustained
-     - 54.80
-     - 45.78
-     - 70.75
+     - 52.30
+     - 43.34
+     - 67.50
 
-Against the two-lane block (1.09, 14.95 and 35.44 mW at the typical corner) the sustained load
-takes 1.55 times the power for 1.74 times the pixel rate. By their model the SRAMs come to 2.4 mW
+Against the two-lane block (0.95, 14.57 and 34.69 mW at the typical corner) the sustained load
+takes 1.51 times the power for 1.74 times the pixel rate. By their model the SRAMs come to 2.4 mW
 at idle, 30.1 mW at the partial load and 71.5 mW at the sustained load, the same as at two lanes
 to 0.1 mW, because their Liberty charges internal power for each clock edge and every SRAM is
 clocked through the whole tile at both lane counts (power record, section SRAM power of the two
-builds). These SRAM figures are estimates.
-Sign-off's power check of ``x4-17`` gave 183.2 mW in all, 129.5 mW of it in the macros.
+builds). These SRAM figures are estimates. Sign-off's power check of ``release-3.2-x4`` gave
+180.5 mW in all over the bench run ``workload`` at the typical corner, 129.5 mW of it in the
+macros.
 
 .. power table end
 
@@ -1298,10 +1326,9 @@ released cell. By the change's own timing the clock arrival at a ``clk`` registe
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``, run ``release-2.1-x4``
 
-The power tables of these notes hold for release 2.1 to the 0.01 mW that they give: the power
-report of the change (``make x4-config-power-report``) gave the same figures at each load and
-corner. The timing models of release 2.1 differ from its routed block by 6.5 ps at the most, on the
-safe side, as release 2.0's did.
+The power report of the change (``make x4-config-power-report``) gave release 2.0's figures at
+each load and corner to 0.01 mW. The timing models of release 2.1 differ from its routed block by
+6.5 ps at the most, on the safe side, as release 2.0's did.
 
 Spare cells
 -----------
@@ -1321,11 +1348,12 @@ again.
 Known limitations
 -----------------
 
-- The hand-off views are written from ``x4-17`` in the working build; the derivative's release
-  run rebuilt its DEF, database, netlist and SPEF byte for byte from a clean clone, and its GDS
-  with the same geometry (Release 2.0 sign-off runs).
-- Setup is met by 3.7 ps at the slow corner and hold by 6.4 ps at the fast corner (sign-off of
-  the release run); port skew is 26.6 ps against 37.
-- The outline is 10.4 % larger than the two-lane block's.
-- Chains 11 and 29 invert after the ECO; a tester program reads the parities of the routed
-  netlist.
+- The hand-off views are written by ``make x4-views`` from release 3.2's routed layout, in the
+  clone of the release run ``release-3.2-x4``. Their timing models lie within 7.7 ps of the routed
+  block.
+- Setup is met by 6.9 ps at the slow corner and hold by 7.6 ps at the fast corner, and the port
+  registers lie within 33.9 ps of the mean clock arrival against 37 ps (sign-off of
+  ``release-3.2-x4``).
+- The outline is 11.8 % larger than the two-lane block's.
+- Chains 0, 4, 8 and 29 invert, three of them only after the ECO, so a tester program must read
+  the parities of the routed netlist.

@@ -136,6 +136,50 @@ standard-cell area                                      20,780 um2            20
 ``u_flow_in.ready_q`` reads +7.4 ps of setup at sign-off, against +0.3 ps on release 3.1 and
 -0.8 ps on ``r32-1x4``.
 
+Hand-off from the release layouts
+---------------------------------
+
+After the release runs, ``make x4-check-power`` (``LAYOUT_DEF`` and ``LAYOUT_SPEF`` set to the final
+DEF and SPEF, 817 s) and ``make x4-power-report LAYOUT_RUN=release-3.2-x4`` (588 s) ran in the
+four-lane release run's clone on its final layout (DEF MD5 ``dc0210e0``). The own power check read
+the same shares as in the release run:
+
+::
+
+    PASS idle standard-cell power 2.2 % of sustained, limit 15 %
+    PASS partial standard-cell power 41.7 % of sustained, limit 52 %
+
+Four-lane standard-cell power in mW, against release 3.1's layout:
+
+======== ========= =========== ===========
+Corner   Load      Release 3.1 Release 3.2
+======== ========= =========== ===========
+typical  idle      1.15        1.15
+typical  partial   21.79       21.79
+typical  sustained 52.31       52.30
+slow     idle      2.36        2.36
+slow     partial   18.90       18.90
+slow     sustained 43.34       43.34
+fast     idle      1.33        1.33
+fast     partial   28.03       28.02
+fast     sustained 67.51       67.50
+======== ========= =========== ===========
+
+The ECO's clock-pin moves changed no figure by more than 0.01 mW. The SRAMs read 2.4, 30.1 and
+71.5 mW by their one typical view, as before, and sign-off's power check of the run gave 180.5 mW
+over the bench run ``workload``, 129.5 mW of it in the macros. The two-lane figures stay those of
+release 3.1, whose DEF release 3.2 reproduced.
+
+In both release runs ``make signoff`` ran ``scan-sim`` on the placed netlist (``3_place.def``),
+although the README's target names the routed one. ``make scan-sim`` and ``make x4-scan-sim`` with
+``SCAN_NETLIST`` set to each release layout's ``6_final.v`` then passed 32 of 32 chains, and each
+self-test (``scan-sim-selftest``, same netlist) failed its copy on chains 7 and 8 alone. The parities
+differ from the placed netlist's on chains 0, 2, 4, 16 and 24 at two lanes and 4, 8 and 29 at four.
+``scripts/scan/parity_diff.py`` on netlists written from the placed, clock-tree, pre-ECO routed and
+final databases puts every change in the ECO, each at a moved chain tail that left one inverter on
+the old last flop. The integration notes give these chains, and ``373222d`` makes ``make signoff``
+simulate the routed netlist and run the self-test.
+
 What failed or was not run
 --------------------------
 
@@ -147,6 +191,9 @@ What failed or was not run
   that path of the step has not been seen to finish with a buffer in place.
 - ``make x4-views`` ran in the release run's clone after its sign-off (436 s): the abstract matched
   the layout (833 of 833 pins), the timing models came within 7.7 ps of the block, and the spare
-  list equals release 3.1's, as does the pin table written from the same DEF. The power report and
-  ``make x4-views-pins`` were not run on the release 3.2 layout.
-- No CI run of ``bbbae1b`` was timed here.
+  list equals release 3.1's, as does the pin table written from the same DEF. ``make x4-views-pins``
+  ran afterwards in the same clone and failed as ``signoff/pending`` lists it: 540 of 833 pins
+  moved along their edges, each on its released edge and layer and in the released order.
+- CI passed in 3,228 s on the landing of these records (``e872be3``).
+- No release run has run ``373222d``, so the routed scan simulation has run only in the clones, after
+  the release runs.
