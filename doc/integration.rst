@@ -9,13 +9,13 @@ limb. The core runs on ``clk`` at 1.35 GHz and the APB bridge on ``pclk`` at 200
 outline is an L, whose north-east notch holds the stereo engine's SRAM column.
 
 Revision B is laid out again from the RTL, so its outline, pins, placement and routing are its own.
-The outline, the pin table, the spare cells, the scan chains and the power table give the figures of
-release 3.1's routed layout (run ``release-3.1-two-lane``), which release 3.2 keeps. Unless a table
-or paragraph names another source, the other figures here still come from the routed layout of
-release 1.2, run ``route-32`` (flow of commit ``0b4a7f4``), and from the hand-off views that
-``make views`` wrote from it; release 3.1's sign-off figures for the same items are in the run
-record Release 3.1. Release 2.1 changed the registers by a change on the release 1.2 layout,
-described under Release 2.1.
+The outline, the pin table, the clock arrivals, the timing models, the spare cells, the scan chains
+and the power table give the figures of release 3.1's routed layout (run ``release-3.1-two-lane``),
+which release 3.2 keeps. Unless a table or paragraph names another source, the other figures here
+still come from the routed layout of release 1.2, run ``route-32`` (flow of commit ``0b4a7f4``), and
+from the hand-off views that ``make views`` wrote from it; release 3.1's sign-off figures for the
+same items are in the run record Release 3.1. Release 2.1 changed the registers by a change on the
+release 1.2 layout, described under Release 2.1.
 
 Outline
 -------
@@ -1177,10 +1177,11 @@ source the sign-off command's SDC procedures, which set each budget against a re
 clock arrives at the mean, so a chip flow that reads them needs those procedures too. ``apb_penable``
 is not used by the bridge, and ``apb_paddr[1:0]`` are ignored, so these pins have no timing
 arc. The timing models at the slow and fast corners give each port's arcs against the edge at
-the clock pin, and agree with the routed block within 1.0 ps at the slow corner and 0.4 ps at
-the fast one. Every difference over 0.5 ps is on the safe side. At the slow corner the earliest
-clock-to-output of ``m_out_tdata[0]`` is 1.0 ps earlier in the model than in the block, that of
-``apb_pready`` 0.9 ps earlier, and the setup of ``m_out_tready`` 0.9 ps longer. The models' delay
+the clock pin. Those of release 3.1's layout, which release 3.2 keeps, agree with the routed block
+within 5.9 ps at the slow corner and 2.6 ps at the fast one, and every difference over 0.5 ps is on
+the safe side. At the slow corner the earliest clock-to-output of ``m_out_tdata[0]`` is 5.9 ps
+earlier in the model than in the block, the hold of ``m_out_tready`` 5.1 ps longer, and the latest
+clock-to-output of ``m_out_tdata[0]`` 0.7 ps later. The models' delay
 arcs carry no on-chip variation while their setup and hold checks do, so the chip must apply its
 5 % cell derate to them as to its own cells.
 
@@ -1192,7 +1193,7 @@ ends on a two-flop synchroniser or on data that the request and acknowledge hold
 shift both clocks come from one tester source at 100 MHz and are timed as one clock. The tree
 of ``pclk`` is delayed at its root to the mean arrival of ``clk``.
 
-.. list-table:: Mean clock arrival at the block's registers, from the clock pin (ps, clock report of route-32)
+.. list-table:: Mean clock arrival at the block's registers, from the clock pin (ps, late arrival with the 5 % derate, clock report of release-3.2-two-lane)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1200,17 +1201,17 @@ of ``pclk`` is delayed at its root to the mean arrival of ``clk``.
      - Slow
      - Typical
      - Fast
-   * - ``clk``
-     - 617
-     - 427
-     - 321
-   * - ``pclk``
-     - 605
-     - 417
-     - 310
+   * - ``clk``, 21,848 sinks
+     - 627
+     - 434
+     - 325
+   * - ``pclk``, 91 sinks
+     - 591
+     - 409
+     - 306
 
-The SRAMs are clocked ahead of the registers that drive them, by 41.1 ps at the least at the
-fast corner (``g_anch[1]``), so the arrival at their clock pins is earlier than the mean above.
+The SRAMs are clocked ahead of the registers that drive them, by 33.5 ps at the least at the
+fast corner (``g_anch[0]``), so the arrival at their clock pins is earlier than the mean above.
 The chip sees this only through the models.
 
 Resets
@@ -1426,9 +1427,9 @@ no channel is needed. The stream inputs are registered at the pin, so the flow e
 45 % of the period (333.3 ps) from the mean clock arrival at the block's registers for its own
 clock-to-output and the abutting wire, and it must take ``s_flow_tready`` and
 ``s_grad_tready`` within 50 %. Hold at the inputs is met at the block's registers as long as
-the chip balances its clock to the block's mean arrival. At the slow corner the models ask for
-a hold of 446.4 ps (``s_flow_tdata[0]``) and 400.0 ps (``s_grad_tdata[0]``) after the edge at
-the ``clk`` pin, which that balance covers.
+the chip balances its clock to the block's mean arrival. At the slow corner the models of release
+3.1's layout, which release 3.2 keeps, ask for a hold of 423.2 ps (``s_flow_tdata[0]``) and
+421.3 ps (``s_grad_tdata[0]``) after the edge at the ``clk`` pin, which that balance covers.
 
 Throughput
 ----------

@@ -14,14 +14,14 @@ Revision B is laid out again from the RTL on release 2.1's outline (312.174 x 28
 placement and routing are its own. Its pins keep release 2.1's order, layers and edges, but 540 of
 the 833 moved along their edges in release 3.1, because the flow places the stream pins from each
 placement (``make x4-views-pins`` fails for that reason, and ``signoff/pending`` lists it). The pin
-table, the spare cells, the scan chains and the power section give the figures of release 3.2's
-routed layout (run ``release-3.2-x4``), whose pins and spare cells equal release 3.1's, since
-release 3.2 changed only the ECO on the routed layout. Unless a table or paragraph names another
-source, the other figures here still come from the routed layout of run ``x4-17``
-(``make x4-layout`` with the flow of commit ``ab72c1e``; Four-lane derivative, synthesis to routed
-layout) and from the hand-off views written from it by ``make x4-views``; release 3.2's sign-off
-figures for the same items are in the run record Release 3.2. Release 2.1 changed the registers by a
-change on that layout, described under Release 2.1.
+table, the timing models, the clock arrivals, the spare cells, the scan chains and the power section
+give the figures of release 3.2's routed layout (run ``release-3.2-x4``), whose pins and spare cells
+equal release 3.1's, since release 3.2 changed only the ECO on the routed layout. Unless a table or
+paragraph names another source, the other figures here still come from the routed layout of run
+``x4-17`` (``make x4-layout`` with the flow of commit ``ab72c1e``; Four-lane derivative, synthesis
+to routed layout) and from the hand-off views written from it by ``make x4-views``; release 3.2's
+sign-off figures for the same items are in the run record Release 3.2. Release 2.1 changed the
+registers by a change on that layout, described under Release 2.1.
 
 Views
 -----
@@ -1149,18 +1149,18 @@ Ports and budgets
 -----------------
 
 The budgets, loads and drivers are those of the two-lane block (Integration, section Ports and
-budgets), from the same constraint files. The timing models agree with the routed block within
-0.1 ps on the stream inputs at both corners. On the output stream the models are up to 6.5 ps
-on the safe side at the slow corner and 3.7 ps at the fast one: the earliest clock-to-output of
-``m_out_tdata[0]`` is 6.5 ps earlier in the model than in the block, and the hold of
-``m_out_tready`` 5.0 ps longer (``model_timing.rst`` of ``make x4-views``).
+budgets), from the same constraint files. The timing models of release 3.2's layout agree with the
+routed block within 0.2 ps on the stream inputs at both corners. On the output stream the models
+are up to 7.7 ps on the safe side at the slow corner and 2.9 ps at the fast one. The hold of
+``m_out_tready`` is 7.7 ps longer in the model than in the block, and the earliest clock-to-output
+of ``m_out_tdata[0]`` 2.7 ps earlier (``model_timing.rst`` of ``make x4-views``).
 
 Clocks
 ------
 
 The chip must balance its clock to the mean arrival at the block's registers, as at two lanes.
 
-.. list-table:: Mean clock arrival at the block's registers, from the clock pin (ps, clock report of x4-17)
+.. list-table:: Mean clock arrival at the block's registers, from the clock pin (ps, late arrival with the 5 % derate, clock report of release-3.2-x4)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1168,20 +1168,21 @@ The chip must balance its clock to the mean arrival at the block's registers, as
      - Slow
      - Typical
      - Fast
-   * - ``clk``, 26,729 sinks
-     - 660
-     - 457
-     - 343
-   * - ``pclk``, 91 sinks
-     - 650
-     - 447
-     - 330
+   * - ``clk``, 26,927 sinks
+     - 575
+     - 402
+     - 305
+   * - ``pclk``, 92 sinks
+     - 618
+     - 424
+     - 312
 
-Every SRAM is clocked ahead of the registers that drive it, ``g_back[0]`` by 41.1 ps the least at
-the fast corner. The ECO moved the clock pins of 11 port registers or gates of port registers
-towards the mean arrival of all ``clk`` sinks, from which sign-off and the port budgets count;
-the port registers then lie within -22.0 and +27.0 ps of that mean on the flow's extraction at the
-slow corner. Clock-pin slew reaches 36.8 ps at the typical corner, against 60 ps.
+Every SRAM is clocked ahead of the registers that drive it, ``g_work[0]`` by 7.2 ps the least at
+the fast corner. The ECO moves the clock pins of port registers, or of gates of port registers,
+towards the mean arrival of all ``clk`` sinks, from which sign-off and the port budgets count, and
+clocks port registers with little input setup later (run record Release 3.2). Sign-off puts the
+port registers within 33.9 ps of that mean at the slow corner, against 37 ps, and reads clock-pin
+slew up to 45.9 ps at the typical corner, against 60 ps.
 
 Scan
 ----

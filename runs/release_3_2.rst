@@ -180,6 +180,13 @@ final databases puts every change in the ECO, each at a moved chain tail that le
 the old last flop. The integration notes give these chains, and ``373222d`` makes ``make signoff``
 simulate the routed netlist and run the self-test.
 
+The clock arrivals of both integration notes were those of ``route-32`` and ``x4-17``, which
+revision B laid out again. They now come from the release runs' ``make clock-report``. At four
+lanes the mean ``clk`` arrival at the slow corner is 575 ps against the 660 ps that the notes gave,
+and at two lanes 627 ps against 617 ps. The notes' model figures now come from the views of the
+release layouts (``model_timing.rst``, largest difference 5.9 ps at two lanes and 7.7 ps at four,
+every difference over 0.5 ps on the safe side).
+
 What failed or was not run
 --------------------------
 
