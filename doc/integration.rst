@@ -1343,14 +1343,14 @@ limb and the south part.
    * - Item
      - Value
    * - static drop inside the block, from the M7 straps, each rail
-     - 0.78 % (5.4 mV) on VDD and 0.92 % (6.4 mV) on VSS, against a limit of 3 % (sign-off
-       ``ir`` check on ``route-32``, ``signoff run --only ir``)
+     - 0.70 % (4.9 mV) on VDD and 0.84 % (5.9 mV) on VSS, against a limit of 3 % (sign-off
+       ``ir`` check of the release run ``release-3.2-two-lane``)
    * - supplies in that analysis
      - ideal at every M7 strap of each net
    * - SRAM power in that analysis
      - 3 mW for each of the 19 SRAMs, 57 mW in all, every SRAM active
    * - remainder for the chip grid to the M7 straps
-     - 2.1 % of the supply (3 % less the 0.92 % on VSS), since the drops of the two levels add
+     - 2.16 % of the supply (3 % less the 0.84 % on VSS), since the drops of the two levels add
 
 Standard-cell power of release 3.1's routed layout, which release 3.2 keeps, is given below in mW
 (run ``release-3.1-two-lane``, ``make power-report`` with the activity that ``make check-power``
@@ -1397,24 +1397,24 @@ outline.
 In the abstract, M1 to M7 are blocked over the whole L, and the notch carries no shape on any
 layer. The chip may route on M8 and M9 over the block, and on every layer in the notch.
 
-.. list-table:: Routed wire by layer (last detailed routing of the ECO stage of route-32)
+.. list-table:: Routed wire by layer (last detailed routing of the ECO stage of release-3.2-two-lane)
    :header-rows: 1
    :widths: 40 30
 
    * - Layer
      - Length (mm)
    * - M2
-     - 146.6
+     - 138.5
    * - M3
-     - 358.7
+     - 345.8
    * - M4
-     - 242.0
+     - 240.3
    * - M5
-     - 393.6
+     - 354.2
    * - M6
-     - 299.6
+     - 278.4
    * - M7
-     - 246.7
+     - 203.0
    * - M8, M9
      - 0
 
@@ -1521,25 +1521,20 @@ again.
 Known limitations
 -----------------
 
-The release run ``release-1.2`` (``make signoff`` of commit ``d1d66d0`` from a clean clone) gave
-``SIGNOFF PASS`` with 29 checks passed and none open, and every own check passed.
+The release run ``release-3.2-two-lane`` (``make signoff`` of commit ``bbbae1b`` from a clean
+clone) gave ``SIGNOFF PASS`` with 29 checks passed, and every own check passed. The figures nearest
+their limits are these:
 
-The pending list of the sign-off configuration is empty. On ``route-32``, whose files the release
-run rebuilt, the sign-off checks size, placement, routing, power, slack, constrained, exceptions,
-clocks, electrical and gatesim passed, and so did every own check. The figures nearest their
-limits are these:
-
-- Setup is met by 4.8 ps at the slow corner (``scan_in[8]`` into a chain head), and hold by
-  9.1 ps at the fast corner in both modes.
-- The port registers lie at most 33.3 ps from their mean clock arrival at the slow corner
-  (``u_flow_in.pin_valid``), against the 37 ps limit, and none of the 1,022 is over.
-- Utilization is 61.9 % of the L against 62 %.
-- Clock-pin slew reaches 23.2 ps at the typical corner, against 60 ps.
+- Setup is met by 9.6 ps at the slow corner, and hold by 4.7 ps in shift mode at the fast corner.
+- The port registers lie at most 32.9 ps from their mean clock arrival at the slow corner
+  (``u_flow_in.pin_data[122]``), against the 37 ps limit, and none of the 1,025 is over.
+- Utilization is 61.9 % of the L, within 61.5 % to 62.5 %.
+- Clock-pin slew reaches 33.3 ps at the typical corner, against 60 ps.
 
 The design also has these limitations:
 
-- ``g_anch[1]`` is clocked 41.1 ps ahead of its input registers at the fast corner, the least of
+- ``g_anch[0]`` is clocked 33.5 ps ahead of its input registers at the fast corner, the least of
   the 19 SRAMs. The specification aims at 70 ps and requires only that no SRAM is clocked after
-  its input registers, and every SRAM pin group meets hold (25.1 ps at the worst, on the write
-  data).
+  its input registers, and every SRAM pin group meets hold (22.4 ps at the worst, on the
+  address).
 - Two lanes give 40,123 cycles a tile and about 105 Mpx/s, below the 155 Mpx/s of the scope.

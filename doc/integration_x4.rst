@@ -1227,7 +1227,9 @@ The supply pins are the M7 straps, vertical, 0.544 um wide, at a pitch of 10.8 u
 net: the VSS straps are centred at x = 2.000 + 10.8 k um and the VDD straps at
 x = 2.960 + 10.8 k um (k = 0 to 28). East of the limb's edge (VDD from x = 218.960 um, VSS from
 x = 228.800 um) the straps end at y = 173.277 um, below the notch: 9 of VDD and 8 of VSS. The
-chip's M8 straps feed them as at two lanes.
+chip's M8 straps feed them as at two lanes. The static drop inside the block from the M7 straps
+is 0.74 % (5.2 mV) on VDD and 0.80 % (5.6 mV) on VSS, against a limit of 3 %, with the SRAMs and
+supplies taken as at two lanes (sign-off ``ir`` check of ``release-3.2-x4``).
 
 Power
 -----

@@ -172,7 +172,9 @@ release 3.1, whose DEF release 3.2 reproduced.
 
 In both release runs ``make signoff`` ran ``scan-sim`` on the placed netlist (``3_place.def``),
 although the README's target names the routed one. ``make scan-sim`` and ``make x4-scan-sim`` with
-``SCAN_NETLIST`` set to each release layout's ``6_final.v`` then passed 32 of 32 chains, and each
+``SCAN_NETLIST`` set to each release layout's ``6_final.v`` then passed 32 of 32 chains (at two
+lanes on the files of the run of ``1b4d1fe``, whose final DEF and netlist equal the release run's
+by MD5), and each
 self-test (``scan-sim-selftest``, same netlist) failed its copy on chains 7 and 8 alone. The parities
 differ from the placed netlist's on chains 0, 2, 4, 16 and 24 at two lanes and 4, 8 and 29 at four.
 ``scripts/scan/parity_diff.py`` on netlists written from the placed, clock-tree, pre-ECO routed and
