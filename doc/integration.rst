@@ -1210,6 +1210,10 @@ of ``pclk`` is delayed at its root to the mean arrival of ``clk``.
      - 409
      - 306
 
+Sign-off counts the port budgets and port-register skew from the mean arrival of all ``clk``
+sinks without the derate and with its own extraction, and puts it at 585, 407 and 306 ps at the
+slow, typical and fast corners (``release-3.2-two-lane``).
+
 The SRAMs are clocked ahead of the registers that drive them, by 33.5 ps at the least at the
 fast corner (``g_anch[0]``), so the arrival at their clock pins is earlier than the mean above.
 The chip sees this only through the models.

@@ -1177,6 +1177,10 @@ The chip must balance its clock to the mean arrival at the block's registers, as
      - 424
      - 312
 
+Sign-off counts the port budgets and port-register skew from the mean arrival of all ``clk``
+sinks without the derate and with its own extraction, and puts it at 532, 374 and 285 ps at the
+slow, typical and fast corners (``release-3.2-x4``).
+
 Every SRAM is clocked ahead of the registers that drive it, ``g_work[0]`` by 7.2 ps the least at
 the fast corner. The ECO moves the clock pins of port registers, or of gates of port registers,
 towards the mean arrival of all ``clk`` sinks, from which sign-off and the port budgets count, and

@@ -110,6 +110,23 @@ empty. The whole sign-off runs took turns on one machine.
   not applicable. The final DEF equals ``r32-3x4``'s by MD5 (``dc0210e0``). Excerpt:
   ``runs/x4/signoff_release_3_2.txt``.
 
+Both builds were run again from clean clones of ``9b31a8e``, which adds to ``bbbae1b`` only records,
+documents and ``373222d``, by which ``make signoff`` simulates the routed scan chains and runs their
+self-test:
+
+``release-3.2-two-lane-9b31a8e`` (4,686 s)
+  Every own check passed, ``scan-sim`` passed 32 of 32 chains of ``6_final.v`` and its self-test
+  failed the swapped copy on chains 7 and 8, and sign-off gave SIGNOFF PASS with 29 checks passed.
+  The final DEF equals release 3.1's by MD5 (``5bf9763f``), and the sign-off figures equal
+  ``release-3.2-two-lane``'s.
+``release-3.2-x4-9b31a8e`` (6,902 s)
+  The same, with the final DEF ``dc0210e0`` and the figures of ``release-3.2-x4``.
+
+::
+
+    SIGNOFF PASS merapi_ofr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS merapi_ofr_x4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Four-lane figures against release 3.1, sign-off unless marked own (``make x4-check-route`` and
 ``make x4-clock-report``, flow extraction):
 
@@ -180,7 +197,7 @@ differ from the placed netlist's on chains 0, 2, 4, 16 and 24 at two lanes and 4
 ``scripts/scan/parity_diff.py`` on netlists written from the placed, clock-tree, pre-ECO routed and
 final databases puts every change in the ECO, each at a moved chain tail that left one inverter on
 the old last flop. The integration notes give these chains, and ``373222d`` makes ``make signoff``
-simulate the routed netlist and run the self-test.
+simulate the routed netlist and run the self-test, as the release runs of ``9b31a8e`` then did.
 
 The clock arrivals of both integration notes were those of ``route-32`` and ``x4-17``, which
 revision B laid out again. They now come from the release runs' ``make clock-report``. At four
@@ -204,5 +221,3 @@ What failed or was not run
   ran afterwards in the same clone and failed as ``signoff/pending`` lists it: 540 of 833 pins
   moved along their edges, each on its released edge and layer and in the released order.
 - CI passed in 3,228 s on the landing of these records (``e872be3``).
-- No release run has run ``373222d``, so the routed scan simulation has run only in the clones, after
-  the release runs.

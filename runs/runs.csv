@@ -35,10 +35,10 @@ route-19,ad52ee0,GDS and sign-off timing,+5.5 (flow); met (sign-off),,+10.4 (flo
 route-20,not committed,GDS,-44.8 (flow),,+9.9 (flow),1895 (global route),,,,tree with a slew aim of 30 ps and leaves of 16 flops within 20 um; port registers -33 to +32 ps; clock pins 30 um from the pin registers across the macros
 route-21,not committed,GDS,-37.6 (flow),,+10.3 (flow),2751 (global route),,45074,,leaves of port gates placed at their registers without joining the strip's group; the legaliser put them back; utilization 63.6 %
 route-22,not committed,GDS and sign-off timing,-98.2 (flow); -92.3 (sign-off),,+10.1 (flow); +7.9 (sign-off fast),1870 (global route),,44846,,leaves of port gates placed in the strip's group; port registers -27 to +20 ps and their clock slew 45 ps at the slow corner (own extraction); 598 lane and outlier endpoints miss setup
-route-23,02ceccd,GDS,-78.4 (flow),,+10.3 (flow),735 (global route),,44811,,as route-22 with the earlier tree aim (45 ps and 24 flops within 30 um); port registers -53 to +62 ps; the ECO stopped on its area price with 21,000 um2 free
-route-24,not committed,GDS,-88.9 (flow),,+3.1 (flow),8375 (global route),,44926,,outline grown to 81,600 um2 (CELL_AREA_GROWTH 1.205) with the ECO's area price lowered; macro columns moved and global routing overflowed; port registers -65 to +100 ps; not taken
+route-23,02ceccd,GDS,-78.4 (flow),,+10.3 (flow),735 (global route),,44811,,"as route-22 with the earlier tree aim (45 ps and 24 flops within 30 um); port registers -53 to +62 ps; the ECO stopped on its area price with 21,000 um2 free"
+route-24,not committed,GDS,-88.9 (flow),,+3.1 (flow),8375 (global route),,44926,,"outline grown to 81,600 um2 (CELL_AREA_GROWTH 1.205) with the ECO's area price lowered; macro columns moved and global routing overflowed; port registers -65 to +100 ps; not taken"
 route-25,af19b14,GDS and sign-off timing,-80.7 (flow); -74.0 (sign-off),,+10.2 (flow); met (sign-off fast),975 (global route),,45022,,as route-22 with the ECO's area price lowered; electrical passed; 472 lane endpoints miss setup; g_grad[1] clocked 25 ps after its input registers at the fast corner with 633 hold buffers on its inputs; utilization 63.5 %
-route-26,not committed,GDS,-96.3 (flow),,+10.9 (flow),2444 (global route),,44947,,SRAM chains tapped at the latest net within 100 um, outline grown to 81,600 um2; port registers -64 to +103 ps; not taken
+route-26,not committed,GDS,-96.3 (flow),,+10.9 (flow),2444 (global route),,44947,,"SRAM chains tapped at the latest net within 100 um, outline grown to 81,600 um2; port registers -64 to +103 ps; not taken"
 route-27,a1ebae7,GDS and sign-off timing,-33.8 (flow); -33.0 (sign-off),,+10.2 (flow); met (sign-off fast),1263 (global route),0,44754,,SRAM chains tapped at the latest net within 100 um at the release outline; electrical passed; port registers -29 to +26 ps at the slow corner and clock slew 66 ps on one port register at the typical corner (own extraction); every SRAM leads; utilization 63.1 %
 release-1.1,a1ebae7,GDS and full sign-off,-33.0 (sign-off),,+8.7 (sign-off fast),1263 (global route),0,16539,108224 cells,make signoff from a clean clone; layout byte-identical to route-27; SIGNOFF OPEN with slack and clocks open; own checks check-place clock-report and utilization failed
 eco-1,not committed,ECO on route-27's routed database,-33.8 (flow),,+10.2 (flow),,,,,the ECO as committed at 4 threads; round 2 undone; the ECO cannot make up the time
@@ -122,3 +122,5 @@ r32-4x4,working tree,release 3.2 ECO trial: registers of a gate further than 32 
 release-3.2-two-lane-1b4d1fe,1b4d1fe,GDS and full sign-off,+9.6 (sign-off),,+4.7 (sign-off fast shift),471,0,15711,96813 cells,make signoff from a clean clone with build/ and HOME empty; final DEF equal to release 3.1's (MD5 5bf9763f); every own check passed; SIGNOFF PASS with 29 checks passed; exit 0; 7242 s
 release-3.2-two-lane,bbbae1b,GDS and full sign-off,+4.3 (own) +9.6 (sign-off),,+5.5 (own) +4.7 (sign-off fast shift),471,0,15711,96813 cells,make signoff from a clean clone with build/ and HOME empty; final DEF equal to release 3.1's (MD5 5bf9763f); every own check passed; SIGNOFF PASS with 29 checks passed; port skew 32.9 ps; 3847 hold buffers (3.97 %); exit 0; 7368 s
 release-3.2-x4,bbbae1b,GDS and full sign-off,+5.3 (own) +6.9 (sign-off),,+7.6 (own) +7.6 (sign-off fast),98,0,20778,133681 cells,make x4-signoff from a clean clone with build/ and HOME empty; final DEF equal to r32-3x4 (MD5 dc0210e0); every own check passed (g_grad[1] 47.8 ps ahead); SIGNOFF PASS with 29 checks passed; port skew 33.9 ps at the slow corner (u_out.slot0_data_q[62]); 7194 hold buffers (5.38 %); exit 0; 10779 s (its whole sign-off run waited for the two-lane one)
+release-3.2-two-lane-9b31a8e,9b31a8e,GDS and full sign-off,+9.6 (sign-off),,+4.7 (sign-off fast shift),471,0,15711,96813 cells,make signoff from a clean clone with build/ and HOME empty; final DEF equal to release 3.1's (MD5 5bf9763f); every own check passed; scan-sim on the routed netlist 32 of 32 chains and its self-test passed; SIGNOFF PASS with 29 checks passed; exit 0; 4686 s
+release-3.2-x4-9b31a8e,9b31a8e,GDS and full sign-off,+6.9 (sign-off),,+7.6 (sign-off fast),98,0,20778,133681 cells,make x4-signoff from a clean clone with build/ and HOME empty; final DEF equal to release-3.2-x4's (MD5 dc0210e0); every own check passed; scan-sim on the routed netlist 32 of 32 chains and its self-test passed; SIGNOFF PASS with 29 checks passed; port skew 33.9 ps; exit 0; 6902 s
