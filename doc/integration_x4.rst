@@ -1183,10 +1183,9 @@ slow, typical and fast corners (``release-3.2-x4``).
 
 Every SRAM is clocked ahead of the registers that drive it, ``g_work[0]`` by 7.2 ps the least at
 the fast corner. The ECO moves the clock pins of port registers, or of gates of port registers,
-towards the mean arrival of all ``clk`` sinks, from which sign-off and the port budgets count, and
-clocks port registers with little input setup later (run record Release 3.2). Sign-off puts the
-port registers within 33.9 ps of that mean at the slow corner, against 37 ps, and reads clock-pin
-slew up to 45.9 ps at the typical corner, against 60 ps.
+towards sign-off's mean, and clocks port registers with little input setup later (run record
+Release 3.2). Sign-off puts the port registers within 33.9 ps of that mean at the slow corner,
+against 37 ps, and reads clock-pin slew up to 45.9 ps at the typical corner, against 60 ps.
 
 Scan
 ----
